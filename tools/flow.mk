@@ -34,7 +34,7 @@ LAYOUT_KEEP = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sd
 LAYOUT_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
-.PHONY: layout-eqcheck layout-synth layout-floorplan layout-place layout-ir layout-defs layout-picture layout-check layout-clean
+.PHONY: layout-paths layout-eqcheck layout-synth layout-floorplan layout-place layout-ir layout-defs layout-picture layout-check layout-clean
 
 layout-synth:
 	@test -f $(LAYOUT_NETLIST) || { echo "layout: no netlist at $(LAYOUT_NETLIST)"; exit 1; }
@@ -91,3 +91,16 @@ layout-eqcheck:
 	$(LAYPNR) -no_init -exit $(LAYOUT_WORK)/write_netlist.tcl > $(LAYOUT_LOGS)/write_netlist.log 2>&1
 	$(PYTHON) $(IPRED_ROOT)/tools/eqcheck_job.py $(IPRED_ROOT)/$(SYNTH_DIR) $(EQCHECK_PLACED_DIR) --netlist $(PLACED_NETLIST)
 	cd $$(realpath $(EQCHECK_PLACED_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -n 1 run.log; exit $$status; }
+
+# Failing setup endpoints of a stage, grouped by unit
+IPRED_PATHS_STAGE ?= 3_5_place_dp
+IPRED_PATHS_SDC ?= 3_place.sdc
+IPRED_PATHS_OUT ?= $(LAYOUT_WORK)/$(IPRED_PATHS_STAGE)_paths.tsv
+
+layout-paths:
+	$(LAYOUT_MAKE) RUN_SCRIPT=$(IPRED_ROOT)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths_$(IPRED_PATHS_STAGE) \
+	  IPRED_PATHS_STAGE=$(IPRED_PATHS_STAGE) IPRED_PATHS_SDC=$(IPRED_PATHS_SDC) \
+	  IPRED_PATHS_OUT=$(IPRED_PATHS_OUT) run > $(LAYOUT_WORK)/paths_$(IPRED_PATHS_STAGE).log 2>&1 \
+	  || { tail -20 $(LAYOUT_WORK)/paths_$(IPRED_PATHS_STAGE).log; exit 1; }
+	@grep -E '^(tns|wns)' $(LAYOUT_WORK)/paths_$(IPRED_PATHS_STAGE).log
+	$(PYTHON) $(IPRED_ROOT)/scripts/paths_by_unit.py $(IPRED_PATHS_OUT)
