@@ -118,7 +118,7 @@ module ipred_wb_intake
     end else begin
       port_valid <= arrival | (port_valid & ~(consume & ~buffer_valid) & ~buffer_load);
       buffer_valid <= buffer_load | (buffer_valid & ~consume);
-      wb_ready <= {1'b0, port_valid} + {1'b0, buffer_valid} == {1'b0, consume};
+      wb_ready <= ~(buffer_load | (buffer_valid & ~consume));
     end
   end
 
