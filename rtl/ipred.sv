@@ -72,6 +72,11 @@ module ipred
   logic    cfl_ready;
   cflcmd_t cfl;
 
+  // First beat of an issued block and its beat count, for the intake
+  logic [9:0] ob_first_x4;
+  logic [5:0] ob_diagonal;
+  logic [8:0] ob_beats;
+
   // Intake to sequencer
   logic        clr_valid;
   logic [1:0]  clr_plane;
@@ -173,6 +178,9 @@ module ipred
     .ob_valid      (ob_valid),
     .ob_ready      (ob_ready),
     .ob            (ob),
+    .ob_first_x4   (ob_first_x4),
+    .ob_diagonal   (ob_diagonal),
+    .ob_beats      (ob_beats),
     .cfl_valid     (cfl_valid),
     .cfl_ready     (cfl_ready),
     .cfl           (cfl),
@@ -210,6 +218,9 @@ module ipred
     .ob_valid       (ob_valid),
     .ob_ready       (ob_ready),
     .ob             (ob),
+    .ob_first_x4    (ob_first_x4),
+    .ob_diagonal    (ob_diagonal),
+    .ob_beats       (ob_beats),
     .beat_sent      (beat_sent),
     .tile_w         (act_tile_w),
     .tile_clear     (tile_clear),

@@ -26,6 +26,9 @@ module ipred_sequencer
   output logic        ob_valid,
   input  logic        ob_ready,
   output oblk_t       ob,
+  output logic [9:0]  ob_first_x4,
+  output logic [5:0]  ob_diagonal,
+  output logic [8:0]  ob_beats,
   output logic        cfl_valid,
   input  logic        cfl_ready,
   output cflcmd_t     cfl,
@@ -804,8 +807,12 @@ module ipred_sequencer
     blk.corner_pend = blk_corner_pend & ~blk_hits[64];
   end
 
-  // Block to the writeback intake
-  logic ob_clock;
+  // Block to the writeback intake, with its first beat position and its
+  // beat count worked out here, where the issue registers are close
+  logic       ob_clock;
+  logic [3:0] issue_first_col;
+
+  assign issue_first_col = 4'(({1'b0, 4'd1} << issue_info.wlog) - 5'd1);
 
   ipred_clock_gate u_ob_gate (
     .clk     (clk),
@@ -821,6 +828,9 @@ module ipred_sequencer
     ob.wlog <= issue_info.wlog;
     ob.hlog <= issue_info.hlog;
     ob.external <= issue_info.external;
+    ob_first_x4 <= issue_info.x4 + {6'd0, issue_first_col};
+    ob_diagonal <= issue_info.x4[5:0] + {2'b00, issue_first_col} - issue_info.y4[5:0];
+    ob_beats <= 9'd1 << ({1'b0, issue_info.wlog} + {1'b0, issue_info.hlog});
   end
 
   // Command to the CfL unit

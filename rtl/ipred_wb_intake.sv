@@ -1,9 +1,9 @@
 // Writeback intake
 //
-// Returned beats enter the port register, backed by a one-beat buffer, and
+// Returned beats enter the head register, backed by a one-beat spare, and
 // are matched in order against the queue of issued blocks. The position of
 // the next expected beat is kept in registers, so in the cycle after the
-// port register takes a beat its unit is cleared in the scoreboard, its
+// head register takes a beat its unit is cleared in the scoreboard, its
 // edge samples are forwarded and written to the stores, and bottom-line
 // beats go on to the line-0 staging.
 module ipred_wb_intake
@@ -18,6 +18,9 @@ module ipred_wb_intake
   input  logic         ob_valid,
   output logic         ob_ready,
   input  oblk_t        ob,
+  input  logic [9:0]   ob_first_x4,
+  input  logic [5:0]   ob_diagonal,
+  input  logic [8:0]   ob_beats,
   input  logic         beat_sent,
   input  logic [12:0]  tile_w,
   input  logic         tile_clear,
@@ -53,26 +56,26 @@ module ipred_wb_intake
   output logic         err_stray
 );
 
-  // Port register and one-beat buffer
+  // Head register and one-beat spare. The head always holds the oldest beat,
+  // so the stores, the corner store and the forwarding read it straight from
+  // a register and no select sits in front of their 160 bits.
   logic         arrival;
-  logic         port_valid;
-  logic         buffer_valid;
-  logic         buffer_load;
-  logic [159:0] port_data;
-  logic [159:0] buffer_data;
-  logic [159:0] beat_data;
-  logic         port_clock;
-  logic         buffer_clock;
-  logic         beat_waiting;
+  logic         head_valid;
+  logic         spare_valid;
+  logic         head_load;
+  logic         spare_load;
+  logic [159:0] head_data;
+  logic [159:0] spare_data;
+  logic         head_clock;
+  logic         spare_clock;
   logic         accept;
   logic         stray;
   logic         consume;
   logic [12:0]  outstanding;
   logic         any_outstanding;
   logic         queue_empty;
-  logic [5:0]   port_age;
-  logic [5:0]   buffer_age;
-  logic         head_expired;
+  logic [5:0]   head_age;
+  logic [5:0]   spare_age;
 
   // A beat that finds nothing outstanding is stray at once while a block is
   // queued, because that block's next beat has not been predicted yet. With
@@ -80,63 +83,64 @@ module ipred_wb_intake
   // has taken but not issued, so it waits: the block's issue takes it, and a
   // predicted block issued first or 64 cycles without an issue make it stray.
   assign arrival = wb_valid & wb_ready;
-  assign beat_waiting = port_valid | buffer_valid;
-  assign beat_data = buffer_valid ? buffer_data : port_data;
-  assign head_expired = buffer_valid ? (&buffer_age) : (&port_age);
-  assign accept = beat_waiting & any_outstanding;
-  assign stray = beat_waiting & ~any_outstanding & (~queue_empty | head_expired);
+  assign accept = head_valid & any_outstanding;
+  assign stray = head_valid & ~any_outstanding & (~queue_empty | (&head_age));
   assign consume = accept | stray;
-  assign buffer_load = ~buffer_valid & port_valid & ~consume & arrival;
+  assign head_load = (arrival & (~head_valid | consume)) | (spare_valid & consume);
+  assign spare_load = arrival & head_valid & ~consume;
 
-  ipred_clock_gate u_port_gate (
+  ipred_clock_gate u_head_gate (
     .clk     (clk),
-    .enable  (arrival | rst),
+    .enable  (head_load | rst),
     .scan_en (scan_en),
-    .gclk    (port_clock)
+    .gclk    (head_clock)
   );
 
-  always_ff @(posedge port_clock) begin
-    port_data <= wb_data;
+  always_ff @(posedge head_clock) begin
+    head_data <= spare_valid ? spare_data : wb_data;
   end
 
-  ipred_clock_gate u_buffer_gate (
+  ipred_clock_gate u_spare_gate (
     .clk     (clk),
-    .enable  (buffer_load | rst),
+    .enable  (spare_load | rst),
     .scan_en (scan_en),
-    .gclk    (buffer_clock)
+    .gclk    (spare_clock)
   );
 
-  always_ff @(posedge buffer_clock) begin
-    buffer_data <= port_data;
+  always_ff @(posedge spare_clock) begin
+    spare_data <= wb_data;
   end
 
+  // wb_ready follows the spare, which only an arrival behind a waiting head fills
   always_ff @(posedge clk) begin
     if (rst) begin
-      port_valid <= 1'b0;
-      buffer_valid <= 1'b0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
       wb_ready <= 1'b0;
     end else begin
-      port_valid <= arrival | (port_valid & ~(consume & ~buffer_valid) & ~buffer_load);
-      buffer_valid <= buffer_load | (buffer_valid & ~consume);
-      wb_ready <= ~(buffer_load | (buffer_valid & ~consume));
+      head_valid <= arrival | spare_valid | (head_valid & ~consume);
+      spare_valid <= spare_load | (spare_valid & ~consume);
+      wb_ready <= ~(spare_load | (spare_valid & ~consume));
     end
   end
 
   // Cycles each held beat has waited, saturating
   always_ff @(posedge clk) begin
     if (rst) begin
-      port_age <= '0;
-      buffer_age <= '0;
+      head_age <= '0;
+      spare_age <= '0;
     end else begin
-      if (arrival) begin
-        port_age <= '0;
-      end else if (~&port_age) begin
-        port_age <= port_age + 6'd1;
+      if (spare_valid & consume) begin
+        head_age <= (&spare_age) ? spare_age : spare_age + 6'd1;
+      end else if (head_load) begin
+        head_age <= '0;
+      end else if (~&head_age) begin
+        head_age <= head_age + 6'd1;
       end
-      if (buffer_load) begin
-        buffer_age <= (&port_age) ? port_age : port_age + 6'd1;
-      end else if (~&buffer_age) begin
-        buffer_age <= buffer_age + 6'd1;
+      if (spare_load) begin
+        spare_age <= '0;
+      end else if (~&spare_age) begin
+        spare_age <= spare_age + 6'd1;
       end
     end
   end
@@ -149,24 +153,35 @@ module ipred_wb_intake
     end
   end
 
-  // Outstanding-block queue
-  oblk_t      queue_entry [16];
-  logic [3:0] write_pointer;
-  logic [3:0] read_pointer;
-  logic [4:0] queue_count;
-  logic       push;
-  logic       pop;
-  logic       external_push;
-  logic       beat_sent_delayed;
+  // Outstanding-block queue. Each entry keeps the block's first beat
+  // position, which the sequencer works out, so that moving to the next
+  // block needs no adder behind the entry select.
+  typedef struct packed {
+    oblk_t      block;
+    logic [9:0] first_x4;
+    logic [5:0] first_diagonal;
+  } entry_t;
+
+  entry_t      queue_entry [16];
+  entry_t      ob_entry;
+  logic [3:0]  write_pointer;
+  logic [15:0] follow_pick;
+  logic [4:0]  queue_count;
+  logic        push;
+  logic        pop;
+  logic        external_push;
+  logic        beat_sent_delayed;
+  logic [8:0]  external_added;
 
   assign ob_ready = queue_count != 5'd16;
   assign push = ob_valid & ob_ready;
   assign queue_empty = queue_count == 5'd0;
   assign external_push = push & ob.external;
+  assign ob_entry = '{block: ob, first_x4: ob_first_x4, first_diagonal: ob_diagonal};
 
   for (genvar entry = 0; entry < 16; entry++) begin : g_queue
-    logic  entry_clock;
-    oblk_t entry_bits;
+    logic   entry_clock;
+    entry_t entry_bits;
 
     ipred_clock_gate u_entry_gate (
       .clk     (clk),
@@ -176,23 +191,24 @@ module ipred_wb_intake
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_bits <= ob;
+      entry_bits <= ob_entry;
     end
 
     assign queue_entry[entry] = entry_bits;
   end
 
+  // follow_pick is one-hot on the entry behind the oldest
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      follow_pick <= 16'd2;
       queue_count <= '0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 4'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
+        follow_pick <= {follow_pick[14:0], follow_pick[15]};
       end
       queue_count <= queue_count + {4'd0, push} - {4'd0, pop};
     end
@@ -200,25 +216,63 @@ module ipred_wb_intake
 
   // Outstanding beats. A prediction beat is counted from the cycle after it
   // leaves the port, which keeps the port's ready off this adder and still
-  // counts it before its writeback can be taken. The nonzero flag is kept
-  // beside the count so that accept does not wait for a 13-bit compare.
+  // counts it before its writeback can be taken. An EXTERNAL block's beats
+  // are added a cycle after its push, and the nonzero flag covers that cycle,
+  // so that accept never waits for the 13-bit sum.
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_sent_delayed <= 1'b0;
+      external_added <= '0;
       outstanding <= '0;
       any_outstanding <= 1'b0;
     end else begin
       beat_sent_delayed <= beat_sent;
+      external_added <= external_push ? ob_beats : 9'd0;
       outstanding <= outstanding
                    + {12'd0, beat_sent_delayed}
-                   + (external_push ? (13'd1 << ({1'b0, ob.wlog} + {1'b0, ob.hlog})) : 13'd0)
+                   + {4'd0, external_added}
                    - {12'd0, accept};
-      any_outstanding <= beat_sent_delayed | external_push | (|outstanding[12:1]) | (outstanding[0] & ~accept);
+      any_outstanding <= external_push
+                       | beat_sent_delayed
+                       | (|outstanding[12:1])
+                       | (outstanding[0] & ~accept)
+                       | (|external_added[8:1])
+                       | (external_added[0] & ~accept)
+                       | (external_added[0] & outstanding[0]);
     end
   end
 
-  // Position of the next expected beat
-  oblk_t      current;
+  // Next block
+  entry_t following_entry;
+  entry_t next_entry;
+  logic   block_clock;
+  logic   block_load;
+  oblk_t  current;
+
+  always_comb begin
+    following_entry = '0;
+    for (int entry = 0; entry < 16; entry++) begin
+      following_entry = following_entry | (queue_entry[entry] & {$bits(entry_t){follow_pick[entry]}});
+    end
+  end
+
+  assign next_entry = (pop & (|queue_count[4:1])) ? following_entry : ob_entry;
+  assign block_load = pop | (queue_empty & push);
+
+  ipred_clock_gate u_block_gate (
+    .clk     (clk),
+    .enable  (block_load | rst),
+    .scan_en (scan_en),
+    .gclk    (block_clock)
+  );
+
+  always_ff @(posedge block_clock) begin
+    current <= next_entry.block;
+  end
+
+  // Position of the next expected beat. Within a block the position steps
+  // from the current one: down the right column, along a row, or back to
+  // column 0, and the corner-store diagonal x4 - y4 steps with it.
   logic [3:0] beat_col;
   logic [3:0] beat_row;
   logic [9:0] beat_x4;
@@ -227,63 +281,81 @@ module ipred_wb_intake
   logic [3:0] last_col;
   logic [3:0] last_row;
   logic [8:0] following;
-  logic       load_first;
-  oblk_t      next_entry;
+  logic       before_right;
   logic [3:0] next_col;
   logic [3:0] next_row;
   logic [9:0] next_x4;
   logic [9:0] next_y4;
-  logic       beat_clock;
+  logic [5:0] next_diagonal;
+  logic [9:0] step_x4;
+  logic [9:0] step_y4;
+  logic [5:0] step_diagonal;
   logic [7:0] first_beat;
-  logic [3:0] first_col;
+  logic       beat_clock;
 
   assign last_col = 4'(({1'b0, 4'd1} << current.wlog) - 5'd1);
   assign last_row = 4'(({1'b0, 4'd1} << current.hlog) - 5'd1);
   assign following = beat_next(current.wlog, current.hlog, beat_col, beat_row);
+  assign before_right = beat_col + 4'd1 == last_col;
   assign pop = accept & following[8];
-  assign load_first = pop | (queue_count == 5'd0);
-  assign first_beat = beat_first(next_entry.wlog);
-  assign first_col = first_beat[3:0];
+  assign first_beat = beat_first(next_entry.block.wlog);
 
   always_comb begin
-    if (pop) begin
-      next_entry = (queue_count >= 5'd2) ? queue_entry[read_pointer + 4'd1] : ob;
-    end else if (queue_count == 5'd0) begin
-      next_entry = ob;
+    step_x4 = beat_x4;
+    step_y4 = beat_y4;
+    step_diagonal = beat_diagonal;
+    if (beat_col == last_col) begin
+      if (beat_row != last_row) begin
+        step_y4 = beat_y4 + 10'd1;
+        step_diagonal = beat_diagonal - 6'd1;
+      end else begin
+        step_x4 = current.x4;
+        step_diagonal = beat_diagonal - {2'b00, last_col};
+      end
+    end else if (before_right) begin
+      step_x4 = current.x4;
+      if (beat_row == last_row) begin
+        step_y4 = current.y4;
+        step_diagonal = beat_diagonal - {2'b00, last_col} + {2'b00, last_row} + 6'd1;
+      end else begin
+        step_y4 = beat_y4 + 10'd1;
+        step_diagonal = beat_diagonal - {2'b00, last_col};
+      end
     end else begin
-      next_entry = current;
+      step_x4 = beat_x4 + 10'd1;
+      step_diagonal = beat_diagonal + 6'd1;
     end
   end
 
   always_comb begin
-    if (load_first) begin
-      next_col = first_col;
+    if (block_load) begin
+      next_col = first_beat[3:0];
       next_row = 4'd0;
-    end else if (accept) begin
+      next_x4 = next_entry.first_x4;
+      next_y4 = next_entry.block.y4;
+      next_diagonal = next_entry.first_diagonal;
+    end else begin
       next_col = following[3:0];
       next_row = following[7:4];
-    end else begin
-      next_col = beat_col;
-      next_row = beat_row;
+      next_x4 = step_x4;
+      next_y4 = step_y4;
+      next_diagonal = step_diagonal;
     end
-    next_x4 = next_entry.x4 + {6'd0, next_col};
-    next_y4 = next_entry.y4 + {6'd0, next_row};
   end
 
   ipred_clock_gate u_beat_gate (
     .clk     (clk),
-    .enable  (accept | ((queue_count == 5'd0) & push) | rst),
+    .enable  (accept | (queue_empty & push) | rst),
     .scan_en (scan_en),
     .gclk    (beat_clock)
   );
 
   always_ff @(posedge beat_clock) begin
-    current <= next_entry;
     beat_col <= next_col;
     beat_row <= next_row;
     beat_x4 <= next_x4;
     beat_y4 <= next_y4;
-    beat_diagonal <= next_x4[5:0] - next_y4[5:0];
+    beat_diagonal <= next_diagonal;
   end
 
   // Beat classes
@@ -308,22 +380,22 @@ module ipred_wb_intake
   assign fwd_plane = current.plane;
   assign fwd_x4 = beat_x4;
   assign fwd_y4 = beat_y4;
-  assign fwd_data = beat_data;
+  assign fwd_data = head_data;
 
   // Store writes
   assign wr_above_valid = accept & bottom;
   assign wr_above_addr = luma ? {1'b0, beat_x4[4:0]} : {1'b1, current.plane == PLANE_CR, beat_x4[3:0]};
-  assign wr_above_data = beat_data;
+  assign wr_above_data = head_data;
   assign wr_left_valid = accept & right;
   assign wr_left_addr = luma ? {1'b0, beat_y4[4:0]} : {1'b1, current.plane == PLANE_CR, beat_y4[3:0]};
-  assign wr_left_data = beat_data;
+  assign wr_left_data = head_data;
   assign wr_cfl_valid = accept & luma;
   assign wr_cfl_addr = {beat_y4[3:0], beat_x4[3:0]};
-  assign wr_cfl_data = beat_data;
+  assign wr_cfl_data = head_data;
   assign wr_cs_valid = accept & edge_beat;
   assign wr_cs_plane = current.plane;
   assign wr_cs_index = luma ? beat_diagonal : {1'b0, beat_diagonal[4:0]};
-  assign wr_cs_data = {beat_data[159:150], beat_data[109:100], beat_data[59:50], beat_data[9:0]};
+  assign wr_cs_data = {head_data[159:150], head_data[109:100], head_data[59:50], head_data[9:0]};
 
   // Line 0
   logic staging_empty;
@@ -338,8 +410,8 @@ module ipred_wb_intake
     .beat_plane   (current.plane),
     .beat_x4      (beat_x4),
     .beat_hold    (right & (current.wlog != 3'd0)),
-    .beat_release ((beat_col + 4'd1 == last_col) & (current.wlog != 3'd0)),
-    .beat_samples (beat_data[159:120]),
+    .beat_release (before_right & (current.wlog != 3'd0)),
+    .beat_samples (head_data[159:120]),
     .wr_l0_valid  (wr_l0_valid),
     .wr_l0_chroma (wr_l0_chroma),
     .wr_l0_addr   (wr_l0_addr),
