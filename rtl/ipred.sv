@@ -72,10 +72,13 @@ module ipred
   logic    cfl_ready;
   cflcmd_t cfl;
 
-  // First beat of an issued block and its beat count, for the intake
+  // First beat of an issued block, its beat count and the EXTERNAL blocks
+  // not yet issued, for the intake
   logic [9:0] ob_first_x4;
   logic [5:0] ob_diagonal;
   logic [8:0] ob_beats;
+  logic [3:0] ext_pending;
+  logic       ext_dropped;
 
   // Intake to sequencer
   logic        clr_valid;
@@ -181,6 +184,8 @@ module ipred
     .ob_first_x4   (ob_first_x4),
     .ob_diagonal   (ob_diagonal),
     .ob_beats      (ob_beats),
+    .ext_pending   (ext_pending),
+    .ext_dropped   (ext_dropped),
     .cfl_valid     (cfl_valid),
     .cfl_ready     (cfl_ready),
     .cfl           (cfl),
@@ -221,6 +226,8 @@ module ipred
     .ob_first_x4    (ob_first_x4),
     .ob_diagonal    (ob_diagonal),
     .ob_beats       (ob_beats),
+    .ext_pending    (ext_pending),
+    .ext_dropped    (ext_dropped),
     .beat_sent      (beat_sent),
     .tile_w         (act_tile_w),
     .tile_clear     (tile_clear),

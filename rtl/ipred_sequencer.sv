@@ -29,6 +29,8 @@ module ipred_sequencer
   output logic [9:0]  ob_first_x4,
   output logic [5:0]  ob_diagonal,
   output logic [8:0]  ob_beats,
+  output logic [3:0]  ext_pending,
+  output logic        ext_dropped,
   output logic        cfl_valid,
   input  logic        cfl_ready,
   output cflcmd_t     cfl,
@@ -398,6 +400,28 @@ module ipred_sequencer
       end
       err_bad <= head_pop & head_bad;
       tile_clear <= apply;
+    end
+  end
+
+  // EXTERNAL descriptors taken and not yet in the intake queue. Their beats
+  // may already return, so the intake holds a beat while one taken before it
+  // is still here. A bad one leaves the count a cycle after it is dropped,
+  // with the pulse that tells the intake.
+  logic take_external;
+  logic drop_external;
+  logic push_external;
+
+  assign take_external = desc_take & (desc_data[9:6] == MODE_EXTERNAL);
+  assign drop_external = head_pop & head_bad & (head.mode == MODE_EXTERNAL);
+  assign push_external = ob_valid & ob_ready & ob.external;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ext_pending <= '0;
+      ext_dropped <= 1'b0;
+    end else begin
+      ext_pending <= ext_pending + {3'd0, take_external} - {3'd0, push_external} - {3'd0, ext_dropped};
+      ext_dropped <= drop_external;
     end
   end
 

@@ -21,6 +21,8 @@ module ipred_wb_intake
   input  logic [9:0]   ob_first_x4,
   input  logic [5:0]   ob_diagonal,
   input  logic [8:0]   ob_beats,
+  input  logic [3:0]   ext_pending,
+  input  logic         ext_dropped,
   input  logic         beat_sent,
   input  logic [12:0]  tile_w,
   input  logic         tile_clear,
@@ -74,17 +76,36 @@ module ipred_wb_intake
   logic [12:0]  outstanding;
   logic         any_outstanding;
   logic         queue_empty;
-  logic [5:0]   head_age;
-  logic [5:0]   spare_age;
+  logic         external_push;
+  logic [1:0]   external_leaving;
+  logic [3:0]   arrival_external;
+  logic [3:0]   head_external;
+  logic [3:0]   spare_external;
+  logic [3:0]   head_external_left;
+  logic [3:0]   spare_external_left;
+  logic         head_external_none;
 
-  // A beat that finds nothing outstanding is stray at once while a block is
-  // queued, because that block's next beat has not been predicted yet. With
-  // the queue empty it may belong to an EXTERNAL block that the sequencer
-  // has taken but not issued, so it waits: the block's issue takes it, and a
-  // predicted block issued first or 64 cycles without an issue make it stray.
+  // A beat of an EXTERNAL block may return as soon as its descriptor is
+  // taken, before the sequencer issues the block. So every held beat counts
+  // the EXTERNAL descriptors that were taken before it arrived and are still
+  // in the sequencer, and a beat that finds nothing outstanding waits while
+  // that count is nonzero: the issue of such a block takes it, and the last
+  // one leaving as a bad descriptor makes it stray. The sequencer reports a
+  // drop a cycle late and counts it out at the same edge, hence the
+  // ext_dropped terms.
+  function automatic logic [3:0] count_down(input logic [3:0] count, input logic [1:0] leaving);
+    count_down = (count > {2'b00, leaving}) ? count - {2'b00, leaving} : 4'd0;
+  endfunction
+
+  assign external_leaving = {1'b0, external_push} + {1'b0, ext_dropped};
+  assign arrival_external = ext_pending - {3'd0, ext_dropped} - {3'd0, external_push};
+  assign head_external_left = count_down(head_external, external_leaving);
+  assign spare_external_left = count_down(spare_external, external_leaving);
+  assign head_external_none = head_external <= {3'd0, ext_dropped};
+
   assign arrival = wb_valid & wb_ready;
   assign accept = head_valid & any_outstanding;
-  assign stray = head_valid & ~any_outstanding & (~queue_empty | (&head_age));
+  assign stray = head_valid & ~any_outstanding & head_external_none;
   assign consume = accept | stray;
   assign head_load = (arrival & (~head_valid | consume)) | (spare_valid & consume);
   assign spare_load = arrival & head_valid & ~consume;
@@ -124,23 +145,22 @@ module ipred_wb_intake
     end
   end
 
-  // Cycles each held beat has waited, saturating
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_age <= '0;
-      spare_age <= '0;
+      head_external <= '0;
+      spare_external <= '0;
     end else begin
       if (spare_valid & consume) begin
-        head_age <= (&spare_age) ? spare_age : spare_age + 6'd1;
+        head_external <= spare_external_left;
       end else if (head_load) begin
-        head_age <= '0;
-      end else if (~&head_age) begin
-        head_age <= head_age + 6'd1;
+        head_external <= arrival_external;
+      end else begin
+        head_external <= head_external_left;
       end
       if (spare_load) begin
-        spare_age <= '0;
-      end else if (~&spare_age) begin
-        spare_age <= spare_age + 6'd1;
+        spare_external <= arrival_external;
+      end else begin
+        spare_external <= spare_external_left;
       end
     end
   end
@@ -169,7 +189,6 @@ module ipred_wb_intake
   logic [4:0]  queue_count;
   logic        push;
   logic        pop;
-  logic        external_push;
   logic        beat_sent_delayed;
   logic [8:0]  external_added;
 
