@@ -5,7 +5,8 @@
 // word in increasing x. A beat and the held beat can both be released in one
 // cycle, so they pass through a short event queue and one staging word is
 // written per cycle. The write covers the word's last quarter or the tile's
-// last column, and the line-0 progress counters follow each write.
+// last column and leaves from a register, and the line-0 progress counters
+// follow each write.
 module ipred_line0_staging (
   input  logic         clk,
   input  logic         rst,
@@ -169,8 +170,6 @@ module ipred_line0_staging (
     end
   end
 
-  assign empty = queue_count == 3'd0;
-
   // Staging words, quarters 0 to 2; quarter 3 always completes a word
   event_t      head;
   logic [1:0]  quarter;
@@ -216,10 +215,42 @@ module ipred_line0_staging (
     end
   end
 
-  assign wr_l0_valid = queue_pop & head.word_end;
-  assign wr_l0_chroma = head.plane != 2'd0;
-  assign wr_l0_addr = (head.plane == 2'd0) ? head.x4[9:2] : {head.x4[8:2], head.plane == 2'd2};
-  assign wr_l0_data = {head.samples, merged[2], merged[1], merged[0]};
+  // Write register. The store takes the word from flops, and the progress
+  // counters move at the same edge as the store's input registers, so a read
+  // that waits for them still finds the word written.
+  logic        write_load;
+  logic        write_clock;
+  logic [1:0]  write_plane;
+  logic [9:0]  write_x4;
+  logic        write_row_end;
+
+  assign write_load = queue_pop & head.word_end;
+
+  ipred_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (write_load | rst),
+    .scan_en (scan_en),
+    .gclk    (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    wr_l0_chroma <= head.plane != 2'd0;
+    wr_l0_addr <= (head.plane == 2'd0) ? head.x4[9:2] : {head.x4[8:2], head.plane == 2'd2};
+    wr_l0_data <= {head.samples, merged[2], merged[1], merged[0]};
+    write_plane <= head.plane;
+    write_x4 <= head.x4;
+    write_row_end <= head.row_end;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | tile_clear) begin
+      wr_l0_valid <= 1'b0;
+    end else begin
+      wr_l0_valid <= write_load;
+    end
+  end
+
+  assign empty = (queue_count == 3'd0) & ~wr_l0_valid;
 
   // Line-0 progress
   for (genvar plane = 0; plane < 3; plane++) begin : g_progress
@@ -230,12 +261,12 @@ module ipred_line0_staging (
       if (rst | tile_clear) begin
         rows <= '0;
         columns <= '0;
-      end else if (wr_l0_valid & (head.plane == 2'(plane))) begin
-        if (head.row_end) begin
+      end else if (wr_l0_valid & (write_plane == 2'(plane))) begin
+        if (write_row_end) begin
           rows <= (rows == 5'd31) ? 5'd31 : rows + 5'd1;
           columns <= '0;
         end else begin
-          columns <= {{1'b0, head.x4} + 11'd1, 2'b00};
+          columns <= {{1'b0, write_x4} + 11'd1, 2'b00};
         end
       end
     end
