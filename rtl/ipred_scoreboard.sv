@@ -33,8 +33,8 @@ module ipred_scoreboard (
   output logic [31:0] issued_row_bits,
   output logic [31:0] issued_col_bits,
   input  logic [1:0]  unreturned_plane,
-  input  logic [4:0]  unreturned_row,
-  input  logic [4:0]  unreturned_col,
+  input  logic [31:0] unreturned_row_pick,
+  input  logic [31:0] unreturned_col_pick,
   output logic [31:0] unreturned_row_bits,
   output logic [31:0] unreturned_col_bits,
   output logic [31:0] left_column_bits,
@@ -90,8 +90,8 @@ module ipred_scoreboard (
     logic [SIZE-1:0] unreturned_column;
     logic [SIZE-1:0] issued_row_pick;
     logic [SIZE-1:0] issued_col_pick;
-    logic [SIZE-1:0] unreturned_row_pick;
-    logic [SIZE-1:0] unreturned_col_pick;
+    logic [SIZE-1:0] plane_row_pick;
+    logic [SIZE-1:0] plane_col_pick;
     logic [SIZE-1:0] issued_row_word;
     logic [SIZE-1:0] unreturned_row_word;
     logic [SIZE-1:0] clear_bit;
@@ -170,7 +170,7 @@ module ipred_scoreboard (
       assign right_column[row] = issued_bits[SIZE-1] & unreturned_bits[SIZE-1] & ~(row_clear & (&clear_col));
       assign left_clear[row] = clear_left & (clear_row == BITS'(row));
       assign issued_column[row] = |(issued_bits & issued_col_pick);
-      assign unreturned_column[row] = |(unreturned_bits & unreturned_col_pick);
+      assign unreturned_column[row] = |(unreturned_bits & plane_col_pick);
     end
 
     // Pending bits of the left superblock's right column
@@ -194,15 +194,15 @@ module ipred_scoreboard (
     // Queries, as AND-OR trees on one-hot selects
     assign issued_row_pick = SIZE'(1) << issued_row[BITS-1:0];
     assign issued_col_pick = SIZE'(1) << issued_col[BITS-1:0];
-    assign unreturned_row_pick = SIZE'(1) << unreturned_row[BITS-1:0];
-    assign unreturned_col_pick = SIZE'(1) << unreturned_col[BITS-1:0];
+    assign plane_row_pick = unreturned_row_pick[SIZE-1:0];
+    assign plane_col_pick = unreturned_col_pick[SIZE-1:0];
 
     always_comb begin
       issued_row_word = '0;
       unreturned_row_word = '0;
       for (int row = 0; row < SIZE; row++) begin
         issued_row_word = issued_row_word | (issued[row] & {SIZE{issued_row_pick[row]}});
-        unreturned_row_word = unreturned_row_word | (unreturned[row] & {SIZE{unreturned_row_pick[row]}});
+        unreturned_row_word = unreturned_row_word | (unreturned[row] & {SIZE{plane_row_pick[row]}});
       end
     end
 

@@ -5,10 +5,10 @@
 // stage reads the issued bits above and left of the block and marks the
 // block issued and pending, the availability stage turns those bits into
 // edge lengths, and the issue stage waits for its resources and loads the
-// block, intake and CfL registers. Pending masks are read live at issue and
-// then cleared by every writeback that lands while the block waits, so the
-// mask that reference assembly takes already excludes a beat accepted in
-// the cycle before.
+// block, intake and CfL registers. Pending masks are read in the
+// availability stage and then cleared by every writeback that lands while
+// the block waits, so the mask that reference assembly takes already
+// excludes a beat accepted in the cycle before.
 module ipred_sequencer
   import ipred_pkg::*;
 (
@@ -106,7 +106,10 @@ module ipred_sequencer
     end
   endfunction
 
-  // Units of the above edge, left edge and corner that a writeback clears
+  // Units of the above edge, left edge and corner that a writeback clears.
+  // Only units inside the block's superblock can be pending, so the unit
+  // index is the difference of the low five bits, and an index that wraps
+  // lands beyond the block's masks.
   function automatic logic [64:0] clear_hits(input logic       valid,
                                              input logic [1:0] plane,
                                              input logic [9:0] x4,
@@ -114,24 +117,28 @@ module ipred_sequencer
                                              input logic [1:0] block_plane,
                                              input logic [9:0] block_x4,
                                              input logic [9:0] block_y4);
-    logic [9:0]  dx;
-    logic [9:0]  dy;
+    logic [4:0]  dx;
+    logic [4:0]  dy;
     logic        same_plane;
+    logic        above_row;
+    logic        left_column;
     logic [31:0] above;
     logic [31:0] left;
     logic        corner;
-    dx = x4 - block_x4;
-    dy = y4 - block_y4;
+    dx = x4[4:0] - block_x4[4:0];
+    dy = y4[4:0] - block_y4[4:0];
     same_plane = valid & (plane == block_plane);
+    above_row = y4 == block_y4 - 10'd1;
+    left_column = x4 == block_x4 - 10'd1;
     above = '0;
     left = '0;
-    if (same_plane && (y4 == block_y4 - 10'd1) && (dx[9:5] == 5'd0)) begin
-      above[dx[4:0]] = 1'b1;
+    if (same_plane && above_row && (x4[9:5] == block_x4[9:5])) begin
+      above[dx] = 1'b1;
     end
-    if (same_plane && (x4 == block_x4 - 10'd1) && (dy[9:5] == 5'd0)) begin
-      left[dy[4:0]] = 1'b1;
+    if (same_plane && left_column && (y4[9:5] == block_y4[9:5])) begin
+      left[dy] = 1'b1;
     end
-    corner = same_plane & (x4 == block_x4 - 10'd1) & (y4 == block_y4 - 10'd1);
+    corner = same_plane & left_column & above_row;
     clear_hits = {corner, left, above};
   endfunction
 
@@ -600,6 +607,8 @@ module ipred_sequencer
   logic [5:0]  avail_left_units;
   logic        avail_corner_avail;
   logic        avail_missing;
+  logic [31:0] avail_above_pick;
+  logic [31:0] avail_left_pick;
 
   ipred_clock_gate u_avail_gate (
     .clk     (clk),
@@ -617,6 +626,8 @@ module ipred_sequencer
     avail_l0_need <= query_l0_need;
     avail_luma_rows <= unit_span({query_info.row[3:0], 1'b0}, 6'd2 << query_info.hlog);
     avail_luma_cols <= unit_span({query_info.col[3:0], 1'b0}, 6'd2 << query_info.wlog);
+    avail_above_pick <= 32'd1 << (query_info.row - 5'd1);
+    avail_left_pick <= 32'd1 << (query_info.col - 5'd1);
   end
 
   assign avail_move = avail_valid & ~issue_valid;
@@ -636,7 +647,7 @@ module ipred_sequencer
   assign avail_above_units = prefix_length(avail_above_bits);
   assign avail_left_units = prefix_length(avail_left_bits);
   assign avail_corner_avail = (avail_info.x4 != 10'd0) & (avail_info.y4 != 10'd0)
-                            & (avail_info.top_edge | avail_info.left_edge | avail_row_issued[avail_info.col - 5'd1]);
+                            & (avail_info.top_edge | avail_info.left_edge | (|(avail_row_issued & avail_left_pick)));
 
   // Coding order issues the units directly left and above first
   assign avail_missing = (~avail_info.left_edge & ~avail_col_issued[avail_info.row])
@@ -662,9 +673,14 @@ module ipred_sequencer
   logic [31:0] unreturned_row_bits;
   logic [31:0] unreturned_col_bits;
   logic [31:0] left_column_bits;
-  logic [31:0] above_pend_raw;
-  logic [31:0] left_pend_raw;
-  logic        corner_pend_raw;
+  logic [31:0] avail_above_pend;
+  logic [31:0] avail_left_pend;
+  logic        avail_corner_pend;
+  logic [64:0] avail_hits;
+  logic        held_pend_clock;
+  logic [31:0] held_above_pend;
+  logic [31:0] held_left_pend;
+  logic        held_corner_pend;
   logic [64:0] issue_hits;
   logic [31:0] issue_above_pend;
   logic [31:0] issue_left_pend;
@@ -710,17 +726,41 @@ module ipred_sequencer
     end
   end
 
-  // Pending masks, read live and cleared by the writeback of this cycle. An
+  // Pending masks. They are read from the board while the block is in the
+  // availability stage, and every writeback from then until the issue
+  // clears its unit, so the mask at issue matches a live read of the board
+  // without the board's row select in front of the blk register. An
   // available unit inside the superblock is issued, so it is pending while
   // it is unreturned.
-  assign above_pend_raw = issue_info.top_edge ? 32'd0 : (unreturned_row_bits >> issue_info.col);
-  assign left_pend_raw = (issue_info.left_edge ? left_column_bits : unreturned_col_bits) >> issue_info.row;
-  assign corner_pend_raw = ~issue_info.top_edge
-                         & (issue_info.left_edge ? left_column_bits[issue_info.row - 5'd1] : unreturned_row_bits[issue_info.col - 5'd1]);
+  assign avail_above_pend = avail_info.top_edge ? 32'd0 : (unreturned_row_bits >> avail_info.col);
+  assign avail_left_pend = (avail_info.left_edge ? left_column_bits : unreturned_col_bits) >> avail_info.row;
+  assign avail_corner_pend = ~avail_info.top_edge
+                           & (avail_info.left_edge ? (|(left_column_bits & avail_above_pick)) : (|(unreturned_row_bits & avail_left_pick)));
+  assign avail_hits = clear_hits(clr_valid, clr_plane, clr_x4, clr_y4, avail_info.plane, avail_info.x4, avail_info.y4);
   assign issue_hits = clear_hits(clr_valid, clr_plane, clr_x4, clr_y4, issue_info.plane, issue_info.x4, issue_info.y4);
-  assign issue_above_pend = above_pend_raw & issue_above_mask & ~issue_hits[31:0];
-  assign issue_left_pend = left_pend_raw & issue_left_mask & ~issue_hits[63:32];
-  assign issue_corner_pend = corner_pend_raw & issue_corner_avail & ~issue_hits[64];
+
+  ipred_clock_gate u_held_pend_gate (
+    .clk     (clk),
+    .enable  (avail_move | clr_valid | rst),
+    .scan_en (scan_en),
+    .gclk    (held_pend_clock)
+  );
+
+  always_ff @(posedge held_pend_clock) begin
+    if (avail_move) begin
+      held_above_pend <= avail_above_pend & ~avail_hits[31:0];
+      held_left_pend <= avail_left_pend & ~avail_hits[63:32];
+      held_corner_pend <= avail_corner_pend & ~avail_hits[64];
+    end else begin
+      held_above_pend <= held_above_pend & ~issue_hits[31:0];
+      held_left_pend <= held_left_pend & ~issue_hits[63:32];
+      held_corner_pend <= held_corner_pend & ~issue_hits[64];
+    end
+  end
+
+  assign issue_above_pend = held_above_pend & issue_above_mask & ~issue_hits[31:0];
+  assign issue_left_pend = held_left_pend & issue_left_mask & ~issue_hits[63:32];
+  assign issue_corner_pend = held_corner_pend & issue_corner_avail & ~issue_hits[64];
 
   // Co-located luma of the block that sits in the issue stage next cycle:
   // the one there now, or else the one that moves up. Each stage keeps its
@@ -916,9 +956,9 @@ module ipred_sequencer
     .issued_col          (query_info.col - 5'd1),
     .issued_row_bits     (issued_row_bits),
     .issued_col_bits     (issued_col_bits),
-    .unreturned_plane    (issue_info.plane),
-    .unreturned_row      (issue_info.row - 5'd1),
-    .unreturned_col      (issue_info.col - 5'd1),
+    .unreturned_plane    (avail_info.plane),
+    .unreturned_row_pick (avail_above_pick),
+    .unreturned_col_pick (avail_left_pick),
     .unreturned_row_bits (unreturned_row_bits),
     .unreturned_col_bits (unreturned_col_bits),
     .left_column_bits    (left_column_bits),
