@@ -384,42 +384,53 @@ module ipred_cfl
     end
   end
 
-  // First pass: block sum of q
+  // First pass: block sum of q, four samples, then eight, then the block.
+  // The total starts at half of the block's sample count, so that the
+  // average needs only the shift.
+  logic        group_clk;
+  logic [14:0] group_sum [4];
+  logic        group_valid;
   logic        sum_clk;
   logic [15:0] sum_low;
   logic [15:0] sum_high;
-  logic [15:0] beat_low;
-  logic [15:0] beat_high;
   logic        sum_valid;
   logic        total_clk;
-  logic [22:0] total;
+  logic [23:0] total;
+  logic [3:0]  count_log;
 
-  always_comb begin
-    beat_low  = '0;
-    beat_high = '0;
-    for (int sample = 0; sample < 8; sample++) begin
-      beat_low  = beat_low + 16'(q_held[sample]);
-      beat_high = beat_high + 16'(q_held[sample + 8]);
+  ipred_clock_gate u_group_gate (
+    .clk     (clk),
+    .enable  ((q_move & pass_one) | rst),
+    .scan_en (scan_en),
+    .gclk    (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    for (int group = 0; group < 4; group++) begin
+      group_sum[group] <= 15'(q_held[4 * group]) + 15'(q_held[4 * group + 1])
+                   + 15'(q_held[4 * group + 2]) + 15'(q_held[4 * group + 3]);
     end
   end
 
   ipred_clock_gate u_sum_gate (
     .clk     (clk),
-    .enable  ((q_move & pass_one) | rst),
+    .enable  (group_valid | rst),
     .scan_en (scan_en),
     .gclk    (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
-    sum_low  <= beat_low;
-    sum_high <= beat_high;
+    sum_low  <= 16'(group_sum[0]) + 16'(group_sum[1]);
+    sum_high <= 16'(group_sum[2]) + 16'(group_sum[3]);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      group_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= q_move & pass_one;
+      group_valid <= q_move & pass_one;
+      sum_valid <= group_valid;
     end
   end
 
@@ -431,19 +442,19 @@ module ipred_cfl
   );
 
   always_ff @(posedge total_clk) begin
-    total <= accept ? 23'd0 : total + 23'(sum_low) + 23'(sum_high);
+    if (accept) begin
+      total <= 24'd1 << (4'(cmd.wlog) + 4'(cmd.hlog) + 4'd3);
+      count_log <= 4'(cmd.wlog) + 4'(cmd.hlog) + 4'd4;
+    end else begin
+      total <= total + 24'(sum_low) + 24'(sum_high);
+    end
   end
 
-  assign drained = !return1_valid & !return2_valid & !buffer_full & !q_valid & !sum_valid;
+  assign drained = !return1_valid & !return2_valid & !buffer_full & !q_valid & !group_valid & !sum_valid;
 
   // Average over the w*h chroma samples, rounded
   logic        average_clk;
   logic [12:0] average;
-  logic [3:0]  count_log;
-  logic [23:0] rounded;
-
-  assign count_log = 4'(wlog) + 4'(hlog) + 4'd4;
-  assign rounded   = {1'b0, total} + (24'd1 << (count_log - 4'd1));
 
   ipred_clock_gate u_average_gate (
     .clk     (clk),
@@ -453,7 +464,7 @@ module ipred_cfl
   );
 
   always_ff @(posedge average_clk) begin
-    average <= 13'(rounded >> count_log);
+    average <= 13'(total >> count_log);
   end
 
   // Second pass: ac beats
@@ -463,9 +474,17 @@ module ipred_cfl
 
   assign ac_load = q_move & !pass_one;
 
+  // q - avg in two halves, the upper one for both borrows, so that no borrow
+  // ripples through all 15 bits in the cycle
   always_comb begin
     for (int sample = 0; sample < 16; sample++) begin
-      ac_next[15 * sample +: 15] = {2'd0, q_held[sample]} - {2'd0, average};
+      logic [7:0] low;
+      logic [7:0] high;
+      logic [7:0] high_borrow;
+      low = {1'b0, q_held[sample][6:0]} - {1'b0, average[6:0]};
+      high = {2'd0, q_held[sample][12:7]} - {2'd0, average[12:7]};
+      high_borrow = high - 8'd1;
+      ac_next[15 * sample +: 15] = {low[7] ? high_borrow : high, low[6:0]};
     end
   end
 
