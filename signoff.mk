@@ -1,0 +1,128 @@
+# Sign-off: the machine's run, then the project's own checks on a layout stage
+#
+#   make signoff                            sign-off run and own checks on the final layout
+#   make own-checks OWN_STAGE=3_5_place_dp  own checks only, on any stage
+#   make signoff-selftest                   each own check on its bad input, expecting a failure
+
+SIGNOFF ?= signoff
+PYTHON ?= python3
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+OWN_RESULTS ?= build/layout/results/asap7/ipred/base
+OWN_STAGE ?= 6_final
+OWN_START_STAGE ?= 2_4_floorplan_pdn
+OWN_TREE_STAGES ?= 4_1_cts $(OWN_STAGE)
+OWN_CORNERS ?= slow fast typical
+OWN_DIR ?= build/own
+OWN_CASES := tests/cases
+
+OWN_PLATFORM := $(FLOW_HOME)/platforms/asap7
+OWN_MACROS := fakeram_256x128 fakeram7_256x32 fakeram7_64x256
+OWN_LEFS := $(OWN_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(OWN_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,$(OWN_MACROS),$(OWN_PLATFORM)/lef/$(macro).lef)
+
+OWN_DEF = $(OWN_RESULTS)/$(OWN_STAGE).def
+OWN_NETLIST = $(OWN_DIR)/$(OWN_STAGE)/ipred.v
+OWN_LOGS = $(OWN_DIR)/$(OWN_STAGE)
+
+# Extracted parasitics where the flow wrote them for a stage, else none
+own_spef = $(wildcard $(OWN_RESULTS)/$(1).spef)
+
+# Figures and result of a check, keeping its exit status; openroad's own messages stay in the log
+own_show = status=$$?; grep -v -E '^\[(INFO|WARNING)|^(OpenROAD|Features|This program|License|[ \t]*$$)' $(1); exit $$status
+
+OWN_CHECKS := scan slices utilization vt-share clock-tree gated-flops clock-slew
+
+include tools/signoff_tools.mk
+
+.PHONY: signoff own-checks signoff-selftest $(addprefix own-,$(OWN_CHECKS))
+
+signoff:
+	@status=0; \
+	$(SIGNOFF) run signoff/ipred.toml --out build/signoff -j 2 || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_STAGE=6_final || status=1; \
+	exit $$status
+
+# Every check runs, and the target fails if any of them did.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check on $(OWN_STAGE)"; \
+	  $(MAKE) --no-print-directory own-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks on $(OWN_STAGE): FAIL ($$failed )"; exit 1; fi; \
+	echo "own checks on $(OWN_STAGE): PASS"
+
+# Lane registers inside their slice regions
+own-slices: $(OWN_DEF)
+	@mkdir -p $(OWN_LOGS)
+	@$(PYTHON) scripts/check_slices.py --def $(OWN_DEF) --slices $(OWN_RESULTS)/ipred_slices.tsv \
+	  --config flow/config.mk --lef $(OWN_LEFS) > $(OWN_LOGS)/slices.log 2>&1; $(call own_show,$(OWN_LOGS)/slices.log)
+
+# Outline at the start of placement and at the stage
+own-utilization: $(OWN_RESULTS)/$(OWN_START_STAGE).def $(OWN_DEF)
+	@mkdir -p $(OWN_LOGS)
+	@$(PYTHON) scripts/check_utilization.py --start-def $(OWN_RESULTS)/$(OWN_START_STAGE).def --def $(OWN_DEF) \
+	  --lef $(OWN_LEFS) > $(OWN_LOGS)/utilization.log 2>&1; $(call own_show,$(OWN_LOGS)/utilization.log)
+
+own-vt-share: $(OWN_NETLIST)
+	@$(PYTHON) scripts/check_vt_share.py --netlist $(OWN_NETLIST) --lef $(OWN_LEFS) \
+	  > $(OWN_LOGS)/vt_share.log 2>&1; $(call own_show,$(OWN_LOGS)/vt_share.log)
+
+own-gated-flops: $(OWN_NETLIST)
+	@$(PYTHON) scripts/check_gated_flops.py --netlist $(OWN_NETLIST) --lef $(OWN_LEFS) --design design.json \
+	  > $(OWN_LOGS)/gated_flops.log 2>&1; $(call own_show,$(OWN_LOGS)/gated_flops.log)
+
+# Insertion delay and skew in functional mode, on the clock-tree stage and the stage checked
+own-clock-tree:
+	@status=0; for stage in $(sort $(OWN_TREE_STAGES)); do \
+	  mkdir -p $(OWN_DIR)/$$stage; \
+	  echo "-- $$stage"; \
+	  $(MAKE) --no-print-directory $(OWN_RESULTS)/$$stage.def || { status=1; continue; }; \
+	  CHECK_DEF=$(OWN_RESULTS)/$$stage.def CHECK_SDC=constraints/ipred_func.sdc \
+	    CHECK_SPEF=$$(ls $(OWN_RESULTS)/$$stage.spef 2>/dev/null) CHECK_CORNERS="$(OWN_CORNERS)" \
+	    $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl > $(OWN_DIR)/$$stage/clock_tree.log 2>&1; \
+	  ( $(call own_show,$(OWN_DIR)/$$stage/clock_tree.log) ) || status=1; \
+	done; exit $$status
+
+# Clock-pin slew in each mode against the mode's own clock-path limit
+own-clock-slew: $(OWN_DEF)
+	@mkdir -p $(OWN_LOGS)
+	@status=0; for mode in func shift; do \
+	  echo "-- $$mode"; \
+	  CHECK_DEF=$(OWN_DEF) CHECK_SDC=constraints/ipred_$$mode.sdc CHECK_SPEF="$(call own_spef,$(OWN_STAGE))" \
+	    CHECK_CORNERS="$(OWN_CORNERS)" \
+	    $(OPENROAD) -no_splash -exit scripts/check_clock_slew.tcl > $(OWN_LOGS)/clock_slew_$$mode.log 2>&1; \
+	  ( $(call own_show,$(OWN_LOGS)/clock_slew_$$mode.log) ) || status=1; \
+	done; exit $$status
+
+# Each check must fail on its bad input
+OWN_SELFTEST := $(OWN_DIR)/selftest
+
+signoff-selftest: own-scan-selftest
+	@mkdir -p $(OWN_SELFTEST)
+	@status=0; \
+	expect_failure() { \
+	  name=$$1; shift; \
+	  "$$@" > $(OWN_SELFTEST)/$$name.log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q ': FAIL' $(OWN_SELFTEST)/$$name.log; then \
+	    echo "selftest $$name: failed as expected ($$(grep ': FAIL' $(OWN_SELFTEST)/$$name.log | tail -n 1))"; \
+	  else \
+	    echo "selftest $$name: FAIL, the bad input passed"; status=1; \
+	  fi; \
+	}; \
+	expect_failure slices $(PYTHON) scripts/check_slices.py --def $(OWN_CASES)/slices_bad.def \
+	  --slices $(OWN_CASES)/slices_bad.tsv --config flow/config.mk --lef $(OWN_LEFS); \
+	expect_failure utilization $(PYTHON) scripts/check_utilization.py --start-def $(OWN_CASES)/utilization_bad.def \
+	  --def $(OWN_CASES)/utilization_bad.def --lef $(OWN_LEFS); \
+	expect_failure vt_share $(PYTHON) scripts/check_vt_share.py --netlist $(OWN_CASES)/vt_share_bad.v --lef $(OWN_LEFS); \
+	expect_failure gated_flops $(PYTHON) scripts/check_gated_flops.py --netlist $(OWN_CASES)/gated_flops_bad.v \
+	  --lef $(OWN_LEFS) --design design.json; \
+	expect_failure clock_tree env CHECK_DEF=$(OWN_CASES)/clock_tree_bad.def CHECK_SDC=$(OWN_CASES)/clock_tree_bad.sdc \
+	  CHECK_SPEF= CHECK_CORNERS="$(OWN_CORNERS)" $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl; \
+	expect_failure clock_slew env CHECK_DEF=$(OWN_CASES)/clock_tree_bad.def CHECK_SDC=$(OWN_CASES)/clock_slew_bad.sdc \
+	  CHECK_SPEF= CHECK_CORNERS="$(OWN_CORNERS)" $(OPENROAD) -no_splash -exit scripts/check_clock_slew.tcl; \
+	exit $$status
