@@ -1,0 +1,58 @@
+# Tool steps of the project's own sign-off checks: a stage's netlist and DEF from its laypnr database,
+# cell models from gatesyn, and the scan shift simulation in Poppy. Included by signoff.mk.
+
+LAYPNR ?= /usr/local/bin/laypnr
+OWN_SCAN_SEED ?= 1
+OWN_SIM_THREADS ?= 4
+
+# Only laypnr reads its databases, so it writes the netlist and the DEF of any stage.
+$(OWN_DIR)/%/ipred.v: $(OWN_RESULTS)/%.odb
+	@mkdir -p $(dir $@)
+	@printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(dir $@)write_netlist.tcl
+	@$(LAYPNR) -no_init -exit $(dir $@)write_netlist.tcl > $(dir $@)write_netlist.log 2>&1 \
+	  || { tail -5 $(dir $@)write_netlist.log; rm -f $@; exit 1; }
+
+$(OWN_RESULTS)/%.def: $(OWN_RESULTS)/%.odb
+	@mkdir -p $(OWN_DIR)/$*
+	@printf 'read_db %s\nwrite_def %s\n' $< $@ > $(OWN_DIR)/$*/write_def.tcl
+	@$(LAYPNR) -no_init -exit $(OWN_DIR)/$*/write_def.tcl > $(OWN_DIR)/$*/write_def.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/$*/write_def.log; rm -f $@; exit 1; }
+
+# Functional models of every cell, from the slow Liberty of each Vt (the clock gate's comes from tb/cells)
+OWN_MODEL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(OWN_PLATFORM)/lib/NLDM/asap7sc7p5t_,\
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+OWN_CELL_MODELS := $(OWN_DIR)/cells.v
+
+$(OWN_CELL_MODELS):
+	@mkdir -p $(dir $@)
+	@gatesyn models $(addprefix --lib ,$(OWN_MODEL_LIBS)) -o $@ > $(OWN_DIR)/cells.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/cells.log; rm -f $@; exit 1; }
+
+OWN_EXTRA_MODELS := $(wildcard tb/cells/*.sv) $(wildcard tb/macros/*.sv)
+
+# Scan shift: trace the chains, write the bench, shift a pattern through every chain
+# scan_bench.py $(1) netlist, $(2) chain table, $(3) folder
+own_scan_run = $(PYTHON) scripts/scan_bench.py --netlist $(1) --chains $(2) --lef $(OWN_LEFS) \
+    --models $(OWN_CELL_MODELS) --extra-models $(OWN_EXTRA_MODELS) --out $(3) > $(3).log 2>&1 \
+  && poppy sim -f $(3)/files.f --top scan_tb --timescale 1ns/1ps -nospecify --seed $(OWN_SCAN_SEED) \
+    --threads $(OWN_SIM_THREADS) --cache $(OWN_DIR)/poppy >> $(3).log 2>&1; \
+  status=$$?; grep -E '^ *([0-9]+ |chain|scan|testbench|  )' $(3).log; \
+  grep -q '^scan_shift: PASS' $(3).log && exit $$status; \
+  grep -q '^scan_shift: FAIL' $(3).log || echo 'scan_shift: FAIL (no result, see $(3).log)'; exit 1
+
+.PHONY: own-scan own-scan-selftest
+
+own-scan: $(OWN_NETLIST) $(OWN_CELL_MODELS)
+	@$(call own_scan_run,$(OWN_NETLIST),$(OWN_RESULTS)/ipred_scan_chains.tsv,$(OWN_LOGS)/scan)
+
+own-scan-selftest: $(OWN_CELL_MODELS)
+	@mkdir -p $(OWN_SELFTEST)
+	@if ( $(call own_scan_run,$(OWN_CASES)/scan_bad.v,$(OWN_CASES)/scan_bad_chains.tsv,$(OWN_SELFTEST)/scan) ) \
+	  > $(OWN_SELFTEST)/scan_result.log 2>&1; then \
+	  echo "selftest scan: FAIL, the bad input passed"; exit 1; \
+	elif grep -q '^scan_shift: FAIL' $(OWN_SELFTEST)/scan.log; then \
+	  echo "selftest scan: failed as expected ($$(grep '^scan_shift: FAIL' $(OWN_SELFTEST)/scan.log | tail -n 1))"; \
+	else \
+	  echo "selftest scan: FAIL, the bad input did not run, see $(OWN_SELFTEST)/scan.log"; exit 1; \
+	fi
