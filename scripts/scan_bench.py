@@ -99,24 +99,6 @@ def trace(netlist, connectivity, chain):
     return (flops, lockups, inversions % 2), None
 
 
-def timed_models(source):
-    """Copy the cell models with a 1 ns clock-to-output delay on every sequential cell.
-
-    Buffers and clock gates pass the clock in zero time but in different delta cycles, so without the delay a
-    flop clocked a few deltas late would capture its neighbour's new value instead of the old one.
-    """
-    text = layout_data.opened(source).read()
-    modules = re.split(r"(?=^module )", text, flags=re.M)
-    timed = 0
-    for index, module in enumerate(modules):
-        if re.search(r"^\s*reg\s", module, re.M):
-            modules[index], count = re.subn(r"^(\s*)assign\s+(?!#)", r"\1assign #1 ", module, flags=re.M)
-            timed += count > 0
-    if not timed:
-        raise layout_data.CheckError(f"{source}: no sequential cell model")
-    return "".join(modules), timed
-
-
 def modelled(paths):
     names = set()
     for path in paths:
@@ -266,7 +248,7 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    models, timed = timed_models(args.models)
+    models = layout_data.opened(args.models).read()
 
     # Taps and fill have no function, so they get empty models.
     known = modelled([args.models] + args.extra_models)
@@ -275,14 +257,14 @@ def main():
             models += f"module {cell};\nendmodule\n"
         else:
             raise layout_data.CheckError(f"no model for cell {cell}")
-    (out / "cells_timed.v").write_text(models)
+    (out / "cells.v").write_text(models)
     cycles = max(lengths) + EXTRA_CYCLES
     (out / "scan_tb.sv").write_text(testbench(netlist, lengths, inversions, cycles))
-    files = [str(Path(args.netlist).resolve()), str((out / "cells_timed.v").resolve())]
+    files = [str(Path(args.netlist).resolve()), str((out / "cells.v").resolve())]
     files += [str(Path(model).resolve()) for model in args.extra_models]
     files.append(str((out / "scan_tb.sv").resolve()))
     (out / "files.f").write_text("\n".join(files) + "\n")
-    print(f"testbench {out / 'scan_tb.sv'}: {len(lengths)} chains, {cycles} cycles, {timed} sequential models timed")
+    print(f"testbench {out / 'scan_tb.sv'}: {len(lengths)} chains, {cycles} cycles")
     return 0
 
 
