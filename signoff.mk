@@ -4,6 +4,7 @@
 #   make own-checks OWN_STAGE=3_5_place_dp  own checks only, on any stage
 #   make signoff-selftest                   each own check on its bad input, expecting a failure
 
+OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 SIGNOFF ?= signoff
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -43,7 +44,7 @@ include tools/signoff_tools.mk
 signoff:
 	@status=0; \
 	$(SIGNOFF) run signoff/ipred.toml --out build/signoff -j 2 || status=1; \
-	$(MAKE) --no-print-directory own-checks OWN_STAGE=6_final || status=1; \
+	$(OWN_MAKE) own-checks OWN_STAGE=6_final || status=1; \
 	exit $$status
 
 # Every check runs, and the target fails if any of them did.
@@ -51,7 +52,7 @@ own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check on $(OWN_STAGE)"; \
-	  $(MAKE) --no-print-directory own-$$check || failed="$$failed $$check"; \
+	  $(OWN_MAKE) own-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks on $(OWN_STAGE): FAIL ($$failed )"; exit 1; fi; \
 	echo "own checks on $(OWN_STAGE): PASS"
@@ -81,7 +82,7 @@ own-clock-tree:
 	@status=0; for stage in $(sort $(OWN_TREE_STAGES)); do \
 	  mkdir -p $(OWN_DIR)/$$stage; \
 	  echo "-- $$stage"; \
-	  $(MAKE) --no-print-directory $(OWN_RESULTS)/$$stage.def || { status=1; continue; }; \
+	  $(OWN_MAKE) $(OWN_RESULTS)/$$stage.def || { status=1; continue; }; \
 	  CHECK_DEF=$(OWN_RESULTS)/$$stage.def CHECK_SDC=constraints/ipred_func.sdc \
 	    CHECK_SPEF=$$(ls $(OWN_RESULTS)/$$stage.spef 2>/dev/null) CHECK_CORNERS="$(OWN_CORNERS)" \
 	    $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl > $(OWN_DIR)/$$stage/clock_tree.log 2>&1; \
