@@ -68,7 +68,7 @@ foreach corner $corners {
     if {$slew > $limit} {
       dict incr over $clock
       if {$over_total < 10} {
-        lappend failures [format "%s at %s: %.1f ps over the %s ps limit" [get_full_name $pin] $corner $slew $limit]
+        lappend failures [format "%s at %s: slew %.1f ps, limit %s ps" [get_full_name $pin] $corner $slew $limit]
       }
       incr over_total
     }
