@@ -1,7 +1,7 @@
 # Insertion delay and skew of each clock at each corner, every register clocked, every clock root buffered
 #   CHECK_DEF=... CHECK_SDC=constraints/ipred_func.sdc CHECK_SPEF= CHECK_CORNERS="slow fast typical" \
 #   openroad -no_splash -exit scripts/check_clock_tree.tcl
-# The specification sets no bound on skew or insertion delay, so these are reported and not checked.
+# Skew and insertion delay have no bound to hold them to, so they are reported only.
 
 set ::env(CHECK_NAME) clock_tree
 source [file join [file dirname [info script]] clock_setup.tcl]

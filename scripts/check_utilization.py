@@ -33,7 +33,7 @@ def figures(design, masters, sites):
         "cell_area": areas["cells"],
         "physical_area": areas["physical"],
         "macro_area": areas["macros"],
-        # The specification counts cells, taps and SRAMs against the whole core.
+        # Cells, taps and SRAMs over the whole core, the measure the outline was sized by
         "utilization": (areas["cells"] + areas["physical"] + areas["macros"]) / core_area,
         "cell_utilization": areas["cells"] / (core_area - areas["macros"]),
         "unplaced": unplaced,
