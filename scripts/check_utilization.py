@@ -11,7 +11,7 @@ CHECK = "utilization"
 def figures(design, masters, sites):
     core = design.core(sites)
     width, height = core[2] - core[0], core[3] - core[1]
-    areas = {"cells": 0.0, "physical": 0.0, "macros": 0.0}
+    areas = {"cells": 0.0, "taps": 0.0, "fill": 0.0, "macros": 0.0}
     unplaced = []
     for component in design.components.values():
         master = masters.get(component.master)
@@ -19,7 +19,14 @@ def figures(design, masters, sites):
             raise layout_data.CheckError(f"{design.path}: master {component.master} is in no LEF")
         if component.x is None:
             unplaced.append(component.name)
-        kind = "macros" if master.is_block else "physical" if master.is_physical else "cells"
+        if master.is_block:
+            kind = "macros"
+        elif master.kind == "CORE SPACER":
+            kind = "fill"
+        elif master.is_physical:
+            kind = "taps"
+        else:
+            kind = "cells"
         areas[kind] += master.width * master.height
     if areas["cells"] == 0 or areas["macros"] == 0:
         raise layout_data.CheckError(f"{design.path}: no standard cells or no macros")
@@ -31,10 +38,11 @@ def figures(design, masters, sites):
         "aspect": width / height,
         "core_area": core_area,
         "cell_area": areas["cells"],
-        "physical_area": areas["physical"],
+        "tap_area": areas["taps"],
+        "fill_area": areas["fill"],
         "macro_area": areas["macros"],
         # Cells, taps and SRAMs over the whole core, the measure the outline was sized by
-        "utilization": (areas["cells"] + areas["physical"] + areas["macros"]) / core_area,
+        "utilization": (areas["cells"] + areas["taps"] + areas["macros"]) / core_area,
         "cell_utilization": areas["cells"] / (core_area - areas["macros"]),
         "unplaced": unplaced,
     }
@@ -62,7 +70,8 @@ def main():
         ("aspect, width / height", "aspect", "{:.4f}"),
         ("core area (um2)", "core_area", "{:.1f}"),
         ("standard cells (um2)", "cell_area", "{:.1f}"),
-        ("taps and fill (um2)", "physical_area", "{:.1f}"),
+        ("taps (um2)", "tap_area", "{:.1f}"),
+        ("fill and decaps (um2)", "fill_area", "{:.1f}"),
         ("macros (um2)", "macro_area", "{:.1f}"),
         ("cells, taps and macros / core", "utilization", "{:.2%}"),
         ("cells / (core - macros)", "cell_utilization", "{:.2%}"),
