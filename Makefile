@@ -8,6 +8,7 @@ CI_DIR := build/ci
 
 include tools/tools.mk
 include tools/flow.mk
+include signoff.mk
 
 .PHONY: all cases cases-check bench ci ci-layout placed-checks early signoff
 
@@ -43,4 +44,4 @@ ci-layout:
 	$(MAKE) --no-print-directory early
 
 # Everything CI runs on a landing
-ci: cases-check bench ci-layout
+ci: cases-check signoff-selftest bench ci-layout
