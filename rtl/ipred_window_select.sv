@@ -2,8 +2,8 @@
 // every lane the operands of its samples. A beat's segment starts and
 // fractions are worked out one cycle ahead in the position stage, straight
 // from edge_param for a block's first beat, so that the window cycle holds
-// nothing but the clamp and the segment shift. The lane operand register then
-// takes one sample of each lane a cycle from the window register, as taps and
+// nothing but the clamp and the segment shift. Each lane's operand register
+// then takes one of its samples a cycle from the window register, as taps and
 // tap differences in P and Q order. Beats enter the window register only while
 // the output queue has room for every beat in flight.
 module ipred_window_select
@@ -35,7 +35,7 @@ module ipred_window_select
   input  logic         beat_sent,
   output logic         idle,
 
-  // Lane operands: one sample of each lane a cycle
+  // Lane operands of the next cycle: one sample of each lane
   output logic                                   lane_valid,
   output logic [SAMPLE_BITS-1:0]                 lane_sample,
   output logic [LANES-1:0][9:0]                  p_base,
@@ -168,13 +168,90 @@ module ipred_window_select
     split_position = {start[11:0], fraction};
   endfunction
 
-  function automatic logic signed [17:0] step_times(input logic signed [10:0] step,
-                                               input logic signed [7:0] factor);
-    logic signed [17:0] wide_step;
-    logic signed [17:0] wide_factor;
-    wide_step   = 18'(step);
-    wide_factor = 18'(factor);
-    step_times  = wide_step * wide_factor;
+  // Odd multiples of both steps, by mode and delta
+  typedef struct packed {
+    logic signed [13:0] above_3;
+    logic signed [13:0] above_5;
+    logic signed [13:0] above_7;
+    logic signed [13:0] left_3;
+    logic signed [13:0] left_5;
+    logic signed [13:0] left_7;
+  } multiple_t;
+
+  function automatic logic [127:0][$bits(multiple_t)-1:0] multiple_table();
+    for (int code = 0; code < 128; code++) begin
+      angle_t    angle;
+      multiple_t multiple;
+      angle            = decode_angle(4'(code >> 3), 3'(code));
+      multiple.above_3 = 14'(angle.step_above * 3);
+      multiple.above_5 = 14'(angle.step_above * 5);
+      multiple.above_7 = 14'(angle.step_above * 7);
+      multiple.left_3  = 14'(angle.step_left * 3);
+      multiple.left_5  = 14'(angle.step_left * 5);
+      multiple.left_7  = 14'(angle.step_left * 7);
+      multiple_table[code] = multiple;
+    end
+  endfunction
+
+  localparam logic [127:0][$bits(multiple_t)-1:0] MULTIPLES = multiple_table();
+
+  // Step times a factor from 1 to 7
+  function automatic logic signed [17:0] step_multiple(input logic signed [10:0] step,
+                                                       input logic signed [13:0] times_3,
+                                                       input logic signed [13:0] times_5,
+                                                       input logic signed [13:0] times_7,
+                                                       input logic [2:0]         factor);
+    case (factor)
+      3'd1:    step_multiple = 18'(step);
+      3'd2:    step_multiple = 18'(step) <<< 1;
+      3'd3:    step_multiple = 18'(times_3);
+      3'd4:    step_multiple = 18'(step) <<< 2;
+      3'd5:    step_multiple = 18'(times_5);
+      3'd6:    step_multiple = 18'(times_3) <<< 1;
+      3'd7:    step_multiple = 18'(times_7);
+      default: step_multiple = '0;
+    endcase
+  endfunction
+
+  // Step times a factor from 0 to 6, less 3
+  function automatic logic signed [17:0] step_offset(input logic signed [10:0] step,
+                                                     input logic signed [13:0] times_3,
+                                                     input logic [2:0]         factor);
+    case (factor)
+      3'd0:    step_offset = -18'(times_3);
+      3'd1:    step_offset = -(18'(step) <<< 1);
+      3'd2:    step_offset = -18'(step);
+      3'd4:    step_offset = 18'(step);
+      3'd5:    step_offset = 18'(step) <<< 1;
+      3'd6:    step_offset = 18'(times_3);
+      default: step_offset = '0;
+    endcase
+  endfunction
+
+  // Position sums with a prefix carry network
+  function automatic logic [17:0] position_add(input logic [17:0] first, input logic [17:0] second);
+    logic [18:0] generate_bits;
+    logic [18:0] propagate_bits;
+    logic [18:0] group_generate;
+    logic [18:0] group_propagate;
+    generate_bits   = {first & second, 1'b0};
+    propagate_bits  = {first ^ second, 1'b0};
+    group_generate  = generate_bits;
+    group_propagate = propagate_bits;
+    for (int span = 1; span <= 18; span = span * 2) begin
+      group_generate  = group_generate | (group_propagate & (group_generate << span));
+      group_propagate = group_propagate & (group_propagate << span);
+    end
+    position_add = propagate_bits[18:1] ^ group_generate[17:0];
+  endfunction
+
+  function automatic logic [17:0] position_add3(input logic [17:0] first, input logic [17:0] second,
+                                                input logic [17:0] third);
+    logic [17:0] sum_bits;
+    logic [17:0] carry_bits;
+    sum_bits      = first ^ second ^ third;
+    carry_bits    = ((first & second) | (first & third) | (second & third)) << 1;
+    position_add3 = position_add(sum_bits, carry_bits);
   endfunction
 
   function automatic logic [4:0] smooth_fraction(input logic [5:0] index, input logic [2:0] size_log);
@@ -251,42 +328,56 @@ module ipred_window_select
     end
   end
 
-  // First beat of an arriving block
+  // First beat of an arriving block. The multiples of both steps come from
+  // the table, so that every position is one carry-save row and a prefix sum
+  // behind the lookup.
   angle_t             first_angle;
+  multiple_t          first_multiple;
   logic [3:0]         first_bx;
-  logic signed [17:0] first_offset;
-  logic signed [17:0] first_row_base [4];
-  logic signed [17:0] first_col_base [4];
-  logic signed [17:0] first_col_init [4];
+  logic [17:0]        first_offset;
+  logic [17:0]        first_width;
+  logic [17:0]        first_constant;
+  logic signed [17:0] first_row_base  [4];
+  logic signed [17:0] first_row_ahead [4];
+  logic signed [17:0] first_col_init  [4];
+  logic signed [17:0] first_col_base  [4];
+  logic signed [17:0] first_col_ahead [4];
   logic [16:0]        first_above [4];
   logic [16:0]        first_left  [4];
   logic [7:0]         first_high;
   logic [7:0]         first_size;
 
-  assign first_angle  = ANGLES[{edge_param.mode, edge_param.delta}];
-  assign first_bx     = 4'((5'd1 << edge_param.wlog) - 5'd1);
-  assign first_offset = edge_param.upsampled ? 18'sd320 : 18'sd640;
-  assign first_size   = (8'd4 << edge_param.wlog) + (8'd4 << edge_param.hlog);
-  assign first_high   = edge_param.upsampled ? 8'((first_size << 1) + 8'd8) : first_size + 8'd9;
+  assign first_angle    = ANGLES[{edge_param.mode, edge_param.delta}];
+  assign first_multiple = MULTIPLES[{edge_param.mode, edge_param.delta}];
+  assign first_bx       = 4'((5'd1 << edge_param.wlog) - 5'd1);
+  assign first_offset   = edge_param.upsampled ? 18'd320 : 18'd640;
+  assign first_constant = {6'd0, first_bx, 8'd0} + first_offset;
+  assign first_width    = 18'(first_angle.step_left) <<< (edge_param.wlog + 3'd2);
+  assign first_size     = (8'd4 << edge_param.wlog) + (8'd4 << edge_param.hlog);
+  assign first_high     = edge_param.upsampled ? 8'((first_size << 1) + 8'd8) : first_size + 8'd9;
 
-  // Column 4*bx+j of the first beat has the factor w-3+j+k. It is split as
-  // w + (j+k-3) to keep the multiply shallow on this path.
+  // Row r of the first beat has the factor r+1+k. Column 4*bx+j has w-3+j+k,
+  // taken as w plus a multiple from -3 to 3.
   always_comb begin
     for (int row = 0; row < 4; row++) begin
-      first_row_base[row] = step_times(first_angle.step_above,
-                                       8'(row + 1) + 8'(edge_param.line));
-      first_above[row]    = split_position(first_row_base[row]
-                                                + signed'(18'({first_bx, 8'd0}))
-                                                + first_offset, edge_param.upsampled);
+      first_row_base[row]  = step_multiple(first_angle.step_above, first_multiple.above_3,
+                                           first_multiple.above_5, first_multiple.above_7,
+                                           3'(row + 1) + 3'(edge_param.line));
+      first_row_ahead[row] = position_add(first_row_base[row], 18'(first_angle.step_above) <<< 2);
+      first_above[row]     = split_position(position_add(first_row_base[row], first_constant),
+                                            edge_param.upsampled);
     end
     for (int col = 0; col < 4; col++) begin
-      first_col_init[col] = step_times(first_angle.step_left,
-                                       8'(col + 1) + 8'(edge_param.line));
-      first_col_base[col] = (18'(first_angle.step_left) <<< (edge_param.wlog + 3'd2))
-                                 + step_times(first_angle.step_left,
-                                         8'(col) + 8'(edge_param.line) - 8'sd3);
-      first_left[col]     = split_position(first_col_base[col] + first_offset,
-                                                edge_param.upsampled);
+      logic signed [17:0] part;
+      part                 = step_offset(first_angle.step_left, first_multiple.left_3,
+                                         3'(col) + 3'(edge_param.line));
+      first_col_init[col]  = step_multiple(first_angle.step_left, first_multiple.left_3,
+                                           first_multiple.left_5, first_multiple.left_7,
+                                           3'(col + 1) + 3'(edge_param.line));
+      first_col_base[col]  = position_add3(first_width, part, 18'd0);
+      first_col_ahead[col] = position_add3(first_width, part, 18'(first_angle.step_left) <<< 2);
+      first_left[col]      = split_position(position_add3(first_width, part, first_offset),
+                                            edge_param.upsampled);
     end
   end
 
@@ -311,12 +402,17 @@ module ipred_window_select
     edge_high <= first_high;
   end
 
-  // Next beat: bases step by four rows or columns, or restart
-  logic signed [17:0] row_base [4];
-  logic signed [17:0] col_base [4];
-  logic signed [17:0] row_next [4];
-  logic signed [17:0] col_next [4];
-  logic signed [17:0] next_offset;
+  // Next beat: bases step by four rows or columns, or restart. The stepped
+  // bases are kept beside the bases, a beat ahead.
+  logic signed [17:0] row_base  [4];
+  logic signed [17:0] col_base  [4];
+  logic signed [17:0] row_ahead [4];
+  logic signed [17:0] col_ahead [4];
+  logic signed [17:0] row_next  [4];
+  logic signed [17:0] col_next  [4];
+  logic signed [17:0] row_next_ahead [4];
+  logic signed [17:0] col_next_ahead [4];
+  logic [17:0]        next_offset;
   logic [16:0]        next_above [4];
   logic [16:0]        next_left  [4];
   logic [3:0]         pos_bx;
@@ -325,32 +421,32 @@ module ipred_window_select
   logic [17:0]        near_row;
 
   assign {pos_last, next_by, next_bx} = beat_next(rf_param.wlog, rf_param.hlog, pos_bx, pos_by);
-  assign next_offset = rf_param.upsampled ? 18'sd320 : 18'sd640;
+  assign next_offset = rf_param.upsampled ? 18'd320 : 18'd640;
 
   always_comb begin
     for (int row = 0; row < 4; row++) begin
       if (next_by == 4'd0) begin
         row_next[row] = row_init[row];
       end else if (next_by != pos_by) begin
-        row_next[row] = row_base[row] + (18'(angle.step_above) <<< 2);
+        row_next[row] = row_ahead[row];
       end else begin
         row_next[row] = row_base[row];
       end
-      next_above[row] = split_position(row_next[row]
-                                            + signed'(18'({next_bx, 8'd0}))
-                                            + next_offset, rf_param.upsampled);
+      row_next_ahead[row] = position_add(row_next[row], 18'(angle.step_above) <<< 2);
+      next_above[row]     = split_position(position_add3(row_next[row], {6'd0, next_bx, 8'd0}, next_offset),
+                                           rf_param.upsampled);
     end
     for (int col = 0; col < 4; col++) begin
       if (next_bx == 4'd0) begin
         col_next[col] = col_init[col];
       end else if (next_bx != pos_bx) begin
-        col_next[col] = col_base[col] + (18'(angle.step_left) <<< 2);
+        col_next[col] = col_ahead[col];
       end else begin
         col_next[col] = col_base[col];
       end
-      next_left[col] = split_position(col_next[col]
-                                           + signed'(18'({next_by, 8'd0}))
-                                           + next_offset, rf_param.upsampled);
+      col_next_ahead[col] = position_add(col_next[col], 18'(angle.step_left) <<< 2);
+      next_left[col]      = split_position(position_add3(col_next[col], {6'd0, next_by, 8'd0}, next_offset),
+                                           rf_param.upsampled);
     end
   end
 
@@ -374,8 +470,10 @@ module ipred_window_select
       pos_by   <= 4'd0;
       near_col <= near_select(first_bx, edge_param.upsampled);
       near_row <= near_select(4'd0, edge_param.upsampled);
-      row_base <= first_row_base;
-      col_base <= first_col_base;
+      row_base  <= first_row_base;
+      col_base  <= first_col_base;
+      row_ahead <= first_row_ahead;
+      col_ahead <= first_col_ahead;
       for (int row = 0; row < 4; row++) begin
         {above_start[row], above_fraction[row]} <= first_above[row];
         {left_start[row], left_fraction[row]}   <= first_left[row];
@@ -385,8 +483,10 @@ module ipred_window_select
       pos_by   <= next_by;
       near_col <= near_select(next_bx, rf_param.upsampled);
       near_row <= near_select(next_by, rf_param.upsampled);
-      row_base <= row_next;
-      col_base <= col_next;
+      row_base  <= row_next;
+      col_base  <= col_next;
+      row_ahead <= row_next_ahead;
+      col_ahead <= col_next_ahead;
       for (int row = 0; row < 4; row++) begin
         {above_start[row], above_fraction[row]} <= next_above[row];
         {left_start[row], left_fraction[row]}   <= next_left[row];
@@ -733,43 +833,27 @@ module ipred_window_select
     ac <= ac_data;
   end
 
-  // Lane operand register. It takes each lane's sample of this cycle one
-  // cycle after the window register, so that the wire across the slice array
-  // has a stage of its own, and on the way orders the taps as P and Q and
-  // forms their differences. Each lane has its own copy of the sample count
-  // to keep the select nets short.
+  // Lane operands. Each lane registers its sample of this cycle one cycle
+  // after the window register, at its own end of the wire across the slice
+  // array. On the way the taps are ordered as P and Q and differenced. Each
+  // lane has its own copy of the sample count to keep the select nets short.
   logic [LANES-1:0][SAMPLE_BITS-1:0] pick;
+
+  assign lane_valid  = win_valid;
+  assign lane_sample = sample;
+  assign paeth       = paeth_window;
+  assign bit10       = bit10_window;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lane_valid  <= 1'b0;
-      lane_sample <= '0;
-      pick        <= '0;
-    end else begin
-      lane_valid  <= win_valid;
-      lane_sample <= sample;
-      if (issue) begin
-        pick <= '0;
-      end else if (win_valid) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          pick[lane] <= (pick[lane] == SAMPLE_BITS'(SAMPLES - 1)) ? '0 : pick[lane] + 1'b1;
-        end
+      pick <= '0;
+    end else if (issue) begin
+      pick <= '0;
+    end else if (win_valid) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        pick[lane] <= (pick[lane] == SAMPLE_BITS'(SAMPLES - 1)) ? '0 : pick[lane] + 1'b1;
       end
     end
-  end
-
-  logic operand_clk;
-
-  ipred_clock_gate u_operand_gate (
-    .clk     (clk),
-    .enable  (win_valid | rst),
-    .scan_en (scan_en),
-    .gclk    (operand_clk)
-  );
-
-  always_ff @(posedge operand_clk) begin
-    paeth <= paeth_window;
-    bit10 <= bit10_window;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -817,17 +901,15 @@ module ipred_window_select
 
     assign value_next = cfl ? sample_ac[pick[lane]] : 15'(signed'(sample_difference(near, corner)));
 
-    always_ff @(posedge operand_clk) begin
-      p_base[lane] <= p_taps[0];
-      p_step[lane] <= sample_difference(p_taps[1], p_taps[0]);
-      p_frac[lane] <= use_above ? above_frac[ROW] : col_fractions[pick[lane]];
-      q_base[lane] <= q_taps[0];
-      q_step[lane] <= sample_difference(q_taps[1], q_taps[0]);
-      q_frac[lane] <= use_above ? col_fractions[pick[lane]] : above_frac[ROW];
-      value[lane]  <= value_next;
-      scale[lane]  <= by_col ? col_scales[pick[lane]] : offset_row[ROW];
-      weight[lane] <= blend_by_col ? col_weights[pick[lane]] : blend_row[ROW];
-    end
+    assign p_base[lane] = p_taps[0];
+    assign p_step[lane] = sample_difference(p_taps[1], p_taps[0]);
+    assign p_frac[lane] = use_above ? above_frac[ROW] : col_fractions[pick[lane]];
+    assign q_base[lane] = q_taps[0];
+    assign q_step[lane] = sample_difference(q_taps[1], q_taps[0]);
+    assign q_frac[lane] = use_above ? col_fractions[pick[lane]] : above_frac[ROW];
+    assign value[lane]  = value_next;
+    assign scale[lane]  = by_col ? col_scales[pick[lane]] : offset_row[ROW];
+    assign weight[lane] = blend_by_col ? col_weights[pick[lane]] : blend_row[ROW];
   end
 
 endmodule
