@@ -1,8 +1,7 @@
 // Prediction lane: computes its S samples of each beat, one a cycle, from the
-// operands that the window select has already ordered and differenced. The
-// operand register takes them at the end of the wire across the slice array.
-// Stage 1 interpolates P and Q as p0 + (((p1 - p0) * f + 16) >>> 5), decides
-// PAETH and forms the offset product. Stage 2 adds the offset to P and shifts Q - P by
+// operands that the window select has already ordered and differenced. Stage 1
+// interpolates P and Q as p0 + (((p1 - p0) * f + 16) >>> 5), decides PAETH and
+// forms the offset product. Stage 2 adds the offset to P and shifts Q - P by
 // the blend weight's two powers of two, and stage 3 adds those to 64 * P,
 // clips and picks the result.
 module ipred_lane #(
@@ -14,7 +13,7 @@ module ipred_lane #(
   input  logic                   rst,
   input  logic                   scan_en,
 
-  // Operands of the next cycle's sample
+  // Operands of this cycle's sample
   input  logic                   in_valid,
   input  logic [SAMPLE_BITS-1:0] in_sample,
   input  logic [9:0]             p_base,
@@ -34,43 +33,6 @@ module ipred_lane #(
   output logic [SAMPLE_BITS-1:0] out_sample,
   output logic [9:0]             out_data
 );
-
-  // Operand register, in the lane's own column so that the stages below stay local
-  logic                   valid_0;
-  logic [SAMPLE_BITS-1:0] sample_0;
-  logic [9:0]             p_base_0;
-  logic signed [10:0]     p_step_0;
-  logic [4:0]             p_frac_0;
-  logic [9:0]             q_base_0;
-  logic signed [10:0]     q_step_0;
-  logic [4:0]             q_frac_0;
-  logic signed [14:0]     value_0;
-  logic signed [6:0]      scale_0;
-  logic [6:0]             weight_0;
-  logic                   paeth_0;
-  logic                   bit10_0;
-  logic                   operand_clk;
-
-  ipred_clock_gate u_operand_gate (
-    .clk     (clk),
-    .enable  (in_valid | rst),
-    .scan_en (scan_en),
-    .gclk    (operand_clk)
-  );
-
-  always_ff @(posedge operand_clk) begin
-    p_base_0 <= p_base;
-    p_step_0 <= p_step;
-    p_frac_0 <= p_frac;
-    q_base_0 <= q_base;
-    q_step_0 <= q_step;
-    q_frac_0 <= q_frac;
-    value_0  <= value;
-    scale_0  <= scale;
-    weight_0 <= weight;
-    paeth_0  <= paeth;
-    bit10_0  <= bit10;
-  end
 
   // Synthesis builds a sum as a ripple chain wherever its own estimate leaves
   // time, and the wires around the slice columns take that time in layout. So
@@ -142,8 +104,8 @@ module ipred_lane #(
   logic [9:0] p_interp;
   logic [9:0] q_interp;
 
-  assign p_interp = interpolate(p_base_0, p_step_0, p_frac_0);
-  assign q_interp = interpolate(q_base_0, q_step_0, q_frac_0);
+  assign p_interp = interpolate(p_base, p_step, p_frac);
+  assign q_interp = interpolate(q_base, q_step, q_frac);
 
   // PAETH on the steps x = C - A[c] and y = C - L[r]. Its fractions are zero,
   // so that P is A[c] and Q is L[r], and its offset is C - A[c]. It then takes
@@ -162,10 +124,10 @@ module ipred_lane #(
   logic        left_nearest;
   logic        above_nearest;
 
-  assign x_step        = 13'(p_step_0);
-  assign y_step        = 13'(q_step_0);
-  assign x_zero        = (p_step_0 == 11'sd0);
-  assign y_zero        = (q_step_0 == 11'sd0);
+  assign x_step        = 13'(p_step);
+  assign y_step        = 13'(q_step);
+  assign x_zero        = (p_step == 11'sd0);
+  assign y_zero        = (q_step == 11'sd0);
   assign step_sum      = sum_sign_zero(x_step, y_step, 1'b0);
   assign step_diff     = sum_sign_zero(x_step, ~y_step, 1'b1);
   assign above_twice   = sum_sign_zero(x_step << 1, y_step, 1'b0);
@@ -189,10 +151,10 @@ module ipred_lane #(
 
   always_comb begin
     for (int bit_index = 0; bit_index < 6; bit_index++) begin
-      offset_rows[bit_index] = scale_0[bit_index] ? (SUM_BITS'(value_0) << bit_index) : '0;
+      offset_rows[bit_index] = scale[bit_index] ? (SUM_BITS'(value) << bit_index) : '0;
     end
-    offset_rows[6] = scale_0[6] ? ~(SUM_BITS'(value_0) << 6) : '0;
-    offset_rows[7] = SUM_BITS'({1'b1, 4'd0, scale_0[6]});
+    offset_rows[6] = scale[6] ? ~(SUM_BITS'(value) << 6) : '0;
+    offset_rows[7] = SUM_BITS'({1'b1, 4'd0, scale[6]});
   end
 
   assign offset_low      = compress(offset_rows[0], offset_rows[1], offset_rows[2]);
@@ -209,7 +171,7 @@ module ipred_lane #(
   always_comb begin
     weight_high = '0;
     for (int bit_index = 0; bit_index < 7; bit_index++) begin
-      if (weight_0[bit_index]) begin
+      if (weight[bit_index]) begin
         weight_high = 7'(1) << bit_index;
       end
     end
@@ -231,7 +193,7 @@ module ipred_lane #(
 
   ipred_clock_gate u_value_gate (
     .clk     (clk),
-    .enable  (valid_0 | rst),
+    .enable  (in_valid | rst),
     .scan_en (scan_en),
     .gclk    (value_clk)
   );
@@ -242,16 +204,16 @@ module ipred_lane #(
     offset_sum   <= offset_last[0][20:6];
     offset_carry <= offset_last[1][20:6];
     offset_round <= offset_low_bits[6];
-    if (paeth_0) begin
+    if (paeth) begin
       blend_high   <= {left_nearest, 6'd0};
       blend_low    <= 7'd0;
       add_offset_1 <= !left_nearest && !above_nearest;
     end else begin
       blend_high   <= weight_high;
-      blend_low    <= weight_0 & ~weight_high;
-      add_offset_1 <= (weight_0 == 7'd0);
+      blend_low    <= weight & ~weight_high;
+      add_offset_1 <= (weight == 7'd0);
     end
-    bit10_1      <= bit10_0;
+    bit10_1      <= bit10;
   end
 
   // Blend as (64 * P + (Q - P) * wb + 32) >> 6, with wb split into its two
@@ -347,21 +309,17 @@ module ipred_lane #(
   // Valids
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_0    <= 1'b0;
       valid_1    <= 1'b0;
       valid_2    <= 1'b0;
       out_valid  <= 1'b0;
-      sample_0   <= '0;
       sample_1   <= '0;
       sample_2   <= '0;
       out_sample <= '0;
     end else begin
-      valid_0    <= in_valid;
-      valid_1    <= valid_0;
+      valid_1    <= in_valid;
       valid_2    <= valid_1;
       out_valid  <= valid_2;
-      sample_0   <= in_sample;
-      sample_1   <= sample_0;
+      sample_1   <= in_sample;
       sample_2   <= sample_1;
       out_sample <= sample_2;
     end

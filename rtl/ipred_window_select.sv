@@ -2,8 +2,8 @@
 // every lane the operands of its samples. A beat's segment starts and
 // fractions are worked out one cycle ahead in the position stage, straight
 // from edge_param for a block's first beat, so that the window cycle holds
-// nothing but the clamp and the segment shift. Each lane's operand register
-// then takes one of its samples a cycle from the window register, as taps and
+// nothing but the clamp and the segment shift. The lane operand register then
+// takes one sample of each lane a cycle from the window register, as taps and
 // tap differences in P and Q order. Beats enter the window register only while
 // the output queue has room for every beat in flight.
 module ipred_window_select
@@ -35,7 +35,7 @@ module ipred_window_select
   input  logic         beat_sent,
   output logic         idle,
 
-  // Lane operands of the next cycle: one sample of each lane
+  // Lane operands: one sample of each lane a cycle
   output logic                                   lane_valid,
   output logic [SAMPLE_BITS-1:0]                 lane_sample,
   output logic [LANES-1:0][9:0]                  p_base,
@@ -833,27 +833,43 @@ module ipred_window_select
     ac <= ac_data;
   end
 
-  // Lane operands. Each lane registers its sample of this cycle one cycle
-  // after the window register, at its own end of the wire across the slice
-  // array. On the way the taps are ordered as P and Q and differenced. Each
-  // lane has its own copy of the sample count to keep the select nets short.
+  // Lane operand register. It takes each lane's sample of this cycle one
+  // cycle after the window register, so that the wire across the slice array
+  // has a stage of its own, and on the way orders the taps as P and Q and
+  // forms their differences. Each lane has its own copy of the sample count
+  // to keep the select nets short.
   logic [LANES-1:0][SAMPLE_BITS-1:0] pick;
-
-  assign lane_valid  = win_valid;
-  assign lane_sample = sample;
-  assign paeth       = paeth_window;
-  assign bit10       = bit10_window;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pick <= '0;
-    end else if (issue) begin
-      pick <= '0;
-    end else if (win_valid) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        pick[lane] <= (pick[lane] == SAMPLE_BITS'(SAMPLES - 1)) ? '0 : pick[lane] + 1'b1;
+      lane_valid  <= 1'b0;
+      lane_sample <= '0;
+      pick        <= '0;
+    end else begin
+      lane_valid  <= win_valid;
+      lane_sample <= sample;
+      if (issue) begin
+        pick <= '0;
+      end else if (win_valid) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          pick[lane] <= (pick[lane] == SAMPLE_BITS'(SAMPLES - 1)) ? '0 : pick[lane] + 1'b1;
+        end
       end
     end
+  end
+
+  logic operand_clk;
+
+  ipred_clock_gate u_operand_gate (
+    .clk     (clk),
+    .enable  (win_valid | rst),
+    .scan_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    paeth <= paeth_window;
+    bit10 <= bit10_window;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -901,15 +917,17 @@ module ipred_window_select
 
     assign value_next = cfl ? sample_ac[pick[lane]] : 15'(signed'(sample_difference(near, corner)));
 
-    assign p_base[lane] = p_taps[0];
-    assign p_step[lane] = sample_difference(p_taps[1], p_taps[0]);
-    assign p_frac[lane] = use_above ? above_frac[ROW] : col_fractions[pick[lane]];
-    assign q_base[lane] = q_taps[0];
-    assign q_step[lane] = sample_difference(q_taps[1], q_taps[0]);
-    assign q_frac[lane] = use_above ? col_fractions[pick[lane]] : above_frac[ROW];
-    assign value[lane]  = value_next;
-    assign scale[lane]  = by_col ? col_scales[pick[lane]] : offset_row[ROW];
-    assign weight[lane] = blend_by_col ? col_weights[pick[lane]] : blend_row[ROW];
+    always_ff @(posedge operand_clk) begin
+      p_base[lane] <= p_taps[0];
+      p_step[lane] <= sample_difference(p_taps[1], p_taps[0]);
+      p_frac[lane] <= use_above ? above_frac[ROW] : col_fractions[pick[lane]];
+      q_base[lane] <= q_taps[0];
+      q_step[lane] <= sample_difference(q_taps[1], q_taps[0]);
+      q_frac[lane] <= use_above ? col_fractions[pick[lane]] : above_frac[ROW];
+      value[lane]  <= value_next;
+      scale[lane]  <= by_col ? col_scales[pick[lane]] : offset_row[ROW];
+      weight[lane] <= blend_by_col ? col_weights[pick[lane]] : blend_row[ROW];
+    end
   end
 
 endmodule
