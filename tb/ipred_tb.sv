@@ -58,6 +58,11 @@ module ipred_tb;
   // an input driven exactly at the edge would be taken one cycle early.
   localparam realtime DRIVE_DELAY = 0.05;
 
+  // Test threads resume a little after each clk edge, once the port models
+  // have sampled it and updated the expected values. Resuming at the edge
+  // itself leaves the order of the two up to the simulator.
+  localparam realtime SETTLE_DELAY = 0.02;
+
   // Ports
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -197,6 +202,8 @@ module ipred_tb;
   int wb_ptr = 0;
   int wb_end = 0;
   int desc_since_rst = 0;
+  int desc_transfers = 0;
+  int offer_mark = 0;
   int desc_cur_blk = -1;
   int present_blk = -1;
   int last_progress = 0;
@@ -224,6 +231,7 @@ module ipred_tb;
   logic [27:0] exp_pending = CFG_DEFAULT;
   bit pending_valid = 1'b0;
   logic [27:0] last_commit = CFG_DEFAULT;
+  bit host_released = 1'b1;
 
   // Stream control
   bit stream_done = 1'b1;
@@ -623,7 +631,7 @@ module ipred_tb;
   // Expected error flags; an event close to an hresetn may or may not survive it
   function automatic void note_error_event(input int bit_index);
     exp_err[bit_index] = 1'b1;
-    err_unsure[bit_index] = 1'b0;
+    err_unsure[bit_index] = !host_released;
     err_event_cycle[bit_index] = cycle;
   endfunction
 
@@ -719,6 +727,11 @@ module ipred_tb;
     return reconstruct(got_data[p], mem[pred_rec[p] + 1][159:0], blk_config[wb_blk[n]][0]);
   endfunction
 
+  task automatic clk_tick();
+    @(posedge clk);
+    #(SETTLE_DELAY);
+  endtask
+
   // Port models of the neighbours, all sampled on the same clk edge
   always @(posedge clk) begin : port_models
     int b;
@@ -749,6 +762,7 @@ module ipred_tb;
     // descriptor port
     if (rst_n && desc_valid && desc_ready) begin
       desc_since_rst++;
+      desc_transfers++;
       last_progress = cycle;
       if (desc_cur_blk >= 0) begin
         take_block(desc_cur_blk);
@@ -1019,21 +1033,23 @@ module ipred_tb;
   // Descriptor source
   task automatic offer_desc(input logic [63:0] d, input int b, input bit on_edge);
     int waited;
+    int mark;
     if (!on_edge) begin
-      @(posedge clk);
+      clk_tick();
     end
+    mark = desc_transfers;
     desc_valid <= #(DRIVE_DELAY) 1'b1;
     desc_data <= #(DRIVE_DELAY) d;
     desc_cur_blk <= #(DRIVE_DELAY) b;
     waited = 0;
     forever begin
-      @(posedge clk);
+      clk_tick();
       if (stream_abort) begin
         desc_valid <= #(DRIVE_DELAY) 1'b0;
         desc_cur_blk <= #(DRIVE_DELAY) -1;
         return;
       end
-      if (rst_n && desc_ready) begin
+      if (desc_transfers != mark) begin
         desc_valid <= #(DRIVE_DELAY) 1'b0;
         desc_cur_blk <= #(DRIVE_DELAY) -1;
         return;
@@ -1078,7 +1094,7 @@ module ipred_tb;
         end
       end
       while (chance(rng_desc, desc_gap_pct)) begin
-        @(posedge clk);
+        clk_tick();
         on_edge = 1'b1;
       end
       offer_desc(blk_desc[b], b, on_edge);
@@ -1102,7 +1118,7 @@ module ipred_tb;
   task automatic wait_drain(input string what);
     int idle_since;
     forever begin
-      @(posedge clk);
+      clk_tick();
       if (pred_ptr == pred_end && wb_ptr == wb_end && stray_pending == 0 && !wb_valid) begin
         break;
       end
@@ -1152,8 +1168,6 @@ module ipred_tb;
   endtask
 
   // Resets
-  bit host_released = 1'b1;
-
   // Assert rst_n; the bench's reconstruction model is reset with it and the
   // case restarts. Transfers at the asserting edge still count, so the
   // bookkeeping is cleared one edge later.
@@ -1162,7 +1176,7 @@ module ipred_tb;
     rst_n <= #(DRIVE_DELAY) 1'b0;
     fork
       begin
-        @(posedge clk);
+        clk_tick();
         restart_case();
         desc_since_rst = 0;
         pending_valid = 1'b0;
@@ -1176,7 +1190,7 @@ module ipred_tb;
     int edges;
     edges = 0;
     forever begin
-      @(posedge clk);
+      clk_tick();
       edges++;
       if (edges >= 5) begin
         wb_garbage_in_reset = 1'b0;
@@ -1222,9 +1236,10 @@ module ipred_tb;
   // Offer a descriptor once the synchronized reset holds the port closed
   task automatic offer_during_reset(input logic [63:0] d, input int b);
     while (rst_low_edges < 4) begin
-      @(posedge clk);
+      clk_tick();
     end
     wait (stream_done);
+    offer_mark = desc_transfers;
     desc_valid <= #(DRIVE_DELAY) 1'b1;
     desc_data <= #(DRIVE_DELAY) d;
     desc_cur_blk <= #(DRIVE_DELAY) b;
@@ -1234,8 +1249,8 @@ module ipred_tb;
     int waited;
     waited = 0;
     forever begin
-      @(posedge clk);
-      if (rst_n && desc_valid && desc_ready) begin
+      clk_tick();
+      if (desc_transfers != offer_mark) begin
         desc_valid <= #(DRIVE_DELAY) 1'b0;
         desc_cur_blk <= #(DRIVE_DELAY) -1;
         return;
@@ -1251,7 +1266,7 @@ module ipred_tb;
   // the case restarts from its beginning
   task automatic core_reset_mid_traffic(input bit stray_after);
     realtime start;
-    @(posedge clk);
+    clk_tick();
     start = $realtime;
     core_reset_assert();
     wb_garbage_in_reset = 1'b1;
@@ -1313,7 +1328,7 @@ module ipred_tb;
 
   // Both resets from time zero
   task automatic power_up(input bit first_cycle_write);
-    repeat (12) @(posedge clk);
+    repeat (12) clk_tick();
     ahb_acquire();
     @(posedge hclk);
     hresetn <= #(DRIVE_DELAY) 1'b1;
@@ -1333,7 +1348,7 @@ module ipred_tb;
     if (!first_cycle_write && op_rdata[0] !== ID_VALUE) begin
       error($sformatf("ID read in the first cycle after hresetn is %08h", op_rdata[0]));
     end
-    @(posedge clk);
+    clk_tick();
     rst_n <= #(DRIVE_DELAY) 1'b1;
     exp_active = CFG_DEFAULT;
     last_commit = CFG_DEFAULT;
@@ -1465,7 +1480,7 @@ module ipred_tb;
     pause_before(2 * tile_blocks / 3);
     wait_drain("mixed10 before the idle commit");
     commit(tile2);
-    repeat (200) @(posedge clk);
+    repeat (200) clk_tick();
     expect_active(tile1, "commit while idle");
     resume_stream();
 
@@ -1603,7 +1618,7 @@ module ipred_tb;
     commit(cfg);
     poll_reg(REG_STATUS, 32'hFFFF_FFFF, (32'd1 << STATUS_IDLE) | (32'd1 << STATUS_PENDING),
              "STATUS with a commit pending");
-    repeat (100) @(posedge clk);
+    repeat (100) clk_tick();
     expect_active(CFG_DEFAULT, "commit before its tile start");
     apply_pending_with_probe("commit applied by a tile start");
     poll_reg(REG_STATUS, 32'hFFFF_FFFF, 32'd1 << STATUS_IDLE, "STATUS after the tile start");
@@ -1771,7 +1786,7 @@ module ipred_tb;
         error($sformatf("bench fault: crafted descriptor %0d is legal", i));
       end
       offer_crafted(crafted[i]);
-      repeat (30) @(posedge clk);
+      repeat (30) clk_tick();
       expect_errors($sformatf("bad descriptor %0d (%s)", i, desc_text(crafted[i])));
       ahb_write(REG_ERROR, 32'h4);
       expect_errors_cleared(3'b100);
@@ -1850,7 +1865,7 @@ module ipred_tb;
     alt = other_config(cfg);
     what = $sformatf("reset kind %0d at commit cycle %0d", kind, offset);
     commit_start(alt);
-    repeat (offset) @(posedge clk);
+    repeat (offset) clk_tick();
     start = $realtime;
     if (kind != 1) begin
       core_reset_assert();
@@ -1965,7 +1980,7 @@ module ipred_tb;
     restart_case();
     start_stream(0, -1);
     wait (pred_ptr >= n_pred / 2 || stream_done);
-    @(posedge clk);
+    clk_tick();
     start = $realtime;
     core_reset_assert();
     host_reset_assert();
@@ -2022,16 +2037,16 @@ module ipred_tb;
 
     // in test mode rst_n bypasses the synchronizer; scan_mode changes only
     // while both reset paths agree
-    @(posedge clk);
+    clk_tick();
     scan_mode <= #(DRIVE_DELAY) 1'b1;
-    @(posedge clk);
+    clk_tick();
     start = $realtime;
     core_reset_assert();
     fork
       offer_during_reset(PROBE_DESC, -1);
       core_release_min(start);
     join
-    repeat (4) @(posedge clk);
+    repeat (4) clk_tick();
     scan_mode <= #(DRIVE_DELAY) 1'b0;
     wait_offer_taken();
     exp_active = last_commit;
