@@ -150,6 +150,8 @@ module ipred_tb;
   int seed = 1;
   int desc_gap_pct = 0;
   int pred_ready_pct = 100;
+  int pred_burst_pct = 0;
+  int pred_burst_left = 0;
   int wb_lat_min = 0;
   int wb_lat_max = 0;
   int wb_gap_pct = 0;
@@ -238,6 +240,7 @@ module ipred_tb;
   bit stream_abort = 1'b0;
   bit stream_paused = 1'b0;
   int stream_pause_block = -1;
+  bit first_without_tile_start = 1'b0;
 
   int err_count = 0;
   bit ahb_checks_on = 1'b0;
@@ -769,7 +772,7 @@ module ipred_tb;
       end else begin
         note_error_event(ERR_BAD);
       end
-      if (desc_data[45] && pending_valid) begin
+      if ((desc_data[45] || desc_since_rst == 1) && pending_valid) begin
         exp_active = exp_pending;
         pending_valid = 1'b0;
       end
@@ -803,7 +806,15 @@ module ipred_tb;
     end
     pred_stalled = rst_n && pred_valid && !pred_ready;
     pred_held = pred_data;
-    pred_ready <= #(DRIVE_DELAY) chance(rng_pred, pred_ready_pct);
+    if (pred_burst_left > 0) begin
+      pred_burst_left--;
+      pred_ready <= #(DRIVE_DELAY) 1'b0;
+    end else if (chance(rng_pred, pred_burst_pct)) begin
+      pred_burst_left = pick(rng_pred, 8, 48);
+      pred_ready <= #(DRIVE_DELAY) 1'b0;
+    end else begin
+      pred_ready <= #(DRIVE_DELAY) chance(rng_pred, pred_ready_pct);
+    end
 
     // reconstruction block
     if (!rst_n) begin
@@ -1073,6 +1084,7 @@ module ipred_tb;
   task automatic run_stream(input int first_item, input int stop_block);
     bit on_edge;
     int b;
+    logic [63:0] d;
     stream_done = 1'b0;
     on_edge = 1'b0;
     for (int it = first_item; it < n_items && !stream_abort; it++) begin
@@ -1097,7 +1109,11 @@ module ipred_tb;
         clk_tick();
         on_edge = 1'b1;
       end
-      offer_desc(blk_desc[b], b, on_edge);
+      d = blk_desc[b];
+      if (b == 0 && first_without_tile_start) begin
+        d[45] = 1'b0;
+      end
+      offer_desc(d, b, on_edge);
       on_edge = 1'b1;
     end
     stream_done = 1'b1;
@@ -1243,6 +1259,18 @@ module ipred_tb;
     desc_valid <= #(DRIVE_DELAY) 1'b1;
     desc_data <= #(DRIVE_DELAY) d;
     desc_cur_blk <= #(DRIVE_DELAY) b;
+  endtask
+
+  task automatic wait_desc_ready(input string what);
+    int waited;
+    waited = 0;
+    while (desc_ready !== 1'b1) begin
+      clk_tick();
+      waited++;
+      if (waited > 20000) begin
+        fail_now($sformatf("%s: desc_ready never rose", what));
+      end
+    end
   endtask
 
   task automatic wait_offer_taken();
@@ -1943,11 +1971,13 @@ module ipred_tb;
   // reset: R9, S6 (each reset alone and both, in traffic and at every cycle of a commit)
   task automatic test_reset();
     logic [27:0] cfg;
+    logic [27:0] alt;
     realtime start;
     int first;
     int span;
     int prefix;
     cfg = first_config;
+    alt = other_config(cfg);
     prefix = (n_blocks < 4) ? n_blocks : 4;
     power_up(1'b0);
     wb_lat_min = 8;
@@ -2034,6 +2064,26 @@ module ipred_tb;
         reset_in_commit(kind, offset, prefix);
       end
     end
+
+    // the first descriptor after rst_n is a tile start even without its bit,
+    // so it applies a commit that arrived after the reload
+    commit(alt);
+    clk_tick();
+    start = $realtime;
+    core_reset_assert();
+    core_release_min(start);
+    wait_desc_ready("reload after rst_n");
+    exp_active = alt;
+    expect_active(alt, "reload of a commit that no tile start applied");
+    commit(cfg);
+    poll_reg(REG_STATUS, 32'd1 << STATUS_PENDING, 32'd1 << STATUS_PENDING, "commit after the reload");
+    first_without_tile_start = 1'b1;
+    restart_case();
+    start_stream(0, prefix);
+    wait_stream();
+    first_without_tile_start = 1'b0;
+    wait_drain("prefix without a tile-start bit after rst_n");
+    expect_active(cfg, "commit applied by the first descriptor after rst_n");
 
     // in test mode rst_n bypasses the synchronizer; scan_mode changes only
     // while both reset paths agree
@@ -2137,6 +2187,7 @@ module ipred_tb;
       end
       "cfl": begin
         pred_ready_pct = 90;
+        pred_burst_pct = 2;
         wb_lat_min = 0;
         wb_lat_max = 16;
       end
