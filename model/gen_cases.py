@@ -60,12 +60,13 @@ class Case:
         payload |= (cfg.tile_height & 0x1FFF) << 48
         self.record(REC_CONFIG, payload)
 
-    def descriptor(self, word, block):
+    def descriptor(self, word, block, hold=False):
         beats = 0 if block.bad else len(block.beats)
         payload = word
         payload |= int(not block.bad and not block.external) << 64
         payload |= int(block.external) << 65
         payload |= int(bool(block.bad)) << 66
+        payload |= int(hold) << 67
         payload |= beats << 80
         self.record(REC_DESC, payload)
         if block.bad:
@@ -190,7 +191,7 @@ class Stream:
         self.tile_start = 1
         self.scenes = [Scene(self.rng, cfg.maxval, *cfg.plane_size(plane)) for plane in range(3)]
 
-    def block(self, plane, x, y, w, h, fields, allow_missing=False):
+    def block(self, plane, x, y, w, h, fields, allow_missing=False, hold=False):
         desc = m.Descriptor(wlog=m.log2(w) - 2, hlog=m.log2(h) - 2, plane=plane,
                             x4=x // 4, y4=y // 4, tile_start=self.tile_start, **fields)
         self.tile_start = 0
@@ -199,7 +200,7 @@ class Stream:
         assert not block.bad, (self.case.name, block.bad, desc)
         assert allow_missing or not block.missing, (self.case.name, desc)
         self.case.missing += int(block.missing)
-        self.case.descriptor(word, block)
+        self.case.descriptor(word, block, hold)
         self.last = desc
 
         # Most residuals steer the picture towards the scene; a few are wild
@@ -362,13 +363,20 @@ def case_workload64():
     case = Case("workload64")
     rng = random.Random(6401)
     stream = Stream(case, random.Random(56401))
-    modes = [m.MODE_D45, m.MODE_V, m.MODE_DC, m.MODE_D135,
-             m.MODE_SMOOTH, m.MODE_H, m.MODE_D113, m.MODE_PAETH,
-             m.MODE_D157, m.MODE_SMOOTH_V, m.MODE_D203, m.MODE_D67,
-             m.MODE_SMOOTH_H, m.MODE_V, m.MODE_H, m.MODE_D135]
+    # H +1 and V -1 project their opposite side onto the far end of the
+    # other edge, so the blocks at (0, 64), (128, 0), (0, 128) and (128, 128)
+    # read the last above or left unit from each store and from line 0.
+    modes = [m.MODE_D45, m.MODE_V, (m.MODE_H, 1), m.MODE_D135,
+             (m.MODE_V, -1), m.MODE_SMOOTH, m.MODE_D113, m.MODE_PAETH,
+             (m.MODE_H, 1), m.MODE_SMOOTH_V, m.MODE_D203, m.MODE_D67,
+             (m.MODE_V, -1), m.MODE_SMOOTH_H, m.MODE_DC, m.MODE_D157]
 
     def fields(plane, x, y, w, h):
-        return {"mode": modes.pop(0), "delta": rng.randint(-3, 3), "line": rng.randint(0, 3)}
+        mode = modes.pop(0)
+        delta = rng.randint(-3, 3)
+        if isinstance(mode, tuple):
+            mode, delta = mode
+        return {"mode": mode, "delta": delta, "line": rng.randint(0, 3)}
 
     cfg = m.Config(bit10=False, filter_en=True, tile_width=256, tile_height=256)
     stream.tile(cfg, lambda x, y, size: "none", fields, chroma=False)
@@ -564,7 +572,7 @@ def case_dropped():
     case = Case("dropped")
     rng = random.Random(13)
     stream = Stream(case, random.Random(50013))
-    cfg = m.Config(bit10=False, filter_en=True, tile_width=128, tile_height=128)
+    cfg = m.Config(bit10=False, filter_en=True, tile_width=256, tile_height=128)
     splits = {
         64: {"split": 1},
         32: {"none": 10, "horz": 10, "vert": 10, "split": 70},
@@ -574,11 +582,24 @@ def case_dropped():
     choose = random_chooser(rng, splits)
     fields = mixed_fields(rng, external_rate=0.0, cfl_rate=0.0)
     stream.start_tile(cfg)
-    leaves = partition(0, 0, 128, choose)
+    # The bottom-right quadrant is one 64x64 block, so its chroma keeps the
+    # pipeline busy while the next superblock's first block waits, gathered,
+    # for the padded-edge register.
+    leaves = [leaf for leaf in partition(0, 0, 128, choose) if leaf[0] < 64 or leaf[1] < 64]
+    leaves.append((64, 64, 64, 64))
     inner = [leaf for leaf in leaves
              if leaf[0] >= 16 and leaf[1] >= 16 and leaf[0] + leaf[2] <= 112
              and leaf[1] + leaf[3] <= 112 and leaf[2] >= 8 and leaf[3] >= 8]
-    dropped = inner[len(inner) // 3]
+
+
+    def covers(leaf, x, y):
+        return leaf[0] <= x < leaf[0] + leaf[2] and leaf[1] <= y < leaf[1] + leaf[3]
+
+    def bordered(leaf):
+        later = leaves[leaves.index(leaf) + 1:]
+        return any(covers(leaf, x - 4, y) or covers(leaf, x, y - 4) for x, y, _, _ in later)
+
+    dropped = [leaf for leaf in inner[len(inner) // 3:] if bordered(leaf)][0]
     case.notes.append("dropped: luma block x=%d y=%d w=%d h=%d and its chroma" % dropped)
     for leaf in leaves:
         group = chroma_block(leaf)
@@ -590,6 +611,40 @@ def case_dropped():
             for plane in (1, 2):
                 stream.block(plane, *group, fields(plane, *group), allow_missing=True)
     assert case.missing > 0, "no block saw the dropped one"
+
+    # The second superblock is laid out by hand. Its first block takes its
+    # left edge from the first superblock's right column, and V -1 reads the
+    # edge's far end. The three 4x16 blocks right
+    # of (240, 48) are dropped, so the 64x64 block below them ends its above
+    # edge at the unit of (240, 48), whose writebacks are held back: that unit
+    # is the last one the block gathers. The 8x8 block at (192, 64) is dropped
+    # too, which leaves (200, 72) with its above and left units but no corner.
+    leaves = [(128, 0, 64, 64),
+              (192, 0, 32, 32), (224, 0, 32, 32), (192, 32, 32, 32),
+              (224, 32, 16, 16), (240, 32, 16, 16), (224, 48, 16, 16),
+              (240, 48, 4, 16), (244, 48, 4, 16), (248, 48, 4, 16), (252, 48, 4, 16),
+              (128, 64, 64, 64),
+              (192, 64, 8, 8), (200, 64, 8, 8), (192, 72, 8, 8), (200, 72, 8, 8),
+              (208, 64, 16, 16), (192, 80, 16, 16), (208, 80, 16, 16),
+              (224, 64, 32, 32), (192, 96, 32, 32), (224, 96, 32, 32)]
+    dropped = {(244, 48, 4, 16), (248, 48, 4, 16), (252, 48, 4, 16), (192, 64, 8, 8)}
+    held = (240, 48, 4, 16)
+    far_above = (128, 64, 64, 64)
+    far_left = (128, 0, 64, 64)
+    for leaf in leaves:
+        if leaf in dropped:
+            continue
+        x, y, w, h = leaf
+        choice = fields(0, x, y, w, h)
+        if leaf == far_above:
+            choice.update(mode=m.MODE_D45, delta=0)
+        if leaf == far_left:
+            choice.update(mode=m.MODE_V, delta=-1)
+        stream.block(0, x, y, w, h, choice, allow_missing=True, hold=leaf == held)
+        group = chroma_block(leaf)
+        if group:
+            for plane in (1, 2):
+                stream.block(plane, *group, fields(plane, *group), allow_missing=True)
     return case
 
 

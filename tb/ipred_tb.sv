@@ -12,6 +12,9 @@ module ipred_tb;
   localparam int LANES = 8;
   localparam int MAX_RECORDS = 65536;
 
+  // Writeback delay of a block that its case marks to be held back
+  localparam int HOLD_LATENCY = 100;
+
   // Case records
   localparam logic [7:0] REC_END = 8'h00;
   localparam logic [7:0] REC_CONFIG = 8'h01;
@@ -181,6 +184,7 @@ module ipred_tb;
   int blk_wb_first [MAX_RECORDS];
   bit blk_missing [MAX_RECORDS];
   bit blk_slow [MAX_RECORDS];
+  bit blk_hold [MAX_RECORDS];
   int blk_need_wb [MAX_RECORDS];
   int blk_prev [MAX_RECORDS];
   int n_pred = 0;
@@ -475,6 +479,7 @@ module ipred_tb;
         blk_predicted[b] = payload[64];
         blk_external[b] = payload[65];
         blk_bad[b] = payload[66];
+        blk_hold[b] = payload[67];
         blk_beats[b] = int'(payload[95:80]);
         blk_pred_first[b] = n_pred;
         blk_wb_first[b] = n_wb;
@@ -715,6 +720,9 @@ module ipred_tb;
   endfunction
 
   function automatic int wb_latency(input int b);
+    if (blk_hold[b]) begin
+      return HOLD_LATENCY;
+    end
     if (slow_at_sb_edges && blk_slow[b]) begin
       return pick(rng_wb, slow_lat_min, slow_lat_max);
     end
