@@ -489,6 +489,26 @@ def case_narrow128():
     return case
 
 
+def case_column8():
+    # A tile of the minimum width and the maximum height: one column of 32
+    # superblocks, eight luma and four chroma samples wide. Each superblock's
+    # bottom-left 16x16 luma block gives 8x8 chroma blocks whose bottom-right
+    # unit lies beyond the tile, so no chroma beat is held on those bottom
+    # lines, and the line-0 row counts reach their limit.
+    case = Case("column8")
+    rng = random.Random(8801)
+    stream = Stream(case, random.Random(58801))
+    cfg = m.Config(bit10=False, filter_en=True, tile_width=8, tile_height=4096)
+
+    def choose(x, y, size):
+        if size == 32 and y % 128 < 96:
+            return "vert4"
+        return "split" if size > 16 else "none"
+
+    stream.tile(cfg, choose, mixed_fields(rng, external_rate=0.02))
+    return case
+
+
 CFL_COMBINATIONS = [(f, sign) for f in range(3) for sign in (-1, 0, 1)]
 
 # Partition kinds per node size that give each chroma size often enough for
@@ -649,7 +669,7 @@ def case_dropped():
 
 
 CASES = [case_workload64, case_loop4x4, case_mixed8, case_mixed10, case_edges856,
-         case_narrow128, case_cfl, case_small, case_dropped]
+         case_narrow128, case_column8, case_cfl, case_small, case_dropped]
 
 
 def generate(folder):

@@ -439,6 +439,13 @@ module ipred_tb;
     int r;
     int b;
     int want;
+    n_items = 0;
+    n_blocks = 0;
+    n_pred = 0;
+    n_wb = 0;
+    n_configs = 0;
+    case_has_bad = 1'b0;
+    case_has_missing = 1'b0;
     for (int i = 0; i < MAX_RECORDS; i++) begin
       mem[i] = {8'hFF, 160'd0};
     end
@@ -1537,12 +1544,17 @@ module ipred_tb;
     final_checks("edges");
   endtask
 
-  // narrow: R5 (one superblock wide, slow writebacks at superblock edges)
+  // narrow: R5 (one superblock wide, slow writebacks at superblock edges),
+  // then a tile of the minimum width and the maximum height
   task automatic test_narrow();
     power_up(1'b0);
     run_case_whole("narrow");
     check_all_taken("narrow");
     final_checks("narrow");
+    load_case("column8");
+    run_case_whole("column8");
+    check_all_taken("column8");
+    final_checks("column8");
   endtask
 
   // cfl: CfL blocks waiting on their luma
@@ -2208,6 +2220,9 @@ module ipred_tb;
     watchdog_ns = 20000.0 + 5.0 * real'(n_pred + n_wb) + 50.0 * real'(n_blocks);
     if (test_name == "ahb" || test_name == "errors" || test_name == "reset") begin
       watchdog_ns = 5.0 * watchdog_ns + 200000.0;
+    end
+    if (test_name == "narrow") begin
+      watchdog_ns = 2.0 * watchdog_ns;
     end
     if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
       watchdog_ns = watchdog_ns * clk_period_ns / 0.941;
