@@ -494,11 +494,12 @@ def case_column8():
     # superblocks, eight luma and four chroma samples wide. Each superblock's
     # bottom-left 16x16 luma block gives 8x8 chroma blocks whose bottom-right
     # unit lies beyond the tile, so no chroma beat is held on those bottom
-    # lines, and the line-0 row counts reach their limit.
+    # lines, and the line-0 row counts reach their limit. It is also the one
+    # tile with 8-bit samples and the edge filter off.
     case = Case("column8")
     rng = random.Random(8801)
     stream = Stream(case, random.Random(58801))
-    cfg = m.Config(bit10=False, filter_en=True, tile_width=8, tile_height=4096)
+    cfg = m.Config(bit10=False, filter_en=False, tile_width=8, tile_height=4096)
 
     def choose(x, y, size):
         if size == 32 and y % 128 < 96:
