@@ -1198,7 +1198,6 @@ module ipred_tb;
     expect_active(exp_active, what);
   endtask
 
-  // Resets
   // Assert rst_n; the bench's reconstruction model is reset with it and the
   // case restarts. Transfers at the asserting edge still count, so the
   // bookkeeping is cleared one edge later.
@@ -1557,7 +1556,7 @@ module ipred_tb;
     final_checks("column8");
   endtask
 
-  // cfl: CfL blocks waiting on their luma
+  // cfl: CfL blocks waiting on their luma, with the prediction port stalled in bursts
   task automatic test_cfl();
     power_up(1'b0);
     run_case_whole("cfl");
@@ -1988,7 +1987,8 @@ module ipred_tb;
     wait_drain(what);
   endtask
 
-  // reset: R9, S6 (each reset alone and both, in traffic and at every cycle of a commit)
+  // reset: R9, S6 (each reset alone and both, in traffic and at every cycle of a commit, and the first
+  // descriptor after rst_n taken as a tile start)
   task automatic test_reset();
     logic [27:0] cfg;
     logic [27:0] alt;
