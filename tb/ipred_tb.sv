@@ -12,6 +12,9 @@ module ipred_tb;
   localparam int LANES = 8;
   localparam int MAX_RECORDS = 65536;
 
+  // Writeback delay of a block that its case marks to be held back
+  localparam int HOLD_LATENCY = 100;
+
   // Case records
   localparam logic [7:0] REC_END = 8'h00;
   localparam logic [7:0] REC_CONFIG = 8'h01;
@@ -57,6 +60,11 @@ module ipred_tb;
   // process's nonblocking assignments before the design's flops sample, so
   // an input driven exactly at the edge would be taken one cycle early.
   localparam realtime DRIVE_DELAY = 0.05;
+
+  // Test threads resume a little after each clk edge, once the port models
+  // have sampled it and updated the expected values. Resuming at the edge
+  // itself leaves the order of the two up to the simulator.
+  localparam realtime SETTLE_DELAY = 0.02;
 
   // Ports
   logic         clk = 1'b0;
@@ -145,6 +153,8 @@ module ipred_tb;
   int seed = 1;
   int desc_gap_pct = 0;
   int pred_ready_pct = 100;
+  int pred_burst_pct = 0;
+  int pred_burst_left = 0;
   int wb_lat_min = 0;
   int wb_lat_max = 0;
   int wb_gap_pct = 0;
@@ -174,6 +184,7 @@ module ipred_tb;
   int blk_wb_first [MAX_RECORDS];
   bit blk_missing [MAX_RECORDS];
   bit blk_slow [MAX_RECORDS];
+  bit blk_hold [MAX_RECORDS];
   int blk_need_wb [MAX_RECORDS];
   int blk_prev [MAX_RECORDS];
   int n_pred = 0;
@@ -197,6 +208,8 @@ module ipred_tb;
   int wb_ptr = 0;
   int wb_end = 0;
   int desc_since_rst = 0;
+  int desc_transfers = 0;
+  int offer_mark = 0;
   int desc_cur_blk = -1;
   int present_blk = -1;
   int last_progress = 0;
@@ -224,12 +237,14 @@ module ipred_tb;
   logic [27:0] exp_pending = CFG_DEFAULT;
   bit pending_valid = 1'b0;
   logic [27:0] last_commit = CFG_DEFAULT;
+  bit host_released = 1'b1;
 
   // Stream control
   bit stream_done = 1'b1;
   bit stream_abort = 1'b0;
   bit stream_paused = 1'b0;
   int stream_pause_block = -1;
+  bit first_without_tile_start = 1'b0;
 
   int err_count = 0;
   bit ahb_checks_on = 1'b0;
@@ -424,6 +439,13 @@ module ipred_tb;
     int r;
     int b;
     int want;
+    n_items = 0;
+    n_blocks = 0;
+    n_pred = 0;
+    n_wb = 0;
+    n_configs = 0;
+    case_has_bad = 1'b0;
+    case_has_missing = 1'b0;
     for (int i = 0; i < MAX_RECORDS; i++) begin
       mem[i] = {8'hFF, 160'd0};
     end
@@ -464,6 +486,7 @@ module ipred_tb;
         blk_predicted[b] = payload[64];
         blk_external[b] = payload[65];
         blk_bad[b] = payload[66];
+        blk_hold[b] = payload[67];
         blk_beats[b] = int'(payload[95:80]);
         blk_pred_first[b] = n_pred;
         blk_wb_first[b] = n_wb;
@@ -623,7 +646,7 @@ module ipred_tb;
   // Expected error flags; an event close to an hresetn may or may not survive it
   function automatic void note_error_event(input int bit_index);
     exp_err[bit_index] = 1'b1;
-    err_unsure[bit_index] = 1'b0;
+    err_unsure[bit_index] = !host_released;
     err_event_cycle[bit_index] = cycle;
   endfunction
 
@@ -704,6 +727,9 @@ module ipred_tb;
   endfunction
 
   function automatic int wb_latency(input int b);
+    if (blk_hold[b]) begin
+      return HOLD_LATENCY;
+    end
     if (slow_at_sb_edges && blk_slow[b]) begin
       return pick(rng_wb, slow_lat_min, slow_lat_max);
     end
@@ -718,6 +744,11 @@ module ipred_tb;
     p = wb_ref[n];
     return reconstruct(got_data[p], mem[pred_rec[p] + 1][159:0], blk_config[wb_blk[n]][0]);
   endfunction
+
+  task automatic clk_tick();
+    @(posedge clk);
+    #(SETTLE_DELAY);
+  endtask
 
   // Port models of the neighbours, all sampled on the same clk edge
   always @(posedge clk) begin : port_models
@@ -749,13 +780,14 @@ module ipred_tb;
     // descriptor port
     if (rst_n && desc_valid && desc_ready) begin
       desc_since_rst++;
+      desc_transfers++;
       last_progress = cycle;
       if (desc_cur_blk >= 0) begin
         take_block(desc_cur_blk);
       end else begin
         note_error_event(ERR_BAD);
       end
-      if (desc_data[45] && pending_valid) begin
+      if ((desc_data[45] || desc_since_rst == 1) && pending_valid) begin
         exp_active = exp_pending;
         pending_valid = 1'b0;
       end
@@ -789,7 +821,15 @@ module ipred_tb;
     end
     pred_stalled = rst_n && pred_valid && !pred_ready;
     pred_held = pred_data;
-    pred_ready <= #(DRIVE_DELAY) chance(rng_pred, pred_ready_pct);
+    if (pred_burst_left > 0) begin
+      pred_burst_left--;
+      pred_ready <= #(DRIVE_DELAY) 1'b0;
+    end else if (chance(rng_pred, pred_burst_pct)) begin
+      pred_burst_left = pick(rng_pred, 8, 48);
+      pred_ready <= #(DRIVE_DELAY) 1'b0;
+    end else begin
+      pred_ready <= #(DRIVE_DELAY) chance(rng_pred, pred_ready_pct);
+    end
 
     // reconstruction block
     if (!rst_n) begin
@@ -1019,21 +1059,23 @@ module ipred_tb;
   // Descriptor source
   task automatic offer_desc(input logic [63:0] d, input int b, input bit on_edge);
     int waited;
+    int mark;
     if (!on_edge) begin
-      @(posedge clk);
+      clk_tick();
     end
+    mark = desc_transfers;
     desc_valid <= #(DRIVE_DELAY) 1'b1;
     desc_data <= #(DRIVE_DELAY) d;
     desc_cur_blk <= #(DRIVE_DELAY) b;
     waited = 0;
     forever begin
-      @(posedge clk);
+      clk_tick();
       if (stream_abort) begin
         desc_valid <= #(DRIVE_DELAY) 1'b0;
         desc_cur_blk <= #(DRIVE_DELAY) -1;
         return;
       end
-      if (rst_n && desc_ready) begin
+      if (desc_transfers != mark) begin
         desc_valid <= #(DRIVE_DELAY) 1'b0;
         desc_cur_blk <= #(DRIVE_DELAY) -1;
         return;
@@ -1057,6 +1099,7 @@ module ipred_tb;
   task automatic run_stream(input int first_item, input int stop_block);
     bit on_edge;
     int b;
+    logic [63:0] d;
     stream_done = 1'b0;
     on_edge = 1'b0;
     for (int it = first_item; it < n_items && !stream_abort; it++) begin
@@ -1078,10 +1121,14 @@ module ipred_tb;
         end
       end
       while (chance(rng_desc, desc_gap_pct)) begin
-        @(posedge clk);
+        clk_tick();
         on_edge = 1'b1;
       end
-      offer_desc(blk_desc[b], b, on_edge);
+      d = blk_desc[b];
+      if (b == 0 && first_without_tile_start) begin
+        d[45] = 1'b0;
+      end
+      offer_desc(d, b, on_edge);
       on_edge = 1'b1;
     end
     stream_done = 1'b1;
@@ -1102,7 +1149,7 @@ module ipred_tb;
   task automatic wait_drain(input string what);
     int idle_since;
     forever begin
-      @(posedge clk);
+      clk_tick();
       if (pred_ptr == pred_end && wb_ptr == wb_end && stray_pending == 0 && !wb_valid) begin
         break;
       end
@@ -1151,9 +1198,6 @@ module ipred_tb;
     expect_active(exp_active, what);
   endtask
 
-  // Resets
-  bit host_released = 1'b1;
-
   // Assert rst_n; the bench's reconstruction model is reset with it and the
   // case restarts. Transfers at the asserting edge still count, so the
   // bookkeeping is cleared one edge later.
@@ -1162,7 +1206,7 @@ module ipred_tb;
     rst_n <= #(DRIVE_DELAY) 1'b0;
     fork
       begin
-        @(posedge clk);
+        clk_tick();
         restart_case();
         desc_since_rst = 0;
         pending_valid = 1'b0;
@@ -1176,7 +1220,7 @@ module ipred_tb;
     int edges;
     edges = 0;
     forever begin
-      @(posedge clk);
+      clk_tick();
       edges++;
       if (edges >= 5) begin
         wb_garbage_in_reset = 1'b0;
@@ -1222,20 +1266,33 @@ module ipred_tb;
   // Offer a descriptor once the synchronized reset holds the port closed
   task automatic offer_during_reset(input logic [63:0] d, input int b);
     while (rst_low_edges < 4) begin
-      @(posedge clk);
+      clk_tick();
     end
     wait (stream_done);
+    offer_mark = desc_transfers;
     desc_valid <= #(DRIVE_DELAY) 1'b1;
     desc_data <= #(DRIVE_DELAY) d;
     desc_cur_blk <= #(DRIVE_DELAY) b;
+  endtask
+
+  task automatic wait_desc_ready(input string what);
+    int waited;
+    waited = 0;
+    while (desc_ready !== 1'b1) begin
+      clk_tick();
+      waited++;
+      if (waited > 20000) begin
+        fail_now($sformatf("%s: desc_ready never rose", what));
+      end
+    end
   endtask
 
   task automatic wait_offer_taken();
     int waited;
     waited = 0;
     forever begin
-      @(posedge clk);
-      if (rst_n && desc_valid && desc_ready) begin
+      clk_tick();
+      if (desc_transfers != offer_mark) begin
         desc_valid <= #(DRIVE_DELAY) 1'b0;
         desc_cur_blk <= #(DRIVE_DELAY) -1;
         return;
@@ -1251,7 +1308,7 @@ module ipred_tb;
   // the case restarts from its beginning
   task automatic core_reset_mid_traffic(input bit stray_after);
     realtime start;
-    @(posedge clk);
+    clk_tick();
     start = $realtime;
     core_reset_assert();
     wb_garbage_in_reset = 1'b1;
@@ -1313,7 +1370,7 @@ module ipred_tb;
 
   // Both resets from time zero
   task automatic power_up(input bit first_cycle_write);
-    repeat (12) @(posedge clk);
+    repeat (12) clk_tick();
     ahb_acquire();
     @(posedge hclk);
     hresetn <= #(DRIVE_DELAY) 1'b1;
@@ -1333,7 +1390,7 @@ module ipred_tb;
     if (!first_cycle_write && op_rdata[0] !== ID_VALUE) begin
       error($sformatf("ID read in the first cycle after hresetn is %08h", op_rdata[0]));
     end
-    @(posedge clk);
+    clk_tick();
     rst_n <= #(DRIVE_DELAY) 1'b1;
     exp_active = CFG_DEFAULT;
     last_commit = CFG_DEFAULT;
@@ -1465,7 +1522,7 @@ module ipred_tb;
     pause_before(2 * tile_blocks / 3);
     wait_drain("mixed10 before the idle commit");
     commit(tile2);
-    repeat (200) @(posedge clk);
+    repeat (200) clk_tick();
     expect_active(tile1, "commit while idle");
     resume_stream();
 
@@ -1486,15 +1543,20 @@ module ipred_tb;
     final_checks("edges");
   endtask
 
-  // narrow: R5 (one superblock wide, slow writebacks at superblock edges)
+  // narrow: R5 (one superblock wide, slow writebacks at superblock edges),
+  // then a tile of the minimum width and the maximum height
   task automatic test_narrow();
     power_up(1'b0);
     run_case_whole("narrow");
     check_all_taken("narrow");
     final_checks("narrow");
+    load_case("column8");
+    run_case_whole("column8");
+    check_all_taken("column8");
+    final_checks("column8");
   endtask
 
-  // cfl: CfL blocks waiting on their luma
+  // cfl: CfL blocks waiting on their luma, with the prediction port stalled in bursts
   task automatic test_cfl();
     power_up(1'b0);
     run_case_whole("cfl");
@@ -1603,7 +1665,7 @@ module ipred_tb;
     commit(cfg);
     poll_reg(REG_STATUS, 32'hFFFF_FFFF, (32'd1 << STATUS_IDLE) | (32'd1 << STATUS_PENDING),
              "STATUS with a commit pending");
-    repeat (100) @(posedge clk);
+    repeat (100) clk_tick();
     expect_active(CFG_DEFAULT, "commit before its tile start");
     apply_pending_with_probe("commit applied by a tile start");
     poll_reg(REG_STATUS, 32'hFFFF_FFFF, 32'd1 << STATUS_IDLE, "STATUS after the tile start");
@@ -1771,7 +1833,7 @@ module ipred_tb;
         error($sformatf("bench fault: crafted descriptor %0d is legal", i));
       end
       offer_crafted(crafted[i]);
-      repeat (30) @(posedge clk);
+      repeat (30) clk_tick();
       expect_errors($sformatf("bad descriptor %0d (%s)", i, desc_text(crafted[i])));
       ahb_write(REG_ERROR, 32'h4);
       expect_errors_cleared(3'b100);
@@ -1850,7 +1912,7 @@ module ipred_tb;
     alt = other_config(cfg);
     what = $sformatf("reset kind %0d at commit cycle %0d", kind, offset);
     commit_start(alt);
-    repeat (offset) @(posedge clk);
+    repeat (offset) clk_tick();
     start = $realtime;
     if (kind != 1) begin
       core_reset_assert();
@@ -1925,14 +1987,17 @@ module ipred_tb;
     wait_drain(what);
   endtask
 
-  // reset: R9, S6 (each reset alone and both, in traffic and at every cycle of a commit)
+  // reset: R9, S6 (each reset alone and both, in traffic and at every cycle of a commit, and the first
+  // descriptor after rst_n taken as a tile start)
   task automatic test_reset();
     logic [27:0] cfg;
+    logic [27:0] alt;
     realtime start;
     int first;
     int span;
     int prefix;
     cfg = first_config;
+    alt = other_config(cfg);
     prefix = (n_blocks < 4) ? n_blocks : 4;
     power_up(1'b0);
     wb_lat_min = 8;
@@ -1965,7 +2030,7 @@ module ipred_tb;
     restart_case();
     start_stream(0, -1);
     wait (pred_ptr >= n_pred / 2 || stream_done);
-    @(posedge clk);
+    clk_tick();
     start = $realtime;
     core_reset_assert();
     host_reset_assert();
@@ -2020,18 +2085,38 @@ module ipred_tb;
       end
     end
 
+    // the first descriptor after rst_n is a tile start even without its bit,
+    // so it applies a commit that arrived after the reload
+    commit(alt);
+    clk_tick();
+    start = $realtime;
+    core_reset_assert();
+    core_release_min(start);
+    wait_desc_ready("reload after rst_n");
+    exp_active = alt;
+    expect_active(alt, "reload of a commit that no tile start applied");
+    commit(cfg);
+    poll_reg(REG_STATUS, 32'd1 << STATUS_PENDING, 32'd1 << STATUS_PENDING, "commit after the reload");
+    first_without_tile_start = 1'b1;
+    restart_case();
+    start_stream(0, prefix);
+    wait_stream();
+    first_without_tile_start = 1'b0;
+    wait_drain("prefix without a tile-start bit after rst_n");
+    expect_active(cfg, "commit applied by the first descriptor after rst_n");
+
     // in test mode rst_n bypasses the synchronizer; scan_mode changes only
     // while both reset paths agree
-    @(posedge clk);
+    clk_tick();
     scan_mode <= #(DRIVE_DELAY) 1'b1;
-    @(posedge clk);
+    clk_tick();
     start = $realtime;
     core_reset_assert();
     fork
       offer_during_reset(PROBE_DESC, -1);
       core_release_min(start);
     join
-    repeat (4) @(posedge clk);
+    repeat (4) clk_tick();
     scan_mode <= #(DRIVE_DELAY) 1'b0;
     wait_offer_taken();
     exp_active = last_commit;
@@ -2122,6 +2207,7 @@ module ipred_tb;
       end
       "cfl": begin
         pred_ready_pct = 90;
+        pred_burst_pct = 2;
         wb_lat_min = 0;
         wb_lat_max = 16;
       end
@@ -2134,6 +2220,9 @@ module ipred_tb;
     watchdog_ns = 20000.0 + 5.0 * real'(n_pred + n_wb) + 50.0 * real'(n_blocks);
     if (test_name == "ahb" || test_name == "errors" || test_name == "reset") begin
       watchdog_ns = 5.0 * watchdog_ns + 200000.0;
+    end
+    if (test_name == "narrow") begin
+      watchdog_ns = 2.0 * watchdog_ns;
     end
     if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
       watchdog_ns = watchdog_ns * clk_period_ns / 0.941;
