@@ -78,6 +78,11 @@ read_sdc -read_dir /opt/signoff constraints/ipred_func.sdc
 # Late cell derate 5% above the layout's, as room for what placement and the clock tree lose
 set_timing_derate -late -cell_delay 1.10
 
+# Sums built to the last picosecond come out of placement 100 to 300 ps late on the long wires of the window
+# bus and the edge filter, so the core clock is built with 100 ps of setup margin beyond its uncertainty.
+set synth_margin [expr {[info exists ::env(IPRED_SYNTH_MARGIN)] ? $::env(IPRED_SYNTH_MARGIN) : 100}]
+set_clock_uncertainty -setup [expr {30 + $synth_margin}] [get_clocks clk]
+
 # Clock gates stay, also one whose enable turns out constant
 set clock_gates [get_cells -hierarchical *u_icg]
 set_dont_touch $clock_gates
