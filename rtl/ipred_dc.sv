@@ -1,9 +1,9 @@
 // DC value of the padded edges.
 // The above and left samples are taken 16 at a time, one chunk a cycle, summed
-// in two halves and added into an accumulator that starts at (w+h)/2. The
-// total is then divided by w+h, which is 2^a, 3*2^a or 5*2^a: a shift, then an
-// exact multiply by the reciprocal of 3 or 5 in two partial products, one
-// register stage each.
+// in quarters, then in halves, and added into an accumulator that starts at
+// (w+h)/2. The total is then divided by w+h, which is 2^a, 3*2^a or 5*2^a: a
+// shift, then an exact multiply by the reciprocal of 3 or 5 in two partial
+// products, one register stage each.
 module ipred_dc (
   input  logic       clk,
   input  logic       rst,
@@ -90,35 +90,62 @@ module ipred_dc (
     end
   end
 
-  // Two partial sums of 8
+  // Four sums of 4
+  logic        quarter_clk;
+  logic [11:0] quarter [4];
+  logic [11:0] quarter_sum [4];
+  logic        quarter_valid;
+  logic        quarter_first;
+  logic        quarter_last;
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      quarter_sum[part] = 12'(sample[4 * part]) + 12'(sample[4 * part + 1])
+                        + 12'(sample[4 * part + 2]) + 12'(sample[4 * part + 3]);
+    end
+  end
+
+  ipred_clock_gate u_quarter_gate (
+    .clk     (clk),
+    .enable  (sample_valid | rst),
+    .scan_en (scan_en),
+    .gclk    (quarter_clk)
+  );
+
+  always_ff @(posedge quarter_clk) begin
+    quarter <= quarter_sum;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      quarter_valid <= 1'b0;
+      quarter_first <= 1'b0;
+      quarter_last  <= 1'b0;
+    end else begin
+      quarter_valid <= sample_valid;
+      quarter_first <= sample_valid & sample_first;
+      quarter_last  <= sample_valid & sample_last;
+    end
+  end
+
+  // Two sums of 8
   logic        partial_clk;
   logic [12:0] partial_low;
   logic [12:0] partial_high;
-  logic [12:0] sum_low;
-  logic [12:0] sum_high;
   logic        partial_valid;
   logic        partial_first;
   logic        partial_last;
 
-  always_comb begin
-    sum_low  = '0;
-    sum_high = '0;
-    for (int index = 0; index < 8; index++) begin
-      sum_low  = sum_low + 13'(sample[index]);
-      sum_high = sum_high + 13'(sample[index + 8]);
-    end
-  end
-
   ipred_clock_gate u_partial_gate (
     .clk     (clk),
-    .enable  (sample_valid | rst),
+    .enable  (quarter_valid | rst),
     .scan_en (scan_en),
     .gclk    (partial_clk)
   );
 
   always_ff @(posedge partial_clk) begin
-    partial_low  <= sum_low;
-    partial_high <= sum_high;
+    partial_low  <= 13'(quarter[0]) + 13'(quarter[1]);
+    partial_high <= 13'(quarter[2]) + 13'(quarter[3]);
   end
 
   always_ff @(posedge clk) begin
@@ -127,9 +154,9 @@ module ipred_dc (
       partial_first <= 1'b0;
       partial_last  <= 1'b0;
     end else begin
-      partial_valid <= sample_valid;
-      partial_first <= sample_valid & sample_first;
-      partial_last  <= sample_valid & sample_last;
+      partial_valid <= quarter_valid;
+      partial_first <= quarter_valid & quarter_first;
+      partial_last  <= quarter_valid & quarter_last;
     end
   end
 
