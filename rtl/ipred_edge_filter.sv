@@ -1,28 +1,54 @@
-// Edge smoothing and upsampling between the padded edges and the register file.
+// Edge smoothing and upsampling, and the prepared-edge register behind them.
 // Smoothing runs one 5-tap kernel over the sequence left edge (reversed),
 // corner, above edge. The padded edges repeat their last sample up to entry
 // 127, so the clamp at the far end of a short edge comes for free. Entries
 // past an edge's last sample are not meaningful, the window select clamps.
-module ipred_edge_filter (
-  input  logic       upsample,
-  input  logic [2:0] smooth_level,
-  input  logic       bit10,
+// The register sits here so that only wires run from it to the register
+// file, and every group of entries has its own copy of the selects.
+module ipred_edge_filter #(
+  parameter int GROUPS      = 12,
+  parameter int NEAR_GROUPS = 3
+) (
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       scan_en,
+  input  logic       load,
+  input  logic [3:0] above_strength [GROUPS],
+  input  logic [3:0] left_strength [GROUPS],
+  input  logic       above_upsample [NEAR_GROUPS],
+  input  logic       left_upsample [NEAR_GROUPS],
+  input  logic       above_deep [NEAR_GROUPS],
+  input  logic       left_deep [NEAR_GROUPS],
   input  logic [9:0] above [128],
   input  logic [9:0] left [128],
   input  logic [9:0] corner,
   output logic [9:0] edge_above [130],
-  output logic [9:0] edge_left [130],
-  output logic [9:0] edge_corner
+  output logic [9:0] edge_left [130]
 );
 
-  // Kernels (0,4,8,4,0), (0,5,6,5,0) and (2,4,4,4,2) in 1/16: each is
-  // 4*(x[-1] + x[0]) + 4*x[1] plus two terms, picked from sums gated by
-  // the strength once per position rather than once per entry.
-  function automatic logic [9:0] smooth(input logic [10:0] pair_low,
+  localparam int ENTRIES = 130;
+  localparam int GROUP   = (ENTRIES + GROUPS - 1) / GROUPS;
+
+  // Kernels (0,4,8,4,0), (0,5,6,5,0) and (2,4,4,4,2) in 1/16, by the
+  // one-hot kernel {3, 2, 1}: each is 4*(x[-1] + x[0] + x[1]) plus at most
+  // two terms of its own. Strength 1 is applied to every entry, which only
+  // changes entries past the end of an edge of 32 or fewer. The strength
+  // selects carry a fourth bit for no smoothing.
+  function automatic logic [9:0] smooth(input logic [2:0]  kernel,
+                                        input logic [9:0]  far_low,
+                                        input logic [10:0] pair_low,
+                                        input logic [9:0]  middle,
+                                        input logic [10:0] pair_high,
                                         input logic [9:0]  near_high,
-                                        input logic [13:0] first,
-                                        input logic [13:0] second);
+                                        input logic [9:0]  far_high);
+    logic [13:0] first;
+    logic [13:0] second;
     logic [13:0] total;
+    first  = ({14{kernel[1]}} & {3'd0, pair_low})
+           | ({14{kernel[2]}} & {3'd0, far_low, 1'b0})
+           | ({14{kernel[0]}} & {2'd0, middle, 2'd0});
+    second = ({14{kernel[1]}} & {3'd0, pair_high})
+           | ({14{kernel[2]}} & {3'd0, far_high, 1'b0});
     total  = {1'b0, pair_low, 2'd0} + {2'd0, near_high, 2'd0} + first + second + 14'd8;
     smooth = total[13:4];
   endfunction
@@ -50,107 +76,118 @@ module ipred_edge_filter (
     end
   endfunction
 
-  // Extended sequences: index j+2 holds sample j, j = -2 .. 129
-  logic [9:0] above_ext [132];
-  logic [9:0] left_ext [132];
+  // Edge 0 is the above edge, edge 1 the left edge
+  logic [9:0] samples [2][128];
+  logic [3:0] strength [2][GROUPS];
+  logic       upsample [2][NEAR_GROUPS];
+  logic       deep [2][NEAR_GROUPS];
+  logic [9:0] prepared [2][ENTRIES];
 
   always_comb begin
-    above_ext[0] = left[0];
-    above_ext[1] = corner;
-    left_ext[0]  = above[0];
-    left_ext[1]  = corner;
-    for (int index = 0; index < 130; index++) begin
-      above_ext[index + 2] = above[(index < 128) ? index : 127];
-      left_ext[index + 2]  = left[(index < 128) ? index : 127];
-    end
-  end
-
-  // Pair sums pair[j] = ext[j] + ext[j+1], and the terms each strength adds
-  logic [10:0] above_pair [131];
-  logic [10:0] left_pair [131];
-  logic [13:0] above_medium [131];
-  logic [13:0] left_medium [131];
-  logic [13:0] above_strong [132];
-  logic [13:0] left_strong [132];
-  logic [13:0] above_light [34];
-  logic [13:0] left_light [34];
-
-  always_comb begin
-    for (int index = 0; index < 131; index++) begin
-      above_pair[index]   = {1'b0, above_ext[index]} + {1'b0, above_ext[index + 1]};
-      left_pair[index]    = {1'b0, left_ext[index]} + {1'b0, left_ext[index + 1]};
-      above_medium[index] = {14{smooth_level[1]}} & {3'd0, above_pair[index]};
-      left_medium[index]  = {14{smooth_level[1]}} & {3'd0, left_pair[index]};
-    end
-    for (int index = 0; index < 132; index++) begin
-      above_strong[index] = {14{smooth_level[2]}} & {3'd0, above_ext[index], 1'b0};
-      left_strong[index]  = {14{smooth_level[2]}} & {3'd0, left_ext[index], 1'b0};
-    end
-    for (int index = 0; index < 34; index++) begin
-      above_light[index] = {14{smooth_level[0]}} & {2'd0, above_ext[index], 2'd0};
-      left_light[index]  = {14{smooth_level[0]}} & {2'd0, left_ext[index], 2'd0};
-    end
-  end
-
-  // Prepared corner
-  logic [9:0] corner_smooth;
-  logic [13:0] corner_light;
-  logic       smoothing;
-
-  assign smoothing     = |smooth_level;
-  assign corner_light  = {14{smooth_level[0]}} & {2'd0, corner, 2'd0};
-  assign corner_smooth = smooth(left_pair[1], above[0],
-                                corner_light | left_medium[1] | ({14{smooth_level[2]}} & {3'd0, left[1], 1'b0}),
-                                above_medium[1] | ({14{smooth_level[2]}} & {3'd0, above[1], 1'b0}));
-  assign edge_corner   = smoothing ? corner_smooth : corner;
-
-  // Upsampled entries 0 .. 32, with E[-2] clamped to E[-1]
-  logic [9:0] above_up [33];
-  logic [9:0] left_up [33];
-
-  always_comb begin
-    above_up[0] = corner;
-    left_up[0]  = corner;
-    above_up[1] = half(bit10, corner, corner, above[0], above[1]);
-    left_up[1]  = half(bit10, corner, corner, left[0], left[1]);
-    for (int index = 0; index < 16; index++) begin
-      above_up[2 * index + 2] = above[index];
-      left_up[2 * index + 2]  = left[index];
-    end
-    for (int index = 0; index < 15; index++) begin
-      above_up[2 * index + 3] = half(bit10, above_ext[index + 1], above_ext[index + 2], above_ext[index + 3], above_ext[index + 4]);
-      left_up[2 * index + 3]  = half(bit10, left_ext[index + 1], left_ext[index + 2], left_ext[index + 3], left_ext[index + 4]);
-    end
-  end
-
-  // Entry selection. Past sample 31 the edge is longer than 32, which
-  // takes strength 2 or 3 only.
-  always_comb begin
-    edge_above[0] = edge_corner;
-    edge_above[1] = upsample ? above_up[1] : edge_corner;
-    edge_left[0]  = edge_corner;
-    edge_left[1]  = upsample ? left_up[1] : edge_corner;
     for (int index = 0; index < 128; index++) begin
-      logic [13:0] above_first;
-      logic [13:0] left_first;
-      above_first = above_medium[index + 1] | above_strong[index];
-      left_first  = left_medium[index + 1] | left_strong[index];
-      if (index < 32) begin
-        above_first = above_first | above_light[index + 2];
-        left_first  = left_first | left_light[index + 2];
+      samples[0][index] = above[index];
+      samples[1][index] = left[index];
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      strength[0][group] = above_strength[group];
+      strength[1][group] = left_strength[group];
+    end
+    for (int group = 0; group < NEAR_GROUPS; group++) begin
+      upsample[0][group] = above_upsample[group];
+      upsample[1][group] = left_upsample[group];
+      deep[0][group]     = above_deep[group];
+      deep[1][group]     = left_deep[group];
+    end
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : g_edge
+    // Extended sequence: entry j+2 holds sample j, j = -2 .. 129, and pair
+    // sums pair[j] = extended[j] + extended[j+1]
+    logic [9:0]  extended [ENTRIES + 2];
+    logic [10:0] pair [ENTRIES + 1];
+    logic [9:0]  value [ENTRIES];
+
+    always_comb begin
+      extended[0] = samples[1 - side][0];
+      extended[1] = corner;
+      for (int index = 0; index < ENTRIES; index++) begin
+        extended[index + 2] = samples[side][(index < 128) ? index : 127];
       end
-      if (upsample && index < 31) begin
-        edge_above[index + 2] = above_up[index + 2];
-        edge_left[index + 2]  = left_up[index + 2];
-      end else if (smoothing) begin
-        edge_above[index + 2] = smooth(above_pair[index + 1], above_ext[index + 3], above_first,
-                                       above_medium[index + 2] | above_strong[index + 4]);
-        edge_left[index + 2]  = smooth(left_pair[index + 1], left_ext[index + 3], left_first,
-                                       left_medium[index + 2] | left_strong[index + 4]);
-      end else begin
-        edge_above[index + 2] = above[index];
-        edge_left[index + 2]  = left[index];
+      for (int index = 0; index < ENTRIES + 1; index++) begin
+        pair[index] = {1'b0, extended[index]} + {1'b0, extended[index + 1]};
       end
+    end
+
+    // Corner and the half sample next to it
+    logic [9:0] corner_value;
+
+    assign corner_value = strength[side][0][0]
+                        ? corner
+                        : smooth(strength[side][0][3:1], samples[1 - side][1], pair[0], corner, pair[1],
+                                 extended[2], extended[3]);
+    assign value[0]     = corner_value;
+    assign value[1]     = upsample[side][0]
+                        ? half(deep[side][0], corner, corner, extended[2], extended[3])
+                        : corner_value;
+
+    // Samples
+    for (genvar entry = 2; entry < ENTRIES; entry++) begin : g_entry
+      localparam int INDEX = entry - 2;
+      localparam int OWNER = entry / GROUP;
+
+      logic [9:0] smoothed;
+      logic [9:0] plain;
+
+      assign smoothed = smooth(strength[side][OWNER][3:1], extended[INDEX], pair[INDEX + 1], extended[INDEX + 2],
+                               pair[INDEX + 2], extended[INDEX + 3], extended[INDEX + 4]);
+      assign plain    = strength[side][OWNER][0] ? extended[INDEX + 2] : smoothed;
+
+      // Upsampled entries 2 .. 32: even ones keep a sample, odd ones interpolate
+      if (entry <= 32 && entry % 2 == 0) begin : g_even
+        assign value[entry] = upsample[side][OWNER] ? extended[entry / 2 + 1] : plain;
+      end else if (entry <= 32) begin : g_odd
+        localparam int BELOW = (entry - 3) / 2;
+
+        assign value[entry] = upsample[side][OWNER]
+                            ? half(deep[side][OWNER], extended[BELOW + 1], extended[BELOW + 2],
+                                   extended[BELOW + 3], extended[BELOW + 4])
+                            : plain;
+      end else begin : g_far
+        assign value[entry] = plain;
+      end
+    end
+
+    // Prepared-edge register, one clock gate per group
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      localparam int FIRST = group * GROUP;
+      localparam int LAST  = (FIRST + GROUP > ENTRIES) ? ENTRIES : FIRST + GROUP;
+
+      logic       group_clk;
+      logic [9:0] stored [LAST - FIRST];
+
+      ipred_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (load | rst),
+        .scan_en (scan_en),
+        .gclk    (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        for (int entry = 0; entry < LAST - FIRST; entry++) begin
+          stored[entry] <= value[FIRST + entry];
+        end
+      end
+
+      for (genvar entry = 0; entry < LAST - FIRST; entry++) begin : g_out
+        assign prepared[side][FIRST + entry] = stored[entry];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      edge_above[entry] = prepared[0][entry];
+      edge_left[entry]  = prepared[1][entry];
     end
   end
 

@@ -56,7 +56,8 @@ module ipred_edge_gather
   output logic [1:0]   line,
   output logic [5:0]   alpha,
   output logic         bit10,
-  output logic         filter_en,
+  output logic         upsample,
+  output logic [3:0]   strength,
   output logic [31:0]  above_units,
   output logic [31:0]  left_units,
   output logic [4:0]   above_last,
@@ -137,6 +138,53 @@ module ipred_edge_gather
 
   assign diagonal_in = blk.x4 - blk.y4;
 
+  // Edge preparation, from the angle distance and the edge length. The
+  // distance is written out per mode, which keeps it a small table of mode
+  // and delta on the path from the sequencer.
+  function automatic logic [5:0] angle_distance(input logic [3:0]        block_mode,
+                                                input logic signed [2:0] block_delta);
+    int step;
+    step = 3 * int'(block_delta);
+    case (block_mode)
+      MODE_V, MODE_H:       angle_distance = 6'((step < 0) ? -step : step);
+      MODE_D45:             angle_distance = 6'(45 - step);
+      MODE_D135:            angle_distance = 6'(45 - ((step < 0) ? -step : step));
+      MODE_D113, MODE_D203: angle_distance = 6'(23 + step);
+      MODE_D157, MODE_D67:  angle_distance = 6'(23 - step);
+      default:              angle_distance = 6'd0;
+    endcase
+  endfunction
+
+  logic [5:0] distance;
+  logic [7:0] length;
+  logic       prepare;
+  logic       upsample_in;
+  logic [1:0] strength_in;
+
+  assign distance = angle_distance(blk.mode, blk.delta);
+  assign length   = (8'd4 << blk.wlog) + (8'd4 << blk.hlog);
+
+  assign prepare     = blk.filter_en & (distance != 6'd0) & (line_in == 2'd0);
+  assign upsample_in = prepare & (distance < 6'd40) & (length <= 8'd16);
+
+  always_comb begin
+    if (!prepare || upsample_in) begin
+      strength_in = 2'd0;
+    end else if (length <= 8'd16) begin
+      strength_in = (distance >= 6'd40) ? 2'd1 : 2'd0;
+    end else if (length <= 8'd32) begin
+      if (distance >= 6'd32) begin
+        strength_in = 2'd2;
+      end else if (distance >= 6'd8) begin
+        strength_in = 2'd1;
+      end else begin
+        strength_in = 2'd0;
+      end
+    end else begin
+      strength_in = (distance >= 6'd16) ? 2'd3 : 2'd2;
+    end
+  end
+
   // Block parameters
   logic       param_clk;
   logic [9:0] held_x4;
@@ -162,7 +210,8 @@ module ipred_edge_gather
     line          <= line_in;
     alpha         <= blk.alpha;
     bit10         <= blk.bit10;
-    filter_en     <= blk.filter_en;
+    upsample      <= upsample_in;
+    strength      <= {strength_in == 2'd3, strength_in == 2'd2, strength_in == 2'd1, strength_in == 2'd0};
     above_units   <= above_need;
     left_units    <= left_need;
     above_last    <= 5'(blk.above_n[7:2] - 6'd1);
@@ -336,8 +385,17 @@ module ipred_edge_gather
     logic        store_hit;
     logic        l0_hit;
     logic [5:0]  l0_slot;
+    logic        from_line0;
+    logic        from_store;
     logic        unit_clk;
     logic [39:0] stored;
+
+    // Each unit keeps its own copy of the source select, so that the
+    // forwarded valid only reaches the clock gate and not 40 data multiplexers.
+    always_ff @(posedge param_clk) begin
+      from_line0 <= top_in;
+      from_store <= !blk.above_pend[unit];
+    end
 
     assign l0_slot   = 6'(unit) + {4'd0, held_x4[1:0]};
     assign fwd_hit   = fwd_above_hit & (fwd_dx[4:0] == 5'(unit));
@@ -345,7 +403,7 @@ module ipred_edge_gather
     assign l0_hit    = l0_ret_valid & (l0_ret_index == l0_slot[5:2]);
 
     assign above_write[unit]  = fwd_hit | store_hit | l0_hit;
-    assign above_source[unit] = fwd_hit ? fwd_row : (held_top ? l0_rotated[unit % 4] : above_store_row);
+    assign above_source[unit] = from_line0 ? l0_rotated[unit % 4] : (from_store ? above_store_row : fwd_row);
 
     ipred_clock_gate u_gate (
       .clk     (clk),
@@ -370,14 +428,19 @@ module ipred_edge_gather
   for (genvar unit = 0; unit < 32; unit++) begin : g_left
     logic        fwd_hit;
     logic        store_hit;
+    logic        from_store;
     logic        unit_clk;
     logic [39:0] stored;
+
+    always_ff @(posedge param_clk) begin
+      from_store <= !blk.left_pend[unit];
+    end
 
     assign fwd_hit   = fwd_left_hit & (fwd_dy[4:0] == 5'(unit));
     assign store_hit = left_ret_valid & (left_ret_index == 5'(unit));
 
     assign left_write[unit]  = fwd_hit | store_hit;
-    assign left_source[unit] = fwd_hit ? fwd_column : left_store_column;
+    assign left_source[unit] = from_store ? left_store_column : fwd_column;
 
     ipred_clock_gate u_gate (
       .clk     (clk),
@@ -393,23 +456,51 @@ module ipred_edge_gather
     assign left_unit[unit] = stored;
   end
 
-  // Corner: same-cycle read of the corner store or the snapshot
-  logic       corner_missing;
-  logic       corner_store_hit;
-  logic       corner_write;
-  logic [9:0] corner_source;
-  logic       corner_clk;
+  // Corner. The corner store and the snapshot are read in the cycle after
+  // load, as before, but their data is registered first and reaches the
+  // corner register a cycle later, because the read crosses to the stores
+  // and back. The block is not handed on while that copy is in flight.
+  logic        corner_missing;
+  logic        corner_read;
+  logic        corner_fetched;
+  logic        fetch_clk;
+  logic [39:0] corner_fetch;
+  logic [9:0]  snapshot_fetch;
+  logic        corner_write;
+  logic [9:0]  corner_source;
+  logic        corner_clk;
 
-  assign corner_store_hit = held & corner_missing & !corner_pend;
-  assign corner_write     = fwd_corner_hit | corner_store_hit;
+  assign corner_read = held & corner_missing & !corner_pend;
+
+  ipred_clock_gate u_fetch_gate (
+    .clk     (clk),
+    .enable  (corner_read | rst),
+    .scan_en (scan_en),
+    .gclk    (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    corner_fetch   <= cs_data;
+    snapshot_fetch <= sn_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      corner_fetched <= 1'b0;
+    end else begin
+      corner_fetched <= corner_read;
+    end
+  end
+
+  assign corner_write = fwd_corner_hit | corner_fetched;
 
   always_comb begin
     if (fwd_corner_hit) begin
       corner_source = fwd_diagonal;
     end else if (held_top) begin
-      corner_source = sn_data;
+      corner_source = snapshot_fetch;
     end else begin
-      corner_source = corner_entry(cs_data, line);
+      corner_source = corner_entry(corner_fetch, line);
     end
   end
 
@@ -424,23 +515,18 @@ module ipred_edge_gather
     corner <= corner_source;
   end
 
-  // Units still to come
-  logic [31:0] above_missing_next;
-  logic [31:0] left_missing_next;
-  logic        corner_missing_next;
+  // Units still to come. A block that needs no unit is complete at once,
+  // which is decided from its fields alone to keep the load path short.
+  logic [31:0] above_remaining;
+  logic [31:0] left_remaining;
+  logic        corner_remaining;
+  logic        nothing_needed;
   logic        complete;
 
-  always_comb begin
-    if (load) begin
-      above_missing_next  = above_need;
-      left_missing_next   = left_need;
-      corner_missing_next = corner_need;
-    end else begin
-      above_missing_next  = above_missing & ~above_write;
-      left_missing_next   = left_missing & ~left_write;
-      corner_missing_next = corner_missing & !corner_write;
-    end
-  end
+  assign above_remaining  = above_missing & ~above_write;
+  assign left_remaining   = left_missing & ~left_write;
+  assign corner_remaining = corner_missing & !fwd_corner_hit & !corner_read;
+  assign nothing_needed   = (blk.above_n[7:2] == 6'd0) & (blk.left_n[7:2] == 6'd0) & !corner_need;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -448,11 +534,16 @@ module ipred_edge_gather
       left_missing   <= '0;
       corner_missing <= 1'b0;
       complete       <= 1'b0;
+    end else if (load) begin
+      above_missing  <= above_need;
+      left_missing   <= left_need;
+      corner_missing <= corner_need;
+      complete       <= nothing_needed;
     end else begin
-      above_missing  <= above_missing_next;
-      left_missing   <= left_missing_next;
-      corner_missing <= corner_missing_next;
-      complete       <= (above_missing_next == '0) & (left_missing_next == '0) & !corner_missing_next;
+      above_missing  <= above_remaining;
+      left_missing   <= left_remaining;
+      corner_missing <= corner_remaining;
+      complete       <= (above_remaining == '0) & (left_remaining == '0) & !corner_remaining;
     end
   end
 
@@ -466,7 +557,7 @@ module ipred_edge_gather
     end
   end
 
-  assign gathered = held & complete & !above_busy & !left_busy & !l0_busy;
+  assign gathered = held & complete & !corner_fetched & !above_busy & !left_busy & !l0_busy;
 
   always_comb begin
     for (int index = 0; index < 128; index++) begin

@@ -1,13 +1,16 @@
-// Padded-edge register and the edge preparation decision
+// Padded-edge register, with the edge preparation selects copied for each group of filter entries
 module ipred_edge_pad
   import ipred_pkg::*;
-(
+#(
+  parameter int GROUPS      = 12,
+  parameter int NEAR_GROUPS = 3
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
 
   input  logic        gathered,
-  input  logic        leave,
+  input  logic        advance,
   output logic        take,
   output logic        pad_free,
   output logic        pad_valid,
@@ -20,7 +23,8 @@ module ipred_edge_pad
   input  logic [1:0]  gather_line,
   input  logic [5:0]  gather_alpha,
   input  logic        gather_bit10,
-  input  logic        gather_filter_en,
+  input  logic        gather_upsample,
+  input  logic [3:0]  gather_strength,
   input  logic [31:0] above_units,
   input  logic [31:0] left_units,
   input  logic [4:0]  above_last,
@@ -40,14 +44,19 @@ module ipred_edge_pad
   output logic [5:0]  alpha,
   output logic        bit10,
   output logic        upsample,
-  output logic [2:0]  smooth_level,
   output logic        needs_dc,
+  output logic [3:0]  above_strength [GROUPS],
+  output logic [3:0]  left_strength [GROUPS],
+  output logic        above_upsample [NEAR_GROUPS],
+  output logic        left_upsample [NEAR_GROUPS],
+  output logic        above_deep [NEAR_GROUPS],
+  output logic        left_deep [NEAR_GROUPS],
   output logic [9:0]  above [128],
   output logic [9:0]  left [128],
   output logic [9:0]  corner
 );
 
-  // Loads only when empty, so the register file's strobe reaches no clock gate here
+  // Loads only when empty, so no strobe from a later stage reaches the clock gate here
   assign take     = gathered & !pad_valid;
   assign pad_free = !pad_valid;
 
@@ -56,7 +65,7 @@ module ipred_edge_pad
       pad_valid <= 1'b0;
     end else if (take) begin
       pad_valid <= 1'b1;
-    end else if (leave) begin
+    end else if (advance) begin
       pad_valid <= 1'b0;
     end
   end
@@ -101,43 +110,6 @@ module ipred_edge_pad
     end
   end
 
-  // Filter or upsample, from the angle distance and the edge length
-  logic [9:0] theta;
-  logic [9:0] from_vertical;
-  logic [9:0] from_horizontal;
-  logic [9:0] distance;
-  logic [7:0] length;
-  logic       prepare;
-  logic       upsample_in;
-  logic [1:0] strength_in;
-
-  assign theta           = {1'b0, nominal_angle(gather_mode)} + 10'(3 * {{7{gather_delta[2]}}, gather_delta});
-  assign from_vertical   = (theta >= 10'd90) ? theta - 10'd90 : 10'd90 - theta;
-  assign from_horizontal = (theta >= 10'd180) ? theta - 10'd180 : 10'd180 - theta;
-  assign distance        = (from_vertical < from_horizontal) ? from_vertical : from_horizontal;
-  assign length          = (8'd4 << gather_wlog) + (8'd4 << gather_hlog);
-
-  assign prepare     = gather_filter_en & is_directional(gather_mode) & (distance != 10'd0) & (gather_line == 2'd0);
-  assign upsample_in = prepare & (distance < 10'd40) & (length <= 8'd16);
-
-  always_comb begin
-    if (!prepare || upsample_in) begin
-      strength_in = 2'd0;
-    end else if (length <= 8'd16) begin
-      strength_in = (distance >= 10'd40) ? 2'd1 : 2'd0;
-    end else if (length <= 8'd32) begin
-      if (distance >= 10'd32) begin
-        strength_in = 2'd2;
-      end else if (distance >= 10'd8) begin
-        strength_in = 2'd1;
-      end else begin
-        strength_in = 2'd0;
-      end
-    end else begin
-      strength_in = (distance >= 10'd16) ? 2'd3 : 2'd2;
-    end
-  end
-
   assign needs_dc_in = (gather_mode == MODE_DC) | (gather_mode == MODE_CFL);
 
   // Padded-edge register
@@ -159,13 +131,22 @@ module ipred_edge_pad
     line         <= gather_line;
     alpha        <= gather_alpha;
     bit10        <= gather_bit10;
-    upsample     <= upsample_in;
-    smooth_level <= {strength_in == 2'd3, strength_in == 2'd2, strength_in == 2'd1};
+    upsample     <= gather_upsample;
     needs_dc     <= needs_dc_in;
     corner       <= corner_fill;
     for (int index = 0; index < 128; index++) begin
       above[index] <= above_units[index / 4] ? gather_above[index] : above_fill;
       left[index]  <= left_units[index / 4] ? gather_left[index] : left_fill;
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      above_strength[group] <= gather_strength;
+      left_strength[group]  <= gather_strength;
+    end
+    for (int group = 0; group < NEAR_GROUPS; group++) begin
+      above_upsample[group] <= gather_upsample;
+      left_upsample[group]  <= gather_upsample;
+      above_deep[group]     <= gather_bit10;
+      left_deep[group]      <= gather_bit10;
     end
   end
 

@@ -1,8 +1,10 @@
 // Reference assembly.
 // A block is gathered into the assembled-edge register, padded into the
-// padded-edge register at the next edge once every unit is in, and offered
-// to the register file through the combinational filter from that cycle on.
-// DC and CFL blocks also wait for the DC value.
+// padded-edge register at the next edge once every unit is in, and filtered
+// or upsampled into the prepared-edge register at the edge after that. The
+// prepared block is offered to the register file from there, so that only
+// wires run between the two. DC and CFL blocks also wait for the DC value
+// before they leave the padded-edge register.
 module ipred_ref_assembly
   import ipred_pkg::*;
 (
@@ -51,6 +53,11 @@ module ipred_ref_assembly
   output logic         asm_idle
 );
 
+  // Filter entries per group of select copies, and the groups that upsampling reaches
+  localparam int GROUPS      = 12;
+  localparam int GROUP       = (EDGE_ENTRIES + GROUPS - 1) / GROUPS;
+  localparam int NEAR_GROUPS = (33 + GROUP - 1) / GROUP;
+
   // Assembled-edge register
   logic        held;
   logic        gathered;
@@ -64,7 +71,8 @@ module ipred_ref_assembly
   logic [1:0]  gather_line;
   logic [5:0]  gather_alpha;
   logic        gather_bit10;
-  logic        gather_filter_en;
+  logic        gather_upsample;
+  logic [3:0]  gather_strength;
   logic [31:0] above_units;
   logic [31:0] left_units;
   logic [4:0]  above_last;
@@ -120,7 +128,8 @@ module ipred_ref_assembly
     .line            (gather_line),
     .alpha           (gather_alpha),
     .bit10           (gather_bit10),
-    .filter_en       (gather_filter_en),
+    .upsample        (gather_upsample),
+    .strength        (gather_strength),
     .above_units     (above_units),
     .left_units      (left_units),
     .above_last      (above_last),
@@ -132,7 +141,7 @@ module ipred_ref_assembly
   );
 
   // Padded-edge register
-  logic       leave;
+  logic       advance;
   logic       pad_valid;
   logic       needs_dc_in;
   logic [1:0] pad_plane;
@@ -143,19 +152,27 @@ module ipred_ref_assembly
   logic [1:0] pad_line;
   logic [5:0] pad_alpha;
   logic       pad_bit10;
-  logic       upsample;
-  logic [2:0] smooth_level;
+  logic       pad_upsample;
   logic       needs_dc;
+  logic [3:0] above_strength [GROUPS];
+  logic [3:0] left_strength [GROUPS];
+  logic       above_upsample [NEAR_GROUPS];
+  logic       left_upsample [NEAR_GROUPS];
+  logic       above_deep [NEAR_GROUPS];
+  logic       left_deep [NEAR_GROUPS];
   logic [9:0] pad_above [128];
   logic [9:0] pad_left [128];
   logic [9:0] pad_corner;
 
-  ipred_edge_pad u_pad (
+  ipred_edge_pad #(
+    .GROUPS      (GROUPS),
+    .NEAR_GROUPS (NEAR_GROUPS)
+  ) u_pad (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
     .gathered         (gathered),
-    .leave            (leave),
+    .advance          (advance),
     .take             (take),
     .pad_free         (pad_free),
     .pad_valid        (pad_valid),
@@ -167,7 +184,8 @@ module ipred_ref_assembly
     .gather_line      (gather_line),
     .gather_alpha     (gather_alpha),
     .gather_bit10     (gather_bit10),
-    .gather_filter_en (gather_filter_en),
+    .gather_upsample  (gather_upsample),
+    .gather_strength  (gather_strength),
     .above_units      (above_units),
     .left_units       (left_units),
     .above_last       (above_last),
@@ -185,9 +203,14 @@ module ipred_ref_assembly
     .line             (pad_line),
     .alpha            (pad_alpha),
     .bit10            (pad_bit10),
-    .upsample         (upsample),
-    .smooth_level     (smooth_level),
+    .upsample         (pad_upsample),
     .needs_dc         (needs_dc),
+    .above_strength   (above_strength),
+    .left_strength    (left_strength),
+    .above_upsample   (above_upsample),
+    .left_upsample    (left_upsample),
+    .above_deep       (above_deep),
+    .left_deep        (left_deep),
     .above            (pad_above),
     .left             (pad_left),
     .corner           (pad_corner)
@@ -210,36 +233,92 @@ module ipred_ref_assembly
     .done    (dc_done)
   );
 
-  // Prepared edges into the register file
-  logic [9:0] prepared_corner;
+  // Prepared-edge register. It loads only when empty, so the register
+  // file's strobe reaches none of its clock gates. The DC value is copied
+  // along, because the next block restarts the DC unit.
+  logic       prepared_valid;
+  logic       leave;
+  logic       param_clk;
+  logic [1:0] prepared_plane;
+  logic [2:0] prepared_wlog;
+  logic [2:0] prepared_hlog;
+  logic [3:0] prepared_mode;
+  logic [2:0] prepared_delta;
+  logic [1:0] prepared_line;
+  logic [5:0] prepared_alpha;
+  logic       prepared_bit10;
+  logic       prepared_upsampled;
+  logic [9:0] prepared_dc;
 
-  ipred_edge_filter u_filter (
-    .upsample     (upsample),
-    .smooth_level (smooth_level),
-    .bit10        (pad_bit10),
-    .above        (pad_above),
-    .left         (pad_left),
-    .corner       (pad_corner),
-    .edge_above   (edge_above),
-    .edge_left    (edge_left),
-    .edge_corner  (prepared_corner)
+  assign advance = pad_valid & !prepared_valid & (!needs_dc | dc_done);
+  assign leave   = prepared_valid & edge_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prepared_valid <= 1'b0;
+    end else if (advance) begin
+      prepared_valid <= 1'b1;
+    end else if (leave) begin
+      prepared_valid <= 1'b0;
+    end
+  end
+
+  ipred_edge_filter #(
+    .GROUPS      (GROUPS),
+    .NEAR_GROUPS (NEAR_GROUPS)
+  ) u_filter (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .load           (advance),
+    .above_strength (above_strength),
+    .left_strength  (left_strength),
+    .above_upsample (above_upsample),
+    .left_upsample  (left_upsample),
+    .above_deep     (above_deep),
+    .left_deep      (left_deep),
+    .above          (pad_above),
+    .left           (pad_left),
+    .corner         (pad_corner),
+    .edge_above     (edge_above),
+    .edge_left      (edge_left)
   );
 
-  assign edge_valid = pad_valid & (!needs_dc | dc_done);
-  assign leave      = edge_valid & edge_load;
+  ipred_clock_gate u_param_gate (
+    .clk     (clk),
+    .enable  (advance | rst),
+    .scan_en (scan_en),
+    .gclk    (param_clk)
+  );
 
-  assign edge_param.plane     = pad_plane;
-  assign edge_param.wlog      = pad_wlog;
-  assign edge_param.hlog      = pad_hlog;
-  assign edge_param.mode      = pad_mode;
-  assign edge_param.delta     = pad_delta;
-  assign edge_param.line      = pad_line;
-  assign edge_param.alpha     = pad_alpha;
-  assign edge_param.bit10     = pad_bit10;
-  assign edge_param.upsampled = upsample;
-  assign edge_param.dc        = dc;
-  assign edge_param.corner    = prepared_corner;
+  always_ff @(posedge param_clk) begin
+    prepared_plane     <= pad_plane;
+    prepared_wlog      <= pad_wlog;
+    prepared_hlog      <= pad_hlog;
+    prepared_mode      <= pad_mode;
+    prepared_delta     <= pad_delta;
+    prepared_line      <= pad_line;
+    prepared_alpha     <= pad_alpha;
+    prepared_bit10     <= pad_bit10;
+    prepared_upsampled <= pad_upsample;
+    prepared_dc        <= dc;
+  end
 
-  assign asm_idle = !held & !pad_valid;
+  assign edge_param.plane     = prepared_plane;
+  assign edge_param.wlog      = prepared_wlog;
+  assign edge_param.hlog      = prepared_hlog;
+  assign edge_param.mode      = prepared_mode;
+  assign edge_param.delta     = prepared_delta;
+  assign edge_param.line      = prepared_line;
+  assign edge_param.alpha     = prepared_alpha;
+  assign edge_param.bit10     = prepared_bit10;
+  assign edge_param.upsampled = prepared_upsampled;
+  assign edge_param.dc        = prepared_dc;
+
+  // The prepared corner is entry 0 of either edge
+  assign edge_param.corner = edge_above[0];
+
+  assign edge_valid = prepared_valid;
+  assign asm_idle   = !held & !pad_valid & !prepared_valid;
 
 endmodule
