@@ -60,8 +60,8 @@ module ipred_edge_gather
   output logic [3:0]   strength,
   output logic [31:0]  above_units,
   output logic [31:0]  left_units,
-  output logic [4:0]   above_last,
-  output logic [4:0]   left_last,
+  output logic [9:0]   above_end,
+  output logic [9:0]   left_end,
   output logic         corner_used,
   output logic [9:0]   above [128],
   output logic [9:0]   left [128],
@@ -191,6 +191,13 @@ module ipred_edge_gather
   logic [9:0] held_y4;
   logic [9:0] held_x4_minus;
   logic [9:0] held_y4_minus;
+  logic [4:0] held_x4_upper_next;
+  logic [4:0] held_y4_upper_next;
+  logic [4:0] above_last;
+  logic [4:0] left_last;
+  logic [4:0] above_last_x4;
+  logic [4:0] left_last_y4;
+  logic [5:0] above_last_slot;
   logic       held_top;
   logic       corner_pend;
 
@@ -202,32 +209,37 @@ module ipred_edge_gather
   );
 
   always_ff @(posedge param_clk) begin
-    plane         <= blk.plane;
-    wlog          <= blk.wlog;
-    hlog          <= blk.hlog;
-    mode          <= blk.mode;
-    delta         <= blk.delta;
-    line          <= line_in;
-    alpha         <= blk.alpha;
-    bit10         <= blk.bit10;
-    upsample      <= upsample_in;
-    strength      <= {strength_in == 2'd3, strength_in == 2'd2, strength_in == 2'd1, strength_in == 2'd0};
-    above_units   <= above_need;
-    left_units    <= left_need;
-    above_last    <= 5'(blk.above_n[7:2] - 6'd1);
-    left_last     <= 5'(blk.left_n[7:2] - 6'd1);
-    corner_used   <= corner_need;
-    corner_pend   <= blk.corner_pend;
-    held_x4       <= blk.x4;
-    held_y4       <= blk.y4;
-    held_x4_minus <= blk.x4 - 10'd1;
-    held_y4_minus <= blk.y4 - 10'd1;
-    held_top      <= top_in;
-    cs_plane      <= blk.plane;
-    cs_index      <= (blk.plane == PLANE_Y) ? diagonal_in[5:0] : {1'b0, diagonal_in[4:0]};
-    sn_plane      <= blk.plane;
-    sn_index      <= (blk.plane == PLANE_Y) ? {1'b0, blk.x4[4:0]} : {2'b00, blk.x4[3:0]};
-    rd_l0_chroma  <= blk.plane != PLANE_Y;
+    plane              <= blk.plane;
+    wlog               <= blk.wlog;
+    hlog               <= blk.hlog;
+    mode               <= blk.mode;
+    delta              <= blk.delta;
+    line               <= line_in;
+    alpha              <= blk.alpha;
+    bit10              <= blk.bit10;
+    upsample           <= upsample_in;
+    strength           <= {strength_in == 2'd3, strength_in == 2'd2, strength_in == 2'd1, strength_in == 2'd0};
+    above_units        <= above_need;
+    left_units         <= left_need;
+    above_last         <= 5'(blk.above_n[7:2] - 6'd1);
+    left_last          <= 5'(blk.left_n[7:2] - 6'd1);
+    corner_used        <= corner_need;
+    corner_pend        <= blk.corner_pend;
+    held_x4            <= blk.x4;
+    held_y4            <= blk.y4;
+    held_x4_minus      <= blk.x4 - 10'd1;
+    held_y4_minus      <= blk.y4 - 10'd1;
+    held_top           <= top_in;
+    held_x4_upper_next <= blk.x4[9:5] + 5'd1;
+    held_y4_upper_next <= blk.y4[9:5] + 5'd1;
+    above_last_x4      <= blk.x4[4:0] + 5'(blk.above_n[7:2] - 6'd1);
+    left_last_y4       <= blk.y4[4:0] + 5'(blk.left_n[7:2] - 6'd1);
+    above_last_slot    <= 6'(blk.above_n[7:2] - 6'd1) + {4'd0, blk.x4[1:0]};
+    cs_plane           <= blk.plane;
+    cs_index           <= (blk.plane == PLANE_Y) ? diagonal_in[5:0] : {1'b0, diagonal_in[4:0]};
+    sn_plane           <= blk.plane;
+    sn_index           <= (blk.plane == PLANE_Y) ? {1'b0, blk.x4[4:0]} : {2'b00, blk.x4[3:0]};
+    rd_l0_chroma       <= blk.plane != PLANE_Y;
   end
 
   // Store reads
@@ -338,10 +350,17 @@ module ipred_edge_gather
     endcase
   end
 
-  // Forward match by plane and unit position
+  // Forward match by plane and unit position. A unit offset below 32 means
+  // the same upper position bits with a low part at or above the block's,
+  // or the next upper position with a low part below it, so only five-bit
+  // differences and compares follow the forwarded position.
   logic        fwd_match;
-  logic [9:0]  fwd_dx;
-  logic [9:0]  fwd_dy;
+  logic [4:0]  fwd_dx;
+  logic [4:0]  fwd_dy;
+  logic        fwd_above_range;
+  logic        fwd_left_range;
+  logic        fwd_above_line;
+  logic        fwd_left_line;
   logic        fwd_above_hit;
   logic        fwd_left_hit;
   logic        fwd_corner_hit;
@@ -349,15 +368,21 @@ module ipred_edge_gather
   logic [39:0] fwd_column;
   logic [9:0]  fwd_diagonal;
 
-  assign fwd_match      = fwd_valid & held & (fwd_plane == plane);
-  assign fwd_dx         = fwd_x4 - held_x4;
-  assign fwd_dy         = fwd_y4 - held_y4;
-  assign fwd_above_hit  = fwd_match & (fwd_y4 == held_y4_minus) & (fwd_dx[9:5] == 5'd0);
-  assign fwd_left_hit   = fwd_match & (fwd_x4 == held_x4_minus) & (fwd_dy[9:5] == 5'd0);
-  assign fwd_corner_hit = fwd_match & (fwd_x4 == held_x4_minus) & (fwd_y4 == held_y4_minus);
-  assign fwd_row        = beat_row(fwd_data, line);
-  assign fwd_column     = beat_column(fwd_data, line);
-  assign fwd_diagonal   = beat_diagonal(fwd_data, line);
+  assign fwd_match       = fwd_valid & held & (fwd_plane == plane);
+  assign fwd_dx          = fwd_x4[4:0] - held_x4[4:0];
+  assign fwd_dy          = fwd_y4[4:0] - held_y4[4:0];
+  assign fwd_above_range = (fwd_x4[9:5] == held_x4[9:5]) ? (fwd_x4[4:0] >= held_x4[4:0])
+                                                         : (fwd_x4[9:5] == held_x4_upper_next) & (fwd_x4[4:0] < held_x4[4:0]);
+  assign fwd_left_range  = (fwd_y4[9:5] == held_y4[9:5]) ? (fwd_y4[4:0] >= held_y4[4:0])
+                                                         : (fwd_y4[9:5] == held_y4_upper_next) & (fwd_y4[4:0] < held_y4[4:0]);
+  assign fwd_above_line  = fwd_match & (fwd_y4 == held_y4_minus);
+  assign fwd_left_line   = fwd_match & (fwd_x4 == held_x4_minus);
+  assign fwd_above_hit   = fwd_above_line & fwd_above_range;
+  assign fwd_left_hit    = fwd_left_line & fwd_left_range;
+  assign fwd_corner_hit  = fwd_above_line & (fwd_x4 == held_x4_minus);
+  assign fwd_row         = beat_row(fwd_data, line);
+  assign fwd_column      = beat_column(fwd_data, line);
+  assign fwd_diagonal    = beat_diagonal(fwd_data, line);
 
   // Store data for line k
   logic [39:0] above_store_row;
@@ -398,7 +423,7 @@ module ipred_edge_gather
     end
 
     assign l0_slot   = 6'(unit) + {4'd0, held_x4[1:0]};
-    assign fwd_hit   = fwd_above_hit & (fwd_dx[4:0] == 5'(unit));
+    assign fwd_hit   = fwd_above_hit & (fwd_dx == 5'(unit));
     assign store_hit = above_ret_valid & (above_ret_index == 5'(unit));
     assign l0_hit    = l0_ret_valid & (l0_ret_index == l0_slot[5:2]);
 
@@ -436,7 +461,7 @@ module ipred_edge_gather
       from_store <= !blk.left_pend[unit];
     end
 
-    assign fwd_hit   = fwd_left_hit & (fwd_dy[4:0] == 5'(unit));
+    assign fwd_hit   = fwd_left_hit & (fwd_dy == 5'(unit));
     assign store_hit = left_ret_valid & (left_ret_index == 5'(unit));
 
     assign left_write[unit]  = fwd_hit | store_hit;
@@ -454,6 +479,42 @@ module ipred_edge_gather
     end
 
     assign left_unit[unit] = stored;
+  end
+
+  // Last available sample of each edge, taken as its unit is written, so
+  // that padding needs no lookup across the units
+  logic       above_end_fwd;
+  logic       above_end_write;
+  logic [9:0] above_end_source;
+  logic       left_end_fwd;
+  logic       left_end_write;
+  logic [9:0] left_end_source;
+  logic       end_clk;
+
+  assign above_end_fwd    = fwd_above_hit & (fwd_x4[4:0] == above_last_x4);
+  assign above_end_write  = above_end_fwd
+                          | (above_ret_valid & (above_ret_index == above_last))
+                          | (l0_ret_valid & (l0_ret_index == above_last_slot[5:2]));
+  assign above_end_source = above_end_fwd ? fwd_row[39:30]
+                          : (held_top ? l0_rotated[above_last[1:0]][39:30] : above_store_row[39:30]);
+  assign left_end_fwd     = fwd_left_hit & (fwd_y4[4:0] == left_last_y4);
+  assign left_end_write   = left_end_fwd | (left_ret_valid & (left_ret_index == left_last));
+  assign left_end_source  = left_end_fwd ? fwd_column[39:30] : left_store_column[39:30];
+
+  ipred_clock_gate u_end_gate (
+    .clk     (clk),
+    .enable  (above_end_write | left_end_write | rst),
+    .scan_en (scan_en),
+    .gclk    (end_clk)
+  );
+
+  always_ff @(posedge end_clk) begin
+    if (above_end_write) begin
+      above_end <= above_end_source;
+    end
+    if (left_end_write) begin
+      left_end <= left_end_source;
+    end
   end
 
   // Corner. The corner store and the snapshot are read in the cycle after
@@ -528,6 +589,76 @@ module ipred_edge_gather
   assign corner_remaining = corner_missing & !fwd_corner_hit & !corner_read;
   assign nothing_needed   = (blk.above_n[7:2] == 6'd0) & (blk.left_n[7:2] == 6'd0) & !corner_need;
 
+  // Completion. Rather than testing every unit after the forwarded beat,
+  // the units still missing are checked for being none or exactly one, and
+  // that one unit is compared with the beat and the store returns. When two
+  // or more units arrive in the same cycle, the block is found complete a
+  // cycle later, which a dependent block, waiting on one beat, never meets.
+  logic [64:0] missing_units;
+  logic [8:0]  group_any;
+  logic [8:0]  group_many;
+  logic        missing_none;
+  logic        missing_single;
+  logic        single_above;
+  logic        single_left;
+  logic [4:0]  single_unit;
+  logic [5:0]  single_slot;
+  logic [4:0]  single_x4;
+  logic [4:0]  single_y4;
+  logic        single_arrives;
+
+  assign missing_units = {corner_missing, left_missing, above_missing};
+
+  always_comb begin
+    for (int group = 0; group < 9; group++) begin
+      logic seen;
+      logic twice;
+      seen  = 1'b0;
+      twice = 1'b0;
+      for (int bit_index = 8 * group; bit_index < 8 * group + 8 && bit_index < 65; bit_index++) begin
+        twice = twice | (seen & missing_units[bit_index]);
+        seen  = seen | missing_units[bit_index];
+      end
+      group_any[group]  = seen;
+      group_many[group] = twice;
+    end
+  end
+
+  always_comb begin
+    logic seen;
+    logic twice;
+    seen  = 1'b0;
+    twice = 1'b0;
+    for (int group = 0; group < 9; group++) begin
+      twice = twice | group_many[group] | (seen & group_any[group]);
+      seen  = seen | group_any[group];
+    end
+    missing_none   = !seen;
+    missing_single = seen & !twice;
+  end
+
+  always_comb begin
+    single_unit = 5'd0;
+    for (int unit = 0; unit < 32; unit++) begin
+      if (above_missing[unit] || left_missing[unit]) begin
+        single_unit = single_unit | 5'(unit);
+      end
+    end
+  end
+
+  assign single_above = |above_missing;
+  assign single_left  = |left_missing;
+  assign single_slot  = {1'b0, single_unit} + {4'd0, held_x4[1:0]};
+  assign single_x4    = held_x4[4:0] + single_unit;
+  assign single_y4    = held_y4[4:0] + single_unit;
+
+  assign single_arrives = (single_above & fwd_above_hit & (fwd_x4[4:0] == single_x4))
+                        | (single_above & above_ret_valid & (above_ret_index == single_unit))
+                        | (single_above & l0_ret_valid & (l0_ret_index == single_slot[5:2]))
+                        | (single_left & fwd_left_hit & (fwd_y4[4:0] == single_y4))
+                        | (single_left & left_ret_valid & (left_ret_index == single_unit))
+                        | (corner_missing & (fwd_corner_hit | corner_read));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       above_missing  <= '0;
@@ -543,7 +674,7 @@ module ipred_edge_gather
       above_missing  <= above_remaining;
       left_missing   <= left_remaining;
       corner_missing <= corner_remaining;
-      complete       <= (above_remaining == '0) & (left_remaining == '0) & !corner_remaining;
+      complete       <= missing_none | (missing_single & single_arrives);
     end
   end
 

@@ -27,8 +27,8 @@ module ipred_edge_pad
   input  logic [3:0]  gather_strength,
   input  logic [31:0] above_units,
   input  logic [31:0] left_units,
-  input  logic [4:0]  above_last,
-  input  logic [4:0]  left_last,
+  input  logic [9:0]  above_end,
+  input  logic [9:0]  left_end,
   input  logic        corner_used,
   input  logic [9:0]  gather_above [128],
   input  logic [9:0]  gather_left [128],
@@ -76,8 +76,6 @@ module ipred_edge_pad
   logic [9:0] base;
   logic [9:0] above_first;
   logic [9:0] left_first;
-  logic [9:0] above_end;
-  logic [9:0] left_end;
   logic [9:0] above_fill;
   logic [9:0] left_fill;
   logic [9:0] corner_fill;
@@ -87,8 +85,6 @@ module ipred_edge_pad
   assign base        = gather_bit10 ? 10'd512 : 10'd128;
   assign above_first = gather_above[0];
   assign left_first  = gather_left[0];
-  assign above_end   = gather_above[{above_last, 2'd3}];
-  assign left_end    = gather_left[{left_last, 2'd3}];
 
   always_comb begin
     if (above_none && left_none) begin

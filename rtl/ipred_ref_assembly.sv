@@ -75,8 +75,8 @@ module ipred_ref_assembly
   logic [3:0]  gather_strength;
   logic [31:0] above_units;
   logic [31:0] left_units;
-  logic [4:0]  above_last;
-  logic [4:0]  left_last;
+  logic [9:0]  above_end;
+  logic [9:0]  left_end;
   logic        corner_used;
   logic [9:0]  gather_above [128];
   logic [9:0]  gather_left [128];
@@ -132,8 +132,8 @@ module ipred_ref_assembly
     .strength        (gather_strength),
     .above_units     (above_units),
     .left_units      (left_units),
-    .above_last      (above_last),
-    .left_last       (left_last),
+    .above_end       (above_end),
+    .left_end        (left_end),
     .corner_used     (corner_used),
     .above           (gather_above),
     .left            (gather_left),
@@ -188,8 +188,8 @@ module ipred_ref_assembly
     .gather_strength  (gather_strength),
     .above_units      (above_units),
     .left_units       (left_units),
-    .above_last       (above_last),
-    .left_last        (left_last),
+    .above_end        (above_end),
+    .left_end         (left_end),
     .corner_used      (corner_used),
     .gather_above     (gather_above),
     .gather_left      (gather_left),
