@@ -166,7 +166,11 @@ module ipred_dc (
   logic [16:0] rounding;
   logic        total_valid;
 
-  assign rounding = (17'd2 << wlog) + (17'd2 << hlog);
+  // The block size is stable from the cycle after start, long before the
+  // first partial sum, so the rounding term is registered on every cycle.
+  always_ff @(posedge clk) begin
+    rounding <= (17'd2 << wlog) + (17'd2 << hlog);
+  end
 
   ipred_clock_gate u_total_gate (
     .clk     (clk),
