@@ -114,7 +114,6 @@ module ipred_edge_gather
   logic        corner_need;
   logic [5:0]  last_word_sum;
   logic [8:0]  word_need;
-  logic [9:0]  diagonal_in;
 
   assign blk_ready = !held | (gathered & pad_free);
   assign load      = blk_valid & blk_ready;
@@ -136,7 +135,6 @@ module ipred_edge_gather
     end
   end
 
-  assign diagonal_in = blk.x4 - blk.y4;
 
   // Edge preparation, from the angle distance and the edge length. The
   // distance is written out per mode, which keeps it a small table of mode
@@ -197,7 +195,7 @@ module ipred_edge_gather
   logic [4:0] left_last;
   logic [4:0] above_last_x4;
   logic [4:0] left_last_y4;
-  logic [5:0] above_last_slot;
+  logic [3:0] above_last_word;
   logic       held_top;
   logic       corner_pend;
 
@@ -234,9 +232,7 @@ module ipred_edge_gather
     held_y4_upper_next <= blk.y4[9:5] + 5'd1;
     above_last_x4      <= blk.x4[4:0] + 5'(blk.above_n[7:2] - 6'd1);
     left_last_y4       <= blk.y4[4:0] + 5'(blk.left_n[7:2] - 6'd1);
-    above_last_slot    <= 6'(blk.above_n[7:2] - 6'd1) + {4'd0, blk.x4[1:0]};
-    cs_plane           <= blk.plane;
-    cs_index           <= (blk.plane == PLANE_Y) ? diagonal_in[5:0] : {1'b0, diagonal_in[4:0]};
+    above_last_word    <= 4'((6'(blk.above_n[7:2] - 6'd1) + {4'd0, blk.x4[1:0]}) >> 2);
     sn_plane           <= blk.plane;
     sn_index           <= (blk.plane == PLANE_Y) ? {1'b0, blk.x4[4:0]} : {2'b00, blk.x4[3:0]};
     rd_l0_chroma       <= blk.plane != PLANE_Y;
@@ -494,7 +490,7 @@ module ipred_edge_gather
   assign above_end_fwd    = fwd_above_hit & (fwd_x4[4:0] == above_last_x4);
   assign above_end_write  = above_end_fwd
                           | (above_ret_valid & (above_ret_index == above_last))
-                          | (l0_ret_valid & (l0_ret_index == above_last_slot[5:2]));
+                          | (l0_ret_valid & (l0_ret_index == above_last_word));
   assign above_end_source = above_end_fwd ? fwd_row[39:30]
                           : (held_top ? l0_rotated[above_last[1:0]][39:30] : above_store_row[39:30]);
   assign left_end_fwd     = fwd_left_hit & (fwd_y4[4:0] == left_last_y4);
@@ -517,13 +513,21 @@ module ipred_edge_gather
     end
   end
 
-  // Corner. The corner store and the snapshot are read in the cycle after
-  // load, as before, but their data is registered first and reaches the
-  // corner register a cycle later, because the read crosses to the stores
-  // and back. The block is not handed on while that copy is in flight.
+  // Corner. The snapshot is read in the cycle after load. The corner store
+  // is read a cycle later, from an index that this unit derives from the
+  // held position, so that the index register stays near the store rather
+  // than near the sequencer. Both reads are registered first and reach the
+  // corner register a cycle later, and the block is not handed on while
+  // that copy is in flight. The corner store entry cannot change in the
+  // meantime: after the corner unit, only units coded after this block
+  // write that diagonal.
+  logic [5:0]  held_diagonal;
+  logic        fresh;
+  logic        snapshot_read;
   logic        corner_missing;
   logic        corner_read;
   logic        corner_fetched;
+  logic        snapshot_clk;
   logic        fetch_clk;
   logic [39:0] corner_fetch;
   logic [9:0]  snapshot_fetch;
@@ -531,7 +535,26 @@ module ipred_edge_gather
   logic [9:0]  corner_source;
   logic        corner_clk;
 
-  assign corner_read = held & corner_missing & !corner_pend;
+  assign held_diagonal = held_x4[5:0] - held_y4[5:0];
+
+  always_ff @(posedge clk) begin
+    cs_plane <= plane;
+    cs_index <= (plane == PLANE_Y) ? held_diagonal[5:0] : {1'b0, held_diagonal[4:0]};
+  end
+
+  assign snapshot_read = fresh & corner_missing & !corner_pend;
+  assign corner_read   = held & !fresh & corner_missing & !corner_pend;
+
+  ipred_clock_gate u_snapshot_gate (
+    .clk     (clk),
+    .enable  (snapshot_read | rst),
+    .scan_en (scan_en),
+    .gclk    (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_fetch <= sn_data;
+  end
 
   ipred_clock_gate u_fetch_gate (
     .clk     (clk),
@@ -541,14 +564,15 @@ module ipred_edge_gather
   );
 
   always_ff @(posedge fetch_clk) begin
-    corner_fetch   <= cs_data;
-    snapshot_fetch <= sn_data;
+    corner_fetch <= cs_data;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      fresh          <= 1'b0;
       corner_fetched <= 1'b0;
     end else begin
+      fresh          <= load;
       corner_fetched <= corner_read;
     end
   end
