@@ -27,7 +27,7 @@ R3      Broadcasting 2,580 register-file bits to    high      Window select besi
                                                                                                      angles, with upsampling
 R4      At 4 lanes the 13-cycle loop has no spare   medium    Writeback edge samples forwarded into  ``test=loop``, figure
         cycle, and registered SRAM inputs push it             reference assembly, SRAM written in    ``loop_cycles``, at most 13
-        to 14.                                                parallel; loop is 8 + 16/LANES.
+        to 14.                                                parallel; loop is 9 + 16/LANES.
 R5      Superblock k+1's first 64x64 reads its      medium    Scoreboard covers the left             ``test=narrow`` (tile one
         below-left edge before superblock k's last            superblock's right column and the      superblock wide, slow
         beats return; in a one-superblock-wide                line-0 words not yet written.          writebacks)

@@ -69,7 +69,7 @@ between blocks, 4096/LANES cycles a block.
 
 Latency: for directional modes with no other traffic, the first beat of a block
 is presented at most 13 cycles after the edge that accepts the last writeback
-beat that the block needs (``8 + 16/LANES`` cycles in this design, 10 at the 8 lanes built).
+beat that the block needs (``9 + 16/LANES`` cycles in this design, 11 at the 8 lanes built).
 
 Writeback port
 --------------
@@ -81,8 +81,9 @@ return any time after its prediction beat was taken (for an EXTERNAL block, any
 time after its descriptor was taken). ``wb_ready`` is low during ``rst_n``;
 otherwise it is high except when the intake's one-beat buffer is full.
 
-A beat that arrives when no beat is outstanding is taken, discarded, and sets
-STRAY_WB. Because beats carry no tag, ``rst_n`` must also reset the
+A beat that arrives when no beat is outstanding, and before which no EXTERNAL
+descriptor was taken that is still waiting to be issued, is taken, discarded,
+and sets STRAY_WB. Because beats carry no tag, ``rst_n`` must also reset the
 reconstruction block, which offers no beat predicted before the reset once
 ``rst_n`` is released.
 

@@ -410,26 +410,30 @@ edge    step
 1       assembled-edge register takes its forwarded edge samples (line
         selected); the SRAM input registers, the corner store and the
         scoreboard update in parallel
-2       padded-edge register and DC sum
-3       prepared edges (filter or upsample) into the register file, DC value
-4       window segments and per-row and per-column operands
-5       lane operand registers: each lane's taps, differences and weights for
-        the sample of the cycle, carried across the slice array
-6       lane interpolation (``P``, ``Q``)
-7       lane blend terms and offset product
-8       lane blend, offset, clip: first sample of each lane
-8+S-1   last sample of each lane
-8+S     output register: ``pred_valid`` rises
+2       padded-edge register and the DC chunk sums
+3       prepared-edge register: filtered or upsampled edges, the block's
+        parameters and, for DC and CFL blocks, the DC value
+4       prepared edges into the register file
+5       window segments and per-row and per-column operands
+6       lane operand registers: each lane's taps, differences and weights for
+        the sample of the cycle
+7       lane interpolation (``P``, ``Q``)
+8       lane blend terms and offset product
+9       lane blend, offset, clip: first sample of each lane
+9+S-1   last sample of each lane
+9+S     output register: ``pred_valid`` rises
 ======  ===================================================================
 
-The loop is ``8 + S`` cycles: 10 at 8 lanes, 12 at 4 and 9 at 16, within the
-13-cycle bound of the requirements. The lane operand stage was added after the
-first placement (runs record, place1): the window registers sit in the
-register-file band and the lanes in their slice columns along the south edge,
-and the wire between them left no room for the tap selection in the
-interpolation cycle. At 4 lanes only one cycle would then be spare, so ``LANES``
-is 8, which keeps three. Shift, interpolation and blend still have one cycle
-each, so each must fit 941 ps less uncertainty and derate.
+The loop is ``9 + S`` cycles: 11 at 8 lanes, 13 at 4 and 10 at 16, within the
+13-cycle bound of the requirements. Two stages were added after the first
+placements (runs record, place1 and place4). The lane operand stage carries the
+window's operands across the slice array, since the window registers sit in the
+register-file band and the lanes in their slice columns along the south edge.
+The prepared-edge register ends the edge filter, whose outputs then reach the
+register file by wire alone, and the filter's select signals are copied for
+each group of entries to keep their fanout small. At 4 lanes no cycle would be
+spare, so ``LANES`` is 8, which keeps two. Shift, interpolation and blend still
+have one cycle each, so each must fit 941 ps less uncertainty and derate.
 DC, SMOOTH, PAETH and CFL may take extra cycles; the
 bound is stated for directional modes.
 
@@ -479,8 +483,13 @@ superblock tag, EXTERNAL flag) and a beat counter for the oldest, from which it
 computes each returned beat's unit position. It counts outstanding beats: plus
 one for each prediction beat that leaves the prediction port, plus all of a
 block's beats when an EXTERNAL block is issued, minus one for each beat
-accepted. A beat that arrives with no outstanding beat is discarded and sets the
-STRAY_WB error; it writes nothing.
+accepted. An EXTERNAL block's beats may return as soon as its descriptor is
+taken, before it is issued. The sequencer therefore tells the intake how many
+EXTERNAL descriptors it holds (taken, not yet issued, and not dropped as bad).
+A beat that arrives with no outstanding beat waits while such a descriptor,
+taken before the beat arrived, is still held; it is counted against that block
+once the block is issued. Otherwise it is discarded and sets the STRAY_WB
+error, and it writes nothing.
 
 For each accepted beat, in the cycle after the port register takes it, the
 intake:
@@ -757,6 +766,12 @@ signal                        dir   meaning
 ``blk_valid/ready``, ``blk``  out   ``blk_t`` to reference assembly
 ``ob_valid/ready``, ``ob``    out   ``oblk_t`` to the intake queue (every
                                     issued block, EXTERNAL included)
+``ob_first_x4``               out   the issued block's first beat column
+``ob_beats``                  out   its beat count, worked out at issue
+``ob_diagonal``               out   its diagonal step, worked out at issue
+``ext_pending``               out   EXTERNAL descriptors taken and not yet
+                                    issued, for the stray decision
+``ext_dropped``               out   pulse when one of them is dropped as bad
 ``cfl_valid/ready``, ``cfl``  out   ``cflcmd_t`` to the CfL unit
 ``clr_valid``, ``clr_plane``  in    intake: the unit ``clr_x4``, ``clr_y4`` of
                                     an accepted beat is no longer pending
