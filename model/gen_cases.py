@@ -60,13 +60,15 @@ class Case:
         payload |= (cfg.tile_height & 0x1FFF) << 48
         self.record(REC_CONFIG, payload)
 
-    def descriptor(self, word, block, hold=False):
+    def descriptor(self, word, block, hold=False, drain=False, pace=0):
         beats = 0 if block.bad else len(block.beats)
         payload = word
         payload |= int(not block.bad and not block.external) << 64
         payload |= int(block.external) << 65
         payload |= int(bool(block.bad)) << 66
         payload |= int(hold) << 67
+        payload |= int(drain) << 68
+        payload |= pace << 72
         payload |= beats << 80
         self.record(REC_DESC, payload)
         if block.bad:
@@ -174,6 +176,17 @@ class Scene:
         return min(max(value, 0), self.maxval)
 
 
+class Stripes:
+    """Bands four rows high that alternate between two far-apart levels."""
+
+    def __init__(self, maxval):
+        self.low = maxval // 8
+        self.high = maxval - maxval // 8
+
+    def sample(self, x, y):
+        return self.high if (y // 4) % 2 else self.low
+
+
 class Stream:
     """Codes blocks through the model and writes their records."""
 
@@ -183,15 +196,21 @@ class Stream:
         self.model = m.Model()
         self.tile_start = 0
         self.last = None
+        self.spreads = [16, 48, 0]
+        self.spread_weights = [75, 20, 5]
+        self.scene_kind = Scene
 
     def start_tile(self, cfg):
         self.cfg = cfg
         self.case.config(cfg)
         self.model.commit(cfg)
         self.tile_start = 1
-        self.scenes = [Scene(self.rng, cfg.maxval, *cfg.plane_size(plane)) for plane in range(3)]
+        if self.scene_kind is Scene:
+            self.scenes = [Scene(self.rng, cfg.maxval, *cfg.plane_size(plane)) for plane in range(3)]
+        else:
+            self.scenes = [self.scene_kind(cfg.maxval) for plane in range(3)]
 
-    def block(self, plane, x, y, w, h, fields, allow_missing=False, hold=False):
+    def block(self, plane, x, y, w, h, fields, allow_missing=False, hold=False, drain=False, pace=0):
         desc = m.Descriptor(wlog=m.log2(w) - 2, hlog=m.log2(h) - 2, plane=plane,
                             x4=x // 4, y4=y // 4, tile_start=self.tile_start, **fields)
         self.tile_start = 0
@@ -200,7 +219,7 @@ class Stream:
         assert not block.bad, (self.case.name, block.bad, desc)
         assert allow_missing or not block.missing, (self.case.name, desc)
         self.case.missing += int(block.missing)
-        self.case.descriptor(word, block, hold)
+        self.case.descriptor(word, block, hold, drain, pace)
         self.last = desc
 
         # Most residuals steer the picture towards the scene; a few are wild
@@ -208,7 +227,7 @@ class Stream:
         rng = self.rng
         maxval = self.cfg.maxval
         scene = self.scenes[plane]
-        spread = rng.choices([16, 48, 0], [75, 20, 5])[0]
+        spread = rng.choices(self.spreads, self.spread_weights)[0]
         for bx, by in block.beats:
             target = [scene.sample(x + 4 * bx + s % 4, y + 4 * by + s // 4) for s in range(16)]
             if block.external:
@@ -669,8 +688,61 @@ def case_dropped():
     return case
 
 
+def case_pace1296():
+    # Unit positions past x = 1024 need their ninth bit. Eight superblocks of
+    # EXTERNAL 32x8 blocks lead to a row of 4x8 blocks in pairs: the first of
+    # a pair waits until every earlier writeback is back, and the second
+    # follows it 1 to 34 cycles later, so that at some distance its issue
+    # meets the writebacks of its left neighbour.
+    case = Case("pace1296")
+    rng = random.Random(12961)
+    stream = Stream(case, random.Random(512961))
+    cfg = m.Config(bit10=False, filter_en=True, tile_width=1296, tile_height=8)
+    stream.start_tile(cfg)
+    for x in range(0, 1024, 32):
+        stream.block(0, x, 0, 32, 8, {"mode": m.MODE_EXTERNAL})
+    for index, x in enumerate(range(1024, 1296, 4)):
+        choice = {"mode": rng.choice(DIRECTIONAL), "delta": rng.randint(-3, 3), "line": 0}
+        if index % 2:
+            stream.block(0, x, 0, 4, 8, choice, pace=index // 2 + 1)
+        else:
+            stream.block(0, x, 0, 4, 8, choice, drain=True)
+    assert case.external == 32 and case.blocks == 100
+    return case
+
+
+def case_left384():
+    # 64x64 luma blocks at superblock corners take all 32 left units from the
+    # superblock before, and the striped samples make each unit differ from
+    # its neighbours by most of the range. V -1 at (128, 0) weighs the last
+    # left unit into its right columns, and it is gathered while chroma holds
+    # the padded-edge register. D203 +3 at (256, 0) reaches units 22 and 23,
+    # and waits until every earlier writeback is back, so that it reads all
+    # its left units from the store.
+    case = Case("left384")
+    rng = random.Random(3841)
+    stream = Stream(case, random.Random(53841))
+    stream.scene_kind = Stripes
+    stream.spreads = [500]
+    stream.spread_weights = [1]
+    cfg = m.Config(bit10=True, filter_en=False, tile_width=384, tile_height=128)
+    fields = mixed_fields(rng, external_rate=0.0, cfl_rate=0.3)
+    special = {(128, 0): (m.MODE_V, -1), (256, 0): (m.MODE_D203, 3)}
+    stream.start_tile(cfg)
+    leaves = [leaf for sbx in (0, 128, 256) for leaf in partition(sbx, 0, 128, lambda x, y, size: "none")]
+    for leaf in leaves:
+        x, y, w, h = leaf
+        choice = fields(0, x, y, w, h)
+        if (x, y) in special:
+            choice["mode"], choice["delta"] = special[(x, y)]
+        stream.block(0, x, y, w, h, choice, drain=(x, y) == (256, 0))
+        group = chroma_block(leaf)
+        for plane in (1, 2):
+            stream.block(plane, *group, fields(plane, *group))
+    return case
+
 CASES = [case_workload64, case_loop4x4, case_mixed8, case_mixed10, case_edges856,
-         case_narrow128, case_column8, case_cfl, case_small, case_dropped]
+         case_narrow128, case_column8, case_cfl, case_small, case_dropped, case_pace1296, case_left384]
 
 
 def generate(folder):
