@@ -185,6 +185,8 @@ module ipred_tb;
   bit blk_missing [MAX_RECORDS];
   bit blk_slow [MAX_RECORDS];
   bit blk_hold [MAX_RECORDS];
+  bit blk_drain [MAX_RECORDS];
+  int blk_pace [MAX_RECORDS];
   int blk_need_wb [MAX_RECORDS];
   int blk_prev [MAX_RECORDS];
   int n_pred = 0;
@@ -216,6 +218,7 @@ module ipred_tb;
   logic [159:0] got_data [MAX_RECORDS];
   int got_cycle [MAX_RECORDS];
   int blk_take_cycle [MAX_RECORDS];
+  int blk_take_transfer [MAX_RECORDS];
   int blk_present_cycle [MAX_RECORDS];
   int blk_first_beat_cycle [MAX_RECORDS];
   int blk_last_beat_cycle [MAX_RECORDS];
@@ -228,6 +231,21 @@ module ipred_tb;
   int stray_pending = 0;
   int strays_taken = 0;
   bit wb_garbage_in_reset = 1'b0;
+
+  // Beats owed for crafted EXTERNAL blocks, which are not in the case; the
+  // reconstruction model returns them with random samples once released
+  int loose_pending = 0;
+  bit loose_hold = 1'b0;
+  bit wb_offer_loose = 1'b0;
+  int crafted_beats = 0;
+  bit stray_after_desc = 1'b0;
+
+  // The intake's buffer fills only behind a beat that waits for an EXTERNAL
+  // block to be issued. The bench cannot see the issue, so it counts an
+  // EXTERNAL descriptor as unissued until a block taken after it is presented.
+  int rst_high_edges = 0;
+  bit ext_unsure = 1'b0;
+  int ext_unsure_mark = 0;
 
   // Expected register state
   logic [2:0] exp_err = '0;
@@ -487,6 +505,8 @@ module ipred_tb;
         blk_external[b] = payload[65];
         blk_bad[b] = payload[66];
         blk_hold[b] = payload[67];
+        blk_drain[b] = payload[68];
+        blk_pace[b] = int'(payload[79:72]);
         blk_beats[b] = int'(payload[95:80]);
         blk_pred_first[b] = n_pred;
         blk_wb_first[b] = n_wb;
@@ -679,6 +699,7 @@ module ipred_tb;
     end
     taken_blocks = b + 1;
     blk_take_cycle[b] = cycle;
+    blk_take_transfer[b] = desc_transfers;
     if (blk_bad[b]) begin
       note_error_event(ERR_BAD);
     end else begin
@@ -762,8 +783,11 @@ module ipred_tb;
     // and in test mode the reset comes straight from the pin
     if (!rst_n) begin
       rst_low_edges = rst_low_edges + 1;
+      rst_high_edges = 0;
+      ext_unsure = 1'b0;
     end else begin
       rst_low_edges = 0;
+      rst_high_edges = rst_high_edges + 1;
     end
     if (rst_low_edges >= (scan_mode ? 2 : 4)) begin
       if (desc_ready !== 1'b0) begin
@@ -777,15 +801,31 @@ module ipred_tb;
       end
     end
 
+    // writeback buffer empty: the synchronized reset has been released and
+    // no beat can be waiting for an EXTERNAL block
+    if (rst_high_edges >= 4 && !ext_unsure && wb_ready !== 1'b1) begin
+      error("wb_ready low while no writeback beat can be waiting in the intake");
+    end
+
     // descriptor port
     if (rst_n && desc_valid && desc_ready) begin
       desc_since_rst++;
       desc_transfers++;
       last_progress = cycle;
+      if (desc_data[9:6] == MODE_EXTERNAL) begin
+        ext_unsure = 1'b1;
+        ext_unsure_mark = desc_transfers;
+      end
       if (desc_cur_blk >= 0) begin
         take_block(desc_cur_blk);
+      end else if (desc_cur_blk == -2) begin
+        loose_pending += crafted_beats;
       end else begin
         note_error_event(ERR_BAD);
+      end
+      if (stray_after_desc) begin
+        stray_after_desc = 1'b0;
+        stray_pending++;
       end
       if ((desc_data[45] || desc_since_rst == 1) && pending_valid) begin
         exp_active = exp_pending;
@@ -799,6 +839,9 @@ module ipred_tb;
       if (pred_ptr == blk_pred_first[b] && present_blk != b) begin
         present_blk = b;
         blk_present_cycle[b] = cycle - 1;
+        if (blk_take_transfer[b] > ext_unsure_mark) begin
+          ext_unsure = 1'b0;
+        end
         n = blk_need_wb[b];
         if (n >= 0 && (n >= wb_ptr || wb_accept_cycle[n] >= cycle - 1)) begin
           error($sformatf("block %0d (%s) presented before the writeback beat it needs was taken", b,
@@ -837,6 +880,8 @@ module ipred_tb;
       wb_valid <= #(DRIVE_DELAY) wb_garbage_in_reset && rst_low_edges >= 3;
       wb_data <= #(DRIVE_DELAY) random_beat(rng_wb);
       wb_offer_stray = wb_garbage_in_reset && rst_low_edges >= 3;
+      wb_offer_loose = 1'b0;
+      loose_pending = 0;
     end else begin
       holding = 1'b0;
       if (wb_valid && wb_ready) begin
@@ -847,6 +892,8 @@ module ipred_tb;
           if (stray_pending > 0) begin
             stray_pending--;
           end
+        end else if (wb_offer_loose) begin
+          loose_pending--;
         end else if (wb_ptr < wb_end) begin
           wb_accept_cycle[wb_ptr] = cycle;
           wb_ptr++;
@@ -855,18 +902,24 @@ module ipred_tb;
         end
         wb_valid <= #(DRIVE_DELAY) 1'b0;
         wb_offer_stray = 1'b0;
+        wb_offer_loose = 1'b0;
       end else if (wb_valid) begin
         holding = wb_offer_stray ? (stray_pending > 0) : 1'b1;
         if (!holding) begin
           wb_valid <= #(DRIVE_DELAY) 1'b0;
           wb_offer_stray = 1'b0;
+          wb_offer_loose = 1'b0;
         end
       end
       if (!holding) begin
-        if (stray_pending > 0 && wb_ptr == wb_end && pred_ptr == pred_end) begin
+        if (stray_pending > 0 && wb_ptr == wb_end && pred_ptr == pred_end && loose_pending == 0) begin
           wb_valid <= #(DRIVE_DELAY) 1'b1;
           wb_data <= #(DRIVE_DELAY) random_beat(rng_wb);
           wb_offer_stray = 1'b1;
+        end else if (loose_pending > 0 && wb_ptr == wb_end && !loose_hold) begin
+          wb_valid <= #(DRIVE_DELAY) 1'b1;
+          wb_data <= #(DRIVE_DELAY) random_beat(rng_wb);
+          wb_offer_loose = 1'b1;
         end else if (wb_ptr < wb_end) begin
           n = wb_ptr;
           if (wb_is_recon[n]) begin
@@ -892,7 +945,8 @@ module ipred_tb;
     end
 
     // stalled traffic
-    if ((pred_ptr < pred_end || wb_ptr < wb_end || stray_pending > 0) && cycle - last_progress > 20000) begin
+    if ((pred_ptr < pred_end || wb_ptr < wb_end || stray_pending > 0 || (loose_pending > 0 && !loose_hold)) &&
+        cycle - last_progress > 20000) begin
       fail_now($sformatf("no transfer for 20000 cycles, %0d of %0d beats predicted, %0d of %0d returned, %0d strays",
                          pred_ptr, pred_end, wb_ptr, wb_end, stray_pending));
     end
@@ -1124,6 +1178,14 @@ module ipred_tb;
         clk_tick();
         on_edge = 1'b1;
       end
+      while (blk_drain[b] && (pred_ptr < pred_end || wb_ptr < wb_end) && !stream_abort) begin
+        clk_tick();
+        on_edge = 1'b1;
+      end
+      while (b > 0 && blk_pace[b] > 0 && cycle < blk_take_cycle[b-1] + blk_pace[b] && !stream_abort) begin
+        clk_tick();
+        on_edge = 1'b1;
+      end
       d = blk_desc[b];
       if (b == 0 && first_without_tile_start) begin
         d[45] = 1'b0;
@@ -1150,7 +1212,7 @@ module ipred_tb;
     int idle_since;
     forever begin
       clk_tick();
-      if (pred_ptr == pred_end && wb_ptr == wb_end && stray_pending == 0 && !wb_valid) begin
+      if (pred_ptr == pred_end && wb_ptr == wb_end && stray_pending == 0 && loose_pending == 0 && !wb_valid) begin
         break;
       end
       if (cycle - last_progress > 5000) begin
@@ -1439,10 +1501,15 @@ module ipred_tb;
       error("workload case has no predicted 64x64 block");
     end else begin
       $display("FIGURE block64_lane_cycles %0d", LANES * (last - first + 1) / count);
+      if (LANES * (last - first + 1) > 4096 * count) begin
+        error($sformatf("64x64 blocks take %0d lane cycles each, more than 4096", LANES * (last - first + 1) / count));
+      end
     end
   endtask
 
-  // loop: R4 (dependent 4x4 loop, figure loop_cycles)
+  // loop: R4 (dependent 4x4 loop, figure loop_cycles, at most 13 cycles),
+  // then blocks past x = 1024 offered at every distance from their left
+  // neighbour
   task automatic test_loop();
     int worst;
     int count;
@@ -1469,7 +1536,14 @@ module ipred_tb;
     end else begin
       $display("loop: %0d dependent blocks", count);
       $display("FIGURE loop_cycles %0d", worst);
+      if (worst > 13) begin
+        error($sformatf("a dependent block was presented %0d cycles after its writeback, more than 13", worst));
+      end
     end
+    load_case("pace1296");
+    run_case_whole("pace1296");
+    check_all_taken("pace1296");
+    final_checks("pace1296");
   endtask
 
   // mixed: R3, S1, S3, S5 (extreme angles and upsampling, EXTERNAL blocks, stalls on every port)
@@ -1535,12 +1609,20 @@ module ipred_tb;
     final_checks("mixed10");
   endtask
 
-  // edges: R1, R6, R7, S2, S3 (superblock corners, every reference line, width 856)
+  // edges: R1, R6, R7, S2, S3 (superblock corners, every reference line, width 856),
+  // then whole 32-unit left edges of striped 10-bit samples at full speed
   task automatic test_edges();
     power_up(1'b0);
     run_case_whole("edges");
     check_all_taken("edges");
     final_checks("edges");
+    desc_gap_pct = 0;
+    pred_ready_pct = 100;
+    wb_lat_max = 2;
+    load_case("left384");
+    run_case_whole("left384");
+    check_all_taken("left384");
+    final_checks("left384");
   endtask
 
   // narrow: R5 (one superblock wide, slow writebacks at superblock edges),
@@ -1779,7 +1861,8 @@ module ipred_tb;
     expect_errors("ahb");
   endtask
 
-  // errors: R10 (stray beats when idle and after rst_n, dropped descriptor, bad descriptors)
+  // errors: R10 (stray beats when idle and after rst_n, dropped descriptor, bad descriptors), then
+  // stray beats and EXTERNAL descriptors taken close together
   task automatic test_errors();
     logic [27:0] cfg;
     logic [63:0] crafted [11];
@@ -1876,6 +1959,83 @@ module ipred_tb;
       error($sformatf("%0d stray beats taken after rst_n, expected 1", strays_taken - strays));
     end
     final_checks("errors after rst_n");
+
+    // stray beats and EXTERNAL descriptors close together while idle
+    ahb_write(REG_ERROR, 32'h7);
+    expect_errors_cleared(3'b111);
+    expect_errors("ERROR cleared before the EXTERNAL tests");
+    stray_then_external(39);
+    stray_then_external(11);
+    stray_then_external(0);
+    external_beats_at_once();
+    if (width < 4096) begin
+      stray_behind_bad_external(craft(1, 1, MODE_EXTERNAL, 0, 0, 0, 0, PLANE_Y, width / 4, 0));
+    end else begin
+      stray_behind_bad_external(craft(1, 1, MODE_EXTERNAL, 0, 0, 0, 0, PLANE_Y, 0, height / 4));
+    end
+    final_checks("errors after the EXTERNAL tests");
+  endtask
+
+  // A crafted EXTERNAL block of luma in the first superblock row
+  task automatic offer_external(input int wlog, input int hlog, input int x4, input bit tile_start);
+    logic [63:0] d;
+    d = craft(wlog, hlog, MODE_EXTERNAL, 0, 0, 0, 0, PLANE_Y, x4, 0);
+    d[45] = tile_start;
+    crafted_beats = (1 << wlog) * (1 << hlog);
+    offer_desc(d, -2, 1'b1);
+  endtask
+
+  // A stray beat, then an EXTERNAL tile start taken gap + 1 cycles later.
+  // The block's beats are held back until STRAY_WB has been seen and
+  // cleared, so a stray beat booked to the block, or a beat of the block
+  // taken as stray, shows in ERROR.
+  task automatic stray_then_external(input int gap);
+    int mark;
+    string what;
+    what = $sformatf("stray beat %0d cycles before an EXTERNAL descriptor", gap + 1);
+    mark = strays_taken;
+    stray_pending = 1;
+    wait (strays_taken != mark);
+    repeat (gap) clk_tick();
+    loose_hold = 1'b1;
+    offer_external(2, 2, 0, 1'b1);
+    expect_errors({what, ", STRAY_WB set"});
+    ahb_write(REG_ERROR, 32'h1);
+    expect_errors_cleared(3'b001);
+    expect_errors({what, ", STRAY_WB cleared"});
+    loose_hold = 1'b0;
+    wait_drain(what);
+    repeat (60) clk_tick();
+    expect_errors({what, ", after the block's own beats"});
+  endtask
+
+  // Beats returned from the cycle after each EXTERNAL descriptor is taken,
+  // before the core can have issued the block, are the block's own
+  task automatic external_beats_at_once();
+    string what;
+    what = "EXTERNAL beats offered as soon as the descriptor is taken";
+    offer_external(2, 2, 0, 1'b1);
+    offer_external(1, 1, 4, 1'b0);
+    wait_drain(what);
+    repeat (60) clk_tick();
+    expect_errors(what);
+  endtask
+
+  // A bad EXTERNAL descriptor expects no beat, so a beat offered right
+  // behind it is stray
+  task automatic stray_behind_bad_external(input logic [63:0] d);
+    string what;
+    what = "stray beat right behind a bad EXTERNAL descriptor";
+    if (!descriptor_is_bad(d, exp_active)) begin
+      error("bench fault: the EXTERNAL descriptor for the stray test is legal");
+    end
+    stray_after_desc = 1'b1;
+    offer_crafted(d);
+    wait (stray_pending == 0);
+    expect_errors(what);
+    ahb_write(REG_ERROR, 32'h5);
+    expect_errors_cleared(3'b101);
+    expect_errors({what, ", cleared"});
   endtask
 
   function automatic logic [63:0] craft(input int wlog, input int hlog, input logic [3:0] mode,
