@@ -1,7 +1,7 @@
 # ipred layout settings for the ASAP7 flow
 
 IPRED_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-IPRED_FLOW := $(IPRED_ROOT)/flow
+export IPRED_FLOW := $(IPRED_ROOT)/flow
 
 # Design
 export PLATFORM = asap7
@@ -9,6 +9,8 @@ export DESIGN_NAME = ipred
 export DESIGN_NICKNAME = ipred
 export SYNTH_NETLIST_FILES ?= $(IPRED_ROOT)/build/synth/ipred.v
 export SDC_FILE ?= $(IPRED_ROOT)/constraints/ipred_flow.sdc
+# The flow drops SDC_FILE after synthesis; hooks read the constraints again through this one.
+export IPRED_SDC = $(SDC_FILE)
 
 # Libraries
 # The flow takes the flops and clock buffers from the first Vt, as synthesis does.

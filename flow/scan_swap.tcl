@@ -57,3 +57,7 @@ if {[llength $missing] > 0} {
   utl::error FLW 722 "No scan twin for [llength $missing] flops: [lrange $missing 0 9]"
 }
 utl::report "Scan: $swapped flops swapped to SDFH, $inverted behind an inverter"
+
+# Destroying a flop drops every exception that named its pins, so the crossing bounds would be lost.
+# Read the constraints again to bind them to the scan flops, which keep the old names.
+source $::env(IPRED_FLOW)/constraints.tcl
