@@ -39,6 +39,18 @@ foreach bterm [$block getBTerms] {
 set ahb [lsort -dictionary $ahb]
 set scan [lsort -dictionary $scan]
 
+# Each chain's scan_in and scan_out side by side, so a chain starts and ends in one place
+set paired [lmap name $scan {expr {[regexp {^scan_(in|out)\[} $name] ? [continue] : $name}}]
+foreach name $scan {
+  if {[regexp {^scan_in\[([0-9]+)\]$} $name -> chain]} {
+    lappend paired $name "scan_out\[$chain\]"
+  }
+}
+if {[llength $paired] != [llength $scan]} {
+  utl::error FLW 703 "Scan ports do not pair up: $scan"
+}
+set scan $paired
+
 # Track positions of the pin layer
 set grid [$block findTrackGrid $layer]
 set tracks [lsort -integer [$grid getGridX]]

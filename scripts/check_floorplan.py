@@ -18,6 +18,13 @@ MACRO_COUNTS = {"fakeram_256x128": 3, "fakeram7_256x32": 3, "fakeram7_64x256": 2
 AHB_PORT = re.compile(r"^h[a-z]+(\[\d+\])?$")
 SCAN_PORT = re.compile(r"^scan_[a-z]+(\[\d+\])?$")
 LANE_SAMPLES = 16
+# Scan chains by location (um): a lockup latch beside the flop it feeds, chain ends near their pins
+LOCKUP_REACH = 10.0
+END_TOLERANCE = 10.0
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
 def clean(name):
@@ -471,7 +478,7 @@ def check_scan(report, design, settings, unstitched_ok):
             problems.append(f"chain {chain}: scan_in[{chain}] has no net")
             lengths.append(0)
             continue
-        length, last, root, visited = 0, None, None, set()
+        length, last, root, visited, members = 0, None, None, set(), []
         while True:
             found, outputs = reach(net)
             if f"scan_out[{chain}]" in outputs and not found:
@@ -485,7 +492,12 @@ def check_scan(report, design, settings, unstitched_ok):
                 problems.append(f"chain {chain}: loops at {member}")
                 break
             visited.add(member)
+            if last is not None and design.components[last][0].startswith("DLL"):
+                gap = distance(design.components[last][1], design.components[member][1])
+                if gap > LOCKUP_REACH:
+                    problems.append(f"chain {chain}: lockup {last} stands {gap:.1f} um from {member}, which it feeds")
             if design.components[member][0].startswith("SDFH"):
+                members.append(member)
                 flop_root = clock_root(design, net_of, drivers, net_of.get((member, "CLK")))
                 after_lockup = last is not None and design.components[last][0].startswith("DLL")
                 if root is not None and flop_root != root and not after_lockup:
@@ -499,6 +511,16 @@ def check_scan(report, design, settings, unstitched_ok):
             last = member
         if last is not None and sync_first.search(last):
             problems.append(f"chain {chain} ends on the synchronizer first stage {last}")
+        # Ends near the chain's own pins
+        for pin, member in ((f"scan_in[{chain}]", members[0] if members else None),
+                            (f"scan_out[{chain}]", members[-1] if members else None)):
+            point = design.pins.get(pin, (None, None))[1]
+            if member is None or point is None:
+                continue
+            nearest = min(distance(design.components[name][1], point) for name in members)
+            gap = distance(design.components[member][1], point)
+            if gap > nearest + END_TOLERANCE:
+                problems.append(f"chain {chain}: {member} is {gap:.1f} um from {pin}, the nearest flop {nearest:.1f} um")
         lengths.append(length)
     off_chain = [name for name in flops if name not in seen]
     if off_chain:

@@ -78,8 +78,49 @@ if {$unconnected >= 10} {
   fail "$unconnected supply pins in all are not on a supply net"
 }
 
+# Scan enable: a buffer tree reaches every scan flop, the port itself drives only a few cells
+set scan_enable [$block findBTerm scan_en]
+set port_loads [llength [[$scan_enable getNet] getITerms]]
+if {$port_loads > 16} {
+  fail "scan_en drives $port_loads pins itself, so it has no buffer tree"
+}
+set reached 0
+set levels 0
+set front [list [$scan_enable getNet]]
+while {[llength $front] && $levels < 32} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^SDFH} [$master getName]] && [[$iterm getMTerm] getName] eq "SE"} {
+        incr reached
+      } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set front $next
+  incr levels
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {$reached != $scan_flops} {
+  fail "scan_en reaches $reached of $scan_flops scan flops through its buffer tree"
+}
+
 if {$failures} {
   puts "check_placed: $failures failures"
   exit 1
 }
-puts "check_placed: PASS ([llength $macros] macros legal, every supply pin connected)"
+puts "check_placed: PASS ([llength $macros] macros legal, every supply pin connected, scan_en tree [expr {$levels - 1}] buffers deep to $reached scan flops)"
