@@ -44,8 +44,18 @@ layout-synth:
 layout-floorplan: layout-synth
 	$(LAYOUT_MAKE) $(LAYOUT_KEEP) floorplan
 
+# The flow hands on the floorplan's constraints as 3_place.sdc; the scan chains need them read again.
+LAYOUT_PLACE_SDC_MARK = \# Constraints read again on the stitched netlist
+
 layout-place: layout-floorplan
 	$(LAYOUT_MAKE) $(LAYOUT_KEEP) place
+	@if [ "$$(head -n 1 $(LAYOUT_RESULTS)/3_place.sdc)" != "$(LAYOUT_PLACE_SDC_MARK)" ]; then \
+	  $(LAYOUT_MAKE) RUN_SCRIPT=$(IPRED_ROOT)/flow/place_sdc.tcl RUN_LOG_NAME_STEM=3_place_sdc run \
+	    > $(LAYOUT_LOGS)/3_place_sdc.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/3_place_sdc.log; exit 1; }; \
+	  { echo "$(LAYOUT_PLACE_SDC_MARK)"; cat $(LAYOUT_RESULTS)/3_place.sdc.new; } > $(LAYOUT_RESULTS)/3_place.sdc; \
+	  rm $(LAYOUT_RESULTS)/3_place.sdc.new; \
+	  echo "layout: $(LAYOUT_RESULTS)/3_place.sdc read again on the stitched netlist"; \
+	fi
 
 # Static drop of the grid on the placed design
 layout-ir:
