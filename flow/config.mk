@@ -43,7 +43,7 @@ export PDN_TCL = $(IPRED_FLOW)/pdn.tcl
 # Hooks
 export PRE_FLOORPLAN_TCL = $(IPRED_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(IPRED_FLOW)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(IPRED_FLOW)/slice_place.tcl
+export PRE_GLOBAL_PLACE_TCL = $(IPRED_FLOW)/slice_place.tcl
 export PRE_RESIZE_TCL = $(IPRED_FLOW)/scan_stitch.tcl
 
 # Scan

@@ -1,5 +1,5 @@
 # Bit slices: each lane's pipeline registers stand fixed in a column ordered by bit,
-# above that lane's samples on the south edge; the rest is then placed around them.
+# above that lane's samples on the south edge, before the timing-driven global placement of the rest.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lanes $::env(IPRED_LANES)
@@ -142,9 +142,3 @@ dict for {lane members} $registers {
   utl::report "Slices: lane $lane, [llength $members] registers in [expr {$row_index + 1}] rows"
 }
 close $slice_file
-
-# Everything else moves around the fixed columns
-global_placement -incremental -density [place_density_with_lb_addon] \
-  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
-estimate_parasitics -placement
