@@ -45,6 +45,7 @@ export PRE_FLOORPLAN_TCL = $(IPRED_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(IPRED_FLOW)/scan_swap.tcl
 export PRE_GLOBAL_PLACE_TCL = $(IPRED_FLOW)/slice_place.tcl
 export PRE_RESIZE_TCL = $(IPRED_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(IPRED_FLOW)/place_repair.tcl
 
 # Scan
 export IPRED_SCAN_CHAINS = 16
