@@ -65,6 +65,14 @@ export OR_SEED = 1
 export IPRED_IR_SUPPLY = 0.7
 export IPRED_IR_ACTIVITY = 0.2
 
+# Clock tree: LVT buffers of x8 and up, skew bounded for the port budgets, repair in the post-tree hook
+export IPRED_CLOCK_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS = -buf_list {$(IPRED_CLOCK_BUFFERS)} -max_skew 30
+export PRE_CTS_TCL = $(IPRED_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(IPRED_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

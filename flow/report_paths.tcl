@@ -2,10 +2,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(IPRED_PATHS_STAGE).odb $::env(IPRED_PATHS_SDC)
 
-if {[string match 3_* $::env(IPRED_PATHS_STAGE)]} {
-  estimate_parasitics -placement
-} else {
+if {![string match 3_* $::env(IPRED_PATHS_STAGE)]} {
+  set_propagated_clock [all_clocks]
+}
+if {[string match 5_* $::env(IPRED_PATHS_STAGE)] || [string match 6_* $::env(IPRED_PATHS_STAGE)]} {
   estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
 }
 report_tns
 report_wns

@@ -1,0 +1,114 @@
+# Behind the clock tree: SRAM clocks back on, small clocks buffered, constraints read again, repair
+set block [ord::get_db_block]
+
+# Loads of a clock net that are clock pins of registers or latches
+proc ipred_register_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF|DLL|DHL)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc ipred_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Nets of the tree below a net, through the buffers and inverters that the builder placed
+proc ipred_tree_nets {net} {
+  set found {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach current $front {
+      lappend found $current
+      foreach iterm [$current getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+# Each SRAM clock pin joins the leaf net of its old clock whose driver stands nearest,
+# so it is clocked with the registers around it.
+foreach entry $::ipred_sram_clocks {
+  lassign $entry inst root_net
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach net [ipred_tree_nets $root_net] {
+    set driver [ipred_driver $net]
+    if {$driver eq "" || [llength [ipred_register_clock_pins $net]] == 0} {
+      continue
+    }
+    set location [[$driver getInst] getLocation]
+    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 751 "No register leaf of [$root_net getName] for [$inst getName]."
+  }
+  $iterm connect $best
+  utl::report [format "Clock tree: %s/clk on %s, driver %.1f um away" [$inst getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# A clock port that still drives register clock pins itself gets a buffer,
+# because sign-off asks for a built tree on every clock.
+set buffer_cell [lindex $::env(IPRED_CLOCK_BUFFERS) end]
+set drivers {}
+foreach net [$block getNets] {
+  set sinks [ipred_register_clock_pins $net]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set driver [ipred_driver $net]
+  if {[llength [$net getBTerms]]} {
+    insert_buffer -net [$net getName] -buffer_cell $buffer_cell -buffer_name ipred_clock_root
+    utl::report "Clock tree: buffered [$net getName], which drove [llength $sinks] register clock pins itself"
+    set kind port
+  } elseif {$driver eq ""} {
+    set kind none
+  } else {
+    set kind [regsub {_ASAP7.*$} [[[$driver getInst] getMaster] getName] ""]
+  }
+  dict incr drivers $kind [llength $sinks]
+}
+utl::report "Clock tree: register clock pins by driving cell: $drivers"
+
+# Port budgets now count from the mean arrival at the registers, so the constraints are read again.
+set ::clock_tree_built 1
+source $::env(IPRED_FLOW)/constraints.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
