@@ -77,4 +77,11 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Finishing: metal fill, M8 and M9 resistance for the final report, GDS without the SRAM views
+export USE_FILL = 1
+export FILL_CONFIG = $(IPRED_FLOW)/fill.json
+export PRE_FINAL_REPORT_TCL = $(IPRED_FLOW)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(IPRED_FLOW)/final_post.tcl
+export GDS_ALLOW_EMPTY = fakeram.*
+
 export NUM_CORES = 4
