@@ -34,12 +34,17 @@ LAYOUT_KEEP = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sd
 LAYOUT_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
-.PHONY: layout-paths layout-eqcheck layout-synth layout-floorplan layout-place layout-ir layout-defs layout-picture layout-check layout-clean
+.PHONY: layout-paths layout-eqcheck layout-synth layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-final-picture layout-netlist layout-ir layout-defs layout-picture layout-check layout-clean
 
+# The flow redoes synthesis whenever flow/config.mk changes, and every stage after it.
+# Redo it only for a new netlist or new constraints; a changed stage is restarted by removing its results.
 layout-synth:
 	@test -f $(LAYOUT_NETLIST) || { echo "layout: no netlist at $(LAYOUT_NETLIST)"; exit 1; }
 	@test -f $(LAYOUT_SDC) || { echo "layout: no constraints at $(LAYOUT_SDC)"; exit 1; }
-	$(LAYOUT_MAKE) synth
+	@if [ ! -f $(LAYOUT_RESULTS)/1_synth.odb ] || [ $(LAYOUT_NETLIST) -nt $(LAYOUT_RESULTS)/1_synth.odb ] \
+	  || [ -n "$$(find $(dir $(LAYOUT_SDC)) -name '*.sdc' -newer $(LAYOUT_RESULTS)/1_synth.odb)" ]; then \
+	  $(LAYOUT_MAKE) synth; \
+	fi
 
 layout-floorplan: layout-synth
 	$(LAYOUT_MAKE) $(LAYOUT_KEEP) floorplan
@@ -56,6 +61,24 @@ layout-place: layout-floorplan
 	  rm $(LAYOUT_RESULTS)/3_place.sdc.new; \
 	  echo "layout: $(LAYOUT_RESULTS)/3_place.sdc read again on the stitched netlist"; \
 	fi
+
+# Clock trees, routing and the finished layout, each from the stage before.
+# The detailed router takes more threads than the other steps.
+LAYOUT_ROUTE_CORES ?= 6
+
+layout-cts: layout-place
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) cts
+
+layout-grt: layout-cts
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) grt
+
+layout-route: layout-grt
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) NUM_CORES=$(LAYOUT_ROUTE_CORES) route
+
+layout-final: layout-route
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) finish
+	@test -f $(LAYOUT_RESULTS)/6_final.def && test -f $(LAYOUT_RESULTS)/6_final.gds \
+	  || { echo "layout: 6_final.def or 6_final.gds is missing"; exit 1; }
 
 # Static drop of the grid on the placed design
 layout-ir:
@@ -79,6 +102,21 @@ layout-picture:
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_PICTURE_DEF) LAYOUT_PNG=$(LAYOUT_PICTURE) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(OPENROAD) -no_init -no_splash -exit $(IPRED_ROOT)/scripts/layout_picture.tcl
+
+# PNG of the routed layout
+layout-final-picture:
+	$(MAKE) --no-print-directory -f $(IPRED_ROOT)/tools/flow.mk layout-picture \
+	  LAYOUT_PICTURE_DEF=$(LAYOUT_RESULTS)/6_final.def LAYOUT_PICTURE=$(LAYOUT_WORK)/ipred_final.png
+
+# Final netlist for equivalence and sign-off, without fill, tap and other cells that have no function
+FINAL_NETLIST ?= $(LAYOUT_WORK)/ipred_final.v
+
+layout-netlist:
+	printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL* FILLER* DECAP*} %s\n' \
+	  $(LAYOUT_RESULTS)/6_final.odb $(FINAL_NETLIST) > $(LAYOUT_WORK)/write_final_netlist.tcl
+	$(LAYPNR) -no_init -exit $(LAYOUT_WORK)/write_final_netlist.tcl > $(LAYOUT_LOGS)/write_final_netlist.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/write_final_netlist.log; exit 1; }
+	@echo "layout: $(FINAL_NETLIST)"
 
 layout-check:
 	$(PYTHON) $(IPRED_ROOT)/scripts/check_floorplan.py \
