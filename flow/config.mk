@@ -71,7 +71,8 @@ export CTS_ARGS = -buf_list {$(IPRED_CLOCK_BUFFERS)} -max_skew 30
 export PRE_CTS_TCL = $(IPRED_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(IPRED_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+export IPRED_CLOCK_BALANCE = 10
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export MIN_ROUTING_LAYER = M2

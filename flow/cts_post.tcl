@@ -101,7 +101,24 @@ utl::report "Clock tree: register clock pins by driving cell: $drivers"
 set ::clock_tree_built 1
 source $::env(IPRED_FLOW)/constraints.tcl
 set_propagated_clock [all_clocks]
+
+# In shift mode one tester clock drives both ports, so the hclk tree is delayed at its root until its
+# registers are clocked with those of clk; otherwise the crossings between the two fail hold in that mode.
+# The port budgets count from register clock pins, so they move with it.
 estimate_parasitics -placement
+set hclk_net [[$block findBTerm hclk] getNet]
+set clk_mean [mean_clock_arrival clk slow]
+set hclk_mean [mean_clock_arrival hclk slow]
+set delay_cells 0
+while {$hclk_mean < $clk_mean - $::env(IPRED_CLOCK_BALANCE) && $delay_cells < 24} {
+  insert_buffer -net [$hclk_net getName] -buffer_cell [lindex $::env(IPRED_CLOCK_BUFFERS) 0] \
+    -buffer_name ipred_hclk_delay
+  estimate_parasitics -placement
+  set hclk_mean [mean_clock_arrival hclk slow]
+  incr delay_cells
+}
+utl::report [format "Clock tree: mean arrival clk %.1f, hclk %.1f after %d delay buffers" \
+  $clk_mean $hclk_mean $delay_cells]
 report_clock_skew
 repair_timing_helper
 detailed_placement
