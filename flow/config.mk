@@ -67,6 +67,7 @@ export IPRED_IR_ACTIVITY = 0.2
 
 # Clock tree: LVT buffers of x8 and up, skew bounded for the port budgets, repair in the post-tree hook
 export IPRED_CLOCK_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export IPRED_CLOCK_PORT_BUFFER = BUFx4f_ASAP7_75t_L
 export CTS_ARGS = -buf_list {$(IPRED_CLOCK_BUFFERS)} -max_skew 30
 export PRE_CTS_TCL = $(IPRED_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(IPRED_FLOW)/cts_post.tcl

@@ -46,8 +46,23 @@ proc ipred_tree_nets {net} {
   return $found
 }
 
-# Each SRAM clock pin joins the leaf net of its old clock whose driver stands nearest,
-# so it is clocked with the registers around it.
+# Each SRAM clock pin hangs on the register tree of its old clock through two buffers: a twin of the
+# parent of the nearest register leaf buffer, beside that parent and driven from the same net, and a
+# twin of the leaf buffer beside the SRAM pin. The SRAM is then clocked with the registers around it,
+# and the long wire between the two is driven by a tree buffer. Tying the pins to the leaf nets
+# themselves loaded those leaves far past the slew limit.
+set dbu [$block getDbUnitsPerMicron]
+proc ipred_twin {block master name input location} {
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $net
+}
+set index 0
 foreach entry $::ipred_sram_clocks {
   lassign $entry inst root_net
   set iterm [$inst findITerm clk]
@@ -62,17 +77,43 @@ foreach entry $::ipred_sram_clocks {
     set location [[$driver getInst] getLocation]
     set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best [$driver getInst]
       set best_distance $distance
     }
   }
   if {$best eq ""} {
     utl::error FLW 751 "No register leaf of [$root_net getName] for [$inst getName]."
   }
-  $iterm connect $best
-  utl::report [format "Clock tree: %s/clk on %s, driver %.1f um away" [$inst getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set parent_pin [ipred_driver [[$best findITerm A] getNet]]
+  if {$parent_pin eq "" || ![regexp {^BUF} [[[$parent_pin getInst] getMaster] getName]]} {
+    utl::error FLW 752 "The leaf buffer [$best getName] before [$inst getName] has no buffer before it."
+  }
+  set parent [$parent_pin getInst]
+  set trunk [ipred_twin $block [$parent getMaster] "ipred_sram_trunk_$index" \
+    [[$parent findITerm A] getNet] [$parent getLocation]]
+  set leaf [ipred_twin $block [$best getMaster] "ipred_sram_clock_$index" $trunk [list $pin_x $pin_y]]
+  $iterm connect $leaf
+  utl::report [format "Clock tree: %s/clk behind twins of %s and %s, which stands %.1f um away" \
+    [$inst getName] [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  incr index
 }
+global_connect
+
+# Clock ports: the first cell of each tree stands at the pin, so the long wire to the tree's root
+# is driven by a clock buffer and not by the port's weak driver. It is a small one, whose input the
+# port's driver can turn within the slew limit.
+set port_buffer $::env(IPRED_CLOCK_PORT_BUFFER)
+proc ipred_beside_pin {block name} {
+  set box [[$block findBTerm $name] getBBox]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {min(([$box yMin] + [$box yMax]) / 2.0, [$core yMax] - $dbu) / $dbu}]
+  set y [expr {max($y, [$core yMin] / double($dbu) + 1.0)}]
+  return [list $x $y]
+}
+insert_buffer -net [[[$block findBTerm clk] getNet] getName] -buffer_cell $port_buffer \
+  -location [ipred_beside_pin $block clk] -buffer_name ipred_clk_port
 
 # A clock port that still drives register clock pins itself gets a buffer,
 # because sign-off asks for a built tree on every clock.
@@ -111,8 +152,8 @@ set clk_mean [mean_clock_arrival clk slow]
 set hclk_mean [mean_clock_arrival hclk slow]
 set delay_cells 0
 while {$hclk_mean < $clk_mean - $::env(IPRED_CLOCK_BALANCE) && $delay_cells < 24} {
-  insert_buffer -net [$hclk_net getName] -buffer_cell [lindex $::env(IPRED_CLOCK_BUFFERS) 0] \
-    -buffer_name ipred_hclk_delay
+  insert_buffer -net [$hclk_net getName] -buffer_cell $port_buffer \
+    -location [ipred_beside_pin $block hclk] -buffer_name ipred_hclk_delay
   estimate_parasitics -placement
   set hclk_mean [mean_clock_arrival hclk slow]
   incr delay_cells
