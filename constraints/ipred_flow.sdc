@@ -7,6 +7,16 @@ source constraints/derates.sdc
 source constraints/ports.sdc
 source constraints/crossings.sdc
 
+# Crossing hold
+# In shift both clock ports carry one tester clock, so the register-to-register crossings keep their hold
+# check here, where the two trees start at the same edge and repair can pad them; the functional constraints
+# drop it. Paths from ports keep the exception, since scan_en is held in every mode.
+proc register_starts {starts} {
+  lmap start $starts {expr {[string match */* [get_full_name $start]] ? $start : [continue]}}
+}
+unset_path_exceptions -hold -from [register_starts $ahb_starts] -to $core_ends
+unset_path_exceptions -hold -from [register_starts $core_starts] -to $ahb_ends
+
 # Scan enables
 # In the layout the free scan_en and scan_mode reach registers of both clocks. Each register is timed against an
 # arrival from its own clock; the clk-to-hclk pairing through these pins exists in no mode, since in shift both
