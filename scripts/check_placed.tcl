@@ -87,7 +87,7 @@ if {$port_loads > 16} {
 set reached 0
 set levels 0
 set front [list [$scan_enable getNet]]
-while {[llength $front] && $levels < 32} {
+while {[llength $front] && $levels < 256} {
   set next {}
   foreach net $front {
     foreach iterm [$net getITerms] {
@@ -97,7 +97,7 @@ while {[llength $front] && $levels < 32} {
       set master [[$iterm getInst] getMaster]
       if {[regexp {^SDFH} [$master getName]] && [[$iterm getMTerm] getName] eq "SE"} {
         incr reached
-      } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend next [$output getNet]
