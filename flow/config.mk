@@ -1,7 +1,7 @@
 # ipred layout settings for the ASAP7 flow
 
 IPRED_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-IPRED_FLOW := $(IPRED_ROOT)/flow
+export IPRED_FLOW := $(IPRED_ROOT)/flow
 
 # Design
 export PLATFORM = asap7
@@ -9,6 +9,8 @@ export DESIGN_NAME = ipred
 export DESIGN_NICKNAME = ipred
 export SYNTH_NETLIST_FILES ?= $(IPRED_ROOT)/build/synth/ipred.v
 export SDC_FILE ?= $(IPRED_ROOT)/constraints/ipred_flow.sdc
+# The flow drops SDC_FILE after synthesis; hooks read the constraints again through this one.
+export IPRED_SDC = $(SDC_FILE)
 
 # Libraries
 # The flow takes the flops and clock buffers from the first Vt, as synthesis does.
@@ -41,8 +43,9 @@ export PDN_TCL = $(IPRED_FLOW)/pdn.tcl
 # Hooks
 export PRE_FLOORPLAN_TCL = $(IPRED_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(IPRED_FLOW)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(IPRED_FLOW)/slice_place.tcl
+export PRE_GLOBAL_PLACE_TCL = $(IPRED_FLOW)/slice_place.tcl
 export PRE_RESIZE_TCL = $(IPRED_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(IPRED_FLOW)/place_repair.tcl
 
 # Scan
 export IPRED_SCAN_CHAINS = 16
@@ -62,8 +65,25 @@ export OR_SEED = 1
 export IPRED_IR_SUPPLY = 0.7
 export IPRED_IR_ACTIVITY = 0.2
 
+# Clock tree: LVT buffers of x8 and up, skew bounded for the port budgets, repair in the post-tree hook
+export IPRED_CLOCK_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export IPRED_CLOCK_PORT_BUFFER = BUFx4f_ASAP7_75t_L
+export CTS_ARGS = -buf_list {$(IPRED_CLOCK_BUFFERS)} -max_skew 30
+export PRE_CTS_TCL = $(IPRED_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(IPRED_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export IPRED_CLOCK_BALANCE = 10
+export HOLD_SLACK_MARGIN = 15
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Finishing: metal fill, M8 and M9 resistance for the final report, GDS without the SRAM views
+export USE_FILL = 1
+export FILL_CONFIG = $(IPRED_FLOW)/fill.json
+export PRE_FINAL_REPORT_TCL = $(IPRED_FLOW)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(IPRED_FLOW)/final_post.tcl
+export GDS_ALLOW_EMPTY = fakeram.*
 
 export NUM_CORES = 4
