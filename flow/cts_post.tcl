@@ -55,7 +55,8 @@ set dbu [$block getDbUnitsPerMicron]
 proc ipred_twin {block master name input location} {
   set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  # A net named like its cell breaks the written netlist, where both become one identifier.
+  set net [odb::dbNet_create $block "${name}_clk"]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   $inst setLocation {*}$location

@@ -201,6 +201,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
           odb::dbInst_destroy [$iterm getInst]
         }
         odb::dbNet_destroy $tie_net
+      } elseif {[$tie_net getName] eq [$scan_out getName]} {
+        # The tie net keeps its other loads, but not the port's name, which the written netlist would
+        # read as the port itself.
+        $tie_net rename "scan_tie_$chain"
       }
     }
   }
