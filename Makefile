@@ -12,7 +12,7 @@ include signoff.mk
 
 .PHONY: all cases cases-check bench ci ci-layout placed-checks early signoff
 
-all: synth layout-place layout-defs
+all: synth layout-final layout-defs layout-netlist layout-final-picture
 
 # Reference model and generated cases
 cases:
@@ -22,11 +22,11 @@ cases-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
 
-# Bench on the RTL, as sign-off runs it
+# Bench, coverage and mutants on the RTL, as sign-off runs them (coverage since the RTL freeze)
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/bench
 
-# Layout through placement, with the checks that CI holds it to
+# Layout through GDS, with the checks that CI holds it to
 PLACED_DEF := $(LAYOUT_RESULTS)/3_5_place_dp.def
 
 placed-checks: layout-defs
@@ -37,11 +37,14 @@ early: layout-defs
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
 
 ci-layout:
-	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory layout-place
-	$(MAKE) --no-print-directory placed-checks
-	$(MAKE) --no-print-directory layout-eqcheck
-	$(MAKE) --no-print-directory early
+	$(MAKE) -j1 --no-print-directory synth
+	$(MAKE) -j1 --no-print-directory layout-final
+	$(MAKE) -j1 --no-print-directory placed-checks
+	$(MAKE) -j1 --no-print-directory layout-eqcheck
+	$(MAKE) -j1 --no-print-directory layout-final-eqcheck
+	$(MAKE) -j1 --no-print-directory early
 
 # Everything CI runs on a landing
-ci: cases-check signoff-selftest bench ci-layout
+# The bench and the layout are independent, so they run side by side.
+ci: cases-check signoff-selftest
+	$(MAKE) --no-print-directory -j 2 bench ci-layout
