@@ -698,6 +698,22 @@ gets a DLLx1 lockup latch, and no chain ends on a synchronizer's first stage. In
 ``shift`` mode, ``scan_mode`` and ``scan_en`` are 1 and both clock ports carry
 the same 200 MHz tester clock; in ``func`` both are 0.
 
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built in the layout from LVT buffers of x8 to x16, with the
+clock wires estimated on M5 and a skew bound of 30 ps, because the port budgets
+count from the mean arrival and sign-off holds the port registers within 30 ps
+of it. Each clock port drives one small buffer at its pin, so the long wire to
+the root is driven by a clock buffer and not by the port's weak driver. The
+SRAM clock pins are kept off the tree while it is built and then hang on the
+register tree: each gets a copy of the nearest register leaf's parent buffer
+and a copy of the leaf buffer beside its pin, so an SRAM is clocked with the
+registers around it. In shift mode one tester clock drives both ports, so the
+``hclk`` root is delayed until both trees have the same mean arrival and the
+crossings keep their hold margin. Clock-path slew is limited to 75 ps at the
+slow corner, which keeps the clock pins under 60 ps at typical.
+
 Sizes
 -----
 
@@ -707,13 +723,17 @@ flops at 8 lanes, and 124,000 at 4. The estimate missed the storage that the
 plan itself fixes: the corner store (5,120 bits), the scoreboard (3,136 bits),
 three edge registers of 2,600 bits each (assembled, padded and register file),
 and the window select's eight 130-entry segment shifters (about 24,000 cells).
-The planned size is therefore about 127,000 cells and 27,400 um2 of standard
-cells, plus 8,379 um2 of SRAM.
+The planned size was therefore corrected to about 127,000 cells. The timing
+work after the first placements added a fourth 2,600-bit edge register (the
+prepared edges), copies of the filter's select signals, the window's stepped
+bases and 100 ps of setup margin in synthesis, so the frozen RTL synthesizes to
+140,616 cells with 30,599 flops and 29,865 um2, of which 8,379 um2 are SRAM
+(runs record, final1). That is the planned size from here on.
 
 The outline follows from 52% utilization at the start of placement, counting
 cells, taps and SRAMs, at an aspect of 1.8:1 with the south edge long. For the
-netlist of run place2 this gives a core of 321.5 x 178.7 um (57,450 um2) inside
-a die of 325.7 x 183.1 um. The south edge carries 390 pins over about 320 um, a
+frozen netlist this gives a core of 336.26 x 186.84 um (62,826 um2) inside a die
+of 340.58 x 191.16 um (65,105 um2). The south edge carries 390 pins over about 320 um, a
 pitch of about 0.8 um on M5. The macros take 142 um of the north edge, which
 leaves four channels of about 45 um for the store logic.
 
