@@ -201,14 +201,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
           odb::dbInst_destroy [$iterm getInst]
         }
         odb::dbNet_destroy $tie_net
-      } elseif {[$tie_net getName] eq [$scan_out getName]} {
-        # The tie net keeps its other loads, but not the port's name, which the written netlist would
-        # read as the port itself.
-        $tie_net rename "scan_tie_$chain"
       }
     }
   }
   $scan_out connect $net
+
+  # A net left with the port's name, such as the old tie net with its other loads, would read as the
+  # port itself in the written netlist, so it is renamed.
+  set namesake [$block findNet [$scan_out getName]]
+  if {$namesake ne "NULL" && $namesake ne $net} {
+    $namesake rename "scan_tie_$chain"
+  }
 
   incr lockups $chain_lockups
   set dbu [$block getDbUnitsPerMicron]
