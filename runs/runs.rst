@@ -2,7 +2,10 @@ Runs
 ====
 
 Every run that reached a stage, newest last. Slack is setup at the slow corner
-in ps; TNS in ns; area is standard-cell area after the stage in um2. Records of
+in ps; TNS in ns; area is standard-cell area after the stage in um2, SRAMs
+left out. Up to place3 the area counted the SRAMs' 8,379 um2 in. Hold is at the
+fast corner, overflow counts gcell edges short of tracks, DRC is the router's
+count. Figures are the flow's own; sign-off's are in final1.rst. Records of
 the runs that decided something are beside this file.
 
 =======  ========================  ==========  ======  ========  ======  ========  =====  ======  ===============
@@ -12,6 +15,9 @@ synth1   working tree of 22:22     synthesis   \-      \-        \-      \-     
 place1   working tree of 22:32     placement   -609    -278.8    \-      \-        \-     30,957  place1.rst
 place2   061ed26                   placement   -603    -306.8    \-      \-        \-     30,987  place2.rst
 place3   15282ab                   placement   -440    -138.8    \-      \-        \-     31,654  place3.rst
+final1   a41aa77                   placement   +8.7    0         \-      \-        \-     25,109  final1.rst
+final1   a41aa77                   global rt.  +9.9    0         \-      0 short   \-     28,070  final1.rst
+final1   a41aa77                   final       -4.5    -0.010    +8.5    0 short   0      28,070  final1.rst
 =======  ========================  ==========  ======  ========  ======  ========  =====  ======  ===============
 
 Hold, overflow and DRC have no figure before the clock tree and routing.
