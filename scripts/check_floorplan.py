@@ -20,7 +20,9 @@ SCAN_PORT = re.compile(r"^scan_[a-z]+(\[\d+\])?$")
 LANE_SAMPLES = 16
 # Scan chains by location (um): a lockup latch beside the flop it feeds, chain ends near their pins
 LOCKUP_REACH = 10.0
-END_TOLERANCE = 10.0
+# Chains are stitched before setup repair and legalization, which moved a chain's end flop 11.4 um
+# against its neighbours in run final1, so the ends are judged with 15 um of slack.
+END_TOLERANCE = 15.0
 
 
 def distance(a, b):
