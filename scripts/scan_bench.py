@@ -22,11 +22,11 @@ def read_chain_table(path):
         if header[:5] != ["chain", "flops", "lockups", "first", "last"]:
             raise layout_data.CheckError(f"{path}: unexpected header {header}")
         for number, line in enumerate(handle, 2):
-            fields = line.split("\t")
-            if len(fields) != 5:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
                 raise layout_data.CheckError(f"{path}:{number}: unparsed line")
             chains[int(fields[0])] = (int(fields[1]), int(fields[2]),
-                                      layout_data.clean(fields[3]), layout_data.clean(fields[4].strip()))
+                                      layout_data.clean(fields[3]), layout_data.clean(fields[4]))
     if not chains:
         raise layout_data.CheckError(f"{path}: no chain")
     return chains
