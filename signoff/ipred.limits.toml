@@ -73,3 +73,8 @@ max = 4096
 [[goal]]
 figure = "bench_loop_cycles"
 max = 13
+
+# Outline fixed at RTL freeze: 52% starting utilization, aspect 1.8:1, south edge long
+[[goal]]
+figure = "die_area_um2"
+max = 65105
