@@ -92,8 +92,54 @@ module ipred_xcheck_tb;
   end
 
   int errors = 0;
-  bit clk_checks = 1'b0;
-  bit hclk_checks = 1'b0;
+
+  // Resets from power-up, each held for the specified 6 ns unless a plusarg shortens it
+  localparam realtime RESET_NS = 6.0;
+  localparam realtime WATCHDOG_NS = 100000.0;
+
+  realtime rst_n_ns = RESET_NS;
+  realtime hresetn_ns = RESET_NS;
+  int clk_samples = 0;
+  int hclk_samples = 0;
+
+  // Control outputs of each clock. ERROR and its events are register fields, so the
+  // ports carry no error or interrupt line. scan_out is left out: in functional mode
+  // it shows the last flop of each chain, and most of those hold data with no reset.
+  wire [2:0] clk_controls = {desc_ready, pred_valid, wb_ready};
+  wire [1:0] hclk_controls = {hreadyout, hresp};
+
+  // Sampled mid-cycle, from the end of the specified reset length on
+  always @(negedge clk) begin
+    if ($realtime >= RESET_NS) begin
+      clk_samples++;
+      if ($isunknown(clk_controls)) begin
+        $error("control output unknown at %0.3f ns: desc_ready %b pred_valid %b wb_ready %b", $realtime,
+               desc_ready, pred_valid, wb_ready);
+        errors++;
+      end
+      if (pred_valid === 1'b1 && $isunknown(pred_data)) begin
+        $error("pred_data unknown while pred_valid: %h", pred_data);
+        errors++;
+      end
+    end
+  end
+
+  always @(negedge hclk) begin
+    if ($realtime >= RESET_NS) begin
+      hclk_samples++;
+      if ($isunknown(hclk_controls)) begin
+        $error("control output unknown at %0.3f ns: hreadyout %b hresp %b", $realtime, hreadyout, hresp);
+        errors++;
+      end
+    end
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    $error("watchdog: still running after %0.0f ns", WATCHDOG_NS);
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
 
   // Writeback queue: every taken beat comes back two cycles later, in order
   logic [159:0] wb_beat [64];
@@ -102,32 +148,6 @@ module ipred_xcheck_tb;
   int wb_tail = 0;
   int cycle = 0;
   int beats_taken = 0;
-
-  // Control outputs in every cycle once the resets have acted
-  always @(posedge clk) begin
-    if (clk_checks) begin
-      if ($isunknown({desc_ready, pred_valid, wb_ready})) begin
-        $error("control output unknown: desc_ready %b pred_valid %b wb_ready %b", desc_ready, pred_valid,
-               wb_ready);
-        errors++;
-      end
-      if (pred_valid === 1'b1 && $isunknown(pred_data)) begin
-        $error("pred_data unknown while pred_valid: %h", pred_data);
-        errors++;
-      end
-      if ($isunknown(scan_out)) begin
-        $error("scan_out unknown: %h", scan_out);
-        errors++;
-      end
-    end
-  end
-
-  always @(posedge hclk) begin
-    if (hclk_checks && $isunknown({hreadyout, hresp})) begin
-      $error("AHB control output unknown: hreadyout %b hresp %b", hreadyout, hresp);
-      errors++;
-    end
-  end
 
   // Reconstruction model: prediction returned unchanged
   always @(posedge clk) begin
@@ -181,9 +201,14 @@ module ipred_xcheck_tb;
     @(posedge clk);
     desc_valid <= #(DRIVE_DELAY) 1'b1;
     desc_data <= #(DRIVE_DELAY) d;
-    forever begin
+    for (int waited = 1; ; waited++) begin
       @(posedge clk);
       if (desc_ready === 1'b1) begin
+        break;
+      end
+      if (waited == 5000) begin
+        $error("descriptor %h not taken", d);
+        errors++;
         break;
       end
     end
@@ -222,15 +247,20 @@ module ipred_xcheck_tb;
     logic [31:0] value;
     pred_ready = 1'b1;
 
-    // both resets, checks once they have acted
-    repeat (4) @(posedge clk);
-    clk_checks = 1'b1;
-    hclk_checks = 1'b1;
-    repeat (8) @(posedge clk);
+    // both resets from power-up: rst_n released between clk edges, hresetn just after an hclk edge
+    void'($value$plusargs("rst_n_ns=%f", rst_n_ns));
+    void'($value$plusargs("hresetn_ns=%f", hresetn_ns));
+    fork
+      begin
+        while ($realtime < hresetn_ns) @(posedge hclk);
+        hresetn <= #(DRIVE_DELAY) 1'b1;
+      end
+      begin
+        #(rst_n_ns);
+        rst_n = 1'b1;
+      end
+    join
     @(posedge hclk);
-    hresetn <= #(DRIVE_DELAY) 1'b1;
-    @(posedge clk);
-    rst_n <= #(DRIVE_DELAY) 1'b1;
 
     // configuration: 64x64 tile, 8-bit, filter on
     ahb_read(REG_ID, value);
@@ -287,6 +317,8 @@ module ipred_xcheck_tb;
     end
 
     repeat (10) @(posedge clk);
+    $display("XCHECK samples clk %0d hclk %0d from %0.1f ns, resets rst_n %0.1f ns hresetn %0.1f ns",
+             clk_samples, hclk_samples, RESET_NS, rst_n_ns, hresetn_ns);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
