@@ -56,3 +56,35 @@ own-scan-selftest: $(OWN_CELL_MODELS)
 	else \
 	  echo "selftest scan: FAIL, the bad input did not run, see $(OWN_SELFTEST)/scan.log"; exit 1; \
 	fi
+
+# Four-state X check: control outputs known from the end of the specified resets
+OWN_XCHECK_SEED ?= 1
+OWN_XCHECK_TIMEOUT ?= 900
+OWN_XCHECK_BAD := $(OWN_CASES)/xcheck_reset_short.args
+
+# xcheck.py $(1) folder, $(2) further options
+own_xcheck_run = $(PYTHON) tools/xcheck.py --out $(1) --seed $(OWN_XCHECK_SEED) --threads $(OWN_SIM_THREADS) \
+  --cache $(OWN_DIR)/poppy --timeout $(OWN_XCHECK_TIMEOUT) $(2) > $(1).log 2>&1; \
+  status=$$?; cat $(1).log; grep -q '^xcheck: PASS' $(1).log && exit $$status; \
+  grep -q '^xcheck: FAIL' $(1).log || echo 'xcheck: FAIL (no result, see $(1).log)'; exit 1
+
+.PHONY: own-xcheck own-xcheck-rtl own-xcheck-selftest
+
+own-xcheck: $(OWN_NETLIST) $(OWN_CELL_MODELS)
+	@mkdir -p $(OWN_LOGS)
+	@$(call own_xcheck_run,$(OWN_LOGS)/xcheck,--netlist $(OWN_NETLIST) --cells $(OWN_CELL_MODELS) --lef $(OWN_LEFS))
+
+own-xcheck-rtl:
+	@mkdir -p $(OWN_DIR)/rtl
+	@$(call own_xcheck_run,$(OWN_DIR)/rtl/xcheck,)
+
+own-xcheck-selftest:
+	@mkdir -p $(OWN_SELFTEST)
+	@if ( $(call own_xcheck_run,$(OWN_SELFTEST)/xcheck,--plusargs-file $(OWN_XCHECK_BAD)) ) \
+	  > $(OWN_SELFTEST)/xcheck_result.log 2>&1; then \
+	  echo "selftest xcheck: FAIL, the bad input passed"; exit 1; \
+	elif grep -q '^xcheck: FAIL (RTL: control output unknown' $(OWN_SELFTEST)/xcheck.log; then \
+	  echo "selftest xcheck: failed as expected ($$(grep '^xcheck: FAIL' $(OWN_SELFTEST)/xcheck.log))"; \
+	else \
+	  echo "selftest xcheck: FAIL, the bad input did not fail on an unknown output, see $(OWN_SELFTEST)/xcheck.log"; exit 1; \
+	fi

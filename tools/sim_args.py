@@ -31,20 +31,26 @@ def main():
             print(f"{plusargs} +period_ns={period}")
         return
 
-    words = ["--top", bench["top"]]
+    print("\n".join(arguments(design, args.netlist, args.cells)))
+
+
+def arguments(design, netlist=None, cells=None, top=None, bench_files=None):
+    """The simulator's words for the design, or its netlist, with a bench (design.json's unless given)."""
+    bench = design["bench"]
+    words = ["--top", top or bench["top"]]
     if bench.get("timescale"):
         words += ["--timescale", bench["timescale"]]
     for folder in design["inc"] + bench["inc"]:
         words.append(f"+incdir+{folder}")
-    if args.netlist:
+    if netlist:
         words += [name for name in design["files"] if name.endswith("_pkg.sv")]
-        words += [args.netlist, args.cells]
+        words += [netlist, cells]
     else:
         words += design["files"]
     words += sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "cells").glob("*.sv"))
     words += sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "macros").glob("*.sv"))
-    words += bench["files"]
-    print("\n".join(words))
+    words += bench_files or bench["files"]
+    return words
 
 
 if __name__ == "__main__":
