@@ -47,4 +47,5 @@ ci-layout:
 # Everything CI runs on a landing
 # The bench and the layout are independent, so they run side by side.
 ci: cases-check signoff-selftest
+	$(MAKE) --no-print-directory own-xcheck-rtl
 	$(MAKE) --no-print-directory -j 2 bench ci-layout

@@ -3,6 +3,7 @@
 #   make signoff                            sign-off run and own checks on the final layout
 #   make own-checks OWN_STAGE=3_5_place_dp  own checks only, on any stage
 #   make signoff-selftest                   each own check on its bad input, expecting a failure
+#   make own-xcheck-rtl                     four-state X check on the RTL
 
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 SIGNOFF ?= signoff
@@ -35,7 +36,7 @@ own_spef = $(wildcard $(OWN_RESULTS)/$(1).spef)
 # Figures and result of a check, keeping its exit status; openroad's own messages stay in the log
 own_show = status=$$?; grep -v -E '^\[(INFO|WARNING)|^(OpenROAD|Features|This program|License|[ \t]*$$)' $(1); exit $$status
 
-OWN_CHECKS := scan slices utilization vt-share clock-tree gated-flops clock-slew
+OWN_CHECKS := scan slices utilization vt-share clock-tree gated-flops clock-slew xcheck
 
 include tools/signoff_tools.mk
 
@@ -103,7 +104,7 @@ own-clock-slew: $(OWN_DEF)
 # Each check must fail on its bad input
 OWN_SELFTEST := $(OWN_DIR)/selftest
 
-signoff-selftest: own-scan-selftest
+signoff-selftest: own-scan-selftest own-xcheck-selftest
 	@mkdir -p $(OWN_SELFTEST)
 	@status=0; \
 	expect_failure() { \
