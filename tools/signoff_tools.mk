@@ -61,6 +61,8 @@ own-scan-selftest: $(OWN_CELL_MODELS)
 OWN_XCHECK_SEED ?= 1
 OWN_XCHECK_TIMEOUT ?= 900
 OWN_XCHECK_BAD := $(OWN_CASES)/xcheck_reset_short.args
+OWN_XCHECK_PLUSARGS ?=
+own_xcheck_plusargs = $(if $(OWN_XCHECK_PLUSARGS),--plusargs-file $(OWN_XCHECK_PLUSARGS))
 
 # xcheck.py $(1) folder, $(2) further options
 own_xcheck_run = $(PYTHON) tools/xcheck.py --out $(1) --seed $(OWN_XCHECK_SEED) --threads $(OWN_SIM_THREADS) \
@@ -72,11 +74,12 @@ own_xcheck_run = $(PYTHON) tools/xcheck.py --out $(1) --seed $(OWN_XCHECK_SEED) 
 
 own-xcheck: $(OWN_NETLIST) $(OWN_CELL_MODELS)
 	@mkdir -p $(OWN_LOGS)
-	@$(call own_xcheck_run,$(OWN_LOGS)/xcheck,--netlist $(OWN_NETLIST) --cells $(OWN_CELL_MODELS) --lef $(OWN_LEFS))
+	@$(call own_xcheck_run,$(OWN_LOGS)/xcheck,--netlist $(OWN_NETLIST) --cells $(OWN_CELL_MODELS) --lef $(OWN_LEFS) \
+	  $(own_xcheck_plusargs))
 
 own-xcheck-rtl:
 	@mkdir -p $(OWN_DIR)/rtl
-	@$(call own_xcheck_run,$(OWN_DIR)/rtl/xcheck,)
+	@$(call own_xcheck_run,$(OWN_DIR)/rtl/xcheck,$(own_xcheck_plusargs))
 
 own-xcheck-selftest:
 	@mkdir -p $(OWN_SELFTEST)

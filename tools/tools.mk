@@ -13,7 +13,7 @@ DESIGN_SOURCES := $(wildcard design.json rtl/*.sv)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 MODES := func shift flow
 
-.PHONY: synth eqcheck sdc-check sim sim-netlist
+.PHONY: synth eqcheck sdc-check sim sim-netlist sim-idle-terms sim-idle-terms-selftest
 
 # Synthesis
 synth: $(SYNTH_DIR)/ipred.v
@@ -61,3 +61,28 @@ sim-netlist: $(SYNTH_DIR)/ipred.v
 	  poppy sim -f $(SIM_DIR)/netlist.f -nospecify --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache $$run > $$log 2>&1 \
 	    && grep -q 'BENCH PASS' $$log && echo "PASS $$run" || { echo "FAIL $$run ($$log)"; status=1; }; \
 	done < $(SIM_DIR)/runs.txt; exit $$status
+
+# Every bench run with the idle-terms checker bound into the RTL
+sim-idle-terms:
+	@mkdir -p $(SIM_DIR)
+	python3 tools/sim_args.py files > $(SIM_DIR)/idle_terms.f
+	printf '%s\n' tb/bind/ipred_idle_terms.sv tb/bind/ipred_idle_terms_bind.sv >> $(SIM_DIR)/idle_terms.f
+	python3 tools/sim_args.py runs > $(SIM_DIR)/runs.txt
+	@status=0; while read -r run; do \
+	  log=$(SIM_DIR)/idle_terms_$$(echo $$run | tr -c 'a-zA-Z0-9=\n' '_').log; \
+	  poppy sim -f $(SIM_DIR)/idle_terms.f --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache $$run > $$log 2>&1; \
+	  terms=$$(grep '^IDLE TERMS' $$log); \
+	  if grep -q 'BENCH PASS' $$log && echo "$$terms" | grep -q 'violations 0$$'; then echo "PASS $$run: $$terms"; \
+	  else echo "FAIL $$run: $${terms:-no IDLE TERMS line} ($$log)"; status=1; fi; \
+	done < $(SIM_DIR)/runs.txt; exit $$status
+
+# The checker must fire when the intake terms are taken away
+sim-idle-terms-selftest:
+	@mkdir -p $(SIM_DIR)
+	python3 tools/sim_args.py files > $(SIM_DIR)/idle_terms_bad.f
+	printf '%s\n' tb/bind/ipred_idle_terms.sv tests/cases/idle_terms_unguarded_bind.sv >> $(SIM_DIR)/idle_terms_bad.f
+	@poppy sim -f $(SIM_DIR)/idle_terms_bad.f --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache \
+	  +test=workload > $(SIM_DIR)/idle_terms_bad.log 2>&1; \
+	terms=$$(grep '^IDLE TERMS' $(SIM_DIR)/idle_terms_bad.log); \
+	if echo "$$terms" | grep -q 'violations [1-9][0-9]*$$'; then echo "selftest idle terms: failed as expected ($$terms)"; \
+	else echo "selftest idle terms: FAIL, $${terms:-no IDLE TERMS line} ($(SIM_DIR)/idle_terms_bad.log)"; exit 1; fi
