@@ -34,7 +34,7 @@ LAYOUT_KEEP = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sd
 LAYOUT_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
-.PHONY: layout-final-eqcheck layout-paths layout-eqcheck layout-synth layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-final-picture layout-netlist layout-ir layout-defs layout-picture layout-check layout-clean
+.PHONY: layout-final-equiv layout-paths layout-equiv layout-synth layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-final-picture layout-netlist layout-ir layout-defs layout-picture layout-check layout-clean
 
 # The flow redoes synthesis whenever flow/config.mk changes, and every stage after it.
 # Redo it only for a new netlist or new constraints; a changed stage is restarted by removing its results.
@@ -133,7 +133,7 @@ PLACED_NETLIST ?= $(LAYOUT_WORK)/ipred_placed.v
 SYNTH_DIR ?= build/synth
 EQCHECK_PLACED_DIR ?= $(IPRED_ROOT)/build/eqcheck_placed
 
-layout-eqcheck:
+layout-equiv:
 	@mkdir -p $(EQCHECK_PLACED_DIR)
 	printf 'read_db %s\nwrite_verilog %s\n' $(LAYOUT_RESULTS)/3_5_place_dp.odb $(PLACED_NETLIST) > $(LAYOUT_WORK)/write_netlist.tcl
 	$(LAYPNR) -no_init -exit $(LAYOUT_WORK)/write_netlist.tcl > $(LAYOUT_LOGS)/write_netlist.log 2>&1
@@ -157,7 +157,7 @@ layout-paths:
 # Equivalence of the routed netlist with the RTL, scan held off
 EQCHECK_FINAL_DIR ?= $(IPRED_ROOT)/build/eqcheck_final
 
-layout-final-eqcheck: layout-netlist
+layout-final-equiv: layout-netlist
 	@mkdir -p $(EQCHECK_FINAL_DIR)
 	$(PYTHON) $(IPRED_ROOT)/tools/eqcheck_job.py $(IPRED_ROOT)/$(SYNTH_DIR) $(EQCHECK_FINAL_DIR) --netlist $(FINAL_NETLIST)
 	cd $$(realpath $(EQCHECK_FINAL_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -n 1 run.log; exit $$status; }

@@ -61,3 +61,14 @@ sim-netlist: $(SYNTH_DIR)/ipred.v
 	  poppy sim -f $(SIM_DIR)/netlist.f -nospecify --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache $$run > $$log 2>&1 \
 	    && grep -q 'BENCH PASS' $$log && echo "PASS $$run" || { echo "FAIL $$run ($$log)"; status=1; }; \
 	done < $(SIM_DIR)/runs.txt; exit $$status
+
+# Tools the project runs, each on the search path
+PROJECT_TOOLS := signoff gatesyn laypnr eqcheck poppy openroad sta verilator yosys klayout
+
+.PHONY: tools-check
+tools-check:
+	@missing=""; for tool in $(PROJECT_TOOLS); do \
+	  command -v $$tool >/dev/null 2>&1 || missing="$$missing $$tool"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "tools-check: not installed:$$missing"; exit 1; fi; \
+	echo "tools-check: $(words $(PROJECT_TOOLS)) tools found"
