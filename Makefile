@@ -40,8 +40,8 @@ ci-layout:
 	$(MAKE) -j1 --no-print-directory synth
 	$(MAKE) -j1 --no-print-directory layout-final
 	$(MAKE) -j1 --no-print-directory placed-checks
-	$(MAKE) -j1 --no-print-directory layout-eqcheck
-	$(MAKE) -j1 --no-print-directory layout-final-eqcheck
+	$(MAKE) -j1 --no-print-directory layout-equiv
+	$(MAKE) -j1 --no-print-directory layout-final-equiv
 	$(MAKE) -j1 --no-print-directory early
 
 # Everything CI runs on a landing
