@@ -41,9 +41,13 @@ include tools/signoff_tools.mk
 
 .PHONY: signoff own-checks signoff-selftest $(addprefix own-,$(OWN_CHECKS))
 
-signoff:
+# Thread count pinned, since a run repeats exactly only at the same count; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
+
+signoff: all
 	@status=0; \
-	$(SIGNOFF) run signoff/ipred.toml --out build/signoff -j 2 || status=1; \
+	$(SIGNOFF) run signoff/ipred.toml --out build/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(OWN_MAKE) own-checks OWN_STAGE=6_final || status=1; \
 	exit $$status
 
