@@ -22,13 +22,17 @@ for {set sample 0} {$sample < 16} {incr sample} {
 
 set ahb {}
 set scan {}
-set centre {clk rst_n}
+# hclk stands with clk in the channel at the middle. Sorted among the AHB pins it fell over an SRAM,
+# and the macro's keep-out put its first buffer 12 um away, past the clock-path slew limit.
+set centre {hclk clk rst_n}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[regexp {^h[a-z]+} $name]} {
+  if {$name in $centre} {
+    continue
+  } elseif {[regexp {^h[a-z]+} $name]} {
     lappend ahb $name
   } elseif {[regexp {^scan_} $name]} {
     lappend scan $name
@@ -93,9 +97,9 @@ ipred_place_row $south [expr {$core_left + $inset}] [expr {$core_right - $inset}
   $die_bottom $tracks $dbu $layer_name $pin_width $pin_length
 ipred_place_row $ahb [expr {$core_left + $inset}] [expr {$middle - 8.0}] \
   $die_top $tracks $dbu $layer_name $pin_width $pin_length
-ipred_place_row $centre [expr {$middle - 1.0}] [expr {$middle + 1.0}] \
+ipred_place_row $centre [expr {$middle - 2.0}] [expr {$middle + 2.0}] \
   $die_top $tracks $dbu $layer_name $pin_width $pin_length
 ipred_place_row $scan [expr {$middle + 8.0}] [expr {$core_right - $inset}] \
   $die_top $tracks $dbu $layer_name $pin_width $pin_length
 
-utl::report "Pins: [llength $south] south, [llength $ahb] AHB, [llength $scan] scan, clk and rst_n at x $middle"
+utl::report "Pins: [llength $south] south, [llength $ahb] AHB, [llength $scan] scan, hclk, clk and rst_n at x $middle"

@@ -16,6 +16,7 @@ MACRO_NAMES = {
 }
 MACRO_COUNTS = {"fakeram_256x128": 3, "fakeram7_256x32": 3, "fakeram7_64x256": 2}
 AHB_PORT = re.compile(r"^h[a-z]+(\[\d+\])?$")
+CENTRE_PORTS = ("hclk", "clk", "rst_n")
 SCAN_PORT = re.compile(r"^scan_[a-z]+(\[\d+\])?$")
 LANE_SAMPLES = 16
 # Scan chains by location (um): a lockup latch beside the flop it feeds, chain ends near their pins
@@ -365,21 +366,21 @@ def check_pins(report, lef, design):
         if got != want:
             problems.append(f"south pin {position} from the west is {got}, expected {want}")
 
-    # North: AHB west half, clk and rst_n at the centre, scan east half
+    # North: AHB west half, hclk, clk and rst_n at the centre, scan east half
     tolerance = 0.05 * (die[2] - die[0])
     for x, name in north:
-        if AHB_PORT.match(name):
+        if name in CENTRE_PORTS:
+            if abs(x - middle) > tolerance:
+                problems.append(f"pin {name} at x {x:.2f} um is not at the centre ({middle:.2f} um)")
+        elif AHB_PORT.match(name):
             if x >= middle:
                 problems.append(f"AHB pin {name} at x {x:.2f} um is not in the west half")
         elif SCAN_PORT.match(name):
             if x <= middle:
                 problems.append(f"scan pin {name} at x {x:.2f} um is not in the east half")
-        elif name in ("clk", "rst_n"):
-            if abs(x - middle) > tolerance:
-                problems.append(f"pin {name} at x {x:.2f} um is not at the centre ({middle:.2f} um)")
         else:
             problems.append(f"pin {name} does not belong on the north edge")
-    for name in ("clk", "rst_n"):
+    for name in CENTRE_PORTS:
         if name not in [pin for _, pin in north]:
             problems.append(f"pin {name} is not on the north edge")
     report.result("pins", problems, f"{len(south)} south pins in order, {len(north)} north pins in their halves")
