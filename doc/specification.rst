@@ -709,10 +709,17 @@ the root is driven by a clock buffer and not by the port's weak driver. The
 SRAM clock pins are kept off the tree while it is built and then hang on the
 register tree: each gets a copy of the nearest register leaf's parent buffer
 and a copy of the leaf buffer beside its pin, so an SRAM is clocked with the
-registers around it. In shift mode one tester clock drives both ports, so the
-``hclk`` root is delayed until both trees have the same mean arrival and the
-crossings keep their hold margin. Clock-path slew is limited to 75 ps at the
-slow corner, which keeps the clock pins under 60 ps at typical.
+registers around it. Where the two copies stand more than 60 um apart, x16
+repeaters split the wire between them, and the first copy is taken one tree
+level higher for each repeater, so that the SRAM keeps the registers' number of
+buffers. In shift mode one tester clock drives
+both ports, so the ``hclk`` root is delayed until both trees have the same mean
+arrival and the crossings keep their hold margin. Clock-path slew is limited to
+75 ps at every corner, which keeps the clock pins under 60 ps at typical. The
+tree builder sizes its buffers for the library's far looser limit, so after the
+tree every clock buffer whose loads see more than 62 ps at the slow corner
+(placement estimate) is sized up, to x24 at most. The 13 ps left below the
+limit cover the routed wires.
 
 Sizes
 -----
@@ -760,11 +767,16 @@ that lane's samples on the south edge, and its port registers sit beside its
 pins. The macros stand along the north edge in their native orientations with
 their pin edges facing the channels that hold reference assembly and store
 control; the CfL pair sits at the east end. AHB and configuration sit at the
-north, west half; scan at the north, east half; ``clk`` and ``rst_n`` at the
-north centre.
+north, west half; scan at the north, east half; ``hclk``, ``clk`` and ``rst_n``
+at the north centre, in the channel between two macros, so that each clock
+port's first buffer stands at its pin.
 
 Signals route on M1 to M7. Power uses M1 and M2 rails, M5 and M6 straps (also
-across the macros), and M8 and M9 straps, with the supply pins on M9.
+across the macros), M7 straps of 0.544 um every 21.6 um, and M8 and M9 straps
+of 1.6 um, with the supply pins on M9. Each layer connects only to the next
+one. Stacked vias from M5 straight to M8 left M6 and M7 landing pads as tall as
+the M8 strap, wider than the 640 nm that M6 allows and without the M7
+enclosure that V7 needs.
 
 Unit interfaces
 ---------------

@@ -73,6 +73,11 @@ export PRE_CTS_TCL = $(IPRED_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(IPRED_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export IPRED_CLOCK_BALANCE = 10
+export IPRED_CLOCK_SLEW_TARGET = 62
+export IPRED_CLOCK_SIZES = $(IPRED_CLOCK_BUFFERS) BUFx24_ASAP7_75t_L
+export IPRED_SRAM_CLOCK_REACH = 60
+# The macros' placement halo, which the flow does not hand to the tree stage
+export IPRED_SRAM_CLOCK_CLEARANCE = 2.16
 export HOLD_SLACK_MARGIN = 15
 
 # Routing
