@@ -35,7 +35,7 @@ own_spef = $(wildcard $(OWN_RESULTS)/$(1).spef)
 # Figures and result of a check, keeping its exit status; openroad's own messages stay in the log
 own_show = status=$$?; grep -v -E '^\[(INFO|WARNING)|^(OpenROAD|Features|This program|License|[ \t]*$$)' $(1); exit $$status
 
-OWN_CHECKS := scan slices utilization vt-share clock-tree gated-flops clock-slew
+OWN_CHECKS := scan slices utilization vt-share clock-tree gated-flops clock-slew pin-order
 
 include tools/signoff_tools.mk
 
@@ -100,6 +100,13 @@ own-clock-slew: $(OWN_DEF)
 	  ( $(call own_show,$(OWN_LOGS)/clock_slew_$$mode.log) ) || status=1; \
 	done; exit $$status
 
+# Pin order of the stage's DEF against the interface document
+own-pin-order: $(OWN_DEF)
+	@mkdir -p $(OWN_LOGS)
+	@{ $(PYTHON) scripts/handoff_pins.py --def $(OWN_DEF) --out $(OWN_LOGS)/pins.tsv \
+	  && $(PYTHON) scripts/check_pin_order.py --table $(OWN_LOGS)/pins.tsv --doc doc/interface.rst; } \
+	  > $(OWN_LOGS)/pin_order.log 2>&1; $(call own_show,$(OWN_LOGS)/pin_order.log)
+
 # Each check must fail on its bad input
 OWN_SELFTEST := $(OWN_DIR)/selftest
 
@@ -126,4 +133,6 @@ signoff-selftest: own-scan-selftest
 	  CHECK_SPEF= CHECK_CORNERS="$(OWN_CORNERS)" $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl; \
 	expect_failure clock_slew env CHECK_DEF=$(OWN_CASES)/clock_tree_bad.def CHECK_SDC=$(OWN_CASES)/clock_slew_bad.sdc \
 	  CHECK_SPEF= CHECK_CORNERS="$(OWN_CORNERS)" $(OPENROAD) -no_splash -exit scripts/check_clock_slew.tcl; \
+	expect_failure pin_order $(PYTHON) scripts/check_pin_order.py --table $(OWN_CASES)/pin_order_swapped.tsv \
+	  --doc doc/interface.rst; \
 	exit $$status

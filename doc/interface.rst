@@ -166,3 +166,63 @@ and raises ``desc_ready``; the next descriptor is taken as a tile start.
 After ``hresetn`` alone: the AHB registers return to their reset values, ERROR
 clears, and the defaults are sent to the core as a commit, applied at its next
 tile start. Prediction traffic continues untouched.
+
+Pin order
+---------
+
+Every signal pin is a 24 nm wide M5 pin at the south or the north edge of the
+outline. The data ports face the reconstruction block on the south edge, and
+the AHB-Lite, clock, reset and scan ports are on the north edge. The pins of an
+edge are spread evenly along it and snapped to the M5 tracks, so their order is
+fixed and their spacing is not.
+
+The south edge carries, from west to east:
+
+1. the descriptor port: ``desc_valid``, ``desc_ready``, then ``desc_data[0]``
+   to ``desc_data[63]``;
+2. the handshakes of the other two ports: ``pred_valid``, ``pred_ready``,
+   ``wb_valid``, ``wb_ready``;
+3. samples 0 to 15 in turn. Each sample ``s`` gives its ten bits LSB first, and
+   each bit ``b`` puts its prediction bit before its writeback bit:
+   ``pred_data[10s+b]``, ``wb_data[10s+b]``.
+
+The north edge carries, from west to east:
+
+1. the AHB-Lite ports in the order ``haddr``, ``hclk``, ``hrdata``, ``hready``,
+   ``hreadyout``, ``hresetn``, ``hresp``, ``hsel``, ``hsize``, ``htrans``,
+   ``hwdata``, ``hwrite``, each bus LSB first, over the west half;
+2. ``clk`` and ``rst_n`` at the centre;
+3. ``scan_en``, ``scan_mode``, then ``scan_in[c]`` beside ``scan_out[c]`` for
+   chains 0 to 15, over the east half.
+
+Some positions, counted from the west end of each edge:
+
+=====  ========  ==================
+edge   position  pin
+=====  ========  ==================
+south  1         ``desc_valid``
+south  2         ``desc_ready``
+south  3         ``desc_data[0]``
+south  66        ``desc_data[63]``
+south  67        ``pred_valid``
+south  70        ``wb_ready``
+south  71        ``pred_data[0]``
+south  72        ``wb_data[0]``
+south  73        ``pred_data[1]``
+south  90        ``wb_data[9]``
+south  91        ``pred_data[10]``
+south  390       ``wb_data[159]``
+north  1         ``haddr[0]``
+north  13        ``hclk``
+north  14        ``hrdata[0]``
+north  88        ``hwrite``
+north  89        ``clk``
+north  90        ``rst_n``
+north  91        ``scan_en``
+north  93        ``scan_in[0]``
+north  94        ``scan_out[0]``
+north  124       ``scan_out[15]``
+=====  ========  ==================
+
+The coordinates of every pin of the routed layout are in the pin table that
+``make handoff`` writes from the final DEF.
