@@ -9,10 +9,11 @@ CI_DIR := build/ci
 include tools/tools.mk
 include tools/flow.mk
 include signoff.mk
+include handoff.mk
 
 .PHONY: all cases cases-check bench ci ci-layout placed-checks early signoff
 
-all: synth layout-final layout-defs layout-netlist layout-final-picture
+all: synth layout-final layout-defs layout-netlist layout-final-picture handoff
 
 # Reference model and generated cases
 cases:

@@ -110,7 +110,7 @@ own-pin-order: $(OWN_DEF)
 # Each check must fail on its bad input
 OWN_SELFTEST := $(OWN_DIR)/selftest
 
-signoff-selftest: own-scan-selftest
+signoff-selftest: own-scan-selftest handoff-selftest
 	@mkdir -p $(OWN_SELFTEST)
 	@status=0; \
 	expect_failure() { \

@@ -1,0 +1,173 @@
+# Hand-off views for SoC integration, from the routed database
+#
+#   make handoff        every view into build/handoff/, each read back once by the tool that takes it, and the
+#                       timing models held to the block's own port timing
+
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+STA ?= sta
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+HANDOFF_RESULTS ?= build/layout/results/asap7/ipred/base
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_DB := $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_DEF := $(HANDOFF_RESULTS)/6_final.def
+HANDOFF_CORNERS := ss ff tt
+HANDOFF_MODES := func shift
+HANDOFF_JOBS ?= 2
+
+HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
+HANDOFF_LEFS := $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(HANDOFF_PLATFORM)/lef/$(macro).lef)
+
+HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF_DIR)/,ipred.lef ipred.v ipred_lvs.v)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/ipred.gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/ipred_pins.tsv \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ipred_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ipred_%.spef) \
+  $(HANDOFF_MODES:%=$(HANDOFF_DIR)/ipred_%.sdc)
+HANDOFF_CHECKS := $(addprefix $(HANDOFF_LOGS)/,read_layout.ok netlists.ok pin_order.ok model_against_block.ok \
+  $(HANDOFF_MODES:%=read_sdc_%.ok))
+
+include tools/handoff_tools.mk
+
+# The raw models and the port tables are kept for inspection.
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ipred_$(corner)_raw.lib \
+  $(HANDOFF_WORK)/block_$(corner).tsv $(HANDOFF_WORK)/model_$(corner).tsv)
+
+.PHONY: handoff handoff-clean
+
+handoff:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) || status=1; \
+	echo "handoff: $$(( $$(date +%s) - start )) s, views in $(HANDOFF_DIR)"; \
+	for check in $(HANDOFF_CHECKS); do \
+	  test -f $$check && cat $$check || { echo "handoff: $$(basename $$check .ok) did not pass"; status=1; }; \
+	done; \
+	exit $$status
+
+handoff-clean:
+	rm -rf $(HANDOFF_DIR)
+
+# Copies of the flow's results
+# One extraction serves every corner, since ASAP7 has one set of RC rules.
+$(HANDOFF_DIR)/ipred.gds: $(HANDOFF_RESULTS)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/ipred_%.spef: $(HANDOFF_RESULTS)/6_final.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/ipred_pins.tsv: $(HANDOFF_DEF) scripts/handoff_pins.py
+	@mkdir -p $(dir $@)
+	@$(PYTHON) scripts/handoff_pins.py --def $< --out $@
+
+# Constraints of each mode as the timer holds them, from OpenSTA with every corner loaded
+$(HANDOFF_DIR)/ipred_%.sdc: $(HANDOFF_DIR)/ipred.v $(HANDOFF_RESULTS)/6_final.spef $(wildcard constraints/*.sdc) \
+    scripts/handoff_sdc.tcl scripts/handoff_libs.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	@HANDOFF_NETLIST=$(HANDOFF_DIR)/ipred.v HANDOFF_SPEF=$(HANDOFF_RESULTS)/6_final.spef HANDOFF_MODE=$* \
+	  HANDOFF_CORNERS="SS FF TT" HANDOFF_SDC=$@ IPRED_ROOT=$(CURDIR) \
+	  $(STA) -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_LOGS)/sdc_$*.log; rm -f $@; exit 1; }
+	@if grep -E '^Error' $(HANDOFF_LOGS)/sdc_$*.log || ! test -s $@; then rm -f $@; exit 1; fi
+	@grep '^constraints written' $(HANDOFF_LOGS)/sdc_$*.log
+
+# Liberty with the block's derates on its clock-to-output arcs
+$(HANDOFF_DIR)/ipred_%.lib: $(HANDOFF_WORK)/ipred_%_raw.lib $(HANDOFF_DIR)/ipred_func.sdc scripts/handoff_liberty.py
+	@mkdir -p $(HANDOFF_LOGS)
+	@$(PYTHON) scripts/handoff_liberty.py --lib $< --sdc $(HANDOFF_DIR)/ipred_func.sdc --out $@ \
+	  > $(HANDOFF_LOGS)/liberty_$*.log 2>&1; status=$$?; cat $(HANDOFF_LOGS)/liberty_$*.log; \
+	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+
+# Read-backs
+# Each view is read once by the tool that takes it, and fails the target on an error or on a read that
+# prints no result.
+$(HANDOFF_LOGS)/read_layout.ok: $(HANDOFF_DIR)/ipred.lef $(HANDOFF_DIR)/ipred.gds $(HANDOFF_DIR)/ipred_pins.tsv \
+    scripts/handoff_read_layout.py
+	@rm -f $@
+	@$(PYTHON_EXE) scripts/handoff_read_layout.py --lef $(HANDOFF_DIR)/ipred.lef --gds $(HANDOFF_DIR)/ipred.gds \
+	  --pins $(HANDOFF_DIR)/ipred_pins.tsv --def $(HANDOFF_DEF) > $(basename $@).log 2>&1; \
+	  status=$$?; tail -n 3 $(basename $@).log; \
+	  if [ $$status -eq 0 ] && grep -q '^layout views: PASS' $(basename $@).log; then tail -n 1 $(basename $@).log > $@; \
+	  else exit 1; fi
+
+$(HANDOFF_LOGS)/netlists.ok: $(HANDOFF_DIR)/ipred.v $(HANDOFF_DIR)/ipred_lvs.v scripts/handoff_netlists.py
+	@rm -f $@
+	@$(PYTHON) scripts/handoff_netlists.py --lvs $(HANDOFF_DIR)/ipred_lvs.v --sim $(HANDOFF_DIR)/ipred.v \
+	  --lef $(HANDOFF_LEFS) > $(basename $@).log 2>&1; status=$$?; tail -n 1 $(basename $@).log; \
+	  if [ $$status -eq 0 ] && grep -q '^netlists: PASS' $(basename $@).log; then tail -n 1 $(basename $@).log > $@; \
+	  else exit 1; fi
+
+$(HANDOFF_LOGS)/pin_order.ok: $(HANDOFF_DIR)/ipred_pins.tsv doc/interface.rst scripts/check_pin_order.py
+	@rm -f $@
+	@$(PYTHON) scripts/check_pin_order.py --table $< --doc doc/interface.rst > $(basename $@).log 2>&1; \
+	  status=$$?; tail -n 1 $(basename $@).log; \
+	  if [ $$status -eq 0 ] && grep -q '^pin_order: PASS' $(basename $@).log; then tail -n 1 $(basename $@).log > $@; \
+	  else exit 1; fi
+
+# The SDC of a mode on the simulation netlist and the slow Liberty, with the constraints' own check. A
+# hand-off SDC must also stand alone, without the sign-off installation's helper.
+$(HANDOFF_LOGS)/read_sdc_%.ok: $(HANDOFF_DIR)/ipred_%.sdc $(HANDOFF_DIR)/ipred.v constraints/check.tcl
+	@rm -f $@
+	@if grep -n -E '^[[:space:]]*source|/opt/signoff' $<; then echo "read_sdc_$*: FAIL ($< sources other files)"; exit 1; fi
+	@NETLIST=$(HANDOFF_DIR)/ipred.v SDC=$< $(STA) -no_splash -exit constraints/check.tcl > $(basename $@).log 2>&1; \
+	  status=$$?; tail -n 1 $(basename $@).log; \
+	  if [ $$status -eq 0 ] && ! grep -q '^Error' $(basename $@).log && grep -q '^PASS: ' $(basename $@).log; then \
+	    echo "read_sdc_$*: PASS ($< read in OpenSTA on the netlist without warning, check_setup explained)" > $@; \
+	  else exit 1; fi
+
+# Each Liberty in OpenSTA, instantiated in a wrapper under the hand-off SDC
+$(HANDOFF_WORK)/model_%.tsv: $(HANDOFF_DIR)/ipred_%.lib $(HANDOFF_DIR)/ipred_pins.tsv $(HANDOFF_DIR)/ipred_func.sdc \
+    scripts/handoff_model_read.tcl scripts/handoff_ports.tcl
+	@mkdir -p $(HANDOFF_WORK)/$*
+	@HANDOFF_LIB=$< HANDOFF_PINS=$(HANDOFF_DIR)/ipred_pins.tsv HANDOFF_SDC=$(HANDOFF_DIR)/ipred_func.sdc \
+	  HANDOFF_PORTS=$@ HANDOFF_WORK=$(HANDOFF_WORK)/$* \
+	  $(STA) -no_splash -exit scripts/handoff_model_read.tcl > $(HANDOFF_LOGS)/read_lib_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_LOGS)/read_lib_$*.log; rm -f $@; exit 1; }
+	@if grep -E '^(Error|Warning)' $(HANDOFF_LOGS)/read_lib_$*.log || ! grep -q '^port timing' $(HANDOFF_LOGS)/read_lib_$*.log; then \
+	  echo "read_lib_$*: FAIL, see $(HANDOFF_LOGS)/read_lib_$*.log"; rm -f $@; exit 1; fi
+	@grep '^port timing' $(HANDOFF_LOGS)/read_lib_$*.log | sed 's/^/model $*: /'
+
+# Model against block at every corner, and the table of some ports of each interface
+$(HANDOFF_LOGS)/model_against_block.ok: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/block_$(corner).tsv \
+    $(HANDOFF_WORK)/model_$(corner).tsv $(HANDOFF_DIR)/ipred_$(corner).lib) scripts/handoff_compare.py
+	@rm -f $@
+	@$(PYTHON) scripts/handoff_compare.py $(foreach corner,$(HANDOFF_CORNERS),--corner $(shell echo $(corner) | tr a-z A-Z) \
+	  $(HANDOFF_WORK)/block_$(corner).tsv $(HANDOFF_WORK)/model_$(corner).tsv $(HANDOFF_DIR)/ipred_$(corner).lib) \
+	  --table $(HANDOFF_DIR)/model_against_block.rst > $(basename $@).log 2>&1; status=$$?; cat $(basename $@).log; \
+	  if [ $$status -eq 0 ] && grep -q '^model against block: PASS' $(basename $@).log; then tail -n 1 $(basename $@).log > $@; \
+	  else exit 1; fi
+
+# Each hand-off check must fail on its bad input
+HANDOFF_SELFTEST := $(HANDOFF_DIR)/selftest
+HANDOFF_CASES := tests/cases
+
+.PHONY: handoff-selftest
+
+handoff-selftest:
+	@mkdir -p $(HANDOFF_SELFTEST)
+	@$(PYTHON_EXE) -c "import klayout.db as db; layout = db.Layout(); layout.create_cell('wrong_top'); \
+	  layout.write('$(HANDOFF_SELFTEST)/wrong_top.gds')"
+	@status=0; \
+	expect_failure() { \
+	  name=$$1; shift; \
+	  "$$@" > $(HANDOFF_SELFTEST)/$$name.log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q ': FAIL' $(HANDOFF_SELFTEST)/$$name.log; then \
+	    echo "selftest $$name: failed as expected ($$(grep ': FAIL' $(HANDOFF_SELFTEST)/$$name.log | tail -n 1))"; \
+	  else \
+	    echo "selftest $$name: FAIL, the bad input passed"; status=1; \
+	  fi; \
+	}; \
+	expect_failure layout_views $(PYTHON_EXE) scripts/handoff_read_layout.py --lef $(HANDOFF_CASES)/handoff_bad.lef \
+	  --gds $(HANDOFF_SELFTEST)/wrong_top.gds --pins $(HANDOFF_CASES)/handoff_bad_pins.tsv \
+	  --def $(HANDOFF_CASES)/handoff_bad.def; \
+	expect_failure netlists $(PYTHON) scripts/handoff_netlists.py --lvs $(HANDOFF_CASES)/handoff_lvs_bad.v \
+	  --sim $(HANDOFF_CASES)/handoff_sim_bad.v --lef $(HANDOFF_LEFS); \
+	expect_failure model_against_block $(PYTHON) scripts/handoff_compare.py --corner SS \
+	  $(HANDOFF_CASES)/handoff_block_bad.tsv $(HANDOFF_CASES)/handoff_model_bad.tsv \
+	  $(HANDOFF_CASES)/handoff_model_bad.lib --table $(HANDOFF_SELFTEST)/model_against_block.rst; \
+	exit $$status
