@@ -1,0 +1,262 @@
+Limay-IPRED integration notes
+=============================
+
+``ipred`` is one flat ASAP7 macro of 340.578 x 191.160 um. It takes mode
+descriptors and writebacks from the reconstruction block on its south edge,
+returns prediction beats there, and is configured over AHB-Lite from its north
+edge. These notes are for the SoC team that places it, times it against its
+neighbours and joins it to the supply grid. The ports and registers are
+specified in the Limay-IPRED interface document, and the design in the
+Limay-IPRED specification.
+
+Unless a figure names another run, it comes from the hand-off views that
+``make handoff`` built from the routed database of run final1.
+
+Views
+-----
+
+``make handoff`` writes every view into ``build/handoff/`` and reads each one
+back once in the tool that takes it. A view that fails to read fails the
+target. On this machine the whole target takes about 6.5 minutes, most of it in
+writing the two SDC files.
+
+=========================  ===========================================  ===================================
+file                       contents                                     read back by
+=========================  ===========================================  ===================================
+``ipred.gds``              merged layout with metal fill, top cell      KLayout: one top cell, ``ipred``,
+                           ``ipred``                                    inside the outline
+``ipred.lef``              abstract: outline, every pin on its layer    KLayout: every pin where the pin
+                           and edge, obstructions                       table puts it, obstructions
+``ipred.v``                routed netlist without physical-only cells   OpenSTA, with the Liberty of the
+                           and without supplies, for simulation and     cells and each mode's SDC
+                           timing
+``ipred_lvs.v``            routed netlist with fill, decap and tap      compared with ``ipred.v``: the same
+                           cells and the VDD and VSS connections of     logic, and the physical-only cells
+                           every instance, for LVS                      and supplies in this one alone
+``ipred_ss.lib``,          timing model at each corner, functional      OpenSTA: the model instantiated
+``ipred_ff.lib``,          mode                                         alone and timed under the
+``ipred_tt.lib``                                                        functional SDC
+``ipred_ss.spef``,         parasitics of the routed block at each       OpenSTA, with the netlist
+``ipred_ff.spef``,         corner (one extraction, as ASAP7 has one
+``ipred_tt.spef``          set of RC rules)
+``ipred_func.sdc``,        constraints of each mode as the timer holds  OpenSTA on ``ipred.v``, with the
+``ipred_shift.sdc``        them, self-contained                         constraints' own check
+``ipred_pins.tsv``         every pin with its direction, edge, layer    compared with the pin order of the
+                           and position (um)                            interface document
+=========================  ===========================================  ===================================
+
+The SDC files are written from the project's constraints as OpenSTA holds them
+after reading them on the routed netlist with its parasitics, with the SS, FF
+and TT corners loaded together. They source no other file. The port budgets in
+them count from the clock arrival at one register of the block, named by
+``-reference_pin``, so they serve with the netlist and not with the timing
+model.
+
+The pin table lists the south edge from west to east, then the north edge from
+west to east, and last the supply straps. The east and west edges have no pins.
+
+Corners and modes
+-----------------
+
+======  ===============  ======================================================
+corner  cells            use
+======  ===============  ======================================================
+SS      0.63 V, 100 C    setup; the clock's 941 ps period is met here
+FF      0.77 V, 0 C      hold
+TT      0.70 V, 25 C     power and the drop of the supply grid
+======  ===============  ======================================================
+
+The three SRAM macros have a typical view only, which every corner uses with
+a 10% cell derate. Every figure that passes through an SRAM, the power above
+all, is therefore an estimate.
+
+======  ==========================  ==================================================
+mode    ``scan_mode``, ``scan_en``  clocks
+======  ==========================  ==================================================
+func    0, 0                        ``clk`` 941 ps and ``hclk`` 2.0 ns, asynchronous
+shift   1, 1                        one 5 ns tester clock into both ``clk`` and ``hclk``
+======  ==========================  ==================================================
+
+Timing model
+------------
+
+The Liberty models the functional mode only. It has a setup and a hold arc at
+every input that reaches a register, a clock-to-output arc at every output, the
+capacitance of every pin, and for ``clk`` and ``hclk`` the clock-tree delay to
+the registers, so the SoC's trees can be balanced against it. It leaves out:
+
+- scan shift, which is timed with the netlist, its parasitics and
+  ``ipred_shift.sdc``;
+- the asynchronous assertion of ``rst_n``. Its only arc is the bound of one
+  ``clk`` period to the reset synchronizer, which is no budget, and it has no
+  hold arc;
+- ``scan_en`` and ``scan_mode``, held at 0, and the 43 inputs that the block
+  does not read (``desc_data[63:46]``, ``haddr[1:0]``, ``hsize``,
+  ``htrans[0]`` and ``hwdata[31:13]``), which have no arcs.
+
+The arcs hold the block's own 5% derates and its clock latency, and count from
+the edge at the clock pin. Clock uncertainty is left to the SoC's constraints.
+Time the model with propagated clocks: on an ideal clock OpenSTA adds the
+model's clock-tree delay to each check once more. The model is written from
+``ipred_func.sdc`` without its driving cells, since the SoC times its own
+drivers and a driving cell would be counted into every arc.
+
+The place-and-route tool's model derates the setup and hold arcs but not the
+clock-to-output arcs, so ``make handoff`` scales those by the block's 5% late
+and early derates. It then adds a guard of 2 ps to every setup, hold and
+clock-to-output arc (and takes it from the shortest clock-to-output), which
+covers the tables' interpolation between load points and five inputs
+(``desc_valid``, ``desc_data[9:6]``) whose setup the tool gave 1.3 ps short at
+FF. ``make handoff`` then times the model alone in OpenSTA and the routed block
+with its parasitics under the same SDC, and fails if the model is kinder than
+the block by more than 0.01 ps (the Liberty's resolution) at any port and
+corner. At every port and corner the model came out 0.7 to 3.0 ps more
+pessimistic than the block. Some ports of each interface (ps, setup or clock-to-output
+referred to the edge at the clock pin):
+
+==================  =====  ==========  ========  ========  ========  ========  ========  ========
+port                clock  kind        SS block  SS model  FF block  FF model  TT block  TT model
+==================  =====  ==========  ========  ========  ========  ========  ========  ========
+``desc_valid``      clk    setup       43.3      45.3      20.9      21.6      27.4      28.2
+``desc_data[0]``    clk    setup       -119.5    -117.5    -79.3     -77.3     -93.0     -91.0
+``desc_data[45]``   clk    setup       -106.7    -104.7    -72.9     -70.9     -83.3     -81.3
+``desc_ready``      clk    clk-to-out  769.2     771.3     433.7     435.9     555.9     557.7
+``pred_ready``      clk    setup       67.0      69.0      29.9      31.9      42.3      44.3
+``pred_valid``      clk    clk-to-out  673.9     676.4     364.0     365.9     476.0     478.1
+``pred_data[0]``    clk    clk-to-out  563.5     565.7     311.1     313.2     402.1     404.5
+``pred_data[159]``  clk    clk-to-out  586.0     588.3     319.5     321.7     415.7     418.1
+``wb_valid``        clk    setup       68.0      70.0      35.1      37.0      46.1      48.1
+``wb_data[0]``      clk    setup       -135.5    -133.5    -96.0     -94.0     -110.3    -108.3
+``wb_data[159]``    clk    setup       -199.9    -197.9    -133.3    -131.3    -159.8    -157.8
+``wb_ready``        clk    clk-to-out  768.3     770.8     431.1     433.5     553.6     555.7
+``hsel``            hclk   setup       287.3     289.4     109.1     111.2     171.4     173.5
+``htrans[1]``       hclk   setup       287.3     289.4     109.3     111.4     171.6     173.7
+``haddr[11]``       hclk   setup       322.2     324.2     125.4     127.3     195.1     197.1
+``hwdata[0]``       hclk   setup       51.9      53.9      -13.4     -11.4     9.1       11.1
+``hready``          hclk   setup       267.7     269.6     101.3     103.3     159.6     161.6
+``hreadyout``       hclk   clk-to-out  550.0     552.1     300.7     302.8     391.6     394.0
+``hrdata[0]``       hclk   clk-to-out  682.9     684.9     356.2     358.4     474.9     477.3
+``hrdata[31]``      hclk   clk-to-out  556.0     558.3     303.0     305.2     395.1     397.5
+==================  =====  ==========  ========  ========  ========  ========  ========  ========
+
+A negative setup means that data may arrive after the edge at the clock pin,
+because the block's registers are clocked later. ``make handoff`` writes the
+full table as ``model_against_block.rst``.
+
+The clock-tree delay of the model at SS is 334 to 404 ps for ``clk`` and 338 to
+366 ps for ``hclk`` (FF: 200 to 254 and 196 to 212 ps). The clock pins load 1.32
+fF (``clk``) and 2.65 fF (``hclk``) at SS. Note that the model's minimum period
+of ``clk`` at SS is 945.5 ps, 4.5 ps over the period: it comes from the flow's
+own extraction, on which the worst internal path misses by that much, while
+sign-off's extraction of the same layout meets it by 3.9 ps (run final1).
+
+Port budgets
+------------
+
+Each outside block may take part of the period on each side of a port. The
+budgets count from the mean clock arrival at the block's registers, so the
+SoC's clock must reach its own registers in step with ours. Every input is
+timed with a BUFx2_ASAP7_75t_R driving it, and every port with the load below.
+
+=================================  =====  ==================  ==================  ======
+ports                              clock  input, after the    output, before the  load
+                                          edge (min, max)     edge (min, max)
+=================================  =====  ==================  ==================  ======
+``desc_*``, ``pred_*``, ``wb_*``   clk    0, 330 ps           0, 330 ps           4 fF
+``h*`` (``hresetn`` included)      hclk   0, 1,000 ps         0, 1,000 ps         8 fF
+``scan_*``                         see    0, 20% of the       0, 20% of the       8 fF
+                                   Scan   period              period
+``clk``, ``hclk``, ``rst_n``       \-     \-                  \-                  8 fF
+=================================  =====  ==================  ==================  ======
+
+Clocks and resets
+-----------------
+
+``clk`` clocks every port on the south edge and ``hclk`` every AHB-Lite port.
+The two clocks are asynchronous, and the block crosses between them itself
+through handshakes with two-stage synchronizers.
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer on ``clk``. ``hresetn`` has no synchronizer: it must be released on
+an ``hclk`` edge, as AHB-Lite requires, and it is timed like any other AHB-Lite
+input. Each reset must be held for at least 3 ``hclk`` cycles and 6 ``clk``
+cycles (6 ns), with both clocks running. The reconstruction block must be reset
+with ``rst_n`` as well, because beats carry no tag: once ``rst_n`` is released
+it must not offer any beat predicted before the reset.
+
+Scan
+----
+
+Every flop is a scan flop, 30,599 in 16 chains (run final1). Chain ``c`` runs
+from ``scan_in[c]`` to ``scan_out[c]``, and the two pins of a chain sit side by
+side on the north edge.
+
+=========  ======  ==============  =======================
+chains     flops   lockup latches  ``scan_out`` against
+                                   ``scan_in``
+=========  ======  ==============  =======================
+0, 1, 3    1,913   none            inverted
+2, 4, 5,   1,913   2 each          inverted
+6
+7 to 15    1,912   none            not inverted
+=========  ======  ==============  =======================
+
+The scan flops have an inverting output only, so a chain with an odd number of
+flops returns its input inverted. The DLLx1 lockup latches sit where a chain
+passes between ``clk`` and ``hclk`` flops, 8 in all. Chain 4 begins and ends at
+``hclk`` flops, so ``scan_in[4]`` and ``scan_out[4]`` are timed against
+``hclk``, and every other chain pin against ``clk``. Their budget is 20% of the
+period: 1,000 ps in shift, 188 ps (``clk``) or 400 ps (``hclk``) in the
+functional mode.
+
+In shift, ``scan_mode`` and ``scan_en`` are both 1 and one tester clock of 200
+MHz drives both ``clk`` and ``hclk``. The block delays its
+``hclk`` tree so that both trees have the same mean arrival from one edge at
+both ports. The SoC must therefore bring the tester clock to the two ports with
+matched delay. Skew between them comes straight off the hold slack of the
+crossings, and the worst hold slack of the shift mode is 7.0 ps at FF (sign-off,
+run final1).
+
+Power
+-----
+
+The supply pins are ``VDD`` and ``VSS`` on M9: vertical straps 1.6 um wide,
+``VSS`` and ``VDD`` alternating 10.8 um apart, so each net repeats every 21.6 um
+(15 for ``VDD``, 16 for ``VSS``). Below them the block's grid has horizontal M8
+straps, M5 and M6 straps over the cells and SRAMs, and M1 and M2 rails along the
+rows. Each strap's exact place is in the LEF, and the M9 straps also stand at
+the end of the pin table. The grid's via stacks from M5 to M8 break two DRC
+rules in run final1 and will change, so M8 may move.
+
+The block's own static drop in run final1 is 0.56% of VDD (3.9 mV) and 0.28% on
+VSS, at typical with the instance powers of sign-off's power run, and with every
+M9 strap held at the supply along its whole length (sign-off ir). The SoC's grid adds its own drop
+ahead of the pins, so the SoC must keep its drop up to the block's M9 straps
+within the 3% budget less the block's share, 2.44% for VDD and 2.72% for VSS.
+
+The workload power at typical is 51.9 mW (sign-off power, run final1). It is
+an estimate, as 36.3 mW of it comes from the SRAMs' typical-only models.
+
+Routing over the block and keep-outs
+------------------------------------
+
+The block routes signals on M2 to M7 and fills M2 to M7 with metal, so the LEF
+obstructs M1 to M7 over the whole outline. On M8 it obstructs only the block's
+straps, which leave gaps of 3.8 um, and on M9 the supply pins, which leave gaps
+of 9.2 um. The SoC may route on M8 and M9 in those gaps, and above M9 freely.
+Its own M9 supply straps are best continued over the block on the block's
+straps.
+
+The block's rows start 2.16 um inside the outline on every side, and its metal
+fill keeps 0.96 um from it. We keep a halo of 2.16 um around our own SRAMs and
+ask the same around ``ipred``: no SoC cell or macro within 2.16 um of the
+outline. The signal pins are 24 nm wide and 0.4 um long on M5, at the south and
+north edges only, and are reached on M5 from outside the outline.
+
+Pin order
+---------
+
+The order of the pins along each edge is a rule of the interface document
+(Limay-IPRED interface, section Pin order), which ``make handoff`` and ``make
+signoff`` check against the pin table of the layout. The table itself gives
+every pin's position.
