@@ -65,16 +65,16 @@ $(HANDOFF_DIR)/ipred_pins.tsv: $(HANDOFF_DEF) scripts/handoff_pins.py
 	@mkdir -p $(dir $@)
 	@$(PYTHON) scripts/handoff_pins.py --def $< --out $@
 
-# Constraints of each mode as the timer holds them, from OpenSTA with every corner loaded
-$(HANDOFF_DIR)/ipred_%.sdc: $(HANDOFF_DIR)/ipred.v $(HANDOFF_RESULTS)/6_final.spef $(wildcard constraints/*.sdc) \
-    scripts/handoff_sdc.tcl scripts/handoff_libs.tcl
+# Constraints of each mode as the timer holds them, from OpenSTA with every corner and its SPEF loaded
+$(HANDOFF_DIR)/ipred_%.sdc: $(HANDOFF_DIR)/ipred.v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ipred_%.spef) \
+    $(wildcard constraints/*.sdc) scripts/handoff_sdc.tcl scripts/handoff_libs.tcl
 	@mkdir -p $(HANDOFF_LOGS)
-	@HANDOFF_NETLIST=$(HANDOFF_DIR)/ipred.v HANDOFF_SPEF=$(HANDOFF_RESULTS)/6_final.spef HANDOFF_MODE=$* \
+	@HANDOFF_NETLIST=$(HANDOFF_DIR)/ipred.v HANDOFF_SPEF=$(HANDOFF_DIR)/ipred_%s.spef HANDOFF_MODE=$* \
 	  HANDOFF_CORNERS="SS FF TT" HANDOFF_SDC=$@ IPRED_ROOT=$(CURDIR) \
 	  $(STA) -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 \
 	  || { tail -5 $(HANDOFF_LOGS)/sdc_$*.log; rm -f $@; exit 1; }
 	@if grep -E '^Error' $(HANDOFF_LOGS)/sdc_$*.log || ! test -s $@; then rm -f $@; exit 1; fi
-	@grep '^constraints written' $(HANDOFF_LOGS)/sdc_$*.log
+	@grep -E "^constraints written|unannotated" $(HANDOFF_LOGS)/sdc_$*.log
 
 # Liberty with the block's derates on its clock-to-output arcs
 $(HANDOFF_DIR)/ipred_%.lib: $(HANDOFF_WORK)/ipred_%_raw.lib $(HANDOFF_DIR)/ipred_func.sdc scripts/handoff_liberty.py

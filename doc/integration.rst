@@ -36,8 +36,8 @@ file                       contents                                     read bac
 ``ipred_ss.lib``,          timing model at each corner, functional      OpenSTA: the model instantiated
 ``ipred_ff.lib``,          mode                                         alone and timed under the
 ``ipred_tt.lib``                                                        functional SDC
-``ipred_ss.spef``,         parasitics of the routed block at each       OpenSTA, with the netlist
-``ipred_ff.spef``,         corner (one extraction, as ASAP7 has one
+``ipred_ss.spef``,         parasitics of the routed block at each       OpenSTA, with the netlist, where
+``ipred_ff.spef``,         corner (one extraction, as ASAP7 has one     the SDC files are written
 ``ipred_tt.spef``          set of RC rules)
 ``ipred_func.sdc``,        constraints of each mode as the timer holds  OpenSTA on ``ipred.v``, with the
 ``ipred_shift.sdc``        them, self-contained                         constraints' own check

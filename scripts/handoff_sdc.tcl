@@ -1,5 +1,5 @@
 # One mode's constraints as the timer holds them on the routed block, written out self-contained
-#   HANDOFF_NETLIST HANDOFF_SPEF HANDOFF_MODE HANDOFF_CORNERS HANDOFF_SDC IPRED_ROOT
+#   HANDOFF_NETLIST HANDOFF_SPEF (a pattern with %s for the corner) HANDOFF_MODE HANDOFF_CORNERS HANDOFF_SDC IPRED_ROOT
 
 source [file dirname [info script]]/handoff_libs.tcl
 
@@ -14,9 +14,11 @@ foreach corner $corners {
 }
 read_verilog $::env(HANDOFF_NETLIST)
 link_design ipred
+# The hand-off's own parasitics of each corner, so this session also reads them back
 foreach corner $corners {
-  read_spef -corner $corner $::env(HANDOFF_SPEF)
+  read_spef -corner $corner [format $::env(HANDOFF_SPEF) [string tolower $corner]]
 }
+report_parasitic_annotation
 
 # The project's SDC sources its parts from the project root.
 set sdc constraints/ipred_$::env(HANDOFF_MODE).sdc
