@@ -230,9 +230,10 @@ rules in run final1 and will change, so M8 may move.
 
 The block's own static drop in run final1 is 0.56% of VDD (3.9 mV) and 0.28% on
 VSS, at typical with the instance powers of sign-off's power run, and with every
-M9 strap held at the supply along its whole length (sign-off ir). The SoC's grid adds its own drop
-ahead of the pins, so the SoC must keep its drop up to the block's M9 straps
-within the 3% budget less the block's share, 2.44% for VDD and 2.72% for VSS.
+M9 strap held at the supply along its whole length (sign-off ir). The SoC's grid
+adds its own drop ahead of the pins, so the SoC must keep its drop up to the
+block's M9 straps within the 3% budget less the block's share, 2.44% for VDD and
+2.72% for VSS.
 
 The workload power at typical is 51.9 mW (sign-off power, run final1). It is
 an estimate, as 36.3 mW of it comes from the SRAMs' typical-only models.
