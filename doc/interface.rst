@@ -188,10 +188,10 @@ The south edge carries, from west to east:
 
 The north edge carries, from west to east:
 
-1. the AHB-Lite ports in the order ``haddr``, ``hclk``, ``hrdata``, ``hready``,
+1. the AHB-Lite ports in the order ``haddr``, ``hrdata``, ``hready``,
    ``hreadyout``, ``hresetn``, ``hresp``, ``hsel``, ``hsize``, ``htrans``,
    ``hwdata``, ``hwrite``, each bus LSB first, over the west half;
-2. ``clk`` and ``rst_n`` at the centre;
+2. ``hclk``, ``clk`` and ``rst_n`` at the centre;
 3. ``scan_en``, ``scan_mode``, then ``scan_in[c]`` beside ``scan_out[c]`` for
    chains 0 to 15, over the east half.
 
@@ -213,9 +213,9 @@ south  90        ``wb_data[9]``
 south  91        ``pred_data[10]``
 south  390       ``wb_data[159]``
 north  1         ``haddr[0]``
-north  13        ``hclk``
-north  14        ``hrdata[0]``
-north  88        ``hwrite``
+north  13        ``hrdata[0]``
+north  87        ``hwrite``
+north  88        ``hclk``
 north  89        ``clk``
 north  90        ``rst_n``
 north  91        ``scan_en``

@@ -10,7 +10,7 @@ import layout_data
 CHECK = "pin_order"
 PIN_LAYER = "M5"
 SAMPLE_BITS = 10
-AHB_ORDER = ("haddr", "hclk", "hrdata", "hready", "hreadyout", "hresetn", "hresp", "hsel", "hsize", "htrans",
+AHB_ORDER = ("haddr", "hrdata", "hready", "hreadyout", "hresetn", "hresp", "hsel", "hsize", "htrans",
              "hwdata", "hwrite")
 DIRECTIONS = {"in": "input", "out": "output"}
 
@@ -73,7 +73,7 @@ def rule(ports):
     north = []
     for name in AHB_ORDER:
         north += bits(ports, name)
-    north += ["clk", "rst_n", "scan_en", "scan_mode"]
+    north += ["hclk", "clk", "rst_n", "scan_en", "scan_mode"]
     for chain in range(ports["scan_in"][1]):
         north += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
     everything = [pin for name in ports for pin in bits(ports, name)]
