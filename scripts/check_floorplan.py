@@ -514,13 +514,14 @@ def check_scan(report, design, settings, unstitched_ok):
             last = member
         if last is not None and sync_first.search(last):
             problems.append(f"chain {chain} ends on the synchronizer first stage {last}")
-        # Ends near the chain's own pins
-        for pin, member in ((f"scan_in[{chain}]", members[0] if members else None),
-                            (f"scan_out[{chain}]", members[-1] if members else None)):
+        # Ends near the chain's own pins. The pins of a chain stand side by side, so the flop nearest
+        # scan_out is often the first one; each end is judged among the flops that could stand there.
+        for pin, member, others in ((f"scan_in[{chain}]", members[0] if members else None, members[:-1]),
+                                    (f"scan_out[{chain}]", members[-1] if members else None, members[1:])):
             point = design.pins.get(pin, (None, None))[1]
-            if member is None or point is None:
+            if member is None or point is None or not others:
                 continue
-            nearest = min(distance(design.components[name][1], point) for name in members)
+            nearest = min(distance(design.components[name][1], point) for name in others)
             gap = distance(design.components[member][1], point)
             if gap > nearest + END_TOLERANCE:
                 problems.append(f"chain {chain}: {member} is {gap:.1f} um from {pin}, the nearest flop {nearest:.1f} um")
