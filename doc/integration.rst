@@ -103,11 +103,11 @@ drivers and a driving cell would be counted into every arc.
 
 The place-and-route tool's model derates the setup and hold arcs but not the
 clock-to-output arcs, so ``make handoff`` scales those by the block's 5% late
-and early derates. It then adds a guard of 2 ps to every setup, hold and
+and early derates. It then adds a guard of 5 ps to every setup, hold and
 clock-to-output arc (and takes it from the shortest clock-to-output), which
-covers the tables' interpolation between load points and five inputs
-(``desc_valid``, ``desc_data[9:6]``) whose setup the tool gave 1.3 ps short at
-FF. ``make handoff`` then times the model alone in OpenSTA and the routed block
+covers the tables' interpolation between load points and a few descriptor
+inputs whose setup the tool gave short (1.3 ps at FF in run final1, 2.3 ps at
+SS for ``desc_data[8]`` in run final2). ``make handoff`` then times the model alone in OpenSTA and the routed block
 with its parasitics under the same SDC, and fails if the model is kinder than
 the block by more than 0.01 ps (the Liberty's resolution) at any port and
 corner. At every port and corner the model came out 0.7 to 3.0 ps more
@@ -223,10 +223,10 @@ Power
 The supply pins are ``VDD`` and ``VSS`` on M9: vertical straps 1.6 um wide,
 ``VSS`` and ``VDD`` alternating 10.8 um apart, so each net repeats every 21.6 um
 (15 for ``VDD``, 16 for ``VSS``). Below them the block's grid has horizontal M8
-straps, M5 and M6 straps over the cells and SRAMs, and M1 and M2 rails along the
-rows. Each strap's exact place is in the LEF, and the M9 straps also stand at
-the end of the pin table. The grid's via stacks from M5 to M8 break two DRC
-rules in run final1 and will change, so M8 may move.
+straps 1.6 um wide every 10.8 um, vertical M7 straps 0.544 um wide every
+21.6 um, M5 and M6 straps over the cells and SRAMs, and M1 and M2 rails along
+the rows. Each layer is joined only to the next one. Each strap's exact place
+is in the LEF, and the M9 straps also stand at the end of the pin table.
 
 The block's own static drop in run final1 is 0.56% of VDD (3.9 mV) and 0.28% on
 VSS, at typical with the instance powers of sign-off's power run, and with every

@@ -6,8 +6,8 @@ clock-to-output arcs, which then come out 5% short of the block's own timing at 
 at the early side. The block's SDC holds one late and one early derate for cells and nets alike, so scaling
 those tables by the same factors gives the block's own times. A guard on every setup, hold and output arc
 covers what the tables still miss: their interpolation between load points (up to 0.9 ps at the outputs)
-and the setup through the sequencer's adders from desc_*, which the model gives 1.3 ps short at FF and TT
-(run final1).
+and the setup through the sequencer's adders from desc_*, which the model gave 1.3 ps short at FF and TT
+in run final1 and 2.3 ps short at SS in run final2.
 """
 
 import argparse
@@ -101,7 +101,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lib", required=True, help="timing model as written")
     parser.add_argument("--sdc", required=True, help="constraints the model was written from")
-    parser.add_argument("--guard-ps", type=float, default=2.0,
+    parser.add_argument("--guard-ps", type=float, default=5.0,
                         help="added to setup, hold and late output delays, taken from early ones")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
