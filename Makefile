@@ -9,10 +9,11 @@ CI_DIR := build/ci
 include tools/tools.mk
 include tools/flow.mk
 include signoff.mk
+include handoff.mk
 
 .PHONY: all cases cases-check bench ci ci-layout placed-checks early signoff
 
-all: synth layout-final layout-defs layout-netlist layout-final-picture
+all: synth layout-final layout-defs layout-netlist layout-final-picture handoff
 
 # Reference model and generated cases
 cases:
@@ -40,8 +41,8 @@ ci-layout:
 	$(MAKE) -j1 --no-print-directory synth
 	$(MAKE) -j1 --no-print-directory layout-final
 	$(MAKE) -j1 --no-print-directory placed-checks
-	$(MAKE) -j1 --no-print-directory layout-eqcheck
-	$(MAKE) -j1 --no-print-directory layout-final-eqcheck
+	$(MAKE) -j1 --no-print-directory layout-equiv
+	$(MAKE) -j1 --no-print-directory layout-final-equiv
 	$(MAKE) -j1 --no-print-directory early
 
 # Everything CI runs on a landing

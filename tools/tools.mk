@@ -86,3 +86,14 @@ sim-idle-terms-selftest:
 	terms=$$(grep '^IDLE TERMS' $(SIM_DIR)/idle_terms_bad.log); \
 	if echo "$$terms" | grep -q 'violations [1-9][0-9]*$$'; then echo "selftest idle terms: failed as expected ($$terms)"; \
 	else echo "selftest idle terms: FAIL, $${terms:-no IDLE TERMS line} ($(SIM_DIR)/idle_terms_bad.log)"; exit 1; fi
+
+# Tools the project runs, each on the search path
+PROJECT_TOOLS := signoff gatesyn laypnr eqcheck poppy openroad sta verilator yosys klayout
+
+.PHONY: tools-check
+tools-check:
+	@missing=""; for tool in $(PROJECT_TOOLS); do \
+	  command -v $$tool >/dev/null 2>&1 || missing="$$missing $$tool"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "tools-check: not installed:$$missing"; exit 1; fi; \
+	echo "tools-check: $(words $(PROJECT_TOOLS)) tools found"
