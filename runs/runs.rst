@@ -5,7 +5,7 @@ Every run that reached a stage, newest last. Slack is setup at the slow corner
 in ps; TNS in ns; area is standard-cell area after the stage in um2, SRAMs
 left out. Up to place3 the area counted the SRAMs' 8,379 um2 in. Hold is at the
 fast corner, overflow counts gcell edges short of tracks, DRC is the router's
-count. Figures are the flow's own; sign-off's are in final1.rst. Records of
+count. Figures are the flow's own; sign-off's are in final1.rst and final2.rst. Records of
 the runs that decided something are beside this file.
 
 =======  ========================  ==========  ======  ========  ======  ========  =====  ======  ===============
@@ -18,6 +18,9 @@ place3   15282ab                   placement   -440    -138.8    \-      \-     
 final1   a41aa77                   placement   +8.7    0         \-      \-        \-     25,109  final1.rst
 final1   a41aa77                   global rt.  +9.9    0         \-      0 short   \-     28,070  final1.rst
 final1   a41aa77                   final       -4.5    -0.010    +8.5    0 short   0      28,070  final1.rst
+final2   dbafefe                   placement   >= 0    0         \-      \-        \-     25,217  final2.rst
+final2   dbafefe                   global rt.  +10.6   0         +14.0   0 short   \-     28,072  final2.rst
+final2   dbafefe                   final       +8.5    0         +5.1    0 short   0      28,072  final2.rst
 =======  ========================  ==========  ======  ========  ======  ========  =====  ======  ===============
 
 Hold, overflow and DRC have no figure before the clock tree and routing.
