@@ -10,7 +10,7 @@ specified in the Limay-IPRED interface document, and the design in the
 Limay-IPRED specification.
 
 Unless a figure names another run, it comes from the hand-off views that
-``make handoff`` built from the routed database of run final1.
+``make handoff`` built from the routed database of run final2.
 
 Views
 -----
@@ -110,45 +110,41 @@ inputs whose setup the tool gave short (1.3 ps at FF in run final1, 2.3 ps at
 SS for ``desc_data[8]`` in run final2). ``make handoff`` then times the model alone in OpenSTA and the routed block
 with its parasitics under the same SDC, and fails if the model is kinder than
 the block by more than 0.01 ps (the Liberty's resolution) at any port and
-corner. At every port and corner the model came out 0.7 to 3.0 ps more
-pessimistic than the block. Some ports of each interface (ps, setup or clock-to-output
+corner. At every port and corner the model came out at least 2.7 ps more
+pessimistic than the block (``desc_data[8]`` at SS). Some ports of each interface (ps, setup or clock-to-output
 referred to the edge at the clock pin):
 
 ==================  =====  ==========  ========  ========  ========  ========  ========  ========
 port                clock  kind        SS block  SS model  FF block  FF model  TT block  TT model
 ==================  =====  ==========  ========  ========  ========  ========  ========  ========
-``desc_valid``      clk    setup       43.3      45.3      20.9      21.6      27.4      28.2
-``desc_data[0]``    clk    setup       -119.5    -117.5    -79.3     -77.3     -93.0     -91.0
-``desc_data[45]``   clk    setup       -106.7    -104.7    -72.9     -70.9     -83.3     -81.3
-``desc_ready``      clk    clk-to-out  769.2     771.3     433.7     435.9     555.9     557.7
-``pred_ready``      clk    setup       67.0      69.0      29.9      31.9      42.3      44.3
-``pred_valid``      clk    clk-to-out  673.9     676.4     364.0     365.9     476.0     478.1
-``pred_data[0]``    clk    clk-to-out  563.5     565.7     311.1     313.2     402.1     404.5
-``pred_data[159]``  clk    clk-to-out  586.0     588.3     319.5     321.7     415.7     418.1
-``wb_valid``        clk    setup       68.0      70.0      35.1      37.0      46.1      48.1
-``wb_data[0]``      clk    setup       -135.5    -133.5    -96.0     -94.0     -110.3    -108.3
-``wb_data[159]``    clk    setup       -199.9    -197.9    -133.3    -131.3    -159.8    -157.8
-``wb_ready``        clk    clk-to-out  768.3     770.8     431.1     433.5     553.6     555.7
-``hsel``            hclk   setup       287.3     289.4     109.1     111.2     171.4     173.5
-``htrans[1]``       hclk   setup       287.3     289.4     109.3     111.4     171.6     173.7
-``haddr[11]``       hclk   setup       322.2     324.2     125.4     127.3     195.1     197.1
-``hwdata[0]``       hclk   setup       51.9      53.9      -13.4     -11.4     9.1       11.1
-``hready``          hclk   setup       267.7     269.6     101.3     103.3     159.6     161.6
-``hreadyout``       hclk   clk-to-out  550.0     552.1     300.7     302.8     391.6     394.0
-``hrdata[0]``       hclk   clk-to-out  682.9     684.9     356.2     358.4     474.9     477.3
-``hrdata[31]``      hclk   clk-to-out  556.0     558.3     303.0     305.2     395.1     397.5
+``desc_valid``      clk    setup       79.2      84.2      28.9      33.6      43.2      48.2
+``desc_data[0]``    clk    setup       -127.2    -122.2    -91.3     -86.3     -105.0    -100.0
+``desc_data[45]``   clk    setup       -48.1     -43.1     -61.8     -56.8     -57.6     -52.6
+``desc_ready``      clk    clk-to-out  704.3     709.9     409.7     415.1     514.8     520.0
+``pred_ready``      clk    setup       88.0      93.0      27.0      32.0      47.8      52.8
+``pred_valid``      clk    clk-to-out  602.3     607.0     342.2     347.2     435.3     440.4
+``pred_data[0]``    clk    clk-to-out  540.3     545.5     308.8     314.0     391.8     397.2
+``pred_data[159]``  clk    clk-to-out  573.2     578.5     319.8     325.0     411.0     416.5
+``wb_valid``        clk    setup       63.8      68.8      15.7      20.7      34.4      39.4
+``wb_data[0]``      clk    setup       -120.4    -115.4    -105.2    -100.2    -113.1    -108.1
+``wb_data[159]``    clk    setup       -33.4     -28.4     -63.0     -58.0     -53.7     -48.7
+``wb_ready``        clk    clk-to-out  745.7     751.4     429.5     434.8     545.1     550.4
+``hsel``            hclk   setup       256.5     261.5     93.9      99.0      150.9     155.9
+``htrans[1]``       hclk   setup       257.9     262.9     94.7      99.7      151.9     156.9
+``haddr[11]``       hclk   setup       283.0     288.1     106.0     111.0     167.6     172.6
+``hwdata[0]``       hclk   setup       22.7      27.7      -26.1     -21.1     -10.7     -5.7
+``hready``          hclk   setup       212.3     217.3     72.0      77.0      120.8     125.8
+``hreadyout``       hclk   clk-to-out  592.1     597.0     317.5     322.5     417.3     422.6
+``hrdata[0]``       hclk   clk-to-out  673.2     678.5     357.8     363.0     473.1     478.6
+``hrdata[31]``      hclk   clk-to-out  639.2     644.6     337.1     342.3     447.0     452.6
 ==================  =====  ==========  ========  ========  ========  ========  ========  ========
 
 A negative setup means that data may arrive after the edge at the clock pin,
 because the block's registers are clocked later. ``make handoff`` writes the
 full table as ``model_against_block.rst``.
 
-The clock-tree delay of the model at SS is 334 to 404 ps for ``clk`` and 338 to
-366 ps for ``hclk`` (FF: 200 to 254 and 196 to 212 ps). The clock pins load 1.32
-fF (``clk``) and 2.65 fF (``hclk``) at SS. Note that the model's minimum period
-of ``clk`` at SS is 945.5 ps, 4.5 ps over the period: it comes from the flow's
-own extraction, on which the worst internal path misses by that much, while
-sign-off's extraction of the same layout meets it by 3.9 ps (run final1).
+The clock pins load 1.44 fF (``clk``) and 1.30 fF (``hclk``) at SS, and the
+model's minimum period of ``clk`` at SS is 932.5 ps, within the 941 ps period.
 
 Port budgets
 ------------
@@ -187,7 +183,7 @@ it must not offer any beat predicted before the reset.
 Scan
 ----
 
-Every flop is a scan flop, 30,599 in 16 chains (run final1). Chain ``c`` runs
+Every flop is a scan flop, 30,599 in 16 chains (run final2). Chain ``c`` runs
 from ``scan_in[c]`` to ``scan_out[c]``, and the two pins of a chain sit side by
 side on the north edge.
 
@@ -195,15 +191,14 @@ side on the north edge.
 chains     flops   lockup latches  ``scan_out`` against
                                    ``scan_in``
 =========  ======  ==============  =======================
-0, 1, 3    1,913   none            inverted
-2, 4, 5,   1,913   2 each          inverted
-6
+0 to 3     1,913   none            inverted
+4, 5, 6    1,913   2 each          inverted
 7 to 15    1,912   none            not inverted
 =========  ======  ==============  =======================
 
 The scan flops have an inverting output only, so a chain with an odd number of
 flops returns its input inverted. The DLLx1 lockup latches sit where a chain
-passes between ``clk`` and ``hclk`` flops, 8 in all. Chain 4 begins and ends at
+passes between ``clk`` and ``hclk`` flops, 6 in all. Chain 4 begins and ends at
 ``hclk`` flops, so ``scan_in[4]`` and ``scan_out[4]`` are timed against
 ``hclk``, and every other chain pin against ``clk``. Their budget is 20% of the
 period: 1,000 ps in shift, 188 ps (``clk``) or 400 ps (``hclk``) in the
@@ -214,8 +209,8 @@ MHz drives both ``clk`` and ``hclk``. The block delays its
 ``hclk`` tree so that both trees have the same mean arrival from one edge at
 both ports. The SoC must therefore bring the tester clock to the two ports with
 matched delay. Skew between them comes straight off the hold slack of the
-crossings, and the worst hold slack of the shift mode is 7.0 ps at FF (sign-off,
-run final1).
+crossings, and the worst hold slack of the shift mode is 7.9 ps at FF (sign-off,
+run final2).
 
 Power
 -----
@@ -228,15 +223,16 @@ straps 1.6 um wide every 10.8 um, vertical M7 straps 0.544 um wide every
 the rows. Each layer is joined only to the next one. Each strap's exact place
 is in the LEF, and the M9 straps also stand at the end of the pin table.
 
-The block's own static drop in run final1 is 0.56% of VDD (3.9 mV) and 0.28% on
-VSS, at typical with the instance powers of sign-off's power run, and with every
+The block's own static drop in run final2 is 1.61% of VDD (11.3 mV, at the cfl
+store's SRAM in the north-east corner) and 0.70% on VSS (4.9 mV), at typical with the instance powers of sign-off's power run, and with every
 M9 strap held at the supply along its whole length (sign-off ir). The SoC's grid
 adds its own drop ahead of the pins, so the SoC must keep its drop up to the
-block's M9 straps within the 3% budget less the block's share, 2.44% for VDD and
-2.72% for VSS.
+block's M9 straps within the 3% budget less the block's share, 1.39% for VDD and
+2.30% for VSS.
 
-The workload power at typical is 51.9 mW (sign-off power, run final1). It is
-an estimate, as 36.3 mW of it comes from the SRAMs' typical-only models.
+The workload power at typical is 52.7 mW (sign-off power, run final2). It is
+an estimate, because the SRAMs' share of it comes from their typical-only
+models (36.3 mW of 51.9 mW in run final1).
 
 Routing over the block and keep-outs
 ------------------------------------
