@@ -125,7 +125,12 @@ crossing are gone and the current now reaches M6 only through M7 straps every
 for its own grid. Denser M7 straps would lower it, at the cost of M7 tracks,
 and were not tried.
 
-The own checks on ``6_final`` (``make own-checks OWN_STAGE=6_final``) all pass:
+The closing run's own-check step passed scan shift, slices, utilization, SLVT
+share and clock trees, and was then stopped by mistake (we ended the wrong
+process), so its make exited with status 2. The whole set, ``make own-checks
+OWN_STAGE=6_final`` at commit e39d467, ran on the main checkout's layout, whose
+``6_final.def`` is byte for byte the closing run's (same flow, same commit of
+the design and layout scripts). Every own check passes there:
 
 ================  =====================================================  ======
 check             figures                                                result
