@@ -8,6 +8,7 @@ CI_DIR := build/ci
 
 include tools/tools.mk
 include tools/flow.mk
+include tools/eco.mk
 include signoff.mk
 include handoff.mk
 
