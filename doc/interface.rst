@@ -145,6 +145,8 @@ offset  name            access  reset       fields
                                             core: [0] BIT10, [1] FILTER_EN
 0x024   ACTIVE_TILE     RO      0           [12:0] tile width, [28:16] tile
                                             height in effect
+0x028   REVISION        RO      0x00000100  [7:0] metal revision, [15:8]
+                                            base-layer revision
 ======  ==============  ======  ==========  =====================================
 
 CONFIG, TILE_WIDTH and TILE_HEIGHT are shadow registers: writing them has no
@@ -152,6 +154,15 @@ effect on the core until COMMIT. STATUS, ERROR events, BLOCK_COUNT and the ACTIV
 registers are refreshed from the core by the status crossing, so they lag the
 core by a few ``hclk`` cycles. IDLE means no block is queued, in the pipeline or
 waiting for writebacks.
+
+REVISION tells software which masks a part was made with. The base-layer
+revision counts up with each change to the base layers, and the metal revision
+with each change made in the metal layers alone. Each of its 16 bits is driven
+by one cell of its own pair of tie cells, so a metal-only change can set any bit
+by connecting it to the other cell of the pair. Release 1.0 has no REVISION
+register and reads 0 at 0x028, as at any unused address. Release 1.1 reads
+0x00000100 there (base-layer revision 1, metal revision 0). Writes to REVISION
+are ignored, as at the other read-only registers.
 
 Resets
 ------
