@@ -5,7 +5,8 @@
     python3 tools/sim_args.py runs                                     the plusargs of each run, one run a line
 
 With --netlist the design's RTL is replaced by the netlist and the cell models, and
-the shared package stays for the bench.
+the shared package stays for the bench. --design takes another design file, such
+as the one of a release patched by ECO, whose paths are relative to the project root.
 """
 
 import argparse
@@ -20,9 +21,10 @@ def main():
     parser.add_argument("what", choices=["files", "runs"])
     parser.add_argument("--netlist", help="gate netlist in place of the RTL")
     parser.add_argument("--cells", help="models of the netlist's cells")
+    parser.add_argument("--design", default="design.json", help="design file, relative to the project root")
     args = parser.parse_args()
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     bench = design["bench"]
 
     if args.what == "runs":

@@ -88,6 +88,18 @@ set clock_gates [get_cells -hierarchical *u_icg]
 set_dont_touch $clock_gates
 puts "clock gates held: [llength $clock_gates]"
 
+# Revision tie cells stay in pairs, also the cell whose output is open, so that a metal change can swap a bit
+set tie_cells {}
+foreach cell [get_cells -hierarchical -quiet {u_base*_hi u_base*_lo u_metal*_hi u_metal*_lo}] {
+  if {[string match TIE* [get_property $cell ref_name]]} {
+    lappend tie_cells $cell
+  }
+}
+if {[llength $tie_cells] > 0} {
+  set_dont_touch $tie_cells
+}
+puts "tie cells held: [llength $tie_cells]"
+
 synthesize -effort high -stages $out_dir/stages
 
 # Netlist and records
