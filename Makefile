@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/flow.mk
 include signoff.mk
 include handoff.mk
+include eco.mk
 
 .PHONY: all cases cases-check bench ci ci-layout placed-checks early signoff
 
