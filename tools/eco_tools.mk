@@ -1,8 +1,9 @@
 # Tool steps of release 1.1 on the patched copies in $(REL11_DIR): gatesyn, eqcheck and Poppy. Included by eco.mk.
 
+REL11_EQUIV_DIR ?= build/eqcheck_rel11
 REL11_RUNS ?=
 
-.PHONY: synth-rel11 eqcheck-rel11 sim-rel11
+.PHONY: synth-rel11 equiv-rel11 eqcheck-rel11 sim-rel11
 
 synth-rel11: $(REL11_SYNTH_DIR)/ipred.v
 
@@ -15,9 +16,9 @@ $(REL11_SYNTH_DIR)/ipred.v: $(REL11_DIR)/design.json $(CONSTRAINTS) tools/synth.
 	@cat $(REL11_SYNTH_DIR)/units.txt
 
 # eqcheck refuses a path through a link, so it runs in the real folder behind build/.
-eqcheck-rel11: $(REL11_SYNTH_DIR)/ipred.v
-	python3 tools/eqcheck_job.py $(REL11_SYNTH_DIR) $(REL11_EQCHECK_DIR)
-	cd $$(realpath $(REL11_EQCHECK_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -n 1 run.log; exit $$status; }
+equiv-rel11: $(REL11_SYNTH_DIR)/ipred.v
+	python3 tools/eqcheck_job.py $(REL11_SYNTH_DIR) $(REL11_EQUIV_DIR)
+	cd $$(realpath $(REL11_EQUIV_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -n 1 run.log; exit $$status; }
 
 # Bench runs on the 1.1 RTL; REL11_RUNS picks those whose plusargs hold it
 sim-rel11: $(REL11_DIR)/design.json
@@ -29,3 +30,5 @@ sim-rel11: $(REL11_DIR)/design.json
 	  poppy sim -f $(REL11_SIM_DIR)/rtl.f --seed $(SEED) --threads $(SIM_THREADS) --cache $(REL11_SIM_DIR)/cache $$run > $$log 2>&1 \
 	    && grep -q 'BENCH PASS' $$log && echo "PASS $$run" || { echo "FAIL $$run ($$log)"; status=1; }; \
 	done < $(REL11_SIM_DIR)/runs.txt; exit $$status
+
+eqcheck-rel11: equiv-rel11
