@@ -11,7 +11,6 @@ REL11_PATCHES := $(REL11_ECO)/rtl.patch $(REL11_ECO)/tb.patch
 REL11_NEW := $(notdir $(wildcard $(REL11_ECO)/rtl/*.sv))
 REL11_FROZEN := design.json $(wildcard rtl/*.sv) tb/ipred_tb.sv
 REL11_SYNTH_DIR ?= build/synth_rel11
-REL11_EQCHECK_DIR ?= build/eqcheck_rel11
 REL11_SIM_DIR ?= build/sim_rel11
 
 include tools/eco_tools.mk
@@ -19,7 +18,7 @@ include tools/eco_tools.mk
 .PHONY: rel11 rel11-sources rel11-ties rel11-selftest
 
 rel11: rel11-ties
-	$(MAKE) --no-print-directory eqcheck-rel11
+	$(MAKE) --no-print-directory equiv-rel11
 
 rel11-sources: $(REL11_DIR)/design.json
 
