@@ -3,7 +3,7 @@
 REL11_EQUIV_DIR ?= build/eqcheck_rel11
 REL11_RUNS ?=
 
-.PHONY: synth-rel11 equiv-rel11 eqcheck-rel11 sim-rel11
+.PHONY: synth-rel11 equiv-rel11 sim-rel11
 
 synth-rel11: $(REL11_SYNTH_DIR)/ipred.v
 
@@ -30,5 +30,3 @@ sim-rel11: $(REL11_DIR)/design.json
 	  poppy sim -f $(REL11_SIM_DIR)/rtl.f --seed $(SEED) --threads $(SIM_THREADS) --cache $(REL11_SIM_DIR)/cache $$run > $$log 2>&1 \
 	    && grep -q 'BENCH PASS' $$log && echo "PASS $$run" || { echo "FAIL $$run ($$log)"; status=1; }; \
 	done < $(REL11_SIM_DIR)/runs.txt; exit $$status
-
-eqcheck-rel11: equiv-rel11
