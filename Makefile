@@ -11,6 +11,7 @@ include tools/flow.mk
 include tools/eco.mk
 include signoff.mk
 include handoff.mk
+include eco.mk
 
 .PHONY: all cases cases-check bench ci ci-layout placed-checks early signoff
 
