@@ -2,6 +2,8 @@
 #
 #   make layout-eco            ECO stage and the finished 1.1 layout (fill, final report, GDS)
 #   make layout-eco-netlist    1.1's final netlist without fill and taps
+#   make layout-eco-equiv      that netlist proved equal to the 1.1 RTL
+#   make layout-metal-rehearsal  a metal-only change of one REVISION bit on a copy of 1.1
 
 ECO_NAME ?= rel11
 ECO_DIR := $(IPRED_ROOT)/eco/$(ECO_NAME)
@@ -69,3 +71,14 @@ layout-metal-rehearsal: layout-eco
 	  || { tail -20 $(METAL_LOGS)/6_finish.make.log; exit 1; }; \
 	test -f $(METAL_RESULTS)/6_final.def && test -f $(METAL_RESULTS)/6_final.gds; \
 	echo "layout-metal-rehearsal: $$(( $$(date +%s) - start )) s"
+
+# Equivalence of 1.1's routed netlist with the 1.1 RTL, scan held off
+ECO_EQCHECK_DIR ?= $(IPRED_ROOT)/build/eqcheck_final_$(ECO_NAME)
+ECO_SYNTH_DIR ?= build/synth_$(ECO_NAME)
+
+.PHONY: layout-eco-equiv
+
+layout-eco-equiv: layout-eco-netlist
+	@mkdir -p $(ECO_EQCHECK_DIR)
+	$(PYTHON) $(IPRED_ROOT)/tools/eqcheck_job.py $(IPRED_ROOT)/$(ECO_SYNTH_DIR) $(ECO_EQCHECK_DIR) --netlist $(ECO_FINAL_NETLIST)
+	cd $$(realpath $(ECO_EQCHECK_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -n 1 run.log; exit $$status; }
