@@ -4,18 +4,23 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 OPENROAD ?= openroad
 CONFIG := signoff/ipred.toml
+CONFIG_1_0 := signoff/ipred_1_0.toml
 CI_DIR := build/ci
 
 include tools/tools.mk
 include tools/flow.mk
-include tools/eco.mk
+include tools/eco_layout.mk
 include signoff.mk
 include handoff.mk
 include eco.mk
 
 .PHONY: all cases cases-check bench ci ci-layout placed-checks early signoff
 
-all: synth layout-final layout-defs layout-netlist layout-final-picture handoff
+.DEFAULT_GOAL := all
+
+# Release 1.0 as frozen, then release 1.1 by ECO on its routed database
+all: synth layout-final layout-defs layout-netlist layout-final-picture handoff-1.0 \
+  rel11 layout-eco layout-eco-netlist layout-eco-picture handoff
 
 # Reference model and generated cases
 cases:
@@ -26,7 +31,7 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
 # Bench, coverage and mutants on the RTL, as sign-off runs them (coverage since the RTL freeze)
-bench:
+bench: rel11-sources
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/bench
 
 # Layout through GDS, with the checks that CI holds it to
@@ -37,7 +42,7 @@ placed-checks: layout-defs
 	$(MAKE) --no-print-directory layout-check
 
 early: layout-defs
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
+	$(SIGNOFF) run $(CONFIG_1_0) --early $(PLACED_DEF) --out $(CI_DIR)/early
 
 ci-layout:
 	$(MAKE) -j1 --no-print-directory synth
@@ -46,6 +51,8 @@ ci-layout:
 	$(MAKE) -j1 --no-print-directory layout-equiv
 	$(MAKE) -j1 --no-print-directory layout-final-equiv
 	$(MAKE) -j1 --no-print-directory early
+	$(MAKE) -j1 --no-print-directory rel11
+	$(MAKE) -j1 --no-print-directory layout-eco-equiv
 
 # Everything CI runs on a landing
 # The bench and the layout are independent, so they run side by side.

@@ -1,7 +1,8 @@
 # Hand-off views for SoC integration, from the routed database
 #
-#   make handoff        every view into build/handoff/, each read back once by the tool that takes it, and the
-#                       timing models held to the block's own port timing
+#   make handoff        every view of the release into build/handoff/, each read back once by the tool that takes
+#                       it, and the timing models held to the block's own port timing
+#   make handoff-1.0    the same for release 1.0, into build/handoff_1_0/
 
 PYTHON ?= python3
 PYTHON_EXE ?= python3
@@ -9,7 +10,7 @@ STA ?= sta
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-HANDOFF_RESULTS ?= build/layout/results/asap7/ipred/base
+HANDOFF_RESULTS ?= build/layout/results/asap7/ipred/rel11
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
@@ -37,7 +38,7 @@ include tools/handoff_tools.mk
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ipred_$(corner)_raw.lib \
   $(HANDOFF_WORK)/block_$(corner).tsv $(HANDOFF_WORK)/model_$(corner).tsv)
 
-.PHONY: handoff handoff-clean
+.PHONY: handoff handoff-1.0 handoff-clean
 
 handoff:
 	@start=$$(date +%s); status=0; \
@@ -47,6 +48,9 @@ handoff:
 	  test -f $$check && cat $$check || { echo "handoff: $$(basename $$check .ok) did not pass"; status=1; }; \
 	done; \
 	exit $$status
+
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/base HANDOFF_DIR=build/handoff_1_0
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)

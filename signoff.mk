@@ -1,6 +1,7 @@
 # Sign-off: the machine's run, then the project's own checks on a layout stage
 #
-#   make signoff                            sign-off run and own checks on the final layout
+#   make signoff                            sign-off run and own checks on the final layout of the release
+#   make signoff-1.0                        the same for release 1.0
 #   make own-checks OWN_STAGE=3_5_place_dp  own checks only, on any stage
 #   make signoff-selftest                   each own check on its bad input, expecting a failure
 #   make own-xcheck-rtl                     four-state X check on the RTL
@@ -12,7 +13,7 @@ OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-OWN_RESULTS ?= build/layout/results/asap7/ipred/base
+OWN_RESULTS ?= build/layout/results/asap7/ipred/rel11
 OWN_STAGE ?= 6_final
 OWN_START_STAGE ?= 2_4_floorplan_pdn
 OWN_TREE_STAGES ?= 4_1_cts $(OWN_STAGE)
@@ -40,7 +41,7 @@ OWN_CHECKS := scan slices utilization vt-share clock-tree gated-flops clock-slew
 
 include tools/signoff_tools.mk
 
-.PHONY: signoff own-checks signoff-selftest $(addprefix own-,$(OWN_CHECKS))
+.PHONY: signoff signoff-1.0 own-checks signoff-selftest $(addprefix own-,$(OWN_CHECKS))
 
 # Thread count pinned, since a run repeats exactly only at the same count; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
@@ -50,6 +51,13 @@ signoff: all
 	@status=0; \
 	$(SIGNOFF) run signoff/ipred.toml --out build/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(OWN_MAKE) own-checks OWN_STAGE=6_final || status=1; \
+	exit $$status
+
+signoff-1.0: all
+	@status=0; \
+	$(SIGNOFF) run signoff/ipred_1_0.toml --out build/signoff_1_0 -j $(SIGNOFF_JOBS) || status=1; \
+	$(OWN_MAKE) own-checks OWN_STAGE=6_final OWN_RESULTS=build/layout/results/asap7/ipred/base OWN_DIR=build/own_1_0 \
+	  || status=1; \
 	exit $$status
 
 # Every check runs, and the target fails if any of them did.
@@ -115,7 +123,7 @@ own-pin-order: $(OWN_DEF)
 # Each check must fail on its bad input
 OWN_SELFTEST := $(OWN_DIR)/selftest
 
-signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest
+signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest rel11-selftest
 	@mkdir -p $(OWN_SELFTEST)
 	@status=0; \
 	expect_failure() { \
