@@ -47,3 +47,13 @@ rel11-selftest:
 	@if $(PYTHON) scripts/check_revision_ties.py tests/cases/revision_ties_bad.v > build/rel11_selftest.log 2>&1; then \
 	  echo "selftest revision ties: FAIL, the check passed a netlist without u_metal3_lo"; exit 1; \
 	else echo "selftest revision ties: failed as expected ($$(grep -m1 "^FAIL" build/rel11_selftest.log))"; fi
+
+# Metal-only rehearsal: the 1.1 sources with metal revision 1, as the RTL of a later metal change would read
+REL11_METAL_DIR := build/rel11_metal
+REL11_METAL_SYNTH_DIR := build/synth_rel11_metal
+
+.PHONY: rel11-metal
+
+rel11-metal:
+	$(MAKE) --no-print-directory rel11-ties REL11_DIR=$(REL11_METAL_DIR) REL11_SYNTH_DIR=$(REL11_METAL_SYNTH_DIR) \
+	  REL11_PATCHES="$(REL11_PATCHES) $(REL11_ECO)/metal_rehearsal.patch" REL11_REVISION=0x0101
