@@ -2,6 +2,7 @@
 #
 #   make signoff                            sign-off run and own checks on the final layout of the release
 #   make signoff-1.0                        the same for release 1.0
+#   make metal-rehearsal                    a metal-only change on a copy of 1.1 and the checks it must pass
 #   make own-checks OWN_STAGE=3_5_place_dp  own checks only, on any stage
 #   make signoff-selftest                   each own check on its bad input, expecting a failure
 #   make own-xcheck-rtl                     four-state X check on the RTL
@@ -41,7 +42,7 @@ OWN_CHECKS := scan slices utilization vt-share clock-tree gated-flops clock-slew
 
 include tools/signoff_tools.mk
 
-.PHONY: signoff signoff-1.0 own-checks signoff-selftest $(addprefix own-,$(OWN_CHECKS))
+.PHONY: signoff signoff-1.0 metal-rehearsal own-checks signoff-selftest $(addprefix own-,$(OWN_CHECKS))
 
 # Thread count pinned, since a run repeats exactly only at the same count; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
@@ -59,6 +60,10 @@ signoff-1.0: all
 	$(OWN_MAKE) own-checks OWN_STAGE=6_final OWN_RESULTS=build/layout/results/asap7/ipred/base OWN_DIR=build/own_1_0 \
 	  || status=1; \
 	exit $$status
+
+metal-rehearsal: layout-metal-rehearsal rel11-metal
+	$(SIGNOFF) run signoff/ipred_metal_rehearsal.toml --only frozen,equiv,routing,drc,lvs --out build/signoff_metal \
+	  -j $(SIGNOFF_JOBS)
 
 # Every check runs, and the target fails if any of them did.
 own-checks:
