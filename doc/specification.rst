@@ -778,6 +778,65 @@ one. Stacked vias from M5 straight to M8 left M6 and M7 landing pads as tall as
 the M8 strap, wider than the 640 nm that M6 allows and without the M7
 enclosure that V7 needs.
 
+Revisions and spare cells
+-------------------------
+
+Release 1.0 was signed off with no spare cells and no revision register. Release
+1.1 adds both by an ECO on 1.0's routed database, so that later fixes can be
+made in the metal layers alone and software can tell such a respin from the
+base. Every cell of 1.0 keeps its place, and only fill and decap cells give way
+to the new ones.
+
+REVISION (register map in the interface document) is built as a change of the
+read data and not as a new register. ``hrdata`` loads the read value in the
+address phase and 0 otherwise, and 1.0 reads 0 at word 10, so each of
+``hrdata[15:0]`` gets ``D | (hit & revision[i])`` ahead of its D pin, with
+``hit`` the address-phase read of word 10 out of ``hresetn``. Each bit has its
+own tie pair (``u_ahb.u_revision.u_base<k>_hi/_lo`` and ``u_metal<k>_hi/_lo``),
+placed so that the two cells abut, and only one of them is wired. A metal
+change flips a bit by moving that one wire to the other cell of the pair.
+
+The spare cells stand in clusters of 14 cells, 5.8 um of row and 1.56 um2 each:
+
+===========================  =============================================================
+cells                        why
+===========================  =============================================================
+NAND2x1, NOR2x1, 2 INVx1     any small function, and inversions of existing nets
+AOI21x1, OAI21x1             the common and-or fixes of an enable or a select in one cell
+AO22x1                       a 2:1 multiplexer with a spare inverter on the select, since
+                             the library has no multiplexer cell
+BUFx2, BUFx4                 a buffered new load or a fix of a long or heavy net
+SDFHx1                       a missed register stage; the same scan flop as the design's
+ICGx1                        a gated register added with the flop, or a gate split in two
+TIEHIx1, TIELOx1             new constants, such as another revision bit
+TIELOx1 (``spare_NN_tie``)   holds every input of the cluster low
+===========================  =============================================================
+
+Cells are RVT, of sizes x1 to x4, the flavour of the design's registers and clock
+gates, so a fix keeps the timing that those cells have in 1.0. Every input of a
+cluster, the flop's and the clock gate's clock pins included, hangs on the
+cluster's own tie-low cell through the net ``spare_NN_zero``, and every output
+is open. The spare flops have no clock and stay outside the scan chains and the
+clock trees. An ECO that uses a spare flop must take its clock from a nearby
+leaf net of the right tree, and the spare then joins no chain, so the chains'
+lengths and the scan tests stay as they are.
+
+The clusters stand on a square grid of 40 um pitch over the core, so that every
+point of the standard-cell area is within about 30 um of one (28.0 um in the
+1.1 layout). A grid point on a macro moves to the nearest free point. One more
+cluster stands at the cell centroid of each control unit (``u_ahb``,
+``u_intake``, ``u_sequencer`` and ``u_stores``), where fixes are likeliest. That
+gives 49 clusters and 686 cells, 0.37% of the block's 185,520 logic cells. Names
+are ``spare_NN_<kind>`` with ``NN`` from 00. The own checks count them as
+planned: scan and gated-flop counts leave the spare flops out and say how many,
+the clock-tree check reports their tied clock pins, and utilization reports the
+spares' share.
+
+A metal-only ECO on 1.1 connects a spare by cutting its input from
+``spare_NN_zero`` and wiring it to the signals it needs, and its output to the
+loads. Sign-off then runs with ``base_layers`` kept in ``[frozen]``, which holds
+every cell and fill cell in place.
+
 Unit interfaces
 ---------------
 
