@@ -3,6 +3,8 @@
 #   make handoff        every view of the release into build/handoff/, each read back once by the tool that takes
 #                       it, and the timing models held to the block's own port timing
 #   make handoff-1.0    the same for release 1.0, into build/handoff_1_0/
+#
+# The release's views are also compared with those of HANDOFF_PREVIOUS, which is left empty for 1.0.
 
 PYTHON ?= python3
 PYTHON_EXE ?= python3
@@ -32,6 +34,13 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/ipred.gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)
 HANDOFF_CHECKS := $(addprefix $(HANDOFF_LOGS)/,read_layout.ok netlists.ok pin_order.ok model_against_block.ok \
   $(HANDOFF_MODES:%=read_sdc_%.ok))
 
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_PREVIOUS ?= build/handoff_1_0
+HANDOFF_PREVIOUS_RELEASE ?= 1.0
+ifneq ($(HANDOFF_PREVIOUS),)
+HANDOFF_CHECKS += $(HANDOFF_LOGS)/release_diff.ok
+endif
+
 include tools/handoff_tools.mk
 
 # The raw models and the port tables are kept for inspection.
@@ -50,7 +59,8 @@ handoff:
 	exit $$status
 
 handoff-1.0:
-	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/base HANDOFF_DIR=build/handoff_1_0
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/base HANDOFF_DIR=build/handoff_1_0 \
+	  HANDOFF_RELEASE=1.0 HANDOFF_PREVIOUS=
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)
@@ -144,6 +154,21 @@ $(HANDOFF_LOGS)/model_against_block.ok: $(foreach corner,$(HANDOFF_CORNERS),$(HA
 	  $(HANDOFF_WORK)/block_$(corner).tsv $(HANDOFF_WORK)/model_$(corner).tsv $(HANDOFF_DIR)/ipred_$(corner).lib) \
 	  --table $(HANDOFF_DIR)/model_against_block.rst > $(basename $@).log 2>&1; status=$$?; cat $(basename $@).log; \
 	  if [ $$status -eq 0 ] && grep -q '^model against block: PASS' $(basename $@).log; then tail -n 1 $(basename $@).log > $@; \
+	  else exit 1; fi
+
+# Against the previous release
+# The previous views are prerequisites only where they exist, so that a missing one reaches the script and
+# fails the check by name.
+HANDOFF_DIFF_VIEWS := ipred.lef ipred_pins.tsv ipred.v ipred.gds $(HANDOFF_CORNERS:%=ipred_%.lib)
+
+$(HANDOFF_LOGS)/release_diff.ok: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_DIFF_VIEWS)) \
+    $(wildcard $(addprefix $(HANDOFF_PREVIOUS)/,$(HANDOFF_DIFF_VIEWS))) scripts/handoff_release_diff.py
+	@rm -f $@
+	@mkdir -p $(HANDOFF_LOGS)
+	@$(PYTHON_EXE) scripts/handoff_release_diff.py --previous $(HANDOFF_PREVIOUS) --current $(HANDOFF_DIR) \
+	  --names $(HANDOFF_PREVIOUS_RELEASE) $(HANDOFF_RELEASE) --corners $(HANDOFF_CORNERS) \
+	  --table $(HANDOFF_DIR)/release_diff.rst > $(basename $@).log 2>&1; status=$$?; tail -n 1 $(basename $@).log; \
+	  if [ $$status -eq 0 ] && grep -q '^release diff: PASS' $(basename $@).log; then tail -n 1 $(basename $@).log > $@; \
 	  else exit 1; fi
 
 # Each hand-off check must fail on its bad input

@@ -1,0 +1,504 @@
+#!/usr/bin/env python3
+"""Compare this hand-off with the previous release's: what an integrator must find unchanged, and what moved."""
+
+import argparse
+import bisect
+import csv
+import difflib
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+import klayout.db as db
+
+import layout_data
+
+CHECK = "release diff"
+TOP = "ipred"
+
+# A LEF comment that names only the writer, its version or a date
+BANNER = re.compile(r"^\s*#.*(generated|written|created|\bdate\b|\d{4}-\d{2}-\d{2}|\d{1,2}:\d{2}:\d{2})", re.I)
+
+ADDED_KINDS = (("spare_*", "spare_"), ("u_ahb.u_revision.*", "u_ahb.u_revision."), ("eco_rev_*", "eco_rev_"),
+               ("other", ""))
+INTERFACES = (("clocks and reset", r"^(clk|hclk|rst_n)$"), ("descriptor", r"^desc_"), ("prediction", r"^pred_"),
+              ("writeback", r"^wb_"), ("AHB-Lite", r"^h"), ("scan", r"^scan_"), ("other", r""))
+BOUNDARY = db.LayerInfo(235, 0)
+
+
+def interface(pin):
+    return next(name for name, pattern in INTERFACES if re.match(pattern, pin))
+
+
+def added_kind(name):
+    return next(label for label, prefix in ADDED_KINDS if name.startswith(prefix))
+
+
+def number(value):
+    return f"{value:,}"
+
+
+# LEF
+
+def compare_lef(previous, current, problems, notes):
+    texts = []
+    ignored = []
+    for path in (previous, current):
+        with layout_data.opened(path) as handle:
+            lines = handle.read().splitlines()
+        kept = [(index, line) for index, line in enumerate(lines, 1) if not BANNER.match(line)]
+        ignored.append([(index, line) for index, line in enumerate(lines, 1) if BANNER.match(line)])
+        texts.append((lines, kept))
+        if not kept:
+            raise layout_data.CheckError(f"{path}: empty")
+    for label, lines in zip(("previous", "current"), ignored):
+        for index, line in lines:
+            notes.append(f"LEF {label}: line {index} ignored: {line.strip()}")
+
+    before = [line for _, line in texts[0][1]]
+    after = [line for _, line in texts[1][1]]
+    if before != after:
+        pins = set()
+        for tag, first, last, _, _ in difflib.SequenceMatcher(None, before, after, autojunk=False).get_opcodes():
+            if tag == "equal":
+                continue
+            for index in range(first, max(last, first + 1)):
+                owner = next((line.split()[1] for line in reversed(before[:index + 1])
+                              if line.split()[:1] in (["PIN"], ["MACRO"], ["OBS"])), "header")
+                pins.add(owner)
+        diff = list(difflib.unified_diff(before, after, "previous", "current", n=0, lineterm=""))
+        changed = sum(1 for line in diff[2:] if line[:1] in "+-")
+        problems.append(f"LEF differs in {changed} lines, within {', '.join(sorted(pins)[:8])}")
+        notes.extend(f"LEF diff: {line}" for line in diff[2:14])
+        result = "differs"
+    else:
+        result = "identical"
+    lines_ignored = sorted({index for lines in ignored for index, _ in lines})
+    if lines_ignored:
+        result += f", line {', '.join(map(str, lines_ignored))} (writer banner) ignored"
+    return f"{number(len(texts[0][0]))} lines", f"{number(len(texts[1][0]))} lines", result
+
+
+# Pin table
+
+def read_pin_rows(path, notes, label):
+    with layout_data.opened(path) as handle:
+        lines = handle.read().splitlines()
+    for index, line in enumerate(lines, 1):
+        if line.startswith("#"):
+            notes.append(f"pin table {label}: line {index} ignored: {line[:100]}")
+    rows = list(csv.reader((line for line in lines if not line.startswith("#")), delimiter="\t"))
+    if len(rows) < 2 or rows[0][:2] != ["index", "pin"]:
+        raise layout_data.CheckError(f"{path}: no pin table header")
+    return rows[0], rows[1:]
+
+
+def compare_pins(previous, current, problems, notes):
+    header_before, before = read_pin_rows(previous, notes, "previous")
+    header_after, after = read_pin_rows(current, notes, "current")
+    if header_before != header_after:
+        problems.append(f"pin table columns {header_after}, previously {header_before}")
+    moved = []
+    for row_before, row_after in zip(before, after):
+        if row_before != row_after:
+            moved.append(f"{' '.join(row_before[1:])} is now {' '.join(row_after[1:])}")
+    if len(before) != len(after):
+        problems.append(f"pin table has {len(after)} rows, previously {len(before)}")
+    if moved:
+        problems.append(f"pin table differs in {len(moved)} rows, first: {moved[0]}")
+        notes.extend(f"pin table: {line}" for line in moved[:10])
+    result = "identical, source comment ignored" if not moved and len(before) == len(after) else "differs"
+    return f"{number(len(before))} rows", f"{number(len(after))} rows", result
+
+
+# Netlist
+
+def compare_netlists(previous, current, problems, notes):
+    before = layout_data.Netlist(previous)
+    after = layout_data.Netlist(current)
+    if before.top != after.top:
+        problems.append(f"netlist top module {after.top}, previously {before.top}")
+    if before.ports != after.ports:
+        differ = sorted(set(before.ports.items()) ^ set(after.ports.items()))
+        problems.append(f"netlist ports differ in {len(differ)} bits, such as {differ[0][0]}")
+
+    removed = sorted(set(before.instances) - set(after.instances))
+    remastered = sorted(name for name, (cell, _) in before.instances.items()
+                        if name in after.instances and after.instances[name][0] != cell)
+    rewired = sorted(name for name, (_, pins) in before.instances.items()
+                     if name in after.instances and after.instances[name][1] != pins)
+    if removed:
+        problems.append(f"{len(removed)} instances of the previous netlist are gone, such as {removed[0]}")
+    if remastered:
+        name = remastered[0]
+        problems.append(f"{len(remastered)} instances have another cell, such as {name} "
+                        f"({before.instances[name][0]} to {after.instances[name][0]})")
+
+    added = {label: Counter() for label, _ in ADDED_KINDS}
+    for name in sorted(set(after.instances) - set(before.instances)):
+        added[added_kind(name)][after.instances[name][0]] += 1
+        if added_kind(name) == "other":
+            notes.append(f"netlist: added instance {name} ({after.instances[name][0]})")
+    for name in rewired[:10]:
+        changed = sorted(pin for pin in set(before.instances[name][1]) | set(after.instances[name][1])
+                         if before.instances[name][1].get(pin) != after.instances[name][1].get(pin))
+        notes.append(f"netlist: {name} reconnected at {', '.join(changed)}")
+
+    summary = ", ".join(f"+{sum(cells.values())} {label}" for label, cells in added.items())
+    result = f"{summary}, {len(removed)} removed, {len(remastered)} with another cell"
+    return (f"{number(len(before.instances))} instances", f"{number(len(after.instances))} instances", result,
+            added, len(rewired))
+
+
+# GDS
+
+def read_gds(path):
+    if not Path(path).is_file():
+        raise layout_data.CheckError(f"no file at {path}")
+    layout = db.Layout()
+    layout.read(str(path))
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise layout_data.CheckError(f"{path}: {len(tops)} top cells")
+    top = tops[0]
+    index = layout.find_layer(BOUNDARY)
+    boxes = [shape.dbbox() for shape in top.shapes(index).each()] if index is not None else []
+    if len(boxes) != 1:
+        raise layout_data.CheckError(f"{path}: {len(boxes)} shapes on the boundary layer {BOUNDARY}, not one")
+    kinds = Counter()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        kind = "vias" if name.upper().startswith("VIA") else "cells" if "_ASAP7_" in name else "macros"
+        kinds[kind] += instance.size() if instance.is_regular_array() else 1
+    return top.name, boxes[0], kinds
+
+
+def compare_gds(previous, current, problems):
+    top_before, box_before, kinds_before = read_gds(previous)
+    top_after, box_after, kinds_after = read_gds(current)
+    if top_before != top_after or top_after != TOP:
+        problems.append(f"GDS top cell {top_after}, previously {top_before}")
+    if box_before != box_after:
+        problems.append(f"GDS die box {box_after}, previously {box_before}")
+    rows = [("GDS top cell", top_before, top_after, "same" if top_before == top_after else "differs"),
+            ("GDS die box (um)", str(box_before), str(box_after), "same" if box_before == box_after else "differs")]
+    total_before, total_after = sum(kinds_before.values()), sum(kinds_after.values())
+    rows.append(("GDS references in the top", number(total_before), number(total_after),
+                 f"{total_after - total_before:+,}"))
+    for kind in ("cells", "macros", "vias"):
+        before, after = kinds_before.get(kind, 0), kinds_after.get(kind, 0)
+        rows.append((f"  of them {kind}", number(before), number(after), f"{after - before:+,}"))
+    return rows
+
+
+# Liberty
+
+TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|"(?:[^"\\\n]|\\.)*"|[(){}:;,]|[^\s(){}:;,"\\]+', re.S)
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attributes = {}
+        self.complex = {}
+        self.groups = []
+
+    def find(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def tokens(path):
+    with layout_data.opened(path) as handle:
+        text = handle.read()
+    position = 0
+    found = []
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            line = text.count("\n", 0, position) + 1
+            raise layout_data.CheckError(f"{path}:{line}: unparsed text {text[position:position + 30]!r}")
+        word = match.group(0)
+        position = match.end()
+        if not (word.isspace() or word.startswith("/*") or word == "\\\n"):
+            found.append(word)
+    return found
+
+
+def unquote(word):
+    return word[1:-1] if word.startswith('"') else word
+
+
+def parse_liberty(path):
+    words = tokens(path)
+    root = Group("file", [])
+    stack = [root]
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word == "}":
+            stack.pop()
+            if not stack:
+                raise layout_data.CheckError(f"{path}: unbalanced braces")
+            index += 1
+            continue
+        following = words[index + 1] if index + 1 < len(words) else None
+        if following == ":":
+            end = words.index(";", index)
+            stack[-1].attributes[word] = " ".join(unquote(part) for part in words[index + 2:end])
+            index = end + 1
+        elif following == "(":
+            close = words.index(")", index)
+            args = [unquote(part) for part in words[index + 2:close] if part != ","]
+            after = words[close + 1] if close + 1 < len(words) else None
+            if after == "{":
+                group = Group(word, args)
+                stack[-1].groups.append(group)
+                stack.append(group)
+                index = close + 2
+            else:
+                stack[-1].complex[word] = args
+                index = close + 2 if after == ";" else close + 1
+        else:
+            raise layout_data.CheckError(f"{path}: unparsed statement at {' '.join(words[index:index + 4])!r}")
+    if len(stack) != 1:
+        raise layout_data.CheckError(f"{path}: {len(stack) - 1} groups left open")
+    libraries = root.find("library")
+    if len(libraries) != 1:
+        raise layout_data.CheckError(f"{path}: {len(libraries)} library groups")
+    return libraries[0]
+
+
+def floats(text):
+    return [float(value) for value in text.replace(" ", "").split(",") if value]
+
+
+class Table:
+    def __init__(self, axes, values):
+        self.axes = axes
+        self.values = values
+
+    def at(self, point):
+        """Value at a point, linear between the table's points and beyond its edges."""
+        if not self.axes:
+            return self.values[0][0]
+        weights = []
+        for axis, value in zip(self.axes, point):
+            if len(axis) == 1:
+                weights.append([(0, 1.0)])
+                continue
+            upper = min(max(bisect.bisect_left(axis, value), 1), len(axis) - 1)
+            low, high = axis[upper - 1], axis[upper]
+            share = (value - low) / (high - low)
+            weights.append([(upper - 1, 1.0 - share), (upper, share)])
+        if len(weights) == 1:
+            return sum(weight * self.values[0][column] for column, weight in weights[0])
+        return sum(wr * wc * self.values[row][column] for row, wr in weights[0] for column, wc in weights[1])
+
+    def points(self):
+        if not self.axes:
+            return [((), 0, 0)]
+        if len(self.axes) == 1:
+            return [((value,), 0, column) for column, value in enumerate(self.axes[0])]
+        return [((first, second), row, column) for row, first in enumerate(self.axes[0])
+                for column, second in enumerate(self.axes[1])]
+
+
+def read_model(path):
+    library = parse_liberty(path)
+    time_unit = library.attributes.get("time_unit")
+    scale = {"1ps": 1.0, "1ns": 1000.0}.get(time_unit)
+    if scale is None:
+        raise layout_data.CheckError(f"{path}: time unit {time_unit}")
+    templates = {}
+    for group in library.find("lu_table_template"):
+        axes = [floats(group.complex[key][0]) for key in ("index_1", "index_2", "index_3") if key in group.complex]
+        templates[group.args[0]] = axes
+    cells = library.find("cell")
+    if len(cells) != 1 or cells[0].args[0] != TOP:
+        raise layout_data.CheckError(f"{path}: cells {[cell.args for cell in cells]}, expected only {TOP}")
+    cell = cells[0]
+
+    pin_groups = cell.find("pin")
+    for bus in cell.find("bus"):
+        if bus.find("timing"):
+            raise layout_data.CheckError(f"{path}: bus {bus.args[0]} carries timing of its own")
+        pin_groups += bus.find("pin")
+    pins = {}
+    arcs = {}
+    for pin in pin_groups:
+        name = pin.args[0]
+        pins[name] = (pin.attributes.get("direction"), pin.attributes.get("clock", "false"),
+                      float(pin.attributes.get("capacitance", "nan")))
+        seen = Counter()
+        for timing in pin.find("timing"):
+            key = tuple(timing.attributes.get(field, "") for field in
+                        ("related_pin", "timing_type", "timing_sense", "sdf_cond", "when"))
+            seen[key] += 1
+            for table in timing.groups:
+                if "values" not in table.complex:
+                    continue
+                template = table.args[0] if table.args else "scalar"
+                axes = [] if template == "scalar" else list(templates.get(template, []))
+                if template != "scalar" and template not in templates:
+                    raise layout_data.CheckError(f"{path}: pin {name} uses template {template}, which is not defined")
+                for number_, key_name in enumerate(("index_1", "index_2", "index_3")):
+                    if key_name in table.complex:
+                        axes[number_] = floats(table.complex[key_name][0])
+                values = [[value * scale for value in floats(row)] for row in table.complex["values"]]
+                arcs[(name, *key, seen[key], table.kind)] = Table(axes, values)
+    if not pins:
+        raise layout_data.CheckError(f"{path}: no pin")
+    area = cell.attributes.get("area")
+    leakage = cell.attributes.get("cell_leakage_power")
+    if leakage is None and cell.find("leakage_power"):
+        leakage = " + ".join(group.attributes.get("value", "?") for group in cell.find("leakage_power"))
+    return pins, arcs, area, leakage, library.attributes.get("leakage_power_unit", "")
+
+
+def compare_corner(corner, previous, current, problems, notes):
+    pins_before, arcs_before, area_before, leakage_before, unit_before = read_model(previous)
+    pins_after, arcs_after, area_after, leakage_after, unit_after = read_model(current)
+
+    differ = sorted(name for name in set(pins_before) | set(pins_after)
+                    if pins_before.get(name, (None,) * 3)[:2] != pins_after.get(name, (None,) * 3)[:2])
+    for name in differ[:10]:
+        notes.append(f"{corner}: pin {name} was {pins_before.get(name, ('absent',))[:2]}, "
+                     f"is {pins_after.get(name, ('absent',))[:2]}")
+    if differ:
+        problems.append(f"{corner}: {len(differ)} Liberty pins differ in name, direction or clock, such as {differ[0]}")
+
+    worst = {}
+    counted = Counter()
+    reshaped = 0
+    for key, table in arcs_before.items():
+        other = arcs_after.get(key)
+        if other is None:
+            continue
+        group = interface(key[0])
+        counted[group] += 1
+        same_axes = table.axes == other.axes
+        reshaped += not same_axes
+        for point, row, column in table.points():
+            value = table.values[row][column]
+            moved = (other.values[row][column] if same_axes else other.at(point)) - value
+            if group not in worst or abs(moved) > abs(worst[group][0]):
+                worst[group] = (moved, key, value)
+    gone = sorted(set(arcs_before) - set(arcs_after))
+    new = sorted(set(arcs_after) - set(arcs_before))
+    for key in gone[:5]:
+        notes.append(f"{corner}: table gone: {' '.join(str(part) for part in key if part != '')}")
+    for key in new[:5]:
+        notes.append(f"{corner}: table added: {' '.join(str(part) for part in key if part != '')}")
+    if reshaped:
+        notes.append(f"{corner}: {reshaped} tables have other index values; the current table is read at the "
+                     "previous points")
+
+    capacitance = {}
+    for name in set(pins_before) & set(pins_after):
+        moved = pins_after[name][2] - pins_before[name][2]
+        group = interface(name)
+        if group not in capacitance or abs(moved) > abs(capacitance[group][0]):
+            capacitance[group] = (moved, name)
+
+    rows = []
+    for group, _ in INTERFACES:
+        if group not in counted and group not in capacitance:
+            continue
+        moved, key, value = worst.get(group, (0.0, None, None))
+        if abs(moved) < 0.005:
+            arc, shown = "-", "-"
+        else:
+            arc = f"``{key[0]}`` {key[2]}" + (f" from ``{key[1]}``" if key[1] and key[1] != key[0] else "")
+            arc += f" {key[-1]}" + (" (early)" if key[4] else "")
+            shown = f"{value:.2f}"
+        cap_moved, cap_pin = capacitance.get(group, (0.0, "-"))
+        rows.append((corner, group, number(counted[group]), f"{moved:+.2f}", arc, shown,
+                     f"{cap_moved:+.4f} (``{cap_pin}``)" if abs(cap_moved) >= 0.00005 else "+0.0000"))
+    summary = [(f"{corner} Liberty pins", number(len(pins_before)), number(len(pins_after)),
+                "identical" if not differ else f"{len(differ)} differ"),
+               (f"{corner} Liberty tables", number(len(arcs_before)), number(len(arcs_after)),
+                f"{len(gone)} gone, {len(new)} added"),
+               (f"{corner} area (um2)", area_before or "none", area_after or "none", area_change(area_before, area_after)),
+               (f"{corner} leakage ({unit_after or unit_before or 'no unit'})",
+                leakage_before or "not in the model", leakage_after or "not in the model",
+                "-" if leakage_before == leakage_after else "differs")]
+    return summary, rows
+
+
+def area_change(before, after):
+    try:
+        return f"{float(after) - float(before):+.3f}"
+    except (TypeError, ValueError):
+        return "not comparable"
+
+
+# Report
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return lines + [rule]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--previous", required=True, help="hand-off folder of the previous release")
+    parser.add_argument("--current", required=True, help="hand-off folder of this release")
+    parser.add_argument("--names", nargs=2, default=("previous", "current"), metavar=("PREVIOUS", "CURRENT"))
+    parser.add_argument("--corners", nargs="+", default=("ss", "ff", "tt"))
+    parser.add_argument("--table", required=True, help="reStructuredText table to write")
+    args = parser.parse_args()
+
+    previous, current = Path(args.previous), Path(args.current)
+    if previous.resolve() == current.resolve():
+        raise layout_data.CheckError(f"{previous} is compared with itself")
+    problems = []
+    notes = []
+    views = []
+    views.append(("LEF", *compare_lef(previous / "ipred.lef", current / "ipred.lef", problems, notes)))
+    views.append(("pin table", *compare_pins(previous / "ipred_pins.tsv", current / "ipred_pins.tsv", problems, notes)))
+    *netlist, added, rewired = compare_netlists(previous / "ipred.v", current / "ipred.v", problems, notes)
+    views.append(("simulation netlist", *netlist))
+    views.append(("  previous instances reconnected", "", "", number(rewired)))
+    views += compare_gds(previous / "ipred.gds", current / "ipred.gds", problems)
+    arcs = []
+    for corner in args.corners:
+        summary, rows = compare_corner(corner.upper(), previous / f"ipred_{corner}.lib",
+                                       current / f"ipred_{corner}.lib", problems, notes)
+        views += summary
+        arcs += rows
+
+    old, new = args.names
+    title = f"Release {new} against {old}" if args.names != ("previous", "current") else "Hand-off against the previous"
+    lines = [title, "=" * len(title), ""]
+    lines += table(("view", old, new, "change"), views) + [""]
+    lines += ["Instances added to the simulation netlist, by name:", ""]
+    lines += table(("names", "instances", "cells"),
+                   [(f"``{label}``", number(sum(cells.values())),
+                     ", ".join(f"{cell} {count}" for cell, count in cells.most_common(4))
+                     + (", ..." if len(cells) > 4 else "") if cells else "-")
+                    for label, cells in added.items()]) + [""]
+    lines += ["Largest change of any Liberty table value (ps) and of pin capacitance (fF), by interface:", ""]
+    lines += table(("corner", "interface", "tables", "change", "at", old, "capacitance"), arcs)
+    with open(args.table, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    for line in notes:
+        print(line)
+    for line in lines[3:]:
+        print(line)
+    return layout_data.finish(CHECK, problems, f"LEF and pin table identical, no instance of {old} removed or "
+                              f"re-mastered, the same Liberty pins at {', '.join(corner.upper() for corner in args.corners)}; "
+                              f"{args.table}")
+
+
+if __name__ == "__main__":
+    try:
+        layout_data.run(CHECK, main)
+    except Exception as error:
+        print(f"{CHECK}: FAIL (cannot run: {error})")
+        sys.exit(1)
