@@ -181,6 +181,18 @@ handoff-selftest:
 	@mkdir -p $(HANDOFF_SELFTEST)
 	@$(PYTHON_EXE) -c "import klayout.db as db; layout = db.Layout(); layout.create_cell('wrong_top'); \
 	  layout.write('$(HANDOFF_SELFTEST)/wrong_top.gds')"
+	@rm -rf $(HANDOFF_SELFTEST)/release_*
+	@for name in previous current moved_pin missing_instance; do \
+	  base=$$([ $$name = previous ] && echo previous || echo current); \
+	  mkdir -p $(HANDOFF_SELFTEST)/release_$$name; cp $(HANDOFF_CASES)/release_diff_$$base/* $(HANDOFF_SELFTEST)/release_$$name/; \
+	done
+	@cp $(HANDOFF_CASES)/release_diff_moved_pin.lef $(HANDOFF_SELFTEST)/release_moved_pin/ipred.lef
+	@cp $(HANDOFF_CASES)/release_diff_moved_pin.tsv $(HANDOFF_SELFTEST)/release_moved_pin/ipred_pins.tsv
+	@cp $(HANDOFF_CASES)/release_diff_missing_instance.v $(HANDOFF_SELFTEST)/release_missing_instance/ipred.v
+	@$(PYTHON_EXE) $(HANDOFF_CASES)/release_diff_gds.py $(HANDOFF_SELFTEST)/release_previous 2
+	@for name in current moved_pin missing_instance; do \
+	  $(PYTHON_EXE) $(HANDOFF_CASES)/release_diff_gds.py $(HANDOFF_SELFTEST)/release_$$name 3 || exit 1; \
+	done
 	@status=0; \
 	expect_failure() { \
 	  name=$$1; shift; \
@@ -199,4 +211,13 @@ handoff-selftest:
 	expect_failure model_against_block $(PYTHON) scripts/handoff_compare.py --corner SS \
 	  $(HANDOFF_CASES)/handoff_block_bad.tsv $(HANDOFF_CASES)/handoff_model_bad.tsv \
 	  $(HANDOFF_CASES)/handoff_model_bad.lib --table $(HANDOFF_SELFTEST)/model_against_block.rst; \
+	release_diff() { \
+	  $(PYTHON_EXE) scripts/handoff_release_diff.py --previous $(HANDOFF_SELFTEST)/release_previous \
+	    --current $(HANDOFF_SELFTEST)/release_$$1 --corners ss --table $(HANDOFF_SELFTEST)/release_$$1.rst; \
+	}; \
+	if release_diff current > $(HANDOFF_SELFTEST)/release_current.log 2>&1; then \
+	  echo "selftest release_current: passed as expected ($$(tail -n 1 $(HANDOFF_SELFTEST)/release_current.log | cut -c 1-60)...)"; \
+	else echo "selftest release_current: FAIL, the good pair did not pass"; status=1; fi; \
+	expect_failure release_moved_pin release_diff moved_pin; \
+	expect_failure release_missing_instance release_diff missing_instance; \
 	exit $$status
