@@ -157,12 +157,16 @@ $(HANDOFF_LOGS)/model_against_block.ok: $(foreach corner,$(HANDOFF_CORNERS),$(HA
 	  else exit 1; fi
 
 # Against the previous release
-# The previous views are prerequisites only where they exist, so that a missing one reaches the script and
-# fails the check by name.
+# Its views are never rebuilt from here. A missing one fails the check, and make handoff-1.0 writes them.
 HANDOFF_DIFF_VIEWS := ipred.lef ipred_pins.tsv ipred.v ipred.gds $(HANDOFF_CORNERS:%=ipred_%.lib)
 
+ifneq ($(HANDOFF_PREVIOUS),)
+$(HANDOFF_PREVIOUS)/%:
+	@echo "release diff: FAIL (no $@, the previous release's hand-off is incomplete)"; exit 1
+endif
+
 $(HANDOFF_LOGS)/release_diff.ok: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_DIFF_VIEWS)) \
-    $(wildcard $(addprefix $(HANDOFF_PREVIOUS)/,$(HANDOFF_DIFF_VIEWS))) scripts/handoff_release_diff.py
+    $(addprefix $(HANDOFF_PREVIOUS)/,$(HANDOFF_DIFF_VIEWS)) scripts/handoff_release_diff.py
 	@rm -f $@
 	@mkdir -p $(HANDOFF_LOGS)
 	@$(PYTHON_EXE) scripts/handoff_release_diff.py --previous $(HANDOFF_PREVIOUS) --current $(HANDOFF_DIR) \

@@ -25,6 +25,7 @@ ADDED_KINDS = (("spare_*", "spare_"), ("u_ahb.u_revision.*", "u_ahb.u_revision."
 INTERFACES = (("clocks and reset", r"^(clk|hclk|rst_n)$"), ("descriptor", r"^desc_"), ("prediction", r"^pred_"),
               ("writeback", r"^wb_"), ("AHB-Lite", r"^h"), ("scan", r"^scan_"), ("other", r""))
 BOUNDARY = db.LayerInfo(235, 0)
+PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 
 
 def interface(pin):
@@ -64,7 +65,7 @@ def compare_lef(previous, current, problems, notes):
             if tag == "equal":
                 continue
             for index in range(first, max(last, first + 1)):
-                owner = next((line.split()[1] for line in reversed(before[:index + 1])
+                owner = next((" ".join(line.split()[:2]) for line in reversed(before[:index + 1])
                               if line.split()[:1] in (["PIN"], ["MACRO"], ["OBS"])), "header")
                 pins.add(owner)
         diff = list(difflib.unified_diff(before, after, "previous", "current", n=0, lineterm=""))
@@ -108,7 +109,9 @@ def compare_pins(previous, current, problems, notes):
     if moved:
         problems.append(f"pin table differs in {len(moved)} rows, first: {moved[0]}")
         notes.extend(f"pin table: {line}" for line in moved[:10])
-    result = "identical, source comment ignored" if not moved and len(before) == len(after) else "differs"
+    result = "identical" if not moved and len(before) == len(after) else "differs"
+    if any(line.startswith("pin table") and "ignored" in line for line in notes):
+        result += ", comment lines ignored"
     return f"{number(len(before))} rows", f"{number(len(after))} rows", result
 
 
@@ -169,7 +172,12 @@ def read_gds(path):
     kinds = Counter()
     for instance in top.each_inst():
         name = instance.cell.name
-        kind = "vias" if name.upper().startswith("VIA") else "cells" if "_ASAP7_" in name else "macros"
+        if name.upper().startswith("VIA"):
+            kind = "vias"
+        elif name.startswith(PHYSICAL) or name.endswith("_DEF_FILL"):
+            kind = "fill, decap, tap and metal fill cells"
+        else:
+            kind = "logic cells" if "_ASAP7_" in name else "macros"
         kinds[kind] += instance.size() if instance.is_regular_array() else 1
     return top.name, boxes[0], kinds
 
@@ -186,7 +194,7 @@ def compare_gds(previous, current, problems):
     total_before, total_after = sum(kinds_before.values()), sum(kinds_after.values())
     rows.append(("GDS references in the top", number(total_before), number(total_after),
                  f"{total_after - total_before:+,}"))
-    for kind in ("cells", "macros", "vias"):
+    for kind in ("logic cells", "fill, decap, tap and metal fill cells", "macros", "vias"):
         before, after = kinds_before.get(kind, 0), kinds_after.get(kind, 0)
         rows.append((f"  of them {kind}", number(before), number(after), f"{after - before:+,}"))
     return rows
@@ -246,6 +254,8 @@ def parse_liberty(path):
         following = words[index + 1] if index + 1 < len(words) else None
         if following == ":":
             end = words.index(";", index)
+            if {"{", "}", ":"} & set(words[index + 2:end]):
+                raise layout_data.CheckError(f"{path}: attribute {word} has no end")
             stack[-1].attributes[word] = " ".join(unquote(part) for part in words[index + 2:end])
             index = end + 1
         elif following == "(":
@@ -347,6 +357,10 @@ def read_model(path):
                     if key_name in table.complex:
                         axes[number_] = floats(table.complex[key_name][0])
                 values = [[value * scale for value in floats(row)] for row in table.complex["values"]]
+                shape = [len(values), len(values[0])] if len(axes) == 2 else [len(values[0])] if axes else []
+                if shape != [len(axis) for axis in axes] or len({len(row) for row in values}) != 1:
+                    raise layout_data.CheckError(f"{path}: pin {name} has a {table.kind} table of another shape "
+                                                 f"than its index")
                 arcs[(name, *key, seen[key], table.kind)] = Table(axes, values)
     if not pins:
         raise layout_data.CheckError(f"{path}: no pin")
@@ -369,22 +383,22 @@ def compare_corner(corner, previous, current, problems, notes):
     if differ:
         problems.append(f"{corner}: {len(differ)} Liberty pins differ in name, direction or clock, such as {differ[0]}")
 
-    worst = {}
-    counted = Counter()
+    # Largest change of any table value, by interface and direction
+    moves = {}
     reshaped = 0
     for key, table in arcs_before.items():
         other = arcs_after.get(key)
         if other is None:
             continue
-        group = interface(key[0])
-        counted[group] += 1
+        worst = moves.setdefault((interface(key[0]), pins_before[key[0]][0]), empty_move())
+        worst["tables"] += 1
         same_axes = table.axes == other.axes
         reshaped += not same_axes
         for point, row, column in table.points():
             value = table.values[row][column]
             moved = (other.values[row][column] if same_axes else other.at(point)) - value
-            if group not in worst or abs(moved) > abs(worst[group][0]):
-                worst[group] = (moved, key, value)
+            if abs(moved) > abs(worst["value"][0]):
+                worst["value"] = (moved, key, value)
     gone = sorted(set(arcs_before) - set(arcs_after))
     new = sorted(set(arcs_after) - set(arcs_before))
     for key in gone[:5]:
@@ -395,27 +409,12 @@ def compare_corner(corner, previous, current, problems, notes):
         notes.append(f"{corner}: {reshaped} tables have other index values; the current table is read at the "
                      "previous points")
 
-    capacitance = {}
     for name in set(pins_before) & set(pins_after):
         moved = pins_after[name][2] - pins_before[name][2]
-        group = interface(name)
-        if group not in capacitance or abs(moved) > abs(capacitance[group][0]):
-            capacitance[group] = (moved, name)
+        worst = moves.setdefault((interface(name), pins_before[name][0]), empty_move())
+        if abs(moved) > abs(worst["capacitance"][0]):
+            worst["capacitance"] = (moved, name)
 
-    rows = []
-    for group, _ in INTERFACES:
-        if group not in counted and group not in capacitance:
-            continue
-        moved, key, value = worst.get(group, (0.0, None, None))
-        if abs(moved) < 0.005:
-            arc, shown = "-", "-"
-        else:
-            arc = f"``{key[0]}`` {key[2]}" + (f" from ``{key[1]}``" if key[1] and key[1] != key[0] else "")
-            arc += f" {key[-1]}" + (" (early)" if key[4] else "")
-            shown = f"{value:.2f}"
-        cap_moved, cap_pin = capacitance.get(group, (0.0, "-"))
-        rows.append((corner, group, number(counted[group]), f"{moved:+.2f}", arc, shown,
-                     f"{cap_moved:+.4f} (``{cap_pin}``)" if abs(cap_moved) >= 0.00005 else "+0.0000"))
     summary = [(f"{corner} Liberty pins", number(len(pins_before)), number(len(pins_after)),
                 "identical" if not differ else f"{len(differ)} differ"),
                (f"{corner} Liberty tables", number(len(arcs_before)), number(len(arcs_after)),
@@ -424,7 +423,33 @@ def compare_corner(corner, previous, current, problems, notes):
                (f"{corner} leakage ({unit_after or unit_before or 'no unit'})",
                 leakage_before or "not in the model", leakage_after or "not in the model",
                 "-" if leakage_before == leakage_after else "differs")]
-    return summary, rows
+    return summary, moves
+
+
+def empty_move():
+    return {"tables": 0, "value": (0.0, None, None), "capacitance": (0.0, None)}
+
+
+def arc_rows(corners, moves, old):
+    """One row per interface and direction, with the change at every corner and where the largest one lies."""
+    rows = []
+    for side in [(group, direction) for group, _ in INTERFACES for direction in ("input", "output")]:
+        found = [(corner, moves[corner][side]) for corner in corners if side in moves[corner]]
+        if not found:
+            continue
+        changes = [f"{worst['value'][0]:+.2f}" for _, worst in found]
+        corner, worst = max(found, key=lambda item: abs(item[1]["value"][0]))
+        moved, key, value = worst["value"]
+        if key is None or abs(moved) < 0.005:
+            place, shown = "-", "-"
+        else:
+            place = f"{corner}: ``{key[0]}`` {key[2]}" + (f" from ``{key[1]}``" if key[1] and key[1] != key[0] else "")
+            place += f" {key[-1]}" + (" (early)" if key[4] else "")
+            shown = f"{value:.2f}"
+        capacitance, pin = max((worst["capacitance"] for _, worst in found), key=lambda item: abs(item[0]))
+        rows.append((f"{side[0]} {side[1]}s", number(found[0][1]["tables"]), *changes, place, shown,
+                     f"{capacitance:+.4f} (``{pin}``)" if abs(capacitance) >= 0.00005 else "+0.0000"))
+    return ("interface", "tables", *corners, "largest change", old, "capacitance"), rows
 
 
 def area_change(before, after):
@@ -463,14 +488,13 @@ def main():
     views.append(("pin table", *compare_pins(previous / "ipred_pins.tsv", current / "ipred_pins.tsv", problems, notes)))
     *netlist, added, rewired = compare_netlists(previous / "ipred.v", current / "ipred.v", problems, notes)
     views.append(("simulation netlist", *netlist))
-    views.append(("  previous instances reconnected", "", "", number(rewired)))
+    views.append((f"  instances of {args.names[0]} reconnected", "", "", number(rewired)))
     views += compare_gds(previous / "ipred.gds", current / "ipred.gds", problems)
-    arcs = []
+    moves = {}
     for corner in args.corners:
-        summary, rows = compare_corner(corner.upper(), previous / f"ipred_{corner}.lib",
-                                       current / f"ipred_{corner}.lib", problems, notes)
+        summary, moves[corner.upper()] = compare_corner(corner.upper(), previous / f"ipred_{corner}.lib",
+                                                         current / f"ipred_{corner}.lib", problems, notes)
         views += summary
-        arcs += rows
 
     old, new = args.names
     title = f"Release {new} against {old}" if args.names != ("previous", "current") else "Hand-off against the previous"
@@ -482,8 +506,9 @@ def main():
                      ", ".join(f"{cell} {count}" for cell, count in cells.most_common(4))
                      + (", ..." if len(cells) > 4 else "") if cells else "-")
                     for label, cells in added.items()]) + [""]
-    lines += ["Largest change of any Liberty table value (ps) and of pin capacitance (fF), by interface:", ""]
-    lines += table(("corner", "interface", "tables", "change", "at", old, "capacitance"), arcs)
+    lines += ["Largest change of a Liberty table value (ps) at each corner, where the largest of them lies and its "
+              f"value in {old}, and the largest change of pin capacitance (fF):", ""]
+    lines += table(*arc_rows([corner.upper() for corner in args.corners], moves, old))
     with open(args.table, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
