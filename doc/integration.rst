@@ -257,3 +257,70 @@ The order of the pins along each edge is a rule of the interface document
 (Limay-IPRED interface, section Pin order), which ``make handoff`` and ``make
 signoff`` check against the pin table of the layout. The table itself gives
 every pin's position.
+
+Release 1.1 against 1.0
+-----------------------
+
+Release 1.1 is an ECO on the routed database of 1.0. It adds the REVISION
+register (21 gates and 32 tie cells) and 49 clusters of spare cells, and it
+moves no cell of 1.0. ``make handoff`` compares the 1.1 views with those of 1.0
+in ``build/handoff_1_0/``, which ``make handoff-1.0`` writes, and puts the
+result in ``release_diff.rst``. The check fails when any of the following
+differs from 1.0:
+
+- a line of the LEF, other than the writer's banner line;
+- a row of the pin table, other than its comment line;
+- the cell of any 1.0 instance in the simulation netlist, or the instance is
+  missing;
+- the GDS top cell or the die box on the boundary layer;
+- the name, direction or clock flag of any Liberty pin, at any corner.
+
+Everything else is reported. Added instances are counted by name (``spare_*``,
+``u_ahb.u_revision.*``, ``eco_rev_*`` and any other). For every Liberty table
+that both releases have, the current table is read at the points of the 1.0
+table, and the largest change per interface and direction is given. A table
+whose index values changed is interpolated linearly, because the model writer
+picks the index from each pin's own slew range.
+
+The comparison of the 1.1 hand-off, built from the ECO's routed database,
+with the 1.0 hand-off of run final2 passed:
+
+==================================  ================  ================  ==============
+item                                1.0               1.1               result
+==================================  ================  ================  ==============
+LEF                                 4,235 lines       4,235 lines       identical
+pin table                           545 rows          545 rows          identical
+simulation netlist instances        185,520           186,259           +739
+GDS cell references in the top      2,736,761         2,740,110         +3,349
+Liberty area, every corner (um2)    36,039.615        36,119.440        +79.825
+Liberty leakage                     not in the model  not in the model  \-
+==================================  ================  ================  ==============
+
+Every 1.0 instance is still there with its cell. The 739 new ones are 686
+spare cells, the 32 revision tie cells and 21 ``eco_rev_*`` gates. The 16
+instances of 1.0 that were reconnected are the ``hrdata[15:0]`` flops, at their
+D pins. In the GDS, the logic cells rise by 739, the fill, decap and tap cells
+fall by 116 because the new cells stand in sites that fill had held, and the
+vias rise by 2,726. The top cell and the die box (0, 0 to 340.578, 191.160 um) are unchanged.
+
+The largest changes lie on the AHB-Lite side, where the REVISION decode loads
+``haddr`` and feeds the ``hrdata`` flops. Largest change of any table value
+(ps), with every other interface unchanged to 0.005 ps:
+
+=======================  ========  ======  ======  ====================================
+interface                SS        FF      TT      where the change is largest (SS)
+=======================  ========  ======  ======  ====================================
+AHB-Lite inputs          +109.38   +48.23  +67.72  ``haddr[3]`` setup, 144.8 ps in 1.0
+AHB-Lite outputs         +15.19    +6.56   +9.86   ``hrdata[18]`` clock-to-output
+clocks and reset         +22.43    +6.53   +12.23  ``hclk`` minimum period, 519.6 ps
+                                                   in 1.0
+scan outputs             -2.43     -2.26   -2.37   ``scan_out[2]`` fall transition
+scan inputs              -0.49     -0.27   -0.40   ``scan_in[2]`` setup
+writeback inputs         +0.37     +0.15   +0.24   ``wb_data[111]`` setup
+writeback outputs        +0.01     +0.01   +0.01   ``wb_ready`` clock-to-output
+descriptor inputs        -0.01     -0.01   -0.01   ``desc_data[9]`` setup
+=======================  ========  ======  ======  ====================================
+
+The pin capacitance of ``hresp`` rose by 1.50 fF and that of ``htrans[1]`` by
+1.07 fF at every corner. The 1.1 models were also held to the routed 1.1 block
+by ``make handoff``, and passed.
