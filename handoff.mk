@@ -3,6 +3,8 @@
 #   make handoff        every view of the release into build/handoff/, each read back once by the tool that takes
 #                       it, and the timing models held to the block's own port timing
 #   make handoff-1.0    the same for release 1.0, into build/handoff_1_0/
+#
+# The release's views are also compared with those of HANDOFF_PREVIOUS, which is left empty for 1.0.
 
 PYTHON ?= python3
 PYTHON_EXE ?= python3
@@ -32,6 +34,13 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/ipred.gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)
 HANDOFF_CHECKS := $(addprefix $(HANDOFF_LOGS)/,read_layout.ok netlists.ok pin_order.ok model_against_block.ok \
   $(HANDOFF_MODES:%=read_sdc_%.ok))
 
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_PREVIOUS ?= build/handoff_1_0
+HANDOFF_PREVIOUS_RELEASE ?= 1.0
+ifneq ($(HANDOFF_PREVIOUS),)
+HANDOFF_CHECKS += $(HANDOFF_LOGS)/release_diff.ok
+endif
+
 include tools/handoff_tools.mk
 
 # The raw models and the port tables are kept for inspection.
@@ -50,7 +59,8 @@ handoff:
 	exit $$status
 
 handoff-1.0:
-	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/base HANDOFF_DIR=build/handoff_1_0
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/base HANDOFF_DIR=build/handoff_1_0 \
+	  HANDOFF_RELEASE=1.0 HANDOFF_PREVIOUS=
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)
@@ -146,6 +156,25 @@ $(HANDOFF_LOGS)/model_against_block.ok: $(foreach corner,$(HANDOFF_CORNERS),$(HA
 	  if [ $$status -eq 0 ] && grep -q '^model against block: PASS' $(basename $@).log; then tail -n 1 $(basename $@).log > $@; \
 	  else exit 1; fi
 
+# Against the previous release
+# Its views are never rebuilt from here. A missing one fails the check, and make handoff-1.0 writes them.
+HANDOFF_DIFF_VIEWS := ipred.lef ipred_pins.tsv ipred.v ipred.gds $(HANDOFF_CORNERS:%=ipred_%.lib)
+
+ifneq ($(HANDOFF_PREVIOUS),)
+$(HANDOFF_PREVIOUS)/%:
+	@echo "release diff: FAIL (no $@, the previous release's hand-off is incomplete)"; exit 1
+endif
+
+$(HANDOFF_LOGS)/release_diff.ok: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_DIFF_VIEWS)) \
+    $(addprefix $(HANDOFF_PREVIOUS)/,$(HANDOFF_DIFF_VIEWS)) scripts/handoff_release_diff.py
+	@rm -f $@
+	@mkdir -p $(HANDOFF_LOGS)
+	@$(PYTHON_EXE) scripts/handoff_release_diff.py --previous $(HANDOFF_PREVIOUS) --current $(HANDOFF_DIR) \
+	  --names $(HANDOFF_PREVIOUS_RELEASE) $(HANDOFF_RELEASE) --corners $(HANDOFF_CORNERS) \
+	  --table $(HANDOFF_DIR)/release_diff.rst > $(basename $@).log 2>&1; status=$$?; tail -n 1 $(basename $@).log; \
+	  if [ $$status -eq 0 ] && grep -q '^release diff: PASS' $(basename $@).log; then tail -n 1 $(basename $@).log > $@; \
+	  else exit 1; fi
+
 # Each hand-off check must fail on its bad input
 HANDOFF_SELFTEST := $(HANDOFF_DIR)/selftest
 HANDOFF_CASES := tests/cases
@@ -156,6 +185,18 @@ handoff-selftest:
 	@mkdir -p $(HANDOFF_SELFTEST)
 	@$(PYTHON_EXE) -c "import klayout.db as db; layout = db.Layout(); layout.create_cell('wrong_top'); \
 	  layout.write('$(HANDOFF_SELFTEST)/wrong_top.gds')"
+	@rm -rf $(HANDOFF_SELFTEST)/release_*
+	@for name in previous current moved_pin missing_instance; do \
+	  base=$$([ $$name = previous ] && echo previous || echo current); \
+	  mkdir -p $(HANDOFF_SELFTEST)/release_$$name; cp $(HANDOFF_CASES)/release_diff_$$base/* $(HANDOFF_SELFTEST)/release_$$name/; \
+	done
+	@cp $(HANDOFF_CASES)/release_diff_moved_pin.lef $(HANDOFF_SELFTEST)/release_moved_pin/ipred.lef
+	@cp $(HANDOFF_CASES)/release_diff_moved_pin.tsv $(HANDOFF_SELFTEST)/release_moved_pin/ipred_pins.tsv
+	@cp $(HANDOFF_CASES)/release_diff_missing_instance.v $(HANDOFF_SELFTEST)/release_missing_instance/ipred.v
+	@$(PYTHON_EXE) $(HANDOFF_CASES)/release_diff_gds.py $(HANDOFF_SELFTEST)/release_previous 2
+	@for name in current moved_pin missing_instance; do \
+	  $(PYTHON_EXE) $(HANDOFF_CASES)/release_diff_gds.py $(HANDOFF_SELFTEST)/release_$$name 3 || exit 1; \
+	done
 	@status=0; \
 	expect_failure() { \
 	  name=$$1; shift; \
@@ -174,4 +215,13 @@ handoff-selftest:
 	expect_failure model_against_block $(PYTHON) scripts/handoff_compare.py --corner SS \
 	  $(HANDOFF_CASES)/handoff_block_bad.tsv $(HANDOFF_CASES)/handoff_model_bad.tsv \
 	  $(HANDOFF_CASES)/handoff_model_bad.lib --table $(HANDOFF_SELFTEST)/model_against_block.rst; \
+	release_diff() { \
+	  $(PYTHON_EXE) scripts/handoff_release_diff.py --previous $(HANDOFF_SELFTEST)/release_previous \
+	    --current $(HANDOFF_SELFTEST)/release_$$1 --corners ss --table $(HANDOFF_SELFTEST)/release_$$1.rst; \
+	}; \
+	if release_diff current > $(HANDOFF_SELFTEST)/release_current.log 2>&1; then \
+	  echo "selftest release_current: passed as expected ($$(tail -n 1 $(HANDOFF_SELFTEST)/release_current.log | cut -c 1-60)...)"; \
+	else echo "selftest release_current: FAIL, the good pair did not pass"; status=1; fi; \
+	expect_failure release_moved_pin release_diff moved_pin; \
+	expect_failure release_missing_instance release_diff missing_instance; \
 	exit $$status
