@@ -78,6 +78,16 @@ proc reached_only_from {pin async_inputs} {
   return [llength $starts]
 }
 
+proc spare_clock_tied {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || ![string match spare_* [get_full_name [$pin instance]]]} {
+    return 0
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  return [expr {[llength $drivers] == 1 && [string match TIELO* [get_property [[lindex $drivers 0] instance] ref_name]]}]
+}
+
+set spares 0
 with_output_to_variable setup_log {
   check_setup -verbose
 }
@@ -101,6 +111,11 @@ foreach line [split $setup_log \n] {
       continue
     }
   }
+  # Spare flops of the ECO have their clock pin tied low by plan.
+  if {[string match "unclocked register*" $section] && [spare_clock_tied $name]} {
+    incr spares
+    continue
+  }
   if {[string match "unconstrained endpoint*" $section]} {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
@@ -112,6 +127,9 @@ foreach line [split $setup_log \n] {
     }
   }
   lappend unexplained "$heading $name"
+}
+if {$spares} {
+  puts "note: $spares spare flops with their clock pin tied low, unclocked by plan"
 }
 if {[llength $async_inputs]} {
   puts "note: asynchronous inputs bounded by set_max_delay alone: $async_inputs"
