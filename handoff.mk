@@ -41,6 +41,11 @@ ifneq ($(HANDOFF_PREVIOUS),)
 HANDOFF_CHECKS += $(HANDOFF_LOGS)/release_diff.ok
 endif
 
+# The comparison needs the previous release's views first, also under make -j.
+ifeq ($(HANDOFF_PREVIOUS),build/handoff_1_0)
+handoff: handoff-1.0
+endif
+
 include tools/handoff_tools.mk
 
 # The raw models and the port tables are kept for inspection.
