@@ -180,6 +180,73 @@ cycles (6 ns), with both clocks running. The reconstruction block must be reset
 with ``rst_n`` as well, because beats carry no tag: once ``rst_n`` is released
 it must not offer any beat predicted before the reset.
 
+Clock edge at the clock pins
+----------------------------
+
+Each clock port drives one BUFx4f buffer that stands beside its pin, 3 to
+3.5 um of wire away, and the tree starts behind that buffer. The block's
+constraints drive ``clk`` and ``hclk`` with a BUFx2_ASAP7_75t_R and 8 fF of
+outside load, and they limit the slew at every clock pin of both trees to
+75 ps at every corner. At SS the port buffer's input is the pin that comes
+closest to that limit. With a sharp edge at the port, the rest of the ``clk``
+tree stays at or below 58.9 ps at SS, and the rest of the ``hclk`` tree at or
+below 47.3 ps.
+
+The figures in this section come from the routed layout of release 1.0 (run
+final2), which release 1.1 keeps unchanged. We read it in OpenSTA with its
+extracted parasitics and the functional constraints (``scripts/clock_edge.tcl``).
+Slews are 10 to 90% and given in ps. Insertion delay is counted from the port
+buffer's input to the register clock pins, with the SRAMs left out. Its mean is
+taken midway between the early and late arrival, as the port budgets count it.
+
+With the driver that the constraints assume:
+
+=====  ======  ===========  ===========  ===========================
+clock  corner  slew at the  slew at the  insertion delay (ps),
+               pin          port buffer  min, max, mean
+=====  ======  ===========  ===========  ===========================
+clk    SS      74.8         74.8         323.1, 416.4, 367.8
+clk    FF      32.2         32.2         196.9, 252.1, 222.6
+clk    TT      46.8         46.8         242.5, 310.9, 274.9
+hclk   SS      73.8         73.8         336.6, 400.7, 372.8
+hclk   FF      31.8         31.8         193.6, 228.3, 210.9
+hclk   TT      46.2         46.2         247.0, 291.6, 270.4
+=====  ======  ===========  ===========  ===========================
+
+The margin at SS is 0.2 ps on ``clk`` and 1.2 ps on ``hclk``, so a BUFx2 with
+8 fF is about the weakest driver that the block takes. The SoC's clock edge
+must therefore be no slower than 74.5 ps at the ``clk`` pin and 74.6 ps at the
+``hclk`` pin, at every corner. These are the largest transitions at the pin
+that keep the port buffer's input within 75 ps. They hardly differ between SS,
+FF and TT, because the short port net adds only 0.4 ps to the edge. SS decides
+in practice, since any driver is slowest there.
+
+A weaker driver, or more load on the SoC's side of the pin, breaks the limit
+at once. At SS on ``clk`` (``hclk`` differs by 3.1 ps at most):
+
+=========================  ===========  ============  ==================
+driver, outside load       slew at the  driver delay  shift of the mean
+                           pin          (ps)          insertion delay
+                                                      (ps)
+=========================  ===========  ============  ==================
+BUFx4_ASAP7_75t_R, 8 fF    44.2         18.4          -4.4
+BUFx2_ASAP7_75t_R, 8 fF    74.8         31.9          0
+INVx2_ASAP7_75t_R, 8 fF    72.6         30.1          -0.3
+BUFx2_ASAP7_75t_R, 16 fF   125.1        56.1          +5.0
+INVx1_ASAP7_75t_R, 8 fF    143.6        59.9          +6.6
+HB1xp67_ASAP7_75t_R, 8 fF  215.2        91.0          +11.4
+=========================  ===========  ============  ==================
+
+The driver delay is the SoC's own and lies outside the block's insertion
+delay. The block's share of a slower edge is small. From a sharp edge to the
+74.5 ps limit, the mean insertion delay of ``clk`` grows by 15.3 ps at SS,
+8.7 ps at FF and 11.8 ps at TT. The timing
+model's clock-tree and port arcs are tables over the transition at the clock
+pin, so the SoC sees this shift when it times the model with its own edge.
+Note that the model gives both clock pins a max_transition of about 320 ps and
+not the block's 75 ps, so the SoC's timer will not flag an edge above the
+limit. The SoC must check its edge at the two pins itself.
+
 Scan
 ----
 
