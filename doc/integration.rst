@@ -325,6 +325,29 @@ The order of the pins along each edge is a rule of the interface document
 signoff`` check against the pin table of the layout. The table itself gives
 every pin's position.
 
+Revision register and spare cells
+---------------------------------
+
+Software reads REVISION at 0x028 to tell which masks a part was made with:
+[15:8] count base-layer changes and [7:0] metal-only changes. Release 1.1 reads
+0x00000100. Release 1.0 had no such register and reads 0 there, as at any
+unused address, so software can tell 1.0 from every later release.
+
+Release 1.1 holds 49 clusters of spare cells (``spare_NN_*``, 686 cells), one
+within about 30 um of every point of the standard-cell area and one more at
+each control unit. Each cluster holds NAND2, NOR2, two inverters, AOI21, OAI21,
+an AO22 that serves as a 2:1 multiplexer, BUFx2, BUFx4, a scan flop, a clock
+gate and a tie pair, with every input tied low by the cluster's own tie cell and
+every output open. For the SoC they are ordinary cells of the block: they are
+in the GDS and both netlists, draw only leakage, and change no port. The spare
+flops have no clock and are in no scan chain, so a timer reading the block's
+netlist with its SDC finds 49 unclocked register pins, which are these flops.
+
+A later fix in the metal layers alone reconnects spare cells, or moves a
+REVISION bit to the other cell of its tie pair, and leaves every cell and the
+LEF, the pin table and the outline as they are. The SoC then takes a new GDS,
+netlist, SPEF and Liberty, as for 1.1.
+
 Release 1.1 against 1.0
 -----------------------
 
