@@ -20,7 +20,7 @@ include eco.mk
 
 # Release 1.0 as frozen, then release 1.1 by ECO on its routed database
 all: synth layout-final layout-defs layout-netlist layout-final-picture handoff-1.0 \
-  rel11 layout-eco layout-eco-netlist layout-eco-picture handoff
+  rel11 layout-eco layout-eco-netlist layout-eco-picture layout-eco-spares-picture handoff
 
 # Reference model and generated cases
 cases:

@@ -57,3 +57,14 @@ REL11_METAL_SYNTH_DIR := build/synth_rel11_metal
 rel11-metal:
 	$(MAKE) --no-print-directory rel11-ties REL11_DIR=$(REL11_METAL_DIR) REL11_SYNTH_DIR=$(REL11_METAL_SYNTH_DIR) \
 	  REL11_PATCHES="$(REL11_PATCHES) $(REL11_ECO)/metal_rehearsal.patch" REL11_REVISION=0x0101
+
+# Where the spare clusters and the REVISION cells stand in the routed 1.1 layout
+PYTHON_EXE ?= python3
+REL11_LAYOUT := build/layout/results/asap7/ipred/rel11
+REL11_MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+.PHONY: layout-eco-spares-picture
+
+layout-eco-spares-picture: layout-eco
+	$(PYTHON_EXE) scripts/spares_picture.py --def $(REL11_LAYOUT)/6_final.def --lef $(REL11_MACRO_LEFS) \
+	  --png build/layout/ipred_spares_rel11.png
