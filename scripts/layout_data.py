@@ -45,6 +45,32 @@ def clean(name):
     return name.replace("\\", "")
 
 
+# Spare cells
+# Only top-level names count: the intake unit has registers of its own called spare_* under u_.
+SPARE = re.compile(r"^spare_")
+TIE_LOW = re.compile(r"^TIELO")
+
+
+def is_spare(name):
+    return bool(SPARE.match(name))
+
+
+def tied_low(netlist, root, drivers, net):
+    """A net held at 0 by a tie-low cell or a constant."""
+    if net is None:
+        return False
+    net = root(net)
+    if net == "1'b0":
+        return True
+    driver = drivers.get(net)
+    return driver is not None and bool(TIE_LOW.match(netlist.instances[driver[0]][0]))
+
+
+def spare_flop(netlist, root, drivers, name):
+    """A spare cluster's flop, which the plan leaves with its clock pin tied low."""
+    return is_spare(name) and tied_low(netlist, root, drivers, netlist.instances[name][1].get("CLK"))
+
+
 # LEF
 
 class Master:

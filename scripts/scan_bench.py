@@ -215,11 +215,13 @@ def main():
     masters, _ = layout_data.read_lef(args.lef)
     netlist = layout_data.Netlist(args.netlist)
     connectivity = netlist.connectivity(masters)
+    root, drivers, _ = connectivity
     table = read_chain_table(args.chains)
 
     failures = []
     lengths = []
     inversions = []
+    chained = {}
     print("chain  flops  lockups  inverting  table")
     for chain in range(len(table)):
         if chain not in table:
@@ -237,12 +239,25 @@ def main():
                             f"{flops[-1]}, the table has {expected_flops} and {expected_lockups} from {first} to {last}")
         lengths.append(len(flops))
         inversions.append(inverting)
+        chained.update((flop, chain) for flop in flops)
 
-    scan_flops = sum(1 for cell, _ in netlist.instances.values() if SCAN_FLOP.match(cell))
-    chained = sum(lengths)
-    print(f"scan flops in the netlist {scan_flops}, in chains {chained}")
-    if not failures and chained != scan_flops:
-        failures.append(f"{scan_flops - chained} scan flops are in no chain")
+    # Every scan flop of the netlist against the chains
+    # The ECO adds cells after stitching, so the chain table alone would not show a flop left out.
+    scan_flops = sorted(name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell))
+    spares = [name for name in scan_flops if layout_data.spare_flop(netlist, root, drivers, name)]
+    print(f"scan flops in the netlist {len(scan_flops)}, in chains {len(chained)}")
+    for name in spares:
+        if name in chained:
+            failures.append(f"spare flop {name} is on chain {chained[name]}, which the plan keeps free of spares")
+    if len(lengths) == len(table):
+        spare_set = set(spares)
+        loose = [name for name in scan_flops if name not in chained and name not in spare_set]
+        if loose:
+            failures.append(f"{len(loose)} scan flops outside the chains: {', '.join(loose[:5])}"
+                            + (" ..." if len(loose) > 5 else ""))
+    else:
+        print("scan flops outside the chains: not compared, since a chain did not trace")
+    print(f"spare flops outside the chains by plan: {sum(1 for name in spares if name not in chained)}")
     if failures:
         return layout_data.finish(CHECK, failures, "")
 
