@@ -37,7 +37,7 @@ own_scan_run = $(PYTHON) scripts/scan_bench.py --netlist $(1) --chains $(2) --le
     --models $(OWN_CELL_MODELS) --extra-models $(OWN_EXTRA_MODELS) --out $(3) > $(3).log 2>&1 \
   && poppy sim -f $(3)/files.f --top scan_tb --timescale 1ns/1ps -nospecify --seed $(OWN_SCAN_SEED) \
     --threads $(OWN_SIM_THREADS) --cache $(OWN_DIR)/poppy >> $(3).log 2>&1; \
-  status=$$?; grep -E '^ *([0-9]+ |chain|scan|testbench|  )' $(3).log; \
+  status=$$?; grep -E '^ *([0-9]+ |chain|scan|spare|testbench|  )' $(3).log; \
   grep -q '^scan_shift: PASS' $(3).log && exit $$status; \
   grep -q '^scan_shift: FAIL' $(3).log || echo 'scan_shift: FAIL (no result, see $(3).log)'; exit 1
 
@@ -46,16 +46,27 @@ own_scan_run = $(PYTHON) scripts/scan_bench.py --netlist $(1) --chains $(2) --le
 own-scan: $(OWN_NETLIST) $(OWN_CELL_MODELS)
 	@$(call own_scan_run,$(OWN_NETLIST),$(OWN_RESULTS)/ipred_scan_chains.tsv,$(OWN_LOGS)/scan)
 
+# A bad case must fail with the given line in its log
+# $(1) case, $(2) netlist, $(3) chain table, $(4) expected line
+own_scan_expect_failure = \
+  if ( $(call own_scan_run,$(2),$(3),$(OWN_SELFTEST)/$(1)) ) > $(OWN_SELFTEST)/$(1)_result.log 2>&1; then \
+    echo "selftest $(1): FAIL, the bad input passed"; status=1; \
+  elif grep -q '^scan_shift: FAIL' $(OWN_SELFTEST)/$(1).log && grep -q '$(4)' $(OWN_SELFTEST)/$(1).log; then \
+    echo "selftest $(1): failed as expected ($$(grep -m 1 '$(4)' $(OWN_SELFTEST)/$(1).log | sed 's/^ *//'))"; \
+  else \
+    echo "selftest $(1): FAIL, the bad input did not fail as expected, see $(OWN_SELFTEST)/$(1).log"; status=1; \
+  fi
+
+# A flop without a clock breaks the shift, and a flop that is neither chained nor a tied-off spare fails
+# before the bench is written.
+OWN_SCAN_CASE_CHAINS := $(OWN_CASES)/scan_bad_chains.tsv
+
 own-scan-selftest: $(OWN_CELL_MODELS)
 	@mkdir -p $(OWN_SELFTEST)
-	@if ( $(call own_scan_run,$(OWN_CASES)/scan_bad.v,$(OWN_CASES)/scan_bad_chains.tsv,$(OWN_SELFTEST)/scan) ) \
-	  > $(OWN_SELFTEST)/scan_result.log 2>&1; then \
-	  echo "selftest scan: FAIL, the bad input passed"; exit 1; \
-	elif grep -q '^scan_shift: FAIL' $(OWN_SELFTEST)/scan.log; then \
-	  echo "selftest scan: failed as expected ($$(grep '^scan_shift: FAIL' $(OWN_SELFTEST)/scan.log | tail -n 1))"; \
-	else \
-	  echo "selftest scan: FAIL, the bad input did not run, see $(OWN_SELFTEST)/scan.log"; exit 1; \
-	fi
+	@status=0; \
+	$(call own_scan_expect_failure,scan,$(OWN_CASES)/scan_bad.v,$(OWN_SCAN_CASE_CHAINS),^scan_shift: FAIL); \
+	$(call own_scan_expect_failure,scan_off_chain,$(OWN_CASES)/scan_off_chain.v,$(OWN_SCAN_CASE_CHAINS),scan flops outside the chains: u_stores); \
+	exit $$status
 
 # Four-state X check: control outputs known from the end of the specified resets
 OWN_XCHECK_SEED ?= 1
