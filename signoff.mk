@@ -120,11 +120,19 @@ signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest
 	@status=0; \
 	expect_failure() { \
 	  name=$$1; shift; \
-	  "$$@" > $(OWN_SELFTEST)/$$name.log 2>&1; \
-	  if [ $$? -ne 0 ] && grep -q ': FAIL' $(OWN_SELFTEST)/$$name.log; then \
-	    echo "selftest $$name: failed as expected ($$(grep ': FAIL' $(OWN_SELFTEST)/$$name.log | tail -n 1))"; \
-	  else \
+	  log=$(OWN_SELFTEST)/$$name.log; \
+	  : > $$log.expect; \
+	  while [ "$$1" = --line ]; do printf '%s\n' "$$2" >> $$log.expect; shift 2; done; \
+	  [ -s $$log.expect ] || echo ': FAIL' > $$log.expect; \
+	  "$$@" > $$log 2>&1; \
+	  code=$$?; \
+	  missing=$$(while IFS= read -r line; do grep -q -e "$$line" $$log || echo "$$line"; done < $$log.expect); \
+	  if [ $$code -eq 0 ]; then \
 	    echo "selftest $$name: FAIL, the bad input passed"; status=1; \
+	  elif [ -n "$$missing" ]; then \
+	    echo "selftest $$name: FAIL, no line '$$(echo "$$missing" | head -n 1)' in $$log"; status=1; \
+	  else \
+	    echo "selftest $$name: failed as expected ($$(grep -e "$$(head -n 1 $$log.expect)" $$log | tail -n 1 | sed 's/^ *//'))"; \
 	  fi; \
 	}; \
 	expect_failure slices $(PYTHON) scripts/check_slices.py --def $(OWN_CASES)/slices_bad.def \
@@ -133,6 +141,10 @@ signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest
 	  --def $(OWN_CASES)/utilization_bad.def --lef $(OWN_LEFS); \
 	expect_failure vt_share $(PYTHON) scripts/check_vt_share.py --netlist $(OWN_CASES)/vt_share_bad.v --lef $(OWN_LEFS); \
 	expect_failure gated_flops $(PYTHON) scripts/check_gated_flops.py --netlist $(OWN_CASES)/gated_flops_bad.v \
+	  --lef $(OWN_LEFS) --design design.json; \
+	expect_failure gated_flops_tied_clock --line 'u_sequencer.held.* has its clock tied low and is no spare' \
+	  --line '^spare flops left out of the figures: 1 ' --line '^gated_flops: FAIL (1 problem)' \
+	  $(PYTHON) scripts/check_gated_flops.py --netlist $(OWN_CASES)/gated_flops_tied_clock.v \
 	  --lef $(OWN_LEFS) --design design.json; \
 	expect_failure clock_tree env CHECK_DEF=$(OWN_CASES)/clock_tree_bad.def CHECK_SDC=$(OWN_CASES)/clock_tree_bad.sdc \
 	  CHECK_SPEF= CHECK_CORNERS="$(OWN_CORNERS)" $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl; \

@@ -93,8 +93,12 @@ def main():
     registers = {}
     gated = {}
     unclocked = []
+    spares = 0
     for name, (cell, pins) in netlist.instances.items():
         if not REGISTER.match(cell):
+            continue
+        if layout_data.spare_flop(netlist, root, drivers, name):
+            spares += 1
             continue
         unit = name.split(".")[0] if name.startswith("u_") else "top"
         registers[unit] = registers.get(unit, 0) + 1
@@ -106,7 +110,7 @@ def main():
         elif source == "none":
             unclocked.append(name)
     if not registers:
-        raise layout_data.CheckError(f"{args.netlist} has no register")
+        raise layout_data.CheckError(f"{args.netlist} has no register besides spares")
 
     failures = []
     print("unit           registers    gated   share  gate in RTL")
@@ -120,10 +124,13 @@ def main():
     total = sum(registers.values())
     total_gated = sum(gated.values())
     print(f"{'total':14} {total:9} {total_gated:8} {total_gated / total:7.1%}")
+    print(f"spare flops left out of the figures: {spares} (spare cells, clock tied low until an ECO uses them)")
     for name in unclocked:
-        failures.append(f"register {name} has no clock from a port or a clock gate")
+        tied = layout_data.tied_low(netlist, root, drivers, netlist.instances[name][1].get("CLK"))
+        failures.append(f"register {name} " + ("has its clock tied low and is no spare" if tied else
+                                               "has no clock from a port or a clock gate"))
     return layout_data.finish(CHECK, failures, f"{total_gated} of {total} registers gated, every unit with a gate in "
-                                               "its RTL has gated registers")
+                                               f"its RTL has gated registers, spare flops left out: {spares}")
 
 
 if __name__ == "__main__":
