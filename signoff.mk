@@ -137,7 +137,8 @@ signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest
 	}; \
 	expect_failure slices $(PYTHON) scripts/check_slices.py --def $(OWN_CASES)/slices_bad.def \
 	  --slices $(OWN_CASES)/slices_bad.tsv --config flow/config.mk --lef $(OWN_LEFS); \
-	expect_failure utilization $(PYTHON) scripts/check_utilization.py --start-def $(OWN_CASES)/utilization_bad.def \
+	expect_failure utilization --line '^utilization: FAIL' --line '^spare cells at the stage, for information: 2 cells' \
+	  $(PYTHON) scripts/check_utilization.py --start-def $(OWN_CASES)/utilization_bad.def \
 	  --def $(OWN_CASES)/utilization_bad.def --lef $(OWN_LEFS); \
 	expect_failure vt_share $(PYTHON) scripts/check_vt_share.py --netlist $(OWN_CASES)/vt_share_bad.v --lef $(OWN_LEFS); \
 	expect_failure gated_flops $(PYTHON) scripts/check_gated_flops.py --netlist $(OWN_CASES)/gated_flops_bad.v \

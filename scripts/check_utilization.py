@@ -12,6 +12,9 @@ def figures(design, masters, sites):
     core = design.core(sites)
     width, height = core[2] - core[0], core[3] - core[1]
     areas = {"cells": 0.0, "taps": 0.0, "fill": 0.0, "macros": 0.0}
+    cell_count = 0
+    spare_count = 0
+    spare_area = 0.0
     unplaced = []
     for component in design.components.values():
         master = masters.get(component.master)
@@ -27,6 +30,10 @@ def figures(design, masters, sites):
             kind = "taps"
         else:
             kind = "cells"
+            cell_count += 1
+            if layout_data.is_spare(component.name):
+                spare_count += 1
+                spare_area += master.width * master.height
         areas[kind] += master.width * master.height
     if areas["cells"] == 0 or areas["macros"] == 0:
         raise layout_data.CheckError(f"{design.path}: no standard cells or no macros")
@@ -44,6 +51,11 @@ def figures(design, masters, sites):
         # Cells, taps and SRAMs over the whole core, the measure the outline was sized by
         "utilization": (areas["cells"] + areas["taps"] + areas["macros"]) / core_area,
         "cell_utilization": areas["cells"] / (core_area - areas["macros"]),
+        "cell_count": cell_count,
+        "spare_count": spare_count,
+        "spare_area": spare_area,
+        "spare_count_share": spare_count / cell_count,
+        "spare_area_share": spare_area / areas["cells"],
         "unplaced": unplaced,
     }
 
@@ -75,9 +87,16 @@ def main():
         ("macros (um2)", "macro_area", "{:.1f}"),
         ("cells, taps and macros / core", "utilization", "{:.2%}"),
         ("cells / (core - macros)", "cell_utilization", "{:.2%}"),
+        ("standard cell count", "cell_count", "{:d}"),
+        ("spare cell count", "spare_count", "{:d}"),
+        ("spare cell area (um2)", "spare_area", "{:.2f}"),
+        ("spare share of the cells", "spare_count_share", "{:.2%}"),
+        ("spare share of cell area", "spare_area_share", "{:.2%}"),
     ]
     for label, key, form in rows:
         print(f"{label:34}{form.format(start[key]):>12}{form.format(stage[key]):>12}")
+    print(f"spare cells at the stage, for information: {stage['spare_count']} cells, {stage['spare_area']:.2f} um2, "
+          f"{stage['spare_count_share']:.2%} of the standard cells and {stage['spare_area_share']:.2%} of their area")
 
     failures = []
     target = args.utilization / 100
@@ -96,7 +115,7 @@ def main():
         failures.append(f"{len(stage['unplaced'])} components are not placed, such as {stage['unplaced'][0]}")
     return layout_data.finish(CHECK, failures,
                               f"start {start['utilization']:.1%} at aspect {start['aspect']:.3f}, "
-                              f"stage {stage['utilization']:.1%}")
+                              f"stage {stage['utilization']:.1%}, spare cells {stage['spare_count']}")
 
 
 if __name__ == "__main__":
