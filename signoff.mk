@@ -149,6 +149,10 @@ signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest
 	  --lef $(OWN_LEFS) --design design.json; \
 	expect_failure clock_tree env CHECK_DEF=$(OWN_CASES)/clock_tree_bad.def CHECK_SDC=$(OWN_CASES)/clock_tree_bad.sdc \
 	  CHECK_SPEF= CHECK_CORNERS="$(OWN_CORNERS)" $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl; \
+	expect_failure clock_tree_tied_clock --line 'u_sequencer.held.* is tied low by u_sequencer.tie_clock and is no spare' \
+	  --line '^spare flops with tied clock: 1$$' --line '^clock_tree: FAIL (1 unclocked' \
+	  env CHECK_DEF=$(OWN_CASES)/clock_tree_tied_clock.def CHECK_SDC=$(OWN_CASES)/clock_tree_bad.sdc \
+	  CHECK_SPEF= CHECK_CORNERS="$(OWN_CORNERS)" $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl; \
 	expect_failure clock_slew env CHECK_DEF=$(OWN_CASES)/clock_tree_bad.def CHECK_SDC=$(OWN_CASES)/clock_slew_bad.sdc \
 	  CHECK_SPEF= CHECK_CORNERS="$(OWN_CORNERS)" $(OPENROAD) -no_splash -exit scripts/check_clock_slew.tcl; \
 	expect_failure pin_order $(PYTHON) scripts/check_pin_order.py --table $(OWN_CASES)/pin_order_swapped.tsv \

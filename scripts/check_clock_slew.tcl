@@ -41,6 +41,15 @@ foreach pin $pins {
 }
 puts "clock tree pins: [llength $pins], showing no clock in this mode: $unclocked"
 
+# Spare flops hold their clock pin low by plan and sit on no clock net, so they have no clock slew.
+set spare_tied 0
+foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_full_name $pin]] && [tie_low_driver $pin] ne ""} {
+    incr spare_tied
+  }
+}
+puts "spare flops with tied clock, not on a clock net: $spare_tied"
+
 puts [format "%-8s %-7s %8s %12s %10s %6s" corner clock pins "worst (ps)" "limit" over]
 set over_total 0
 foreach corner $corners {

@@ -38,20 +38,29 @@ foreach corner $corners {
 }
 
 # Every register and macro clock pin sees a clock
+# A spare flop's clock pin is tied low by plan, so it is counted apart and not taken as unclocked.
 set register_pins [all_registers -clock_pins]
 if {[llength $register_pins] == 0} {
   cannot_run "no register in $layout_def"
 }
 set unclocked 0
+set spare_tied 0
 foreach pin $register_pins {
   if {[llength [get_property $pin clocks]] == 0} {
+    set name [get_full_name $pin]
+    set tie [tie_low_driver $pin]
+    if {$tie ne "" && [string match spare_* $name]} {
+      incr spare_tied
+      continue
+    }
     if {$unclocked < 10} {
-      lappend failures "[get_full_name $pin] has no clock"
+      lappend failures [expr {$tie eq "" ? "$name has no clock" : "$name is tied low by $tie and is no spare"}]
     }
     incr unclocked
   }
 }
 puts "register clock pins: [llength $register_pins], without a clock: $unclocked"
+puts "spare flops with tied clock: $spare_tied"
 
 # A clock port or clock gate driving many clock pins straight from its output has no tree.
 set max_direct 10
@@ -102,4 +111,5 @@ if {[llength $failures]} {
   puts "clock_tree: FAIL ($unclocked unclocked registers, $bare clock nets without a tree)"
   exit 1
 }
-puts "clock_tree: PASS ([llength $register_pins] register clock pins clocked, $roots clock roots with trees)"
+puts "clock_tree: PASS ([expr {[llength $register_pins] - $spare_tied}] register clock pins clocked,\
+  $spare_tied spare flops with tied clock, $roots clock roots with trees)"

@@ -108,3 +108,16 @@ proc clock_tree_pins {} {
   }
   return $pins
 }
+
+# Tie-low cell driving a pin's net, or nothing
+proc tie_low_driver {pin} {
+  foreach net [get_nets -quiet -of_objects $pin] {
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      if {[string match TIELO* [get_property $cell ref_name]]} {
+        return [get_full_name $cell]
+      }
+    }
+  }
+  return ""
+}
