@@ -157,4 +157,7 @@ signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest
 	  CHECK_SPEF= CHECK_CORNERS="$(OWN_CORNERS)" $(OPENROAD) -no_splash -exit scripts/check_clock_slew.tcl; \
 	expect_failure pin_order $(PYTHON) scripts/check_pin_order.py --table $(OWN_CASES)/pin_order_swapped.tsv \
 	  --doc doc/interface.rst; \
+	expect_failure floorplan_pins --line '^FAIL pins: south pin [0-9]* from the west is wb_data\[20\], expected pred_data\[20\]' \
+	  --line '^0 passed, 1 failed' \
+	  $(PYTHON) scripts/check_floorplan.py --def $(OWN_CASES)/floorplan_pins_swapped.def --only pins; \
 	exit $$status
