@@ -17,6 +17,9 @@ ECO_INPUTS = $(LAYOUT_RESULTS)/5_route.odb $(wildcard $(ECO_DIR)/*.tcl $(ECO_DIR
 
 .PHONY: layout-eco layout-eco-netlist layout-eco-picture
 
+# 1.1 keeps 1.0's floorplan, clock tree, scan chains and slices, so the own checks read those stages of 1.0.
+ECO_KEPT_STAGES = 2_4_floorplan_pdn.odb 4_1_cts.odb ipred_scan_chains.tsv ipred_slices.tsv
+
 # The stage reruns when 1.0's routed database or the ECO's own files are newer than its result.
 layout-eco: layout-final
 	@if [ ! -f $(ECO_RESULTS)/6_final.gds ] || [ -n "$$(find $(ECO_INPUTS) -newer $(ECO_RESULTS)/6_final.gds)" ]; then \
@@ -25,6 +28,7 @@ layout-eco: layout-final
 	  cp $(LAYOUT_RESULTS)/5_route.odb $(ECO_RESULTS)/4_eco_base.odb; \
 	  cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/4_eco_base.sdc; \
 	  cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc; \
+	  for kept in $(ECO_KEPT_STAGES); do ln -f $(LAYOUT_RESULTS)/$$kept $(ECO_RESULTS)/$$kept; done; \
 	  start=$$(date +%s); \
 	  $(ECO_MAKE) RUN_SCRIPT=$(ECO_DIR)/layout_eco.tcl RUN_LOG_NAME_STEM=5_eco run > $(ECO_LOGS)/5_eco.make.log 2>&1; \
 	  test -f $(ECO_RESULTS)/5_route.odb || { tail -20 $(ECO_LOGS)/5_eco.log; echo "layout-eco: the ECO stage failed"; exit 1; }; \
