@@ -711,8 +711,11 @@ register tree: each gets a copy of the nearest register leaf's parent buffer
 and a copy of the leaf buffer beside its pin, so an SRAM is clocked with the
 registers around it. Where the two copies stand more than 60 um apart, x16
 repeaters split the wire between them, and the first copy is taken one tree
-level higher for each repeater, so that the SRAM keeps the registers' number of
-buffers. In shift mode one tester clock drives
+level higher for each repeater, so that the SRAM keeps the number of buffers of
+the ungated registers. Most registers also sit behind a clock gate and its
+buffer, so the SRAMs are clocked ahead of them: at SS the earliest SRAM clock pin
+is 44.8 ps ahead of the registers' mean late arrival (release 1.0 layout, traced
+by scripts/clock_skew.tcl). In shift mode one tester clock drives
 both ports, so the ``hclk`` root is delayed until both trees have the same mean
 arrival and the crossings keep their hold margin. Clock-path slew is limited to
 75 ps at every corner, which keeps the clock pins under 60 ps at typical. The
