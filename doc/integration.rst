@@ -9,8 +9,10 @@ neighbours and joins it to the supply grid. The ports and registers are
 specified in the Limay-IPRED interface document, and the design in the
 Limay-IPRED specification.
 
-Unless a figure names another run, it comes from the hand-off views that
-``make handoff`` built from the routed database of run final2.
+These notes describe release 1.1. Unless a figure names another run, it comes
+from the hand-off views that ``make handoff`` built from the routed database of
+run final2 (release 1.0), which 1.1 keeps but for the cells its ECO added. The
+release comparison below gives every view that changed.
 
 Views
 -----
