@@ -829,7 +829,8 @@ point of the standard-cell area is within about 30 um of one (28.0 um in the
 1.1 layout). A grid point on a macro moves to the nearest free point. One more
 cluster stands at the cell centroid of each control unit (``u_ahb``,
 ``u_intake``, ``u_sequencer`` and ``u_stores``), where fixes are likeliest. That
-gives 49 clusters and 686 cells, 0.37% of the block's 185,520 logic cells. Names
+gives 49 clusters and 686 cells, 0.37% of the block's standard cells and 0.27%
+of their area (76.4 um2, run rel11). Names
 are ``spare_NN_<kind>`` with ``NN`` from 00. The own checks count them as
 planned: scan and gated-flop counts leave the spare flops out and say how many,
 the clock-tree check reports their tied clock pins, and utilization reports the
