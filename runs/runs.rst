@@ -21,6 +21,8 @@ final1   a41aa77                   final       -4.5    -0.010    +8.5    0 short
 final2   dbafefe                   placement   >= 0    0         \-      \-        \-     25,217  final2.rst
 final2   dbafefe                   global rt.  +10.6   0         +14.0   0 short   \-     28,072  final2.rst
 final2   dbafefe                   final       +8.5    0         +5.1    0 short   0      28,072  final2.rst
+rel11    9b0ffb1, ECO on final2    final       +8.5    0         +5.1    \-        0      28,152  rel11_eco.rst
 =======  ========================  ==========  ======  ========  ======  ========  =====  ======  ===============
 
-Hold, overflow and DRC have no figure before the clock tree and routing.
+Hold, overflow and DRC have no figure before the clock tree and routing. The
+ECO run routes incrementally, with no global route of its own to give overflow.
