@@ -7,6 +7,9 @@ CONFIG := signoff/ipred.toml
 CONFIG_1_0 := signoff/ipred_1_0.toml
 CI_DIR := build/ci
 
+# Release 1.0's synthesis reads its rebuilt sources; 1.1's reads design.json
+SYNTH_FILE_LIST ?= build/rel10/sources.f
+
 include tools/tools.mk
 include tools/flow.mk
 include tools/eco_layout.mk
@@ -31,7 +34,7 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
 # Bench, coverage and mutants on the RTL, as sign-off runs them (coverage since the RTL freeze)
-bench: rel11-sources
+bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/bench
 
 # Layout through GDS, with the checks that CI holds it to
@@ -41,7 +44,7 @@ placed-checks: layout-defs
 	PLACED_DEF=$(PLACED_DEF) $(OPENROAD) -no_splash -exit scripts/check_placed.tcl
 	$(MAKE) --no-print-directory layout-check
 
-early: layout-defs
+early: layout-defs rel10-sources
 	$(SIGNOFF) run $(CONFIG_1_0) --early $(PLACED_DEF) --out $(CI_DIR)/early
 
 ci-layout:

@@ -27,7 +27,8 @@
     "rtl/ipred_store_ctrl.sv",
     "rtl/ipred_sync.sv",
     "rtl/ipred_wb_intake.sv",
-    "rtl/ipred_window_select.sv"
+    "rtl/ipred_window_select.sv",
+    "rtl/ipred_revision.sv"
   ],
   "inc": [],
   "clocks": [
@@ -60,6 +61,9 @@
       "tb/ipred_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "IPRED_REVISION": "32'h0000_0100"
+    },
     "data": [
       "tests/cases"
     ],

@@ -1,39 +1,43 @@
-# Release 1.1: the REVISION register, built from the frozen 1.0 sources and the patches in eco/rel11
+# Releases: rtl/, tb/ and design.json hold release 1.1; release 1.0 is rebuilt from them
 #
-#   make rel11           patched copies, synthesis, tie-cell check and equivalence of 1.1
-#   make rel11-sources   build/rel11 only: copies of rtl/ and the bench, patched, and their design file
-#   make sim-rel11       every bench run on the 1.1 RTL (REL11_RUNS=test=ahb for some)
+#   make rel10-sources   build/rel10: copies of rtl/ patched back to release 1.0, and 1.0's design file
+#   make rel11           1.1's synthesis, tie-cell check and equivalence
 #   make rel11-selftest  the tie-cell check on a netlist that lacks a cell, expecting a failure
+#   make rel11-metal     the metal-only rehearsal's sources (metal revision 1) and their synthesis
 
-REL11_DIR := build/rel11
-REL11_ECO := eco/rel11
-REL11_PATCHES := $(REL11_ECO)/rtl.patch $(REL11_ECO)/tb.patch
-REL11_NEW := $(notdir $(wildcard $(REL11_ECO)/rtl/*.sv))
-REL11_FROZEN := design.json $(wildcard rtl/*.sv) tb/ipred_tb.sv
+# Release 1.0: the RTL frozen at e0e43cc. The bench is the mainline's, with 1.0's REVISION value.
+REL10_DIR := build/rel10
+REL10_PATCH := releases/1.0/rtl.patch
+REL10_REVISION := 32'h0000_0000
+
+.PHONY: rel10-sources rel11 rel11-ties rel11-selftest rel11-metal
+
+rel10-sources: $(REL10_DIR)/sources.f
+
+# The copies are made afresh, so a patch that no longer applies without fuzz stops the build.
+# $(1) copy folder, $(2) patches, $(3) options of release_design.py
+define release_copy
+	rm -rf $(1)
+	mkdir -p $(1)/rtl
+	cp rtl/*.sv $(1)/rtl/
+	for patch in $(2); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/release_design.py $(1) --sources $(1)/sources.f $(3)
+endef
+
+$(REL10_DIR)/sources.f: design.json $(wildcard rtl/*.sv) $(REL10_PATCH) scripts/release_design.py
+	$(call release_copy,$(REL10_DIR),$(REL10_PATCH),--remove rtl/ipred_revision.sv --define "IPRED_REVISION=$(REL10_REVISION)")
+
+# Release 1.1: the mainline sources
 REL11_SYNTH_DIR ?= build/synth_rel11
-REL11_SIM_DIR ?= build/sim_rel11
+REL11_FILE_LIST ?=
+REL11_SOURCES ?= $(DESIGN_SOURCES)
 
 include tools/eco_tools.mk
 
-.PHONY: rel11 rel11-sources rel11-ties rel11-selftest
-
 rel11: rel11-ties
 	$(MAKE) --no-print-directory equiv-rel11
-
-rel11-sources: $(REL11_DIR)/design.json
-
-# The copies are made afresh, so a patch that no longer applies without fuzz stops the build.
-$(REL11_DIR)/design.json: $(REL11_FROZEN) $(REL11_PATCHES) $(addprefix $(REL11_ECO)/rtl/,$(REL11_NEW)) scripts/eco_design.py
-	rm -rf $(REL11_DIR)
-	mkdir -p $(REL11_DIR)/rtl $(REL11_DIR)/tb
-	cp rtl/*.sv $(REL11_DIR)/rtl/
-	cp tb/ipred_tb.sv $(REL11_DIR)/tb/
-	for patch in $(REL11_PATCHES); do \
-	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(REL11_DIR) < $$patch || exit 1; \
-	done
-	cp $(addprefix $(REL11_ECO)/rtl/,$(REL11_NEW)) $(REL11_DIR)/rtl/
-	$(PYTHON) scripts/eco_design.py $(REL11_DIR) --add $(addprefix $(REL11_DIR)/rtl/,$(REL11_NEW)) \
-	  --sources $(REL11_DIR)/sources.f
 
 # All 32 revision tie cells in the 1.1 netlist under their names, the cell that the value picks wired to the read
 # multiplexer and its twin open
@@ -50,13 +54,14 @@ rel11-selftest:
 
 # Metal-only rehearsal: the 1.1 sources with metal revision 1, as the RTL of a later metal change would read
 REL11_METAL_DIR := build/rel11_metal
-REL11_METAL_SYNTH_DIR := build/synth_rel11_metal
+REL11_METAL_PATCH := eco/rel11/metal_rehearsal.patch
 
-.PHONY: rel11-metal
+$(REL11_METAL_DIR)/sources.f: design.json $(wildcard rtl/*.sv) $(REL11_METAL_PATCH) scripts/release_design.py
+	$(call release_copy,$(REL11_METAL_DIR),$(REL11_METAL_PATCH),--define "IPRED_REVISION=32'h0000_0101")
 
-rel11-metal:
-	$(MAKE) --no-print-directory rel11-ties REL11_DIR=$(REL11_METAL_DIR) REL11_SYNTH_DIR=$(REL11_METAL_SYNTH_DIR) \
-	  REL11_PATCHES="$(REL11_PATCHES) $(REL11_ECO)/metal_rehearsal.patch" REL11_REVISION=0x0101
+rel11-metal: $(REL11_METAL_DIR)/sources.f
+	$(MAKE) --no-print-directory rel11-ties REL11_SYNTH_DIR=build/synth_rel11_metal \
+	  REL11_FILE_LIST=$(REL11_METAL_DIR)/sources.f REL11_SOURCES=$(REL11_METAL_DIR)/sources.f REL11_REVISION=0x0101
 
 # Where the spare clusters and the REVISION cells stand in the routed 1.1 layout
 PYTHON_EXE ?= python3

@@ -20,6 +20,7 @@ OWN_START_STAGE ?= 2_4_floorplan_pdn
 OWN_TREE_STAGES ?= 4_1_cts $(OWN_STAGE)
 OWN_CORNERS ?= slow fast typical
 OWN_DIR ?= build/own
+OWN_DESIGN ?= design.json
 OWN_CASES := tests/cases
 
 OWN_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -58,6 +59,7 @@ signoff-1.0: all
 	@status=0; \
 	$(SIGNOFF) run signoff/ipred_1_0.toml --out build/signoff_1_0 -j $(SIGNOFF_JOBS) || status=1; \
 	$(OWN_MAKE) own-checks OWN_STAGE=6_final OWN_RESULTS=build/layout/results/asap7/ipred/base OWN_DIR=build/own_1_0 \
+	  OWN_DESIGN=build/rel10/design.json \
 	  || status=1; \
 	exit $$status
 
@@ -92,7 +94,7 @@ own-vt-share: $(OWN_NETLIST)
 	  > $(OWN_LOGS)/vt_share.log 2>&1; $(call own_show,$(OWN_LOGS)/vt_share.log)
 
 own-gated-flops: $(OWN_NETLIST)
-	@$(PYTHON) scripts/check_gated_flops.py --netlist $(OWN_NETLIST) --lef $(OWN_LEFS) --design design.json \
+	@$(PYTHON) scripts/check_gated_flops.py --netlist $(OWN_NETLIST) --lef $(OWN_LEFS) --design $(OWN_DESIGN) \
 	  > $(OWN_LOGS)/gated_flops.log 2>&1; $(call own_show,$(OWN_LOGS)/gated_flops.log)
 
 # Insertion delay and skew in functional mode, on the clock-tree stage and the stage checked
@@ -128,7 +130,7 @@ own-pin-order: $(OWN_DEF)
 # Each check must fail on its bad input
 OWN_SELFTEST := $(OWN_DIR)/selftest
 
-signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest rel11-selftest
+signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest rel11-selftest bench-revision-selftest
 	@mkdir -p $(OWN_SELFTEST)
 	@status=0; \
 	expect_failure() { \

@@ -1,6 +1,6 @@
 # ipred release 1.1: the REVISION register and the spare clusters, by ECO on release 1.0's routed database
 include = "signoff/ipred_common.toml"
-design = "build/rel11/design.json"
+design = "design.json"
 
 [files]
 synth = "build/synth_rel11/ipred.v"

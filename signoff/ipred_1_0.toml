@@ -1,6 +1,6 @@
-# ipred release 1.0 as built: the frozen RTL and its layout
+# ipred release 1.0 as built: the RTL frozen at e0e43cc, rebuilt from the mainline by releases/1.0, and its layout
 include = "signoff/ipred_common.toml"
-design = "design.json"
+design = "build/rel10/design.json"
 
 [files]
 synth = "build/synth/ipred.v"

@@ -11,15 +11,15 @@ sdc = ["constraints/ipred_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["tb/macros/fakeram7_64x256.sv"]
+model = ["sim/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.sv"]
+model = ["sim/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["tb/macros/fakeram7_256x32.sv"]
+model = ["sim/macros/fakeram7_256x32.sv"]
 
 # Configuration handshake, AHB side to core
 [[crossing]]

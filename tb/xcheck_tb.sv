@@ -13,7 +13,6 @@ module ipred_xcheck_tb;
   localparam logic [11:0] REG_TILE_HEIGHT = 12'h00C;
   localparam logic [11:0] REG_COMMIT = 12'h010;
   localparam logic [11:0] REG_ERROR = 12'h018;
-  localparam logic [11:0] REG_LAST = 12'h024;
 
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
@@ -302,9 +301,9 @@ module ipred_xcheck_tb;
     offer(block(0, 0, MODE_D203, 1, 4, 1'b0));
     wait_beats(17);
 
-    // every register reads a known value
-    for (logic [11:0] addr = REG_ID; addr <= REG_LAST; addr += 12'h4) begin
-      ahb_read(addr, value);
+    // every word of the register map reads a known value
+    for (int addr = 0; addr < 4096; addr += 4) begin
+      ahb_read(12'(addr), value);
       if ($isunknown(value)) begin
         $error("register %h reads %h", addr, value);
         errors++;

@@ -12,16 +12,3 @@
  
    // Word addresses
    localparam logic [9:0] ADDR_ID            = 10'h000;
---- a/tb/ipred_tb.sv
-+++ b/tb/ipred_tb.sv
-@@ -38,8 +38,8 @@
- 
-   localparam logic [31:0] ID_VALUE = 32'h4950_5244;
- 
--  // Release 1.1: base-layer revision 1, metal revision 0
--  localparam logic [31:0] REVISION_VALUE = 32'h0000_0100;
-+  // Metal-only rehearsal on release 1.1: base-layer revision 1, metal revision 1
-+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;
- 
-   // Configuration word {tile_h[12:0], tile_w[12:0], filter_en, bit10}
-   localparam logic [27:0] CFG_DEFAULT = {13'h1000, 13'h1000, 1'b1, 1'b0};
