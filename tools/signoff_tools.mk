@@ -18,7 +18,7 @@ $(OWN_RESULTS)/%.def: $(OWN_RESULTS)/%.odb
 	@$(LAYPNR) -no_init -exit $(OWN_DIR)/$*/write_def.tcl > $(OWN_DIR)/$*/write_def.log 2>&1 \
 	  || { tail -5 $(OWN_DIR)/$*/write_def.log; rm -f $@; exit 1; }
 
-# Functional models of every cell, from the slow Liberty of each Vt (the clock gate's comes from tb/cells)
+# Functional models of every cell, from the slow Liberty of each Vt (the clock gate's comes from sim/cells)
 OWN_MODEL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(OWN_PLATFORM)/lib/NLDM/asap7sc7p5t_,\
   AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
@@ -29,7 +29,7 @@ $(OWN_CELL_MODELS):
 	@gatesyn models $(addprefix --lib ,$(OWN_MODEL_LIBS)) -o $@ > $(OWN_DIR)/cells.log 2>&1 \
 	  || { tail -5 $(OWN_DIR)/cells.log; rm -f $@; exit 1; }
 
-OWN_EXTRA_MODELS := $(wildcard tb/cells/*.sv) $(wildcard tb/macros/*.sv)
+OWN_EXTRA_MODELS := $(wildcard sim/cells/*.sv) $(wildcard sim/macros/*.sv)
 
 # Scan shift: trace the chains, write the bench, shift a pattern through every chain
 # scan_bench.py $(1) netlist, $(2) chain table, $(3) folder

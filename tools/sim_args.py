@@ -44,13 +44,16 @@ def arguments(design, netlist=None, cells=None, top=None, bench_files=None):
         words += ["--timescale", bench["timescale"]]
     for folder in design["inc"] + bench["inc"]:
         words.append(f"+incdir+{folder}")
+    for defines in (design.get("defines"), bench.get("defines")):
+        for name, value in (defines or {}).items():
+            words.append(f"+define+{name}={value}")
     if netlist:
         words += [name for name in design["files"] if name.endswith("_pkg.sv")]
         words += [netlist, cells]
     else:
         words += design["files"]
-    words += sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "cells").glob("*.sv"))
-    words += sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "macros").glob("*.sv"))
+    words += sorted(str(path.relative_to(ROOT)) for path in (ROOT / "sim" / "cells").glob("*.sv"))
+    words += sorted(str(path.relative_to(ROOT)) for path in (ROOT / "sim" / "macros").glob("*.sv"))
     words += bench_files or bench["files"]
     return words
 

@@ -8,6 +8,9 @@ SIM_DIR ?= build/sim
 SYNTH_FILE_LIST ?=
 SEED ?= 1
 SIM_THREADS ?= 4
+# Another release's design file (SIM_DESIGN=build/rel10/design.json), and runs whose plusargs hold SIM_RUNS
+SIM_DESIGN ?= design.json
+SIM_RUNS ?=
 
 DESIGN_SOURCES := $(wildcard design.json rtl/*.sv)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -43,8 +46,8 @@ $(SDC_CHECK_DIR)/%.log: $(SYNTH_DIR)/ipred.v $(CONSTRAINTS) constraints/check.tc
 # RTL simulation of every bench run, and the same on the synthesized netlist
 sim:
 	@mkdir -p $(SIM_DIR)
-	python3 tools/sim_args.py files > $(SIM_DIR)/rtl.f
-	python3 tools/sim_args.py runs > $(SIM_DIR)/runs.txt
+	python3 tools/sim_args.py files --design $(SIM_DESIGN) > $(SIM_DIR)/rtl.f
+	python3 tools/sim_args.py runs --design $(SIM_DESIGN) | grep -F -e '$(SIM_RUNS)' > $(SIM_DIR)/runs.txt
 	@status=0; while read -r run; do \
 	  log=$(SIM_DIR)/rtl_$$(echo $$run | tr -c 'a-zA-Z0-9=\n' '_').log; \
 	  poppy sim -f $(SIM_DIR)/rtl.f --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache $$run > $$log 2>&1 \
@@ -54,8 +57,8 @@ sim:
 sim-netlist: $(SYNTH_DIR)/ipred.v
 	@mkdir -p $(SIM_DIR)
 	gatesyn models $$(grep -v fakeram $(SYNTH_DIR)/libs.f | sed 's/^/--lib /') -o $(SIM_DIR)/cells.v > $(SIM_DIR)/cells.log 2>&1
-	python3 tools/sim_args.py files --netlist $(SYNTH_DIR)/ipred.v --cells $(SIM_DIR)/cells.v > $(SIM_DIR)/netlist.f
-	python3 tools/sim_args.py runs > $(SIM_DIR)/runs.txt
+	python3 tools/sim_args.py files --design $(SIM_DESIGN) --netlist $(SYNTH_DIR)/ipred.v --cells $(SIM_DIR)/cells.v > $(SIM_DIR)/netlist.f
+	python3 tools/sim_args.py runs --design $(SIM_DESIGN) | grep -F -e '$(SIM_RUNS)' > $(SIM_DIR)/runs.txt
 	@status=0; while read -r run; do \
 	  log=$(SIM_DIR)/netlist_$$(echo $$run | tr -c 'a-zA-Z0-9=\n' '_').log; \
 	  poppy sim -f $(SIM_DIR)/netlist.f -nospecify --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache $$run > $$log 2>&1 \
@@ -65,9 +68,9 @@ sim-netlist: $(SYNTH_DIR)/ipred.v
 # Every bench run with the idle-terms checker bound into the RTL
 sim-idle-terms:
 	@mkdir -p $(SIM_DIR)
-	python3 tools/sim_args.py files > $(SIM_DIR)/idle_terms.f
-	printf '%s\n' tb/bind/ipred_idle_terms.sv tb/bind/ipred_idle_terms_bind.sv >> $(SIM_DIR)/idle_terms.f
-	python3 tools/sim_args.py runs > $(SIM_DIR)/runs.txt
+	python3 tools/sim_args.py files --design $(SIM_DESIGN) > $(SIM_DIR)/idle_terms.f
+	printf '%s\n' sim/bind/ipred_idle_terms.sv sim/bind/ipred_idle_terms_bind.sv >> $(SIM_DIR)/idle_terms.f
+	python3 tools/sim_args.py runs --design $(SIM_DESIGN) | grep -F -e '$(SIM_RUNS)' > $(SIM_DIR)/runs.txt
 	@status=0; while read -r run; do \
 	  log=$(SIM_DIR)/idle_terms_$$(echo $$run | tr -c 'a-zA-Z0-9=\n' '_').log; \
 	  poppy sim -f $(SIM_DIR)/idle_terms.f --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache $$run > $$log 2>&1; \
@@ -79,8 +82,8 @@ sim-idle-terms:
 # The checker must fire when the intake terms are taken away
 sim-idle-terms-selftest:
 	@mkdir -p $(SIM_DIR)
-	python3 tools/sim_args.py files > $(SIM_DIR)/idle_terms_bad.f
-	printf '%s\n' tb/bind/ipred_idle_terms.sv tests/cases/idle_terms_unguarded_bind.sv >> $(SIM_DIR)/idle_terms_bad.f
+	python3 tools/sim_args.py files --design $(SIM_DESIGN) > $(SIM_DIR)/idle_terms_bad.f
+	printf '%s\n' sim/bind/ipred_idle_terms.sv tests/cases/idle_terms_unguarded_bind.sv >> $(SIM_DIR)/idle_terms_bad.f
 	@poppy sim -f $(SIM_DIR)/idle_terms_bad.f --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache \
 	  +test=workload > $(SIM_DIR)/idle_terms_bad.log 2>&1; \
 	terms=$$(grep '^IDLE TERMS' $(SIM_DIR)/idle_terms_bad.log); \
@@ -97,3 +100,28 @@ tools-check:
 	done; \
 	if [ -n "$$missing" ]; then echo "tools-check: not installed:$$missing"; exit 1; fi; \
 	echo "tools-check: $(words $(PROJECT_TOOLS)) tools found"
+
+# The bench takes REVISION from the design file: a wrong value must fail test=ahb, and none must stop the build
+REVISION_SELFTEST := $(SIM_DIR)/revision_selftest
+
+.PHONY: bench-revision-selftest
+
+bench-revision-selftest:
+	@mkdir -p $(REVISION_SELFTEST)/wrong $(REVISION_SELFTEST)/missing
+	@python3 scripts/release_design.py $(REVISION_SELFTEST)/wrong --define "IPRED_REVISION=32'h0000_0101"
+	@python3 scripts/release_design.py $(REVISION_SELFTEST)/missing --drop-define IPRED_REVISION
+	@status=0; \
+	python3 tools/sim_args.py files --design $(REVISION_SELFTEST)/wrong/design.json > $(REVISION_SELFTEST)/wrong.f; \
+	poppy sim -f $(REVISION_SELFTEST)/wrong.f --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache \
+	  +test=ahb > $(REVISION_SELFTEST)/wrong.log 2>&1; \
+	if grep -q 'BENCH PASS' $(REVISION_SELFTEST)/wrong.log || ! grep -q 'BENCH FAIL' $(REVISION_SELFTEST)/wrong.log; then \
+	  echo "selftest bench revision: FAIL, a wrong REVISION value did not fail test=ahb"; status=1; \
+	else echo "selftest bench revision: failed as expected ($$(grep -m1 'REVISION' $(REVISION_SELFTEST)/wrong.log))"; fi; \
+	python3 tools/sim_args.py files --design $(REVISION_SELFTEST)/missing/design.json > $(REVISION_SELFTEST)/missing.f; \
+	if poppy sim -f $(REVISION_SELFTEST)/missing.f --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache \
+	  +test=ahb > $(REVISION_SELFTEST)/missing.log 2>&1 || grep -q 'BENCH PASS' $(REVISION_SELFTEST)/missing.log; then \
+	  echo "selftest bench revision: FAIL, the bench ran without IPRED_REVISION"; status=1; \
+	elif grep -q 'IPRED_REVISION' $(REVISION_SELFTEST)/missing.log; then \
+	  echo "selftest bench revision: build stopped as expected ($$(grep -m1 'IPRED_REVISION' $(REVISION_SELFTEST)/missing.log))"; \
+	else echo "selftest bench revision: FAIL, the build failed without naming IPRED_REVISION"; status=1; fi; \
+	exit $$status

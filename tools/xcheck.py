@@ -110,7 +110,7 @@ def main():
     if args.netlist:
         if not args.cells or not args.lef:
             raise layout_data.CheckError("a netlist run needs --cells and --lef")
-        extra = [word for word in words if word.startswith(("tb/cells/", "tb/macros/"))]
+        extra = [word for word in words if word.startswith(("sim/cells/", "sim/macros/"))]
         stubs, count = stub_models(args.netlist, [args.cells] + extra, args.lef, out)
         print(f"{count} fill, tap and decap cells get empty models")
         words.append(str(stubs))
