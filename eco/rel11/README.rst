@@ -1,32 +1,29 @@
 Release 1.1
 ===========
 
-Release 1.1 adds one read-only register, REVISION at 0x028, to the signed-off
-1.0 block. It is made as a functional ECO on the routed 1.0 database, so the 1.0
-RTL, bench and scripts stay as they are and ``make`` still rebuilds 1.0. This
-folder holds the change to the RTL and the bench:
+Release 1.1 adds one read-only register, REVISION at 0x028, and 49 clusters of
+spare cells to the signed-off 1.0 block. It is made as an ECO on the routed 1.0
+database, which keeps every cell of 1.0 in place. Its RTL and bench are now the
+mainline sources (``rtl/ipred_revision.sv`` and the read of word ``10'h00A`` in
+``rtl/ipred_ahb.sv``), and release 1.0 is rebuilt from them by
+``releases/1.0/rtl.patch``. This folder holds the layout side of the change and
+the metal-only rehearsal:
 
-===========================  =======================================================
-file                         contents
-===========================  =======================================================
-``rtl/ipred_revision.sv``    new module, 16 tie-cell pairs and the bit selection
-``rtl.patch``                ``ipred_ahb``: instance ``u_revision`` and the read of
-                             word ``10'h00A``
-``tb.patch``                 bench: REVISION in ``test=ahb``, 0x028 no longer unused
-===========================  =======================================================
-
-The patches are unified diffs against the frozen files and apply with ``patch
--p1`` from the root of a copy. ``make rel11-sources`` makes that copy in
-``build/rel11`` and writes ``build/rel11/design.json`` beside it, which is
-``design.json`` with the RTL and bench paths moved to the copies and
-``ipred_revision.sv`` added. A patch that needs fuzz to apply stops the build.
+=============================  =====================================================
+file                           contents
+=============================  =====================================================
+``layout_eco.tcl``             the ECO stage on 1.0's ``5_route.odb``
+``settings.mk``                REVISION value and spare-cell plan of the stage
+``metal_flip.tcl``             a metal-only change of one REVISION bit
+``metal_rehearsal.patch``      the RTL of that change: metal revision 1
+=============================  =====================================================
 
 Revision cells
 --------------
 
 Each bit of REVISION has a tie-high and a tie-low cell of its own, and the
-value in ``rtl.patch`` picks which one drives the bit. The other cell stays in
-the netlist and the layout with its output open.
+parameter ``VALUE`` of ``u_revision`` picks which one drives the bit. The other
+cell stays in the netlist and the layout with its output open.
 
 =======  ==========  ===================================  ===================================
 field    bits        tie-high cell                        tie-low cell
@@ -41,30 +38,24 @@ and ``TIELOx1_ASAP7_75t_R`` (pin ``L``).
 
 A later metal-only change counts the metal revision up by moving the wire of
 each changed bit from one cell of its pair to the other. The RTL follows by a
-new value of ``METAL_REVISION`` in ``rtl.patch``, and the bench by a new
-``REVISION_VALUE`` in ``tb.patch``, which is taken from the register map of the
-Limay-IPRED interface document.
-Both patches are then made again with ``diff -u`` against the frozen files.
+new ``METAL_REVISION`` in ``rtl/ipred_ahb.sv``, and the bench by a new
+``IPRED_REVISION`` in the design file, taken from the register map of the
+Limay-IPRED interface document. The bench itself does not change.
 
 Targets
 -------
 
-=======================  ======================================================
-target                   what it does
-=======================  ======================================================
-``make rel11-sources``   patched copies and their design file in ``build/rel11``
-``make rel11``           synthesis of 1.1, the tie-cell check and the
-                         equivalence of the netlist with the 1.1 RTL
-``make rel11-ties``      the tie-cell check alone: all 32 cells under their
-                         names, the picked cell of each pair wired into the read
-                         multiplexer and its twin open
-``make rel11-selftest``  the tie-cell check on a netlist without
-                         ``u_metal3_lo``, which must fail
-``make sim-rel11``       every bench run on the 1.1 RTL in the simulator;
-                         ``REL11_RUNS=test=ahb`` keeps the runs that match
-=======================  ======================================================
-
-Sign-off's function checks run on 1.1 from a scratch copy of
-``signoff/ipred.toml`` in ``build/`` whose ``design`` is
-``build/rel11/design.json``. The run record "Release 1.1 function checks" gives
-the results.
+===============================  ======================================================
+target                           what it does
+===============================  ======================================================
+``make rel11``                   synthesis of 1.1, the tie-cell check and the
+                                 equivalence of the netlist with the 1.1 RTL
+``make rel11-ties``              the tie-cell check alone: all 32 cells under their
+                                 names, the picked cell of each pair wired into the
+                                 read multiplexer and its twin open
+``make rel11-selftest``          the tie-cell check on a netlist without
+                                 ``u_metal3_lo``, which must fail
+``make layout-eco``              the ECO stage, fill, final report and GDS
+``make layout-metal-rehearsal``  the metal-only change on a copy of 1.1
+``make metal-rehearsal``         that change and the sign-off checks it must pass
+===============================  ======================================================
