@@ -53,9 +53,36 @@ sign-off frozen                   0 cells moved, removed or resized;
                                   218 nets rerouted; cells_added 625
 ================================  ======================================
 
-Sign-off counts 625 added cells, 114 fewer than the 739 that the script placed;
-we did not trace the difference. It finds 218 nets rerouted, about twice the
-nets that the script touched, because the router also moves neighbouring wires.
+Sign-off finds 218 nets rerouted, about twice the nets that the script
+touched, because the router also moves neighbouring wires. It counts 625 added
+cells, 114 fewer than the 739 that the script placed. We traced the difference
+from the frozen check's own dumps of both layouts in run rel11's build
+(``signoff/frozen/start.txt`` and ``final.txt``, one row an instance, and
+``start.v`` and ``final.v``). The final layout has 1,472 instances that the
+start lacks, 733 of them fill and decap, which leaves the 739. Of these, 114
+connect no signal pin to any net, and the other 625 are exactly sign-off's count:
+
+==========================================================  ======  =======
+cells                                                       placed  counted
+==========================================================  ======  =======
+spare gates, buffers, flops and clock gates                 539     539
+(inputs on ``spare_NN_zero``, outputs open)
+``spare_NN_tie``, driving ``spare_NN_zero``                  49      49
+``spare_NN_tie_hi`` and ``spare_NN_tie_lo``, no pin wired   98      0
+REVISION gates (16 AO21 and 5 others in the read decode)    21      21
+REVISION tie cells that drive a bit                         16      16
+their twins, output open (15 ``u_*_hi``, ``u_base0_lo``)    16      0
+total                                                       739     625
+==========================================================  ======  =======
+
+The metal-only rehearsal fits the same rule: it moved the wire of bit 0 from
+``u_metal0_lo`` to ``u_metal0_hi`` and placed or removed no cell, yet sign-off
+counted one cell added and one removed, the cell that gained its first
+connection and the one that lost its last. So sign-off's ``cells_added``
+counts added cells that connect to something, and a placed cell with no signal
+connection is not in it. We read this from the counts only, not from the
+command's source. The placement item, which holds every cell of 1.0 in place,
+does not depend on it.
 
 The first version placed the new cells with the detailed placer into windows
 from which fill had been removed. A spare flop then landed 59 um from its point
@@ -220,7 +247,6 @@ four jobs. The other 333 windows were not read on 1.1.
 What was not done
 -----------------
 
-* Sign-off's count of added cells (625 against 739) was not traced.
 * DRC still reads samples, not the whole die.
 * The static drop still leaves the SoC 1.39% of VDD; the grid is 1.0's.
 * The 1.0 bench keeps the race in test=ahb that the 1.1 patch mends (a flag
