@@ -1,0 +1,63 @@
+# Power study: SRAM accesses in the simulator, and figures from a sign-off power run and the routed layout.
+# Included by the top Makefile, or run alone from the project root: make -f tools/power_tools.mk power-study
+
+POWER_DIR ?= build/power
+POWER_DESIGN ?= design.json
+POWER_STREAMS ?= workload mixed
+POWER_RUN ?= build/signoff/ipred
+POWER_DEF ?= build/layout/results/asap7/ipred/rel11/6_final.def
+POWER_NETLIST ?= build/own/6_final/ipred.v
+POWER_SPEF ?= $(POWER_RUN)/parasitics/SS.spef
+POWER_SEED ?= 1
+POWER_THREADS ?= 4
+POWER_PERIOD_NS ?= 0.941
+POWER_PYTHON ?= python3
+POWER_OPENROAD ?= openroad
+
+POWER_PLATFORM = $(FLOW_HOME)/platforms/asap7
+POWER_LEFS = $(POWER_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(POWER_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(POWER_PLATFORM)/lef/$(macro).lef)
+POWER_BIND := sim/power/ipred_sram_activity.sv sim/power/ipred_sram_activity_bind.sv
+
+.PHONY: power-study power-sram-activity power-split power-groups power-sram-timing power-clock-tree power-ungated
+
+power-study: power-sram-activity power-split power-groups power-sram-timing power-clock-tree power-ungated
+
+# Reads and writes of every SRAM per clk cycle, on each stream of the bench
+power-sram-activity:
+	@mkdir -p $(POWER_DIR)
+	python3 tools/sim_args.py files --design $(POWER_DESIGN) > $(POWER_DIR)/sram_activity.f
+	printf '%s\n' $(POWER_BIND) >> $(POWER_DIR)/sram_activity.f
+	@for stream in $(POWER_STREAMS); do \
+	  poppy sim -f $(POWER_DIR)/sram_activity.f --seed $(POWER_SEED) --threads $(POWER_THREADS) --cache $(POWER_DIR)/cache \
+	    +test=$$stream +period_ns=$(POWER_PERIOD_NS) > $(POWER_DIR)/sram_activity_$$stream.log 2>&1 \
+	    || { echo "FAIL test=$$stream ($(POWER_DIR)/sram_activity_$$stream.log)"; exit 1; }; \
+	done
+	$(POWER_PYTHON) scripts/sram_activity.py $(foreach stream,$(POWER_STREAMS),$(stream)=$(POWER_DIR)/sram_activity_$(stream).log) \
+	  $(if $(wildcard $(POWER_DIR)/sram_split.log),--clock-pin $(POWER_DIR)/sram_split.log)
+
+# SRAM power by pin on the sign-off run's activity
+power-split:
+	@mkdir -p $(POWER_DIR)
+	POWER_RUN=$(POWER_RUN) $(POWER_OPENROAD) -no_splash -threads 1 -exit scripts/sram_power_split.tcl > $(POWER_DIR)/sram_split.log 2>&1 \
+	  || { tail -5 $(POWER_DIR)/sram_split.log; exit 1; }
+	@sed -n '/^instance /,/^sram_power_split/p' $(POWER_DIR)/sram_split.log
+
+power-groups:
+	$(POWER_PYTHON) scripts/power_groups.py $(POWER_RUN) --units
+
+# Slack of the paths at the SRAMs and the clock gates' delay, at SS and FF on the routed layout
+power-sram-timing:
+	@mkdir -p $(POWER_DIR)
+	CHECK_DEF=$(POWER_DEF) CHECK_SDC=constraints/ipred_func.sdc CHECK_SPEF=$(POWER_SPEF) CHECK_CORNERS="slow fast" \
+	  $(POWER_OPENROAD) -no_splash -threads $(POWER_THREADS) -exit scripts/sram_timing.tcl > $(POWER_DIR)/sram_timing.log 2>&1 \
+	  || { tail -5 $(POWER_DIR)/sram_timing.log; exit 1; }
+	@sed -n '/^registers on clk/,/^sram_timing/p' $(POWER_DIR)/sram_timing.log
+
+power-clock-tree:
+	$(POWER_PYTHON) scripts/clock_tree_report.py --def $(POWER_DEF) --power $(POWER_RUN)/power/instances.tsv
+
+power-ungated:
+	$(POWER_PYTHON) scripts/ungated_registers.py --netlist $(POWER_NETLIST) --lef $(POWER_LEFS) \
+	  --power $(POWER_RUN)/power/instances.tsv
