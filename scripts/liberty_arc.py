@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Rising delay and output slew of one cell arc in a Liberty file, at a given input slew and load."""
+"""Rising delay and output slew of one cell arc in a Liberty file, at a given input slew and load, or its internal energy."""
 
 import argparse
 import bisect
@@ -65,6 +65,7 @@ def main():
     parser.add_argument("output", help="output pin of the arc")
     parser.add_argument("--slew", type=float, required=True, help="input slew in the library's time unit")
     parser.add_argument("--load", type=float, required=True, help="output load in the library's capacitance unit")
+    parser.add_argument("--energy", action="store_true", help="internal energy of a rising and a falling output instead")
     args = parser.parse_args()
 
     opener = gzip.open if args.liberty.endswith(".gz") else open
@@ -78,6 +79,16 @@ def main():
     if not match:
         fail(f"no pin {args.output} on {args.cell}")
     pin = block(cell, match.start())
+    if args.energy:
+        for start in [found.start() for found in re.finditer(r"\binternal_power\s*\(\s*\)\s*\{", pin)]:
+            group = block(pin, start)
+            if re.search(rf"related_pin\s*:\s*\"?{re.escape(args.related)}\"?\s*;", group) and "rise_power" in group:
+                rise = lookup(*table(group, "rise_power"), args.slew, args.load)
+                fall = lookup(*table(group, "fall_power"), args.slew, args.load)
+                print(f"{args.cell} {args.related}->{args.output} internal energy: rise {rise:.2f}, fall {fall:.2f}, "
+                      f"cycle {rise + fall:.2f} (input slew {args.slew:g}, load {args.load:g}; {args.liberty.split('/')[-1]})")
+                return
+        fail(f"no internal power from {args.related} on {args.output} of {args.cell}")
     for start in [found.start() for found in re.finditer(r"\btiming\s*\(\s*\)\s*\{", pin)]:
         arc = block(pin, start)
         if re.search(rf"related_pin\s*:\s*\"?{re.escape(args.related)}\"?\s*;", arc) and "cell_rise" in arc:
