@@ -20,9 +20,11 @@ POWER_LEFS = $(POWER_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(POWER_PLATFORM)/lef/$(macro).lef)
 POWER_BIND := sim/power/ipred_sram_activity.sv sim/power/ipred_sram_activity_bind.sv
 
-.PHONY: power-study power-sram-activity power-split power-groups power-sram-timing power-clock-tree power-ungated
+.PHONY: power-study power-sram-activity power-split power-groups power-sram-timing power-clock-tree power-ungated \
+  power-buffers power-arcs
 
-power-study: power-sram-activity power-split power-groups power-sram-timing power-clock-tree power-ungated
+power-study: power-sram-activity power-split power-groups power-sram-timing power-clock-tree power-ungated \
+  power-buffers power-arcs
 
 # Reads and writes of every SRAM per clk cycle, on each stream of the bench
 power-sram-activity:
@@ -61,3 +63,19 @@ power-clock-tree:
 power-ungated:
 	$(POWER_PYTHON) scripts/ungated_registers.py --netlist $(POWER_NETLIST) --lef $(POWER_LEFS) \
 	  --power $(POWER_RUN)/power/instances.tsv
+
+power-buffers:
+	$(POWER_PYTHON) scripts/buffer_units.py --netlist $(POWER_NETLIST) --lef $(POWER_LEFS) \
+	  --power $(POWER_RUN)/power/instances.tsv
+
+# Clock-gate and buffer arcs behind the SRAM gate's delay and the trunk buffer sizes
+POWER_NLDM = $(POWER_PLATFORM)/lib/NLDM
+
+power-arcs:
+	@$(POWER_PYTHON) scripts/liberty_arc.py $(POWER_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib ICGx1_ASAP7_75t_R CLK GCLK --slew 40 --load 1
+	@$(POWER_PYTHON) scripts/liberty_arc.py $(POWER_NLDM)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib ICGx1_ASAP7_75t_R CLK GCLK --slew 30 --load 1
+	@$(POWER_PYTHON) scripts/liberty_arc.py $(POWER_NLDM)/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz BUFx8_ASAP7_75t_L A Y --slew 50 --load 4
+	@for buffer in BUFx16f BUFx12f BUFx8; do \
+	  $(POWER_PYTHON) scripts/liberty_arc.py $(POWER_NLDM)/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz $${buffer}_ASAP7_75t_L A Y \
+	    --slew 30 --load 24 --energy; \
+	done
