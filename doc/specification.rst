@@ -841,6 +841,54 @@ A metal-only ECO on 1.1 connects a spare by cutting its input from
 loads. Sign-off then runs with ``base_layers`` kept in ``[frozen]``, which holds
 every cell and fill cell in place.
 
+Power plan for the next base-layer release
+------------------------------------------
+
+This section is a plan. Nothing in it is built in release 1.1, and every saving
+below is an estimate from the run record "Power study of release 1.1" (section
+"Recovery plan for the next base-layer respin").
+
+Release 1.1 draws 52.7 mW at typical on sign-off's workload (64x64 luma) and
+50.3 mW on the mixed stream of luma, chroma and CfL blocks (``test=mixed``). The
+eight SRAMs take 36.3 mW of the 52.7 mW. Their Liberty charges the same energy
+at every clock edge, 2.86 mW a macro, and sign-off adds a fixed allowance of
+12.4 mW for the eight. Most of those edges do no work. On the workload the
+line-0 stores are idle in 99% of cycles, the above and left stores in 96% and
+the CfL store in 51%, and on the mixed stream in 99.7%, 82 to 84% and 74%.
+
+===================================================  ===========  ==========  ===========
+measure                                              workload mW  mixed mW    changes
+===================================================  ===========  ==========  ===========
+a clock gate on each SRAM                            -19.8        -20.3       RTL, layout
+SRAM leaf twin buffers stopped by those gates        -0.1         -0.1        layout
+clock-tree leaves of about 24 registers              -0.5         -0.35       layout
+smallest ungated trunk buffers within 62 ps at SS    up to -0.2   up to -0.2  layout
+gates on the assembly masks and line-0 progress      -0.2         -0.2        RTL
+**total**                                            **-20.8**    **-21.2**
+===================================================  ===========  ==========  ===========
+
+Each SRAM clock pin gets an ICGx1 with SE on ``scan_en``, enabled by its
+wrapper's ``chip_enable`` register, which is the ``ce_in`` that the macro
+samples. The gated clock then rises only at the edges at which the macro reads
+or writes. No register stage is added, so a read still returns two cycles after
+its grant, and the dependent-block loop, which takes forwarded writebacks and
+not the SRAMs, keeps its ``9 + S`` cycles. In shift mode ``scan_en`` opens the
+gates. In the layout each gate stands ahead of its SRAM's leaf twin, which
+delays the SRAM clock by about 31 ps at SS and 15 ps at FF. Hold into the SRAMs
+at FF has 12.8 ps in release 1.1, so the trunk twin climbs one more tree level
+to take one buffer's delay back. The skew bound of the clock trees stays at 30
+ps.
+
+==============================  ===========  ========
+workload power at typical       workload     mixed
+==============================  ===========  ========
+release 1.1                     52.7 mW      50.3 mW
+next base-layer release         32 mW        29 mW
+==============================  ===========  ========
+
+The SRAM allowance and the macros' leakage (1.0 mW) stay, so the eight macros
+remain about half of the target.
+
 Unit interfaces
 ---------------
 
