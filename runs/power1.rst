@@ -31,7 +31,8 @@ mixed power (sign-off)         ``signoff run signoff/ipred_power_mixed.toml --on
 SRAM pin split                 ``make power-split``: scripts/sram_power_split.tcl on run
                                rel11's ``signoff/`` folder
 groups and units               ``make power-groups``: scripts/power_groups.py, on run rel11
-                               and on the mixed power run
+                               and on the mixed power run (``--depth 2`` for the window
+                               select)
 SRAM accesses                  ``make power-sram-activity POWER_DESIGN=build/rel11/design.json``
                                (the 1.1 sources with the counters of sim/power bound in)
 SRAM paths and clock gates     ``make power-sram-timing``: scripts/sram_timing.tcl, SS and FF,
@@ -101,7 +102,7 @@ mW each, 23.94 mW) plus that 12.4 mW. The allowance does not follow activity,
 so it stays at 12.4 mW on any stream and after any change that leaves the eight
 macros in place.
 
-By unit, with the SRAMs apart (tree buffers named after a unit's gated clock
+By unit, with the SRAM rows taken out of ``u_stores`` (tree buffers named after a unit's gated clock
 count to that unit; the rest of the ``clk`` tree is shared):
 
 =========================================  ===========  ========
@@ -263,6 +264,8 @@ check                      slack    worst path                                  
 =========================  =======  ===========================================  =========
 SRAM launch, setup SS      +132.9   ``u_l0_luma.u_ram_lo/rd_out[104]`` to        +102
                                     ``u_gather.g_above[12].stored[24]``
+SRAM launch, hold SS       +125.8   ``u_l0_luma.u_ram_hi/rd_out[31]`` to         +154
+                                    ``g_snap_group[3].group_bits[39]``
 SRAM launch, hold FF       +159.7   ``u_cfl_store.u_ram_lo/rd_out[10]`` to       +173
                                     ``u_cfl.g_luma[3].stored[10]``
 SRAM capture, setup SS     +418.6   ``u_cfl_store.write_data[14]`` to            +446
@@ -304,10 +307,12 @@ twins, toggles every cycle and draws 45% of the clock power. It is built of
 3.0 and 1.9 fJ a cycle (Liberty, 30 ps input slew, 24 fF), so moving every x16f
 down one size and every x12f to x8 would save 0.2 mW, but most of them were
 sized up for the 62 ps target at SS and few will go. The leaves drive a median
-of 11 registers (10% drive 6 or fewer, 661 of 2,314 leaves 8 or fewer).
+of 11 registers (10% drive 6 or fewer, 661 of 2,314 leaves 8 or fewer) over
+24 um of wire on average.
 Clustering about 24 registers a leaf would take the gated leaf count down by
 about 45%, and with it about 0.36 mW of leaf internal power and some of the
-gated trunk on the workload. The register spread of 41.5 ps at SS (builder
+gated trunk on the workload. The leaf wire would grow per leaf but stay about
+the same in all, since the registers do not move. The register spread of 41.5 ps at SS (builder
 target 30 ps, traced on release 1.0's layout) comes from gates hung three leaf
 buffers deep, and a gated SRAM clock stays inside it. We would keep the 30 ps
 bound, because the port budgets need it.
