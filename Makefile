@@ -16,6 +16,7 @@ include tools/eco_layout.mk
 include signoff.mk
 include handoff.mk
 include eco.mk
+include tools/power_tools.mk
 
 .PHONY: all cases cases-check bench ci ci-layout placed-checks early signoff
 

@@ -33,8 +33,10 @@ SRAM pin split                 ``make power-split``: scripts/sram_power_split.tc
 groups and units               ``make power-groups``: scripts/power_groups.py, on run rel11
                                and on the mixed power run (``--depth 2`` for the window
                                select)
-SRAM accesses                  ``make power-sram-activity POWER_DESIGN=build/rel11/design.json``
-                               (the 1.1 sources with the counters of sim/power bound in)
+SRAM accesses                  ``make power-sram-activity`` (the 1.1 sources with the counters
+                               of sim/power bound in; first run on the patched copies in
+                               ``build/rel11``, and again on the mainline sources with the
+                               same counts)
 SRAM paths and clock gates     ``make power-sram-timing``: scripts/sram_timing.tcl, SS and FF,
                                with run rel11's extracted SPEF
 clock tree                     ``make power-clock-tree``: scripts/clock_tree_report.py
