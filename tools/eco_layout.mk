@@ -13,16 +13,14 @@ ECO_RESULTS = $(LAYOUT_WORK)/results/asap7/ipred/$(ECO_NAME)
 ECO_LOGS = $(LAYOUT_WORK)/logs/asap7/ipred/$(ECO_NAME)
 ECO_MAKE = $(LAYOUT_MAKE) FLOW_VARIANT=$(ECO_NAME)
 ECO_FINAL_NETLIST ?= $(LAYOUT_WORK)/ipred_final_$(ECO_NAME).v
-ECO_INPUTS = $(LAYOUT_RESULTS)/5_route.odb $(wildcard $(ECO_DIR)/*.tcl $(ECO_DIR)/*.mk)
 
 .PHONY: layout-eco layout-eco-netlist layout-eco-picture
 
 # 1.1 keeps 1.0's floorplan, clock tree, scan chains and slices, so the own checks read those stages of 1.0.
 ECO_KEPT_STAGES = 2_4_floorplan_pdn.odb 4_1_cts.odb ipred_scan_chains.tsv ipred_slices.tsv
 
-# The stage reruns when 1.0's routed database or the ECO's own files are newer than its result.
 layout-eco: layout-final
-	@if [ ! -f $(ECO_RESULTS)/6_final.gds ] || [ -n "$$(find $(ECO_INPUTS) -newer $(ECO_RESULTS)/6_final.gds)" ]; then \
+	@if ! $(call stage_current,layout-eco); then \
 	  set -e; \
 	  rm -rf $(ECO_RESULTS); mkdir -p $(ECO_RESULTS) $(ECO_LOGS); \
 	  cp $(LAYOUT_RESULTS)/5_route.odb $(ECO_RESULTS)/4_eco_base.odb; \
@@ -38,18 +36,26 @@ layout-eco: layout-final
 	  test -f $(ECO_RESULTS)/6_final.def && test -f $(ECO_RESULTS)/6_final.gds \
 	    || { echo "layout-eco: 6_final.def or 6_final.gds is missing"; exit 1; }; \
 	  echo "layout-eco: ECO stage and finish took $$(( $$(date +%s) - start )) s"; \
+	  $(call stage_done,layout-eco); \
 	fi
 
 layout-eco-netlist: layout-eco
-	printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL* FILLER* DECAP*} %s\n' \
-	  $(ECO_RESULTS)/6_final.odb $(ECO_FINAL_NETLIST) > $(LAYOUT_WORK)/write_final_netlist_$(ECO_NAME).tcl
-	$(LAYPNR) -no_init -exit $(LAYOUT_WORK)/write_final_netlist_$(ECO_NAME).tcl > $(ECO_LOGS)/write_final_netlist.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/write_final_netlist.log; exit 1; }
-	@echo "layout: $(ECO_FINAL_NETLIST)"
+	@if ! $(call stage_current,layout-eco-netlist); then \
+	  set -e; \
+	  printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL* FILLER* DECAP*} %s\n' \
+	    $(ECO_RESULTS)/6_final.odb $(ECO_FINAL_NETLIST) > $(LAYOUT_WORK)/write_final_netlist_$(ECO_NAME).tcl; \
+	  $(LAYPNR) -no_init -exit $(LAYOUT_WORK)/write_final_netlist_$(ECO_NAME).tcl > $(ECO_LOGS)/write_final_netlist.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/write_final_netlist.log; exit 1; }; \
+	  echo "layout: $(ECO_FINAL_NETLIST)"; \
+	  $(call stage_done,layout-eco-netlist); \
+	fi
 
 layout-eco-picture: layout-eco
-	$(MAKE) --no-print-directory -f $(IPRED_ROOT)/tools/flow.mk layout-picture \
-	  LAYOUT_PICTURE_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PICTURE=$(LAYOUT_WORK)/ipred_final_$(ECO_NAME).png
+	@if ! $(call stage_current,layout-eco-picture); then \
+	  $(MAKE) --no-print-directory -f $(IPRED_ROOT)/tools/flow.mk layout-picture \
+	    LAYOUT_PICTURE_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PICTURE=$(LAYOUT_WORK)/ipred_final_$(ECO_NAME).png \
+	    && $(call stage_done,layout-eco-picture); \
+	fi
 
 # Rehearsal of a metal-only change on a copy of 1.1: one REVISION bit reconnected to its other tie cell
 METAL_NAME ?= $(ECO_NAME)_metal
@@ -83,6 +89,10 @@ ECO_SYNTH_DIR ?= build/synth_$(ECO_NAME)
 .PHONY: layout-eco-equiv
 
 layout-eco-equiv: layout-eco-netlist
-	@mkdir -p $(ECO_EQCHECK_DIR)
-	$(PYTHON) $(IPRED_ROOT)/tools/eqcheck_job.py $(IPRED_ROOT)/$(ECO_SYNTH_DIR) $(ECO_EQCHECK_DIR) --netlist $(ECO_FINAL_NETLIST)
-	cd $$(realpath $(ECO_EQCHECK_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -n 1 run.log; exit $$status; }
+	@if ! $(call stage_current,layout-eco-equiv); then \
+	  set -e; \
+	  mkdir -p $(ECO_EQCHECK_DIR); \
+	  $(PYTHON) $(IPRED_ROOT)/tools/eqcheck_job.py $(IPRED_ROOT)/$(ECO_SYNTH_DIR) $(ECO_EQCHECK_DIR) --netlist $(ECO_FINAL_NETLIST); \
+	  $(call layout_eqcheck,$(ECO_EQCHECK_DIR)); \
+	  $(call stage_done,layout-eco-equiv); \
+	fi

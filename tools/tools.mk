@@ -16,26 +16,39 @@ DESIGN_SOURCES := $(wildcard design.json rtl/*.sv)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 MODES := func shift flow
 
+include stages.mk
+
 .PHONY: synth eqcheck sdc-check sim sim-netlist sim-idle-terms sim-idle-terms-selftest
 
 # Synthesis
-synth: $(SYNTH_DIR)/ipred.v
-
-$(SYNTH_DIR)/ipred.v: $(DESIGN_SOURCES) $(CONSTRAINTS) $(SYNTH_FILE_LIST) tools/synth.tcl
-	@mkdir -p $(SYNTH_DIR)
-	rm -rf $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_FILE_LIST) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
-	@grep -E 'clock gates held|FLOW-04[0-6]' $(SYNTH_DIR)/synth.log
-	@cat $(SYNTH_DIR)/units.txt
+synth:
+	@if ! $(call stage_current,synth); then \
+	  set -e; \
+	  mkdir -p $(SYNTH_DIR); \
+	  rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/ipred.v; \
+	  echo "gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_FILE_LIST)"; \
+	  gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_FILE_LIST) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $(SYNTH_DIR)/ipred.v; exit 1; }; \
+	  grep -E 'clock gates held|FLOW-04[0-6]' $(SYNTH_DIR)/synth.log; \
+	  cat $(SYNTH_DIR)/units.txt; \
+	  $(call stage_done,synth); \
+	fi
 
 # Equivalence of the synthesized netlist with the RTL
 # eqcheck refuses a path through a link, so it runs in the real folder behind build/.
-eqcheck: $(SYNTH_DIR)/ipred.v
-	python3 tools/eqcheck_job.py $(SYNTH_DIR) $(EQCHECK_DIR)
-	cd $$(realpath $(EQCHECK_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -n 1 run.log; exit $$status; }
+eqcheck: synth
+	@if ! $(call stage_current,eqcheck); then \
+	  set -e; \
+	  python3 tools/eqcheck_job.py $(SYNTH_DIR) $(EQCHECK_DIR); \
+	  cd $$(realpath $(EQCHECK_DIR)); \
+	  status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; tail -n 1 run.log; \
+	  cd $(CURDIR); [ $$status -eq 0 ] || exit $$status; \
+	  $(call stage_done,eqcheck); \
+	fi
 
 # Every mode's constraints on the synthesized netlist, in OpenSTA
-sdc-check: $(foreach mode,$(MODES),$(SDC_CHECK_DIR)/$(mode).log)
+sdc-check: synth
+	@$(MAKE) --no-print-directory $(foreach mode,$(MODES),$(SDC_CHECK_DIR)/$(mode).log)
 
 $(SDC_CHECK_DIR)/%.log: $(SYNTH_DIR)/ipred.v $(CONSTRAINTS) constraints/check.tcl
 	@mkdir -p $(SDC_CHECK_DIR)
@@ -54,7 +67,7 @@ sim:
 	    && grep -q 'BENCH PASS' $$log && echo "PASS $$run" || { echo "FAIL $$run ($$log)"; status=1; }; \
 	done < $(SIM_DIR)/runs.txt; exit $$status
 
-sim-netlist: $(SYNTH_DIR)/ipred.v
+sim-netlist: synth
 	@mkdir -p $(SIM_DIR)
 	gatesyn models $$(grep -v fakeram $(SYNTH_DIR)/libs.f | sed 's/^/--lib /') -o $(SIM_DIR)/cells.v > $(SIM_DIR)/cells.log 2>&1
 	python3 tools/sim_args.py files --design $(SIM_DESIGN) --netlist $(SYNTH_DIR)/ipred.v --cells $(SIM_DIR)/cells.v > $(SIM_DIR)/netlist.f
