@@ -21,6 +21,10 @@ include eco.mk
 
 .DEFAULT_GOAL := all
 
+# Each stage of all is guarded by its stamp in build/stamps (stages.mk). These stages read results of others.
+synth: rel10-sources
+layout-synth: synth
+
 # Release 1.0 as frozen, then release 1.1 by ECO on its routed database
 all: synth layout-final layout-defs layout-netlist layout-final-picture handoff-1.0 \
   rel11 layout-eco layout-eco-netlist layout-eco-picture layout-eco-spares-picture handoff

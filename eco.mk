@@ -12,22 +12,18 @@ REL10_REVISION := 32'h0000_0000
 
 .PHONY: rel10-sources rel11 rel11-ties rel11-selftest rel11-metal
 
-rel10-sources: $(REL10_DIR)/sources.f
-
 # The copies are made afresh, so a patch that no longer applies without fuzz stops the build.
 # $(1) copy folder, $(2) patches, $(3) options of release_design.py
-define release_copy
-	rm -rf $(1)
-	mkdir -p $(1)/rtl
-	cp rtl/*.sv $(1)/rtl/
-	for patch in $(2); do \
-	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
-	done
-	$(PYTHON) scripts/release_design.py $(1) --sources $(1)/sources.f $(3)
-endef
+release_copy = rm -rf $(1) && mkdir -p $(1)/rtl && cp rtl/*.sv $(1)/rtl/ \
+  && for patch in $(2); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; done \
+  && $(PYTHON) scripts/release_design.py $(1) --sources $(1)/sources.f $(3)
 
-$(REL10_DIR)/sources.f: design.json $(wildcard rtl/*.sv) $(REL10_PATCH) scripts/release_design.py
-	$(call release_copy,$(REL10_DIR),$(REL10_PATCH),--remove rtl/ipred_revision.sv --define "IPRED_REVISION=$(REL10_REVISION)")
+REL10_OPTIONS := --remove rtl/ipred_revision.sv --define "IPRED_REVISION=$(REL10_REVISION)"
+
+rel10-sources:
+	@if ! $(call stage_current,rel10-sources); then \
+	  $(call release_copy,$(REL10_DIR),$(REL10_PATCH),$(REL10_OPTIONS)) && $(call stage_done,rel10-sources); \
+	fi
 
 # Release 1.1: the mainline sources
 REL11_SYNTH_DIR ?= build/synth_rel11
@@ -43,8 +39,11 @@ rel11: rel11-ties
 # multiplexer and its twin open
 REL11_REVISION := 0x0100
 
-rel11-ties: $(REL11_SYNTH_DIR)/ipred.v
-	$(PYTHON) scripts/check_revision_ties.py $< --value $(REL11_REVISION)
+rel11-ties: synth-rel11
+	@if ! $(call stage_current,rel11-ties); then \
+	  $(PYTHON) scripts/check_revision_ties.py $(REL11_SYNTH_DIR)/ipred.v --value $(REL11_REVISION) \
+	    && $(call stage_done,rel11-ties); \
+	fi
 
 rel11-selftest:
 	@mkdir -p build
@@ -71,5 +70,7 @@ REL11_MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x
 .PHONY: layout-eco-spares-picture
 
 layout-eco-spares-picture: layout-eco
-	$(PYTHON_EXE) scripts/spares_picture.py --def $(REL11_LAYOUT)/6_final.def --lef $(REL11_MACRO_LEFS) \
-	  --png build/layout/ipred_spares_rel11.png
+	@if ! $(call stage_current,layout-eco-spares-picture); then \
+	  $(PYTHON_EXE) scripts/spares_picture.py --def $(REL11_LAYOUT)/6_final.def --lef $(REL11_MACRO_LEFS) \
+	    --png build/layout/ipred_spares_rel11.png && $(call stage_done,layout-eco-spares-picture); \
+	fi

@@ -46,6 +46,9 @@ ifeq ($(HANDOFF_PREVIOUS),build/handoff_1_0)
 handoff: handoff-1.0
 endif
 
+# Stages whose results the views come from, for the stamp
+HANDOFF_AFTER ?= layout-eco handoff-1.0
+
 include tools/handoff_tools.mk
 
 # The raw models and the port tables are kept for inspection.
@@ -54,18 +57,22 @@ include tools/handoff_tools.mk
 
 .PHONY: handoff handoff-1.0 handoff-clean
 
+# The views are made afresh in an empty folder, so no view of an older layout is taken up.
 handoff:
-	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) || status=1; \
-	echo "handoff: $$(( $$(date +%s) - start )) s, views in $(HANDOFF_DIR)"; \
-	for check in $(HANDOFF_CHECKS); do \
-	  test -f $$check && cat $$check || { echo "handoff: $$(basename $$check .ok) did not pass"; status=1; }; \
-	done; \
-	exit $$status
+	@if ! $(call stage_current,handoff); then \
+	  start=$$(date +%s); status=0; \
+	  rm -rf $(HANDOFF_DIR); \
+	  $(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) || status=1; \
+	  echo "handoff: $$(( $$(date +%s) - start )) s, views in $(HANDOFF_DIR)"; \
+	  for check in $(HANDOFF_CHECKS); do \
+	    test -f $$check && cat $$check || { echo "handoff: $$(basename $$check .ok) did not pass"; status=1; }; \
+	  done; \
+	  [ $$status -eq 0 ] && $(call stage_done,handoff); \
+	fi
 
 handoff-1.0:
 	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/base HANDOFF_DIR=build/handoff_1_0 \
-	  HANDOFF_RELEASE=1.0 HANDOFF_PREVIOUS=
+	  HANDOFF_RELEASE=1.0 HANDOFF_PREVIOUS= HANDOFF_AFTER=layout-final
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)
