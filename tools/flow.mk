@@ -49,7 +49,7 @@ LAYOUT_FILES_layout-final = 6_*
 
 layout_from = $(if $(filter $(1),$(firstword $(2))),$(2),$(if $(2),$(call layout_from,$(1),$(wordlist 2,$(words $(2)),$(2)))))
 layout_clear = for dir in $(LAYOUT_RESULTS) $(LAYOUT_LOGS) $(LAYOUT_REPORTS); do \
-  ( cd $$dir 2>/dev/null && rm -rf $(foreach stage,$(call layout_from,$(1),$(LAYOUT_ORDER)),$(LAYOUT_FILES_$(stage))) ); \
+  if [ -d $$dir ]; then ( cd $$dir && rm -rf $(foreach stage,$(call layout_from,$(1),$(LAYOUT_ORDER)),$(LAYOUT_FILES_$(stage))) ); fi; \
   done
 
 layout-synth:
