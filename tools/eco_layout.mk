@@ -52,8 +52,7 @@ layout-eco-netlist: layout-eco
 
 layout-eco-picture: layout-eco
 	@if ! $(call stage_current,layout-eco-picture); then \
-	  $(MAKE) --no-print-directory -f $(IPRED_ROOT)/tools/flow.mk layout-picture \
-	    LAYOUT_PICTURE_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PICTURE=$(LAYOUT_WORK)/ipred_final_$(ECO_NAME).png \
+	  $(call layout_picture,$(ECO_RESULTS)/6_final.def,$(LAYOUT_WORK)/ipred_final_$(ECO_NAME).png) \
 	    && $(call stage_done,layout-eco-picture); \
 	fi
 

@@ -142,16 +142,17 @@ layout-defs: layout-place
 LAYOUT_PICTURE_DEF ?= $(LAYOUT_RESULTS)/3_5_place_dp.def
 LAYOUT_PICTURE ?= $(LAYOUT_WORK)/ipred_placed.png
 
+# $(1) DEF, $(2) PNG
+layout_picture = QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(1) LAYOUT_PNG=$(2) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  $(OPENROAD) -no_init -no_splash -exit $(IPRED_ROOT)/scripts/layout_picture.tcl
+
 layout-picture:
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_PICTURE_DEF) LAYOUT_PNG=$(LAYOUT_PICTURE) \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(OPENROAD) -no_init -no_splash -exit $(IPRED_ROOT)/scripts/layout_picture.tcl
+	$(call layout_picture,$(LAYOUT_PICTURE_DEF),$(LAYOUT_PICTURE))
 
 # PNG of the routed layout
 layout-final-picture: layout-final
 	@if ! $(call stage_current,layout-final-picture); then \
-	  $(MAKE) --no-print-directory -f $(IPRED_ROOT)/tools/flow.mk layout-picture \
-	    LAYOUT_PICTURE_DEF=$(LAYOUT_RESULTS)/6_final.def LAYOUT_PICTURE=$(LAYOUT_WORK)/ipred_final.png \
+	  $(call layout_picture,$(LAYOUT_RESULTS)/6_final.def,$(LAYOUT_WORK)/ipred_final.png) \
 	    && $(call stage_done,layout-final-picture); \
 	fi
 
