@@ -57,12 +57,15 @@ include tools/handoff_tools.mk
 
 .PHONY: handoff handoff-1.0 handoff-clean
 
-# The views are made afresh in an empty folder, so no view of an older layout is taken up.
+# The views are made afresh in an empty folder, so no view of an older layout is taken up. The views are made
+# through a variable, so that make -n prints this recipe and does not run it.
+HANDOFF_MAKE = $(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS)
+
 handoff:
 	@if ! $(call stage_current,handoff); then \
 	  start=$$(date +%s); status=0; \
 	  rm -rf $(HANDOFF_DIR); \
-	  $(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) || status=1; \
+	  $(HANDOFF_MAKE) $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) || status=1; \
 	  echo "handoff: $$(( $$(date +%s) - start )) s, views in $(HANDOFF_DIR)"; \
 	  for check in $(HANDOFF_CHECKS); do \
 	    test -f $$check && cat $$check || { echo "handoff: $$(basename $$check .ok) did not pass"; status=1; }; \
