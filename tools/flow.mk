@@ -181,6 +181,7 @@ layout-clean:
 	rm -rf $(LAYOUT_WORK)
 
 # eqcheck refuses a path through a link, so it runs in the real folder behind build/. Only exit 0 passes.
+EQUIV_JOB ?= tools/eqcheck_job.py
 layout_eqcheck = ( cd $$(realpath $(1)) && status=0 && { eqcheck --config job.yaml > run.log 2>&1 || status=$$?; } \
   && tail -n 1 run.log && exit $$status )
 

@@ -36,14 +36,16 @@ synth:
 
 # Equivalence of the synthesized netlist with the RTL
 # eqcheck refuses a path through a link, so it runs in the real folder behind build/.
+EQUIV_JOB ?= tools/eqcheck_job.py
+
 eqcheck: synth
-	@if ! $(call stage_current,eqcheck); then \
+	@if ! $(call stage_current,synth-equiv); then \
 	  set -e; \
 	  python3 tools/eqcheck_job.py $(SYNTH_DIR) $(EQCHECK_DIR); \
 	  cd $$(realpath $(EQCHECK_DIR)); \
 	  status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; tail -n 1 run.log; \
 	  cd $(CURDIR); [ $$status -eq 0 ] || exit $$status; \
-	  $(call stage_done,eqcheck); \
+	  $(call stage_done,synth-equiv); \
 	fi
 
 # Every mode's constraints on the synthesized netlist, in OpenSTA
