@@ -79,19 +79,15 @@ STAGE_AFTER_layout-final-picture = layout-final
 STAGE_INPUTS_layout-final-picture = scripts/layout_picture.tcl
 STAGE_OUTPUTS_layout-final-picture = $(LAYOUT_WORK)/ipred_final.png
 
-# Equivalence of the placed and the routed netlist with the RTL
+# Equivalence runs, each stamped once it passed
+STAGE_AFTER_synth-equiv = synth
+STAGE_INPUTS_synth-equiv = $(EQUIV_JOB)
+
 STAGE_AFTER_layout-equiv = synth layout-place
-STAGE_INPUTS_layout-equiv = tools/eqcheck_job.py
-STAGE_OUTPUTS_layout-equiv = $(EQCHECK_PLACED_DIR)/run.log
+STAGE_INPUTS_layout-equiv = $(EQUIV_JOB)
 
 STAGE_AFTER_layout-final-equiv = synth layout-netlist
-STAGE_INPUTS_layout-final-equiv = tools/eqcheck_job.py
-STAGE_OUTPUTS_layout-final-equiv = $(EQCHECK_FINAL_DIR)/run.log
-
-STAGE_NAME_eqcheck = $(notdir $(EQCHECK_DIR))
-STAGE_AFTER_eqcheck = synth
-STAGE_INPUTS_eqcheck = tools/eqcheck_job.py
-STAGE_OUTPUTS_eqcheck = $(EQCHECK_DIR)/run.log
+STAGE_INPUTS_layout-final-equiv = $(EQUIV_JOB)
 
 # Release 1.1: synthesis, tie cells and equivalence, also for the metal rehearsal's sources
 STAGE_NAME_synth-rel11 = $(notdir $(REL11_SYNTH_DIR))
@@ -105,10 +101,8 @@ STAGE_AFTER_rel11-ties = synth-rel11
 STAGE_INPUTS_rel11-ties = scripts/check_revision_ties.py
 STAGE_SETTINGS_rel11-ties = $(REL11_REVISION)
 
-STAGE_NAME_equiv-rel11 = $(notdir $(REL11_EQUIV_DIR))
 STAGE_AFTER_equiv-rel11 = synth-rel11
-STAGE_INPUTS_equiv-rel11 = tools/eqcheck_job.py
-STAGE_OUTPUTS_equiv-rel11 = $(REL11_EQUIV_DIR)/run.log
+STAGE_INPUTS_equiv-rel11 = $(EQUIV_JOB)
 
 # Release 1.1 by ECO on the routed database of 1.0
 STAGE_AFTER_layout-eco = layout-final
@@ -129,8 +123,7 @@ STAGE_INPUTS_layout-eco-spares-picture = scripts/spares_picture.py
 STAGE_OUTPUTS_layout-eco-spares-picture = build/layout/ipred_spares_rel11.png
 
 STAGE_AFTER_layout-eco-equiv = synth-rel11 layout-eco-netlist
-STAGE_INPUTS_layout-eco-equiv = tools/eqcheck_job.py
-STAGE_OUTPUTS_layout-eco-equiv = $(ECO_EQCHECK_DIR)/run.log
+STAGE_INPUTS_layout-eco-equiv = $(EQUIV_JOB)
 
 # Hand-off views of a release, one stamp a release
 STAGE_NAME_handoff = handoff-$(HANDOFF_RELEASE)

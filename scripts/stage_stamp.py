@@ -41,7 +41,8 @@ def header(args):
         lines.append(f"input {path} {digest(path) if os.path.isfile(path) else 'missing'}")
     for stage in args.after:
         stamp = args.dir / stage
-        lines.append(f"after {stage} {hashlib.sha256(stamp.read_bytes()).hexdigest() if stamp.is_file() else 'missing'}")
+        value = hashlib.sha256(stamp.read_bytes()).hexdigest() if stamp.is_file() else "missing"
+        lines.append(f"after {stage} {value}")
     return lines
 
 
