@@ -26,3 +26,7 @@ rel11    9b0ffb1, ECO on final2    final       +8.5    0         +5.1    \-     
 
 Hold, overflow and DRC have no figure before the clock tree and routing. The
 ECO run routes incrementally, with no global route of its own to give overflow.
+
+Run reuse1 (reuse1.rst) rebuilt both releases from the mainline sources at
+f817643 to the netlists and DEFs of run rel11, byte for byte. It adds no figure
+of its own and has no row.
