@@ -23,7 +23,28 @@ built, apart from the bench's REVISION line, which now reads the define.
 Netlists and layouts
 --------------------
 
-LAYOUT_TABLE
+Run reuse1 (the record "Stage reuse by content") ran ``make`` on an empty build
+at commit f817643, which has these sources, and compared the results with run
+rel11's build, kept in the cache. Synthesis of both releases was also run on
+its own at f2810c2 with the same netlists. GDS files carry their write time in
+every header, so they are compared with those dates zeroed
+(``scripts/gds_digest.py``).
+
+==================================================  ================================  =========
+result                                              md5 in run reuse1                 run rel11
+==================================================  ================================  =========
+1.0 synthesized netlist (``build/synth/ipred.v``)   d9b2234314cabb0869122e413385b866  equal
+1.0 routed DEF (``base/6_final.def``)               21c557710aeae9c1e01d271c50a899fb  equal
+1.0 GDS, dates zeroed                               de222ed26f1700507cf1f86881d911db  equal
+1.1 synthesized netlist                             2be2e03e855d287ba2aa5f89a580a3a7  equal
+1.1 final netlist (``ipred_final_rel11.v``)         47d576b422c557e8e9727ada1ee4cbdc  equal
+1.1 routed DEF (``rel11/6_final.def``)              cf1ba05fdc9239397ec4079668654a58  equal
+1.1 GDS, dates zeroed                               1223b906ef9b1bf8c13f0e92de18f3a0  equal
+==================================================  ================================  =========
+
+The metal rehearsal's netlist from ``make rel11-metal`` at f2810c2 (md5
+276b458f) equals the one that the rehearsal in the record "Release 1.1: REVISION
+and spare cells by ECO on release 1.0" synthesized from the patched copies.
 
 Function checks
 ---------------
