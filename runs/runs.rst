@@ -30,3 +30,9 @@ ECO run routes incrementally, with no global route of its own to give overflow.
 Run reuse1 (reuse1.rst) rebuilt both releases from the mainline sources at
 f817643 to the netlists and DEFs of run rel11, byte for byte. It adds no figure
 of its own and has no row.
+
+The record "Release 1.1 as the mainline sources" (rel11_mainline.rst) compares
+those results with run rel11's and gives sign-off's function checks on the
+mainline sources. The power study of release 1.1 (power1.rst) reads run rel11's
+sign-off and adds one sign-off power run on ``test=mixed``, with no layout of
+its own.
