@@ -92,9 +92,15 @@ define::
 
 The second build stops on the syntax error that follows the warning.
 
+``make metal-rehearsal`` at 0d15fbb, on the stamped build of the main checkout,
+synthesized the rehearsal's sources (the same netlist), made the metal-only
+change on a copy of 1.1 in 54 s and ran sign-off's frozen, equiv, routing, drc
+and lvs checks on it: all five passed, as in the first rehearsal.
+
 What was not run
 ----------------
 
-The whole sign-off of either release was not run again. Its inputs, the
+The whole sign-off of either release was not run again, nor ``make
+signoff-1.0``. Its inputs, the
 netlists and layouts above, equal those of run rel11, so run rel11's verdict
 for 1.1 and run final2's for 1.0 stand.
