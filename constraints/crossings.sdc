@@ -2,8 +2,7 @@
 
 # The configuration and status handshakes synchronize their request and acknowledge and hold their data until
 # the far side has taken it, so no crossing path relies on a phase between the clocks. Each crossing path is
-# bounded by one core period instead, launch and capture latency aside, and has no hold check. Where scan_en
-# is left free, its paths to the clock gates of hclk are bounded the same way.
+# bounded by one core period instead, launch and capture latency aside, and has no hold check.
 set crossing_bound [get_property [get_clocks clk] period]
 
 proc pins_by_name {pins} {
@@ -45,7 +44,14 @@ proc crossing_paths {launch launch_ports capture capture_ports} {
   return [list $starts $ends]
 }
 
-set core_inputs [concat $south_inputs [dict get $chain_inputs clk]]
+# scan_en and scan_mode count as clk ports for their budgets, but they cross to hclk only in shift, where one tester
+# clock drives both ports, so they start no crossing. The flow times them on their own.
+set core_inputs $south_inputs
+foreach port [dict get $chain_inputs clk] {
+  if {[get_full_name $port] ni {scan_en scan_mode}} {
+    lappend core_inputs $port
+  }
+}
 set core_outputs [concat $south_outputs [dict get $chain_outputs clk]]
 set ahb_side_inputs [concat $ahb_inputs [dict get $chain_inputs hclk]]
 set ahb_side_outputs [concat $ahb_outputs [dict get $chain_outputs hclk]]

@@ -26,3 +26,15 @@ set_input_delay -clock hclk -add_delay -max [expr {0.2 * [get_property [get_cloc
 set_input_delay -clock hclk -add_delay -min 0 $scan_controls
 set_false_path -from [get_clocks clk] -through $scan_controls -to [get_clocks hclk]
 set_false_path -from [get_clocks hclk] -through $scan_controls -to [get_clocks clk]
+
+# Their setup exists only in shift, where both clocks run at 5 ns and the tester takes a fifth of it. So setup is
+# checked a whole number of cycles later, the most that keeps the required time within the 4 ns that shift gives;
+# sign-off's shift mode times the same paths at 5 ns. Hold stays at the launch edge, for the repair of the shift
+# paths.
+set shift_window [expr {0.8 * 5000}]
+foreach clock {clk hclk} {
+  set period [get_property [get_clocks $clock] period]
+  set cycles [expr {int(floor(($shift_window + 0.2 * $period) / $period))}]
+  set_multicycle_path -setup $cycles -from $scan_controls -to [get_clocks $clock]
+  set_multicycle_path -hold [expr {$cycles - 1}] -from $scan_controls -to [get_clocks $clock]
+}
