@@ -6,6 +6,7 @@
 #   make metal-rehearsal                    a metal-only change on a copy of 1.1 and the checks it must pass
 #   make own-checks OWN_STAGE=3_5_place_dp  own checks only, on any stage
 #   make signoff-selftest                   each own check on its bad input, expecting a failure
+#   make stamp-selftest                     a stage stamp on a changed output and on a clean one
 #   make own-xcheck-rtl                     four-state X check on the RTL
 
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -143,7 +144,7 @@ own-pin-order: $(OWN_DEF)
 OWN_SELFTEST := $(OWN_DIR)/selftest
 
 signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest rel11-selftest bench-revision-selftest \
-  netlist-names-selftest register-names-selftest power-sram-clocks-selftest
+  netlist-names-selftest register-names-selftest power-sram-clocks-selftest stamp-selftest
 	@mkdir -p $(OWN_SELFTEST)
 	@status=0; \
 	expect_failure() { \
@@ -192,4 +193,35 @@ signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest rel11-s
 	expect_failure floorplan_pins --line '^FAIL pins: south pin [0-9]* from the west is wb_data\[20\], expected pred_data\[20\]' \
 	  --line '^0 passed, 1 failed' \
 	  $(PYTHON) scripts/check_floorplan.py --def $(OWN_CASES)/floorplan_pins_swapped.def --only pins; \
+	exit $$status
+
+# Stage stamps: a small stage stamped in a scratch folder, then checked clean, with its output cut short, and
+# with a stamp of the older kind that holds no output digests
+STAMP_SELFTEST := build/stamp_selftest
+stamp_selftest_run = $(PYTHON) scripts/stage_stamp.py $(1) small --dir $(STAMP_SELFTEST)/stamps \
+  --inputs $(STAMP_SELFTEST)/input.txt --settings=one --outputs $(STAMP_SELFTEST)/output.txt
+
+.PHONY: stamp-selftest
+
+stamp-selftest:
+	@rm -rf $(STAMP_SELFTEST) && mkdir -p $(STAMP_SELFTEST)
+	@printf 'eight samples a beat\n' > $(STAMP_SELFTEST)/input.txt
+	@tr a-z A-Z < $(STAMP_SELFTEST)/input.txt > $(STAMP_SELFTEST)/output.txt
+	@$(call stamp_selftest_run,done) > $(STAMP_SELFTEST)/done.log 2>&1 || { cat $(STAMP_SELFTEST)/done.log; exit 1; }
+	@status=0; \
+	expect() { \
+	  case=$$1; code=$$2; want=$$3; \
+	  $(call stamp_selftest_run,current) > $(STAMP_SELFTEST)/$$case.log 2>&1; \
+	  got=$$?; line=$$(head -n 1 $(STAMP_SELFTEST)/$$case.log); \
+	  if [ $$got -eq $$code ] && [ "$$line" = "$$want" ]; then echo "selftest stamps, $$case: as expected ($$line)"; \
+	  else echo "selftest stamps, $$case: FAIL, exit $$got with '$$line', expected exit $$code with '$$want'"; status=1; fi; \
+	}; \
+	expect clean 0 'small: up to date'; \
+	truncate -s 4 $(STAMP_SELFTEST)/output.txt; \
+	expect truncated 1 'small: runs, changed output $(STAMP_SELFTEST)/output.txt'; \
+	tr a-z A-Z < $(STAMP_SELFTEST)/input.txt > $(STAMP_SELFTEST)/output.txt; \
+	expect restored 0 'small: up to date'; \
+	grep -v '^output ' $(STAMP_SELFTEST)/stamps/small > $(STAMP_SELFTEST)/old_stamp; \
+	mv $(STAMP_SELFTEST)/old_stamp $(STAMP_SELFTEST)/stamps/small; \
+	expect old_stamp 1 'small: runs, no digest of $(STAMP_SELFTEST)/output.txt in the stamp'; \
 	exit $$status

@@ -1,7 +1,8 @@
 # Stages of make and what each one reads, for the stamps in build/stamps
 #
 # A stage runs when its stamp is missing, when the content of an input, a setting or the stamp of a stage it
-# follows has changed, or when one of its outputs is gone. Dates decide nothing.
+# follows has changed, or when one of its outputs is gone or no longer has the digest in its stamp. Dates decide
+# nothing.
 
 ifndef STAGE_STAMP
 

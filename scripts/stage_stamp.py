@@ -5,10 +5,11 @@
                                                [--outputs FILE..] [--dir STAMPS]
     python3 scripts/stage_stamp.py done NAME (the same options)
 
-`current` exits 0 when the stamp STAMPS/NAME holds the stage's signature and every output exists, and 1 with the
-reason otherwise. `done` writes the stamp after the stage succeeded. The signature covers the stage name, the
-settings, the path and content of every input, and the whole stamp of each stage it follows. A stamp also holds a
-digest of each output, so a stage rerun that gives other results reruns the stages after it.
+`current` exits 0 when the stamp STAMPS/NAME holds the stage's signature and every output still has the digest
+that the stamp recorded, and 1 with the reason otherwise. `done` writes the stamp after the stage succeeded. The
+signature covers the stage name, the settings, the path and content of every input, and the whole stamp of each
+stage it follows. Because the stamp holds the outputs' digests, a stage rerun that gives other results reruns the
+stages after it, and an output changed or cut short outside the stage reruns the stage itself.
 """
 
 import argparse
@@ -63,7 +64,8 @@ def current(args):
     stamp = args.dir / args.name
     if not stamp.is_file():
         return "no stamp"
-    old = [line for line in stamp.read_text().splitlines() if not line.startswith("output ")]
+    lines = stamp.read_text().splitlines()
+    old = [line for line in lines if not line.startswith("output ")]
     new = header(args)
     if old != new:
         changed = changes(old, new)
@@ -72,6 +74,19 @@ def current(args):
     missing = [name for name in args.outputs if not os.path.isfile(name)]
     if missing:
         return f"no {project_path(missing[0])}"
+
+    # A stamp written before an output joined the list holds no digest for it, so the stage runs again.
+    recorded = {}
+    for line in lines:
+        if line.startswith("output "):
+            path, _, value = line[len("output "):].rpartition(" ")
+            recorded[path] = value
+    for name in args.outputs:
+        path = project_path(name)
+        if path not in recorded:
+            return f"no digest of {path} in the stamp"
+        if digest(name) != recorded[path]:
+            return f"changed output {path}"
     return None
 
 
