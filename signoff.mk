@@ -7,6 +7,7 @@
 #   make own-checks OWN_STAGE=3_5_place_dp  own checks only, on any stage
 #   make signoff-selftest                   each own check on its bad input, expecting a failure
 #   make stamp-selftest                     a stage stamp on a changed output and on a clean one
+#   make bench-log-selftest                 the bench log check on failing logs and on a passing one
 #   make own-xcheck-rtl                     four-state X check on the RTL
 
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -144,7 +145,7 @@ own-pin-order: $(OWN_DEF)
 OWN_SELFTEST := $(OWN_DIR)/selftest
 
 signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest rel11-selftest bench-revision-selftest \
-  netlist-names-selftest register-names-selftest power-sram-clocks-selftest stamp-selftest
+  netlist-names-selftest register-names-selftest power-sram-clocks-selftest stamp-selftest bench-log-selftest
 	@mkdir -p $(OWN_SELFTEST)
 	@status=0; \
 	expect_failure() { \
@@ -224,4 +225,25 @@ stamp-selftest:
 	grep -v '^output ' $(STAMP_SELFTEST)/stamps/small > $(STAMP_SELFTEST)/old_stamp; \
 	mv $(STAMP_SELFTEST)/old_stamp $(STAMP_SELFTEST)/stamps/small; \
 	expect old_stamp 1 'small: runs, no digest of $(STAMP_SELFTEST)/output.txt in the stamp'; \
+	exit $$status
+
+# Bench logs: a failing bench, an error beside the pass line and a run cut short must each fail for its own
+# reason, and the loop run's log must pass
+BENCH_LOG_FAILURES := bench_fail:'BENCH FAIL: watchdog' bench_error:'ERROR: idle terms' bench_no_pass:'no BENCH PASS line'
+
+.PHONY: bench-log-selftest
+
+bench-log-selftest:
+	@status=0; \
+	for failure in $(BENCH_LOG_FAILURES); do \
+	  log=$(OWN_CASES)/$${failure%%:*}.log; reason=$${failure#*:}; \
+	  if result=$$($(PYTHON) scripts/check_bench_log.py $$log); then \
+	    echo "selftest bench log: FAIL, $$log passed"; status=1; \
+	  elif echo "$$result" | grep -q "^bench log: FAIL $$log, .*$$reason"; then \
+	    echo "selftest bench log: failed as expected ($$(echo "$$result" | cut -c 1-120))"; \
+	  else echo "selftest bench log: FAIL, $$log did not fail on '$$reason': $$result"; status=1; fi; \
+	done; \
+	if result=$$($(PYTHON) scripts/check_bench_log.py $(OWN_CASES)/bench_pass.log 2>&1); then \
+	  echo "selftest bench log: $(OWN_CASES)/bench_pass.log passed"; \
+	else echo "selftest bench log: FAIL, the passing log failed: $$result"; status=1; fi; \
 	exit $$status
