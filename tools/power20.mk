@@ -22,7 +22,8 @@ define power20_clock_runs
 	@mkdir -p $(1)
 	printf '%s\n' $(call power20_gate_files,$(2)) > $(1)/gate.f
 	poppy sim -f $(1)/gate.f --seed $(POWER20_SEED) --threads $(POWER20_THREADS) --cache $(1)/cache_gate \
-	  > $(1)/clocks_gate.log 2>&1 || { echo "FAIL wrapper bench ($(1)/clocks_gate.log)"; exit 1; }
+	  > $(1)/clocks_gate.log 2>&1 && python3 scripts/check_bench_log.py $(1)/clocks_gate.log \
+	  || { echo "FAIL wrapper bench ($(1)/clocks_gate.log)"; exit 1; }
 endef
 
 power-sram-clocks:
@@ -32,6 +33,7 @@ power-sram-clocks:
 	@for stream in $(POWER20_STREAMS); do \
 	  poppy sim -f $(POWER20_DIR)/clocks.f --seed $(POWER20_SEED) --threads $(POWER20_THREADS) --cache $(POWER20_DIR)/cache \
 	    +test=$$stream +period_ns=$(POWER20_PERIOD_NS) > $(POWER20_DIR)/clocks_$$stream.log 2>&1 \
+	    && python3 scripts/check_bench_log.py $(POWER20_DIR)/clocks_$$stream.log \
 	    || { echo "FAIL test=$$stream ($(POWER20_DIR)/clocks_$$stream.log)"; exit 1; }; \
 	done
 	$(POWER20_PYTHON) scripts/sram_clock_gates.py $(foreach stream,$(POWER20_STREAMS),$(stream)=$(POWER20_DIR)/clocks_$(stream).log:8) \

@@ -34,7 +34,7 @@ power-sram-activity:
 	@for stream in $(POWER_STREAMS); do \
 	  poppy sim -f $(POWER_DIR)/sram_activity.f --seed $(POWER_SEED) --threads $(POWER_THREADS) --cache $(POWER_DIR)/cache \
 	    +test=$$stream +period_ns=$(POWER_PERIOD_NS) > $(POWER_DIR)/sram_activity_$$stream.log 2>&1 \
-	    && grep -q 'BENCH PASS' $(POWER_DIR)/sram_activity_$$stream.log \
+	    && python3 scripts/check_bench_log.py $(POWER_DIR)/sram_activity_$$stream.log \
 	    || { echo "FAIL test=$$stream ($(POWER_DIR)/sram_activity_$$stream.log)"; exit 1; }; \
 	done
 	$(POWER_PYTHON) scripts/sram_activity.py $(foreach stream,$(POWER_STREAMS),$(stream)=$(POWER_DIR)/sram_activity_$(stream).log) \

@@ -68,7 +68,7 @@ sim:
 	@status=0; while read -r run; do \
 	  log=$(SIM_DIR)/rtl_$$(echo $$run | tr -c 'a-zA-Z0-9=\n' '_').log; \
 	  poppy sim -f $(SIM_DIR)/rtl.f --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache $$run > $$log 2>&1 \
-	    && grep -q 'BENCH PASS' $$log && echo "PASS $$run" || { echo "FAIL $$run ($$log)"; status=1; }; \
+	    && python3 scripts/check_bench_log.py $$log && echo "PASS $$run" || { echo "FAIL $$run ($$log)"; status=1; }; \
 	done < $(SIM_DIR)/runs.txt; exit $$status
 
 sim-netlist: synth
@@ -79,7 +79,7 @@ sim-netlist: synth
 	@status=0; while read -r run; do \
 	  log=$(SIM_DIR)/netlist_$$(echo $$run | tr -c 'a-zA-Z0-9=\n' '_').log; \
 	  poppy sim -f $(SIM_DIR)/netlist.f -nospecify --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache $$run > $$log 2>&1 \
-	    && grep -q 'BENCH PASS' $$log && echo "PASS $$run" || { echo "FAIL $$run ($$log)"; status=1; }; \
+	    && python3 scripts/check_bench_log.py $$log && echo "PASS $$run" || { echo "FAIL $$run ($$log)"; status=1; }; \
 	done < $(SIM_DIR)/runs.txt; exit $$status
 
 # Every bench run with the idle-terms checker bound into the RTL
@@ -92,7 +92,7 @@ sim-idle-terms:
 	  log=$(SIM_DIR)/idle_terms_$$(echo $$run | tr -c 'a-zA-Z0-9=\n' '_').log; \
 	  poppy sim -f $(SIM_DIR)/idle_terms.f --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache $$run > $$log 2>&1; \
 	  terms=$$(grep '^IDLE TERMS' $$log); \
-	  if grep -q 'BENCH PASS' $$log && echo "$$terms" | grep -q 'violations 0$$'; then echo "PASS $$run: $$terms"; \
+	  if python3 scripts/check_bench_log.py $$log && echo "$$terms" | grep -q 'violations 0$$'; then echo "PASS $$run: $$terms"; \
 	  else echo "FAIL $$run: $${terms:-no IDLE TERMS line} ($$log)"; status=1; fi; \
 	done < $(SIM_DIR)/runs.txt; exit $$status
 
