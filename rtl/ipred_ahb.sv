@@ -36,7 +36,7 @@ module ipred_ahb (
   localparam logic [12:0] TILE_RESET   = 13'd4096;
 
   // Release 1.1: base layers 1, metal 0
-  localparam logic [7:0]  BASE_REVISION  = 8'h02;
+  localparam logic [7:0]  BASE_REVISION  = 8'h03;
   localparam logic [7:0]  METAL_REVISION = 8'h00;
 
   // Word addresses

@@ -91,13 +91,27 @@ module ipred_output #(
     end
   end
 
+  // pred_ready arrives late in the cycle and the gates' clock early, so each gate's enable is a select by
+  // pred_ready between two terms of registered state
+  logic push_ready;
+  logic push_waiting;
+  logic head_enable;
+
+  assign push_ready   = push && from_buffer;
+  assign push_waiting = push && (from_buffer || pred_valid);
+  assign head_enable  = pred_ready ? ((from_buffer || push) | rst) : ((!pred_valid && (from_buffer || push)) | rst);
+
   // Buffer entries
   for (genvar slot = 0; slot < BUFFER; slot++) begin : g_entry
     logic entry_clk;
+    logic entry_enable;
+
+    assign entry_enable = pred_ready ? ((push_ready && write_ptr == 3'(slot)) | rst)
+                                     : ((push_waiting && write_ptr == 3'(slot)) | rst);
 
     ipred_clock_gate u_entry_gate (
       .clk     (clk),
-      .enable  ((buffer_push && write_ptr == 3'(slot)) | rst),
+      .enable  (entry_enable),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -116,7 +130,7 @@ module ipred_output #(
 
   ipred_clock_gate u_head_gate (
     .clk     (clk),
-    .enable  (head_load | rst),
+    .enable  (head_enable),
     .scan_en (scan_en),
     .gclk    (head_clk)
   );

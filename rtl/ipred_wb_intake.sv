@@ -110,9 +110,18 @@ module ipred_wb_intake
   assign head_load = (arrival & (~head_valid | consume)) | (spare_valid & consume);
   assign spare_load = arrival & head_valid & ~consume;
 
+  // wb_valid arrives late in the cycle and the gates' clock early, so each gate's enable is a select by wb_valid
+  // between two terms of registered state
+  logic head_enable;
+  logic spare_enable;
+
+  assign head_enable  = wb_valid ? ((wb_ready & (~head_valid | consume)) | (spare_valid & consume) | rst)
+                                 : ((spare_valid & consume) | rst);
+  assign spare_enable = wb_valid ? ((wb_ready & head_valid & ~consume) | rst) : rst;
+
   ipred_clock_gate u_head_gate (
     .clk     (clk),
-    .enable  (head_load | rst),
+    .enable  (head_enable),
     .scan_en (scan_en),
     .gclk    (head_clock)
   );
@@ -123,7 +132,7 @@ module ipred_wb_intake
 
   ipred_clock_gate u_spare_gate (
     .clk     (clk),
-    .enable  (spare_load | rst),
+    .enable  (spare_enable),
     .scan_en (scan_en),
     .gclk    (spare_clock)
   );
