@@ -8,7 +8,10 @@ ifndef STAGE_STAMP
 PYTHON ?= python3
 STAMP_DIR ?= build/stamps
 STAGE_STAMP = $(PYTHON) scripts/stage_stamp.py
-STAGE_SDC = $(wildcard constraints/*.sdc)
+
+# Constraints of the release being built: the mainline's, or the copy that releases 2.0 and earlier read
+SDC_DIR ?= constraints
+STAGE_SDC = $(wildcard $(SDC_DIR)/*.sdc)
 
 stage_name = $(or $(STAGE_NAME_$(1)),$(1))
 stage_args = $(call stage_name,$(1)) --dir $(STAMP_DIR) --inputs $(STAGE_INPUTS_$(1)) \
@@ -25,10 +28,10 @@ STAGE_INPUTS_rel10-sources = $(REL11_DESIGN) $(REL11_RTL) $(REL10_PATCH) scripts
 STAGE_SETTINGS_rel10-sources = $(REL10_REVISION)
 STAGE_OUTPUTS_rel10-sources = $(REL10_DIR)/sources.f $(REL10_DIR)/design.json
 
-# Synthesis of release 1.0, from a file list and the files it names
+# Synthesis, from a file list and the files it names, or from a design file and the RTL folder beside it
 STAGE_NAME_synth = $(notdir $(SYNTH_DIR))
 STAGE_INPUTS_synth = tools/synth.tcl $(if $(filter rtl,$(SYNTH_REGISTER_NAMES)),tools/register_names.tcl) $(STAGE_SDC) \
-  $(if $(SYNTH_FILE_LIST),$(SYNTH_FILE_LIST) $$(cat $(SYNTH_FILE_LIST)),$(wildcard design.json rtl/*.sv))
+  $(if $(SYNTH_FILE_LIST),$(SYNTH_FILE_LIST) $$(cat $(SYNTH_FILE_LIST)),$(wildcard $(SYNTH_DESIGN) $(dir $(SYNTH_DESIGN))rtl/*.sv))
 STAGE_SETTINGS_synth = $(FLOW_HOME) $(SYNTH_FILE_LIST) $(filter-out tags,$(SYNTH_REGISTER_NAMES))
 STAGE_OUTPUTS_synth = $(SYNTH_DIR)/ipred.v
 
