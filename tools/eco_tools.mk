@@ -10,7 +10,7 @@ synth-rel11:
 	  mkdir -p $(REL11_SYNTH_DIR); \
 	  rm -rf $(REL11_SYNTH_DIR)/stages $(REL11_SYNTH_DIR)/ipred.v; \
 	  echo "gatesyn tools/synth.tcl $(REL11_SYNTH_DIR) $(REL11_FILE_LIST)"; \
-	  gatesyn tools/synth.tcl $(REL11_SYNTH_DIR) $(REL11_FILE_LIST) > $(REL11_SYNTH_DIR)/synth.log 2>&1 \
+	  IPRED_SYNTH_SDC=$(SDC_DIR)/ipred_func.sdc gatesyn tools/synth.tcl $(REL11_SYNTH_DIR) $(REL11_FILE_LIST) > $(REL11_SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(REL11_SYNTH_DIR)/synth.log; rm -f $(REL11_SYNTH_DIR)/ipred.v; exit 1; }; \
 	  grep -E 'clock gates held|tie cells held|FLOW-04[0-6]' $(REL11_SYNTH_DIR)/synth.log; \
 	  cat $(REL11_SYNTH_DIR)/units.txt; \

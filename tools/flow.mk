@@ -14,7 +14,7 @@ IPRED_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 LAYOUT_WORK ?= $(IPRED_ROOT)/build/layout
 LAYOUT_NETLIST ?= $(IPRED_ROOT)/build/synth/ipred.v
-LAYOUT_SDC ?= $(IPRED_ROOT)/constraints/ipred_flow.sdc
+LAYOUT_SDC ?= $(IPRED_ROOT)/$(SDC_DIR)/ipred_flow.sdc
 # Settings and hooks of the release, its results folder, and the suffix of the files it writes beside them
 LAYOUT_FLOW_DIR ?= flow
 LAYOUT_VARIANT ?= base

@@ -1,8 +1,10 @@
 # Gated SRAM clocks of the base-layer respin: each macro's clock rises at its accesses, and at every edge in shift.
 # Included by the top Makefile, or run alone from the project root: make -f tools/power20.mk power-sram-clocks
+# It runs on release 2.0's kept sources.
 
 POWER20_DIR ?= build/power20
-POWER20_DESIGN ?= design.json
+POWER20_DESIGN ?= releases/2.0/design.json
+POWER20_RTL ?= releases/2.0/rtl
 POWER20_STREAMS ?= workload mixed
 POWER20_SEED ?= 1
 POWER20_THREADS ?= 4
@@ -11,8 +13,8 @@ POWER20_PYTHON ?= python3
 POWER20_BIND := sim/power/ipred_sram_activity.sv sim/power/ipred_sram_activity_bind.sv
 
 # Both wrappers alone, with a stretch of shift
-POWER20_WRAPPERS ?= rtl/ipred_sram_64x160.sv rtl/ipred_sram_256x160.sv
-power20_gate_files = --top ipred_sram_gate_tb --timescale 1ns/1ps rtl/ipred_clock_gate.sv $(1) \
+POWER20_WRAPPERS ?= $(POWER20_RTL)/ipred_sram_64x160.sv $(POWER20_RTL)/ipred_sram_256x160.sv
+power20_gate_files = --top ipred_sram_gate_tb --timescale 1ns/1ps $(POWER20_RTL)/ipred_clock_gate.sv $(1) \
   sim/cells/ICGx1_ASAP7_75t_R.sv $(sort $(wildcard sim/macros/*.sv)) sim/power/ipred_sram_gate_tb.sv $(POWER20_BIND)
 
 .PHONY: power-sram-clocks power-sram-clocks-selftest
@@ -41,7 +43,7 @@ power-sram-clocks:
 POWER20_SELFTEST_DIR ?= $(POWER20_DIR)/selftest
 
 power-sram-clocks-selftest:
-	@mkdir -p $(POWER20_SELFTEST_DIR)/rtl
+	@mkdir -p $(sort $(addprefix $(POWER20_SELFTEST_DIR)/,$(dir $(POWER20_WRAPPERS))))
 	@for wrapper in $(POWER20_WRAPPERS); do \
 	  sed -E 's/^(    \.enable  )\(chip_enable\),$$/\1(1'"'"'b1),/' $$wrapper > $(POWER20_SELFTEST_DIR)/$$wrapper; \
 	  if cmp -s $$wrapper $(POWER20_SELFTEST_DIR)/$$wrapper; then \

@@ -1,12 +1,13 @@
-# Power study: SRAM accesses in the simulator, and figures from a sign-off power run and the routed layout.
+# Power study of release 2.0: SRAM accesses in the simulator, and figures from its sign-off power run and routed layout.
 # Included by the top Makefile, or run alone from the project root: make -f tools/power_tools.mk power-study
 
 POWER_DIR ?= build/power
-POWER_DESIGN ?= design.json
+POWER_DESIGN ?= releases/2.0/design.json
 POWER_STREAMS ?= workload mixed
-POWER_RUN ?= build/signoff
+POWER_RUN ?= build/signoff_2_0
 POWER_DEF ?= build/layout/results/asap7/ipred/rel20/6_final.def
-POWER_NETLIST ?= build/own/6_final/ipred.v
+POWER_NETLIST ?= build/own_2_0/6_final/ipred.v
+POWER_SDC ?= releases/2.0/constraints/ipred_func.sdc
 POWER_SPEF ?= $(POWER_RUN)/parasitics/SS.spef
 POWER_SEED ?= 1
 POWER_THREADS ?= 4
@@ -53,7 +54,7 @@ power-groups:
 # Slack of the paths at the SRAMs and the clock gates' delay, at SS and FF on the routed layout
 power-sram-timing:
 	@mkdir -p $(POWER_DIR)
-	CHECK_DEF=$(POWER_DEF) CHECK_SDC=constraints/ipred_func.sdc CHECK_SPEF=$(POWER_SPEF) CHECK_CORNERS="slow fast" \
+	CHECK_DEF=$(POWER_DEF) CHECK_SDC=$(POWER_SDC) CHECK_SPEF=$(POWER_SPEF) CHECK_CORNERS="slow fast" \
 	  $(POWER_OPENROAD) -no_splash -threads $(POWER_THREADS) -exit scripts/sram_timing.tcl > $(POWER_DIR)/sram_timing.log 2>&1 \
 	  || { tail -5 $(POWER_DIR)/sram_timing.log; exit 1; }
 	@sed -n '/^registers on clk/,/^sram_timing/p' $(POWER_DIR)/sram_timing.log

@@ -86,7 +86,7 @@ own_xcheck_run = $(PYTHON) tools/xcheck.py --out $(1) --seed $(OWN_XCHECK_SEED) 
 own-xcheck: $(OWN_NETLIST) $(OWN_CELL_MODELS)
 	@mkdir -p $(OWN_LOGS)
 	@$(call own_xcheck_run,$(OWN_LOGS)/xcheck,--netlist $(OWN_NETLIST) --cells $(OWN_CELL_MODELS) --lef $(OWN_LEFS) \
-	  $(own_xcheck_plusargs))
+	  --design $(OWN_DESIGN) $(own_xcheck_plusargs))
 
 own-xcheck-rtl:
 	@mkdir -p $(OWN_DIR)/rtl

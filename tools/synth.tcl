@@ -1,6 +1,7 @@
 # Synthesis of ipred with gatesyn, run from the project root:
 #   gatesyn tools/synth.tcl OUT_DIR ?FILE_LIST?
-# Sources come from design.json unless a file list is given.
+# Sources come from the design file unless a file list is given. IPRED_SYNTH_DESIGN and IPRED_SYNTH_SDC name a
+# release's own design file and functional constraints (design.json and constraints/ipred_func.sdc by default).
 
 set out_dir [lindex $argv 0]
 set file_list [lindex $argv 1]
@@ -42,8 +43,9 @@ foreach macro $macros {
 flow_source $platform/setRC.tcl
 
 # Sources
+set design_file [expr {[info exists ::env(IPRED_SYNTH_DESIGN)] ? $::env(IPRED_SYNTH_DESIGN) : "design.json"}]
 if {$file_list eq ""} {
-  set channel [open design.json]
+  set channel [open $design_file]
   set design [read $channel]
   close $channel
   regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> names
@@ -73,7 +75,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/ipred_func.sdc
+set sdc_file [expr {[info exists ::env(IPRED_SYNTH_SDC)] ? $::env(IPRED_SYNTH_SDC) : "constraints/ipred_func.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Late cell derate 5% above the layout's, as room for what placement and the clock tree lose
 set_timing_derate -late -cell_delay 1.10

@@ -6,6 +6,8 @@ EQCHECK_DIR ?= build/eqcheck
 SDC_CHECK_DIR ?= build/sdc_check
 SIM_DIR ?= build/sim
 SYNTH_FILE_LIST ?=
+# Design file that synthesis takes its sources from when no file list is given
+SYNTH_DESIGN ?= design.json
 # tags: gatesyn's register names (releases 1.0 and 1.1); rtl: each register by its RTL name (release 2.0)
 SYNTH_REGISTER_NAMES ?= tags
 SEED ?= 1
@@ -14,11 +16,12 @@ SIM_THREADS ?= 4
 SIM_DESIGN ?= design.json
 SIM_RUNS ?=
 
-DESIGN_SOURCES := $(wildcard design.json rtl/*.sv)
-CONSTRAINTS := $(wildcard constraints/*.sdc)
 MODES := func shift flow
 
+# The release's constraints folder, SDC_DIR, is set in stages.mk.
 include stages.mk
+
+CONSTRAINTS = $(wildcard $(SDC_DIR)/*.sdc)
 
 .PHONY: synth eqcheck sdc-check sim sim-netlist sim-idle-terms sim-idle-terms-selftest
 
@@ -29,7 +32,8 @@ synth:
 	  mkdir -p $(SYNTH_DIR); \
 	  rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/ipred.v; \
 	  echo "gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_FILE_LIST)"; \
-	  IPRED_REGISTER_NAMES=$(SYNTH_REGISTER_NAMES) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_FILE_LIST) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  IPRED_REGISTER_NAMES=$(SYNTH_REGISTER_NAMES) IPRED_SYNTH_DESIGN=$(SYNTH_DESIGN) IPRED_SYNTH_SDC=$(SDC_DIR)/ipred_func.sdc \
+	    gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_FILE_LIST) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $(SYNTH_DIR)/ipred.v; exit 1; }; \
 	  grep -E 'clock gates held|FLOW-04[0-6]' $(SYNTH_DIR)/synth.log; \
 	  cat $(SYNTH_DIR)/units.txt; \
@@ -54,9 +58,9 @@ eqcheck: synth
 sdc-check: synth
 	@$(MAKE) --no-print-directory $(foreach mode,$(MODES),$(SDC_CHECK_DIR)/$(mode).log)
 
-$(SDC_CHECK_DIR)/%.log: $(SYNTH_DIR)/ipred.v $(CONSTRAINTS) constraints/check.tcl
+$(SDC_CHECK_DIR)/%.log: $(SYNTH_DIR)/ipred.v $(CONSTRAINTS) $(SDC_DIR)/check.tcl
 	@mkdir -p $(SDC_CHECK_DIR)
-	NETLIST=$(SYNTH_DIR)/ipred.v SDC=constraints/ipred_$*.sdc sta -no_splash -exit constraints/check.tcl > $@.part 2>&1 || { grep -v 'Warning 1212' $@.part | tail -20; exit 1; }
+	NETLIST=$(SYNTH_DIR)/ipred.v SDC=$(SDC_DIR)/ipred_$*.sdc sta -no_splash -exit $(SDC_DIR)/check.tcl > $@.part 2>&1 || { grep -v 'Warning 1212' $@.part | tail -20; exit 1; }
 	@mv $@.part $@
 	@grep -E '^(note|PASS)' $@
 

@@ -92,6 +92,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="folder for the file list, stubs and log")
     parser.add_argument("--netlist", help="gate netlist in place of the RTL")
+    parser.add_argument("--design", default="design.json", help="design file of the release, relative to the project root")
     parser.add_argument("--cells", help="cell models of the netlist")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files that tell fill and tap cells")
     parser.add_argument("--plusargs-file", help="further plusargs, # starts a comment")
@@ -103,7 +104,7 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     words = sim_args.arguments(design, args.netlist, args.cells, top=TOP, bench_files=[BENCH])
     options = []
     design_name = "RTL"
