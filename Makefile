@@ -4,14 +4,15 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 OPENROAD ?= openroad
 CONFIG := signoff/ipred.toml
-CONFIG_1_0 := signoff/ipred_1_0.toml
 CI_DIR := build/ci
 
 # Release 1.0's synthesis reads its rebuilt sources, and its layout the flow settings it was built with.
-# Release 1.1 is an ECO on that layout. Release 2.0 takes the mainline's of both (REL20_MAKE).
+# Release 1.1 is an ECO on that layout. Both read the constraints kept with release 2.0, which builds from
+# releases/2.0 (REL20_MAKE). Release 3.0 takes the mainline's sources, settings and constraints (REL30_MAKE).
 SYNTH_FILE_LIST ?= build/rel10/sources.f
 SYNTH_PREREQ ?= rel10-sources
 LAYOUT_FLOW_DIR ?= releases/1.0/flow
+SDC_DIR ?= releases/2.0/constraints
 
 include tools/tools.mk
 include tools/flow.mk
@@ -23,7 +24,7 @@ include tools/power_tools.mk
 include tools/power20.mk
 include tools/names.mk
 
-.PHONY: all cases cases-check bench ci ci-layout placed-checks early signoff
+.PHONY: all cases cases-check bench ci ci-layout placed-checks early
 
 .DEFAULT_GOAL := all
 
@@ -31,26 +32,34 @@ include tools/names.mk
 synth: $(SYNTH_PREREQ)
 layout-synth: synth
 
-# Release 1.0 as frozen, release 1.1 by ECO on its routed database, then release 2.0 from the mainline
-all: releases rel20
+# Release 1.0 as frozen, release 1.1 by ECO on its routed database, release 2.0 from its kept copies, then
+# release 3.0 from the mainline
+all: releases rel20 rel30
 
 releases: synth layout-final layout-defs layout-netlist layout-final-picture handoff-1.0 \
   rel11 layout-eco layout-eco-netlist layout-eco-picture layout-eco-spares-picture handoff-1.1
 
-# Release 2.0: the mainline sources, flow settings and hooks, in results folder rel20 with stamps of its own
+# Release 2.0 from its kept copies, and release 3.0 from the mainline, each in a results folder with stamps of its
+# own. Registers take their RTL names, and the layout netlists are proved against the synthesized one.
+# $(1) release tag (rel20), $(2) flow settings, $(3) constraints, $(4) design file
+release_make = $(MAKE) --no-print-directory LAYOUT_FLOW_DIR=$(2) LAYOUT_VARIANT=$(1) LAYOUT_TAG=_$(1) \
+  STAMP_DIR=build/stamps/$(1) SYNTH_DIR=build/synth_$(1) SYNTH_FILE_LIST= SYNTH_PREREQ= SYNTH_REGISTER_NAMES=rtl \
+  SYNTH_DESIGN=$(4) SDC_DIR=$(3) EQUIV_AGAINST=--against-synthesis LAYOUT_NETLIST=$(CURDIR)/build/synth_$(1)/ipred.v
+
 REL20_RESULTS := build/layout/results/asap7/ipred/rel20
-REL20_MAKE = $(MAKE) --no-print-directory LAYOUT_FLOW_DIR=flow LAYOUT_VARIANT=rel20 LAYOUT_TAG=_rel20 \
-  STAMP_DIR=build/stamps/rel20 SYNTH_DIR=build/synth_rel20 SYNTH_FILE_LIST= SYNTH_PREREQ= SYNTH_REGISTER_NAMES=rtl \
-  EQUIV_AGAINST=--against-synthesis \
-  LAYOUT_NETLIST=$(CURDIR)/build/synth_rel20/ipred.v
+REL20_MAKE = $(call release_make,rel20,releases/2.0/flow,releases/2.0/constraints,releases/2.0/design.json)
+REL30_RESULTS := build/layout/results/asap7/ipred/rel30
+REL30_MAKE = $(call release_make,rel30,flow,constraints,design.json)
 
 .PHONY: releases rel20 rel20-synth rel20-ties rel20-place rel20-layout rel20-equiv rel20-names
+.PHONY: rel30 rel30-synth rel30-ties rel30-place rel30-layout rel30-equiv rel30-names
+
+# Each REVISION bit on its own tie pair, the cell that the release's value picks wired to the read multiplexer
+REL20_REVISION := 0x0200
+REL30_REVISION := 0x0300
 
 rel20-synth:
 	$(REL20_MAKE) synth
-
-# Each REVISION bit on its own tie pair, the cell that 0x0200 picks wired to the read multiplexer
-REL20_REVISION := 0x0200
 
 rel20-ties: rel20-synth
 	$(PYTHON) scripts/check_revision_ties.py build/synth_rel20/ipred.v --value $(REL20_REVISION)
@@ -65,13 +74,38 @@ rel20-layout: rel20-place
 rel20-equiv: rel20-layout
 	$(REL20_MAKE) EQCHECK_DIR=build/eqcheck_rel20 eqcheck layout-equiv layout-final-equiv
 
-# No instance named like a net and no '$' in any netlist that 2.0 writes
+# No instance named like a net and no '$' in any netlist that the release writes
 REL20_NETLISTS = build/synth_rel20/ipred.v build/layout/ipred_placed_rel20.v build/layout/ipred_final_rel20.v
 
 rel20-names: rel20-equiv
 	@for netlist in $(REL20_NETLISTS); do $(MAKE) --no-print-directory netlist-names NETLIST=$$netlist || exit 1; done
 
 rel20: rel20-layout rel20-equiv rel20-names
+	$(MAKE) --no-print-directory handoff-2.0
+	@for netlist in build/handoff_2_0/ipred.v build/handoff_2_0/ipred_lvs.v; do \
+	  $(MAKE) --no-print-directory netlist-names NETLIST=$$netlist || exit 1; done
+
+rel30-synth:
+	$(REL30_MAKE) synth
+
+rel30-ties: rel30-synth
+	$(PYTHON) scripts/check_revision_ties.py build/synth_rel30/ipred.v --value $(REL30_REVISION)
+
+rel30-place: rel30-ties
+	$(REL30_MAKE) layout-defs
+
+rel30-layout: rel30-place
+	$(REL30_MAKE) layout-final layout-netlist layout-final-picture
+
+rel30-equiv: rel30-layout
+	$(REL30_MAKE) EQCHECK_DIR=build/eqcheck_rel30 eqcheck layout-equiv layout-final-equiv
+
+REL30_NETLISTS = build/synth_rel30/ipred.v build/layout/ipred_placed_rel30.v build/layout/ipred_final_rel30.v
+
+rel30-names: rel30-equiv
+	@for netlist in $(REL30_NETLISTS); do $(MAKE) --no-print-directory netlist-names NETLIST=$$netlist || exit 1; done
+
+rel30: rel30-layout rel30-equiv rel30-names
 	$(MAKE) --no-print-directory handoff
 	@for netlist in build/handoff/ipred.v build/handoff/ipred_lvs.v; do \
 	  $(MAKE) --no-print-directory netlist-names NETLIST=$$netlist || exit 1; done

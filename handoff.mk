@@ -1,11 +1,13 @@
 # Hand-off views for SoC integration, from the routed database
 #
-#   make handoff        every view of release 2.0 into build/handoff/, each read back once by the tool that takes
+#   make handoff        every view of release 3.0 into build/handoff/, each read back once by the tool that takes
 #                       it, and the timing models held to the block's own port timing
+#   make handoff-2.0    the same for release 2.0, into build/handoff_2_0/
 #   make handoff-1.1    the same for release 1.1, into build/handoff_1_1/
 #   make handoff-1.0    the same for release 1.0, into build/handoff_1_0/
 #
 # The release's views are also compared with those of HANDOFF_PREVIOUS, which is left empty for 1.0.
+# handoff-2.0, handoff-1.1 and handoff-1.0 first build the layout that they take their views from.
 
 PYTHON ?= python3
 PYTHON_EXE ?= python3
@@ -13,8 +15,9 @@ STA ?= sta
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-HANDOFF_RESULTS ?= build/layout/results/asap7/ipred/rel20
+HANDOFF_RESULTS ?= build/layout/results/asap7/ipred/rel30
 HANDOFF_DIR ?= build/handoff
+HANDOFF_SDC_DIR ?= constraints
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_DB := $(HANDOFF_RESULTS)/6_final.odb
@@ -35,9 +38,9 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/ipred.gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)
 HANDOFF_CHECKS := $(addprefix $(HANDOFF_LOGS)/,read_layout.ok netlists.ok pin_order.ok model_against_block.ok \
   $(HANDOFF_MODES:%=read_sdc_%.ok))
 
-HANDOFF_RELEASE ?= 2.0
-HANDOFF_PREVIOUS ?= build/handoff_1_1
-HANDOFF_PREVIOUS_RELEASE ?= 1.1
+HANDOFF_RELEASE ?= 3.0
+HANDOFF_PREVIOUS ?= build/handoff_2_0
+HANDOFF_PREVIOUS_RELEASE ?= 2.0
 
 # eco for a metal-only release, base for a release whose cells were synthesized anew
 HANDOFF_COMPARE_MODE ?= base
@@ -46,6 +49,9 @@ HANDOFF_CHECKS += $(HANDOFF_LOGS)/release_diff.ok
 endif
 
 # The comparison needs the previous release's views first, also under make -j.
+ifeq ($(HANDOFF_PREVIOUS),build/handoff_2_0)
+handoff: handoff-2.0
+endif
 ifeq ($(HANDOFF_PREVIOUS),build/handoff_1_1)
 handoff: handoff-1.1
 endif
@@ -54,7 +60,7 @@ handoff: handoff-1.0
 endif
 
 # Stages whose results the views come from, for the stamp
-HANDOFF_AFTER ?= rel20/layout-final handoff-1.1
+HANDOFF_AFTER ?= rel30/layout-final handoff-2.0
 
 include tools/handoff_tools.mk
 
@@ -62,7 +68,7 @@ include tools/handoff_tools.mk
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ipred_$(corner)_raw.lib \
   $(HANDOFF_WORK)/block_$(corner).tsv $(HANDOFF_WORK)/model_$(corner).tsv)
 
-.PHONY: handoff handoff-1.1 handoff-1.0 handoff-clean
+.PHONY: handoff handoff-2.0 handoff-1.1 handoff-1.0 handoff-clean
 
 # The views are made afresh in an empty folder, so no view of an older layout is taken up. The views are made
 # through a variable, so that make -n prints this recipe and does not run it.
@@ -80,14 +86,23 @@ handoff:
 	  [ $$status -eq 0 ] && $(call stage_done,handoff); \
 	fi
 
-handoff-1.1:
+# Releases 2.0 and earlier read the constraints kept with 2.0. Each release names its comparison mode, since a
+# hand-off made on the way to a later one inherits that one's settings.
+HANDOFF_KEPT_SDC := HANDOFF_SDC_DIR=releases/2.0/constraints
+
+handoff-2.0: rel20-layout
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/rel20 HANDOFF_DIR=build/handoff_2_0 \
+	  HANDOFF_RELEASE=2.0 HANDOFF_PREVIOUS=build/handoff_1_1 HANDOFF_PREVIOUS_RELEASE=1.1 \
+	  HANDOFF_AFTER="rel20/layout-final handoff-1.1" HANDOFF_COMPARE_MODE=base $(HANDOFF_KEPT_SDC)
+
+handoff-1.1: layout-eco
 	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/rel11 HANDOFF_DIR=build/handoff_1_1 \
 	  HANDOFF_RELEASE=1.1 HANDOFF_PREVIOUS=build/handoff_1_0 HANDOFF_PREVIOUS_RELEASE=1.0 HANDOFF_AFTER="layout-eco handoff-1.0" \
-	  HANDOFF_COMPARE_MODE=eco
+	  HANDOFF_COMPARE_MODE=eco $(HANDOFF_KEPT_SDC)
 
-handoff-1.0:
+handoff-1.0: layout-final
 	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/base HANDOFF_DIR=build/handoff_1_0 \
-	  HANDOFF_RELEASE=1.0 HANDOFF_PREVIOUS= HANDOFF_AFTER=layout-final
+	  HANDOFF_RELEASE=1.0 HANDOFF_PREVIOUS= HANDOFF_AFTER=layout-final HANDOFF_COMPARE_MODE=base $(HANDOFF_KEPT_SDC)
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)
@@ -108,10 +123,10 @@ $(HANDOFF_DIR)/ipred_pins.tsv: $(HANDOFF_DEF) scripts/handoff_pins.py
 
 # Constraints of each mode as the timer holds them, from OpenSTA with every corner and its SPEF loaded
 $(HANDOFF_DIR)/ipred_%.sdc: $(HANDOFF_DIR)/ipred.v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ipred_%.spef) \
-    $(wildcard constraints/*.sdc) scripts/handoff_sdc.tcl scripts/handoff_libs.tcl
+    $(wildcard $(HANDOFF_SDC_DIR)/*.sdc) scripts/handoff_sdc.tcl scripts/handoff_libs.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	@HANDOFF_NETLIST=$(HANDOFF_DIR)/ipred.v HANDOFF_SPEF=$(HANDOFF_DIR)/ipred_%s.spef HANDOFF_MODE=$* \
-	  HANDOFF_CORNERS="SS FF TT" HANDOFF_SDC=$@ IPRED_ROOT=$(CURDIR) \
+	  HANDOFF_CORNERS="SS FF TT" HANDOFF_SDC=$@ HANDOFF_SOURCE=$(HANDOFF_SDC_DIR)/ipred_$*.sdc IPRED_ROOT=$(CURDIR) \
 	  $(STA) -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 \
 	  || { tail -5 $(HANDOFF_LOGS)/sdc_$*.log; rm -f $@; exit 1; }
 	@if grep -E '^Error' $(HANDOFF_LOGS)/sdc_$*.log || ! test -s $@; then rm -f $@; exit 1; fi
@@ -152,10 +167,10 @@ $(HANDOFF_LOGS)/pin_order.ok: $(HANDOFF_DIR)/ipred_pins.tsv doc/interface.rst sc
 
 # The SDC of a mode on the simulation netlist and the slow Liberty, with the constraints' own check. A
 # hand-off SDC must also stand alone, without the sign-off installation's helper.
-$(HANDOFF_LOGS)/read_sdc_%.ok: $(HANDOFF_DIR)/ipred_%.sdc $(HANDOFF_DIR)/ipred.v constraints/check.tcl
+$(HANDOFF_LOGS)/read_sdc_%.ok: $(HANDOFF_DIR)/ipred_%.sdc $(HANDOFF_DIR)/ipred.v $(HANDOFF_SDC_DIR)/check.tcl
 	@rm -f $@
 	@if grep -n -E '^[[:space:]]*source|/opt/signoff' $<; then echo "read_sdc_$*: FAIL ($< sources other files)"; exit 1; fi
-	@NETLIST=$(HANDOFF_DIR)/ipred.v SDC=$< $(STA) -no_splash -exit constraints/check.tcl > $(basename $@).log 2>&1; \
+	@NETLIST=$(HANDOFF_DIR)/ipred.v SDC=$< $(STA) -no_splash -exit $(HANDOFF_SDC_DIR)/check.tcl > $(basename $@).log 2>&1; \
 	  status=$$?; tail -n 1 $(basename $@).log; \
 	  if [ $$status -eq 0 ] && ! grep -q '^Error' $(basename $@).log && grep -q '^PASS: ' $(basename $@).log; then \
 	    echo "read_sdc_$*: PASS ($< read in OpenSTA on the netlist without warning, check_setup explained)" > $@; \

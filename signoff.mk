@@ -1,6 +1,8 @@
 # Sign-off: the machine's run, then the project's own checks on a layout stage
 #
-#   make signoff                            sign-off run and own checks on the final layout of release 2.0
+#   make signoff                            signoff-3.0, then signoff-2.0, each recorded in runs/signoff.csv
+#   make signoff-3.0                        sign-off run (level ipred_1200) and own checks on the final layout of 3.0
+#   make signoff-2.0                        the same for release 2.0 (level ipred)
 #   make signoff-1.1                        the same for release 1.1
 #   make signoff-1.0                        the same for release 1.0
 #   make metal-rehearsal                    a metal-only change on a copy of 1.1 and the checks it must pass
@@ -15,8 +17,9 @@ OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-OWN_RESULTS ?= build/layout/results/asap7/ipred/rel20
+OWN_RESULTS ?= build/layout/results/asap7/ipred/rel30
 OWN_FLOW_DIR ?= flow
+OWN_SDC_DIR ?= constraints
 OWN_STAGE ?= 6_final
 OWN_START_STAGE ?= 2_4_floorplan_pdn
 OWN_TREE_STAGES ?= 4_1_cts $(OWN_STAGE)
@@ -47,23 +50,43 @@ OWN_CHECKS := scan slices utilization vt-share clock-tree gated-flops clock-slew
 
 include tools/signoff_tools.mk
 
-.PHONY: signoff signoff-1.1 signoff-1.0 metal-rehearsal own-checks signoff-selftest $(addprefix own-,$(OWN_CHECKS))
+.PHONY: signoff signoff-3.0 signoff-2.0 signoff-1.1 signoff-1.0 metal-rehearsal own-checks signoff-selftest $(addprefix own-,$(OWN_CHECKS))
 
-# Thread count pinned, since a run repeats exactly only at the same count; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_JOBS ?= 6
+# Thread count pinned, since a run repeats exactly only at the same count. It is 4 and not 6, because a whole run
+# at 6 beside other jobs was once stopped for memory (run record of release 2.0, section Sign-off).
+# SIGNOFF_FLAGS=--record renews the level's rows of runs/signoff.csv.
+SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-signoff: rel20
+# One level at a time, since each whole run takes most of the memory
+signoff:
 	@status=0; \
-	$(SIGNOFF) run signoff/ipred.toml --out build/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(OWN_MAKE) signoff-3.0 SIGNOFF_FLAGS=--record || status=1; \
+	$(OWN_MAKE) signoff-2.0 SIGNOFF_FLAGS=--record || status=1; \
+	exit $$status
+
+signoff-3.0: rel30
+	@status=0; \
+	$(SIGNOFF) run signoff/ipred_1200.toml --out build/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(OWN_MAKE) own-checks OWN_STAGE=6_final || status=1; \
+	exit $$status
+
+# Releases 2.0 and earlier read the constraints kept with 2.0.
+OWN_KEPT_SDC := OWN_SDC_DIR=releases/2.0/constraints
+
+signoff-2.0: rel20
+	@status=0; \
+	$(SIGNOFF) run signoff/ipred.toml --out build/signoff_2_0 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(OWN_MAKE) own-checks OWN_STAGE=6_final OWN_RESULTS=build/layout/results/asap7/ipred/rel20 OWN_DIR=build/own_2_0 \
+	  OWN_DESIGN=releases/2.0/design.json OWN_FLOW_DIR=releases/2.0/flow $(OWN_KEPT_SDC) \
+	  || status=1; \
 	exit $$status
 
 signoff-1.1: releases
 	@status=0; \
 	$(SIGNOFF) run signoff/ipred_1_1.toml --out build/signoff_1_1 -j $(SIGNOFF_JOBS) || status=1; \
 	$(OWN_MAKE) own-checks OWN_STAGE=6_final OWN_RESULTS=build/layout/results/asap7/ipred/rel11 OWN_DIR=build/own_1_1 \
-	  OWN_DESIGN=releases/1.1/design.json OWN_FLOW_DIR=releases/1.0/flow OWN_GATED_FLAGS= \
+	  OWN_DESIGN=releases/1.1/design.json OWN_FLOW_DIR=releases/1.0/flow OWN_GATED_FLAGS= $(OWN_KEPT_SDC) \
 	  || status=1; \
 	exit $$status
 
@@ -71,7 +94,7 @@ signoff-1.0: releases
 	@status=0; \
 	$(SIGNOFF) run signoff/ipred_1_0.toml --out build/signoff_1_0 -j $(SIGNOFF_JOBS) || status=1; \
 	$(OWN_MAKE) own-checks OWN_STAGE=6_final OWN_RESULTS=build/layout/results/asap7/ipred/base OWN_DIR=build/own_1_0 \
-	  OWN_DESIGN=build/rel10/design.json OWN_FLOW_DIR=releases/1.0/flow OWN_GATED_FLAGS= \
+	  OWN_DESIGN=build/rel10/design.json OWN_FLOW_DIR=releases/1.0/flow OWN_GATED_FLAGS= $(OWN_KEPT_SDC) \
 	  || status=1; \
 	exit $$status
 
@@ -115,7 +138,7 @@ own-clock-tree:
 	  mkdir -p $(OWN_DIR)/$$stage; \
 	  echo "-- $$stage"; \
 	  $(OWN_MAKE) $(OWN_RESULTS)/$$stage.def || { status=1; continue; }; \
-	  CHECK_DEF=$(OWN_RESULTS)/$$stage.def CHECK_SDC=constraints/ipred_func.sdc \
+	  CHECK_DEF=$(OWN_RESULTS)/$$stage.def CHECK_SDC=$(OWN_SDC_DIR)/ipred_func.sdc \
 	    CHECK_SPEF=$$(ls $(OWN_RESULTS)/$$stage.spef 2>/dev/null) CHECK_CORNERS="$(OWN_CORNERS)" \
 	    $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl > $(OWN_DIR)/$$stage/clock_tree.log 2>&1; \
 	  ( $(call own_show,$(OWN_DIR)/$$stage/clock_tree.log) ) || status=1; \
@@ -126,7 +149,7 @@ own-clock-slew: $(OWN_DEF)
 	@mkdir -p $(OWN_LOGS)
 	@status=0; for mode in func shift; do \
 	  echo "-- $$mode"; \
-	  CHECK_DEF=$(OWN_DEF) CHECK_SDC=constraints/ipred_$$mode.sdc CHECK_SPEF="$(call own_spef,$(OWN_STAGE))" \
+	  CHECK_DEF=$(OWN_DEF) CHECK_SDC=$(OWN_SDC_DIR)/ipred_$$mode.sdc CHECK_SPEF="$(call own_spef,$(OWN_STAGE))" \
 	    CHECK_CORNERS="$(OWN_CORNERS)" \
 	    $(OPENROAD) -no_splash -exit scripts/check_clock_slew.tcl > $(OWN_LOGS)/clock_slew_$$mode.log 2>&1; \
 	  ( $(call own_show,$(OWN_LOGS)/clock_slew_$$mode.log) ) || status=1; \

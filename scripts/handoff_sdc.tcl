@@ -1,5 +1,6 @@
 # One mode's constraints as the timer holds them on the routed block, written out self-contained
-#   HANDOFF_NETLIST HANDOFF_SPEF (a pattern with %s for the corner) HANDOFF_MODE HANDOFF_CORNERS HANDOFF_SDC IPRED_ROOT
+#   HANDOFF_NETLIST HANDOFF_SPEF (a pattern with %s for the corner) HANDOFF_MODE HANDOFF_CORNERS HANDOFF_SDC IPRED_ROOT,
+#   and HANDOFF_SOURCE, the release's SDC of the mode (constraints/ipred_MODE.sdc by default)
 
 source [file dirname [info script]]/handoff_libs.tcl
 
@@ -22,6 +23,9 @@ report_parasitic_annotation
 
 # The project's SDC sources its parts from the project root.
 set sdc constraints/ipred_$::env(HANDOFF_MODE).sdc
+if {[info exists ::env(HANDOFF_SOURCE)]} {
+  set sdc $::env(HANDOFF_SOURCE)
+}
 set ::clock_tree_built 1
 set here [pwd]
 cd $::env(IPRED_ROOT)
