@@ -1,6 +1,14 @@
-# ipred release 2.0: base-layer respin with a clock gate on each SRAM, at release 1.1's outline and pins
-include = "signoff/ipred_common.toml"
-design = "design.json"
+# ipred release 2.0 (level ipred): base-layer respin with a clock gate on each SRAM, at release 1.1's outline and pins
+include = ["signoff/ipred.limits.toml", "signoff/ipred_common.toml"]
+design = "releases/2.0/design.json"
+
+[[mode]]
+name = "func"
+sdc = ["releases/2.0/constraints/ipred_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["releases/2.0/constraints/ipred_shift.sdc"]
 
 [files]
 synth = "build/synth_rel20/ipred.v"

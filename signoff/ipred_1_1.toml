@@ -1,6 +1,15 @@
 # ipred release 1.1: the REVISION register and the spare clusters, by ECO on release 1.0's routed database
-include = "signoff/ipred_common.toml"
+include = ["signoff/ipred.limits.toml", "signoff/ipred_common.toml"]
 design = "releases/1.1/design.json"
+
+# Releases 1.0 to 2.0 share the constraints kept with 2.0.
+[[mode]]
+name = "func"
+sdc = ["releases/2.0/constraints/ipred_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["releases/2.0/constraints/ipred_shift.sdc"]
 
 [files]
 synth = "build/synth_rel11/ipred.v"

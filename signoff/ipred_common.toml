@@ -1,13 +1,5 @@
-# ipred: modes, macros, crossings, scan and netlist structure, common to every release
-include = "signoff/ipred.limits.toml"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ipred_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ipred_shift.sdc"]
+# ipred: macros, crossings, scan and netlist structure, common to every release and level. Each release's own
+# file includes its level's limits and this, and names its modes' constraints.
 
 [[macro]]
 name = "fakeram7_64x256"

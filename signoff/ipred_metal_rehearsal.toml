@@ -1,7 +1,16 @@
 # Rehearsal of a metal-only change on a copy of release 1.1, not released: REVISION's metal bit 0 moved
 # to the other cell of its tie pair. Run only with --only frozen,equiv,routing,drc,lvs.
-include = "signoff/ipred_common.toml"
+include = ["signoff/ipred.limits.toml", "signoff/ipred_common.toml"]
 design = "build/rel11_metal/design.json"
+
+# Releases 1.0 to 2.0 share the constraints kept with 2.0.
+[[mode]]
+name = "func"
+sdc = ["releases/2.0/constraints/ipred_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["releases/2.0/constraints/ipred_shift.sdc"]
 
 [files]
 synth = "build/synth_rel11_metal/ipred.v"
