@@ -3,7 +3,6 @@
 SIGNOFF ?= signoff
 PYTHON ?= python3
 OPENROAD ?= openroad
-CONFIG := signoff/ipred.toml
 CI_DIR := build/ci
 
 # Release 1.0's synthesis reads its rebuilt sources, and its layout the flow settings it was built with.
@@ -118,27 +117,38 @@ cases-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
 
-# Bench, coverage and mutants on the RTL, as sign-off runs them (coverage since the RTL freeze)
+# Bench, coverage and mutants on the mainline RTL, as sign-off runs them at level ipred_1200 (coverage since the
+# RTL freeze)
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/bench
+	$(SIGNOFF) run signoff/ipred_1200.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/bench
 
-# Layout through GDS, with the checks that CI holds it to
-PLACED_DEF := $(REL20_RESULTS)/3_5_place_dp.def
+# Release 3.0 through placement, with the checks that CI holds it to
+PLACED_DEF := $(REL30_RESULTS)/3_5_place_dp.def
 
-placed-checks: rel20-place
+placed-checks: rel30-place
 	PLACED_DEF=$(PLACED_DEF) $(OPENROAD) -no_splash -exit scripts/check_placed.tcl
-	$(REL20_MAKE) layout-check
+	$(REL30_MAKE) layout-check
 
-early: rel20-place
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
+# Sign-off's early checks of each level on its release's placed layout
+.PHONY: early-3.0 early-2.0
 
-# Release 2.0 through placement, and release 1.1's synthesis with its checks
+early: early-2.0 early-3.0
+
+early-3.0: rel30-place
+	$(SIGNOFF) run signoff/ipred_1200.toml --early $(PLACED_DEF) --out $(CI_DIR)/early_3_0
+
+early-2.0: rel20-place
+	$(SIGNOFF) run signoff/ipred.toml --early $(REL20_RESULTS)/3_5_place_dp.def --out $(CI_DIR)/early_2_0
+
+# Release 2.0 through placement with its early checks, then release 3.0 with its placed checks and equivalence.
+# 2.0 goes first, so that its kept copies are checked also while 3.0 fails.
 ci-layout:
 	$(MAKE) -j1 --no-print-directory rel20-place
+	$(MAKE) -j1 --no-print-directory early-2.0
+	$(MAKE) -j1 --no-print-directory rel30-place
 	$(MAKE) -j1 --no-print-directory placed-checks
-	$(REL20_MAKE) -j1 EQCHECK_DIR=build/eqcheck_rel20 eqcheck layout-equiv
-	$(MAKE) -j1 --no-print-directory early
-	$(MAKE) -j1 --no-print-directory rel11
+	$(REL30_MAKE) -j1 EQCHECK_DIR=build/eqcheck_rel30 eqcheck layout-equiv
+	$(MAKE) -j1 --no-print-directory early-3.0
 
 # Everything CI runs on a landing
 # The bench and the layout are independent, so they run side by side.
