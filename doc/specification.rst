@@ -3,7 +3,8 @@ Limay-IPRED specification
 
 Limay-IPRED is the intra predictor of the AV2 video decoder in our 8K TV SoC. It
 is hardened as one flat ASAP7 macro, ``ipred``, clocked at 941 ps (1.0625 GHz)
-at the SS corner. The block takes one 64-bit mode descriptor per coded block,
+at the SS corner. Release 3.0 is the same design at 833 ps (1.2 GHz), as a
+second part (section Release 3.0 at 1.2 GHz). The block takes one 64-bit mode descriptor per coded block,
 builds the block's reference edges from its neighbor stores, and returns the
 prediction as 4x4 beats of 160 bits. The reconstruction block that abuts us on
 the south side adds the residual and returns every beat, and those samples
@@ -434,6 +435,7 @@ register file by wire alone, and the filter's select signals are copied for
 each group of entries to keep their fanout small. At 4 lanes no cycle would be
 spare, so ``LANES`` is 8, which keeps two. Shift, interpolation and blend still
 have one cycle each, so each must fit 941 ps less uncertainty and derate.
+Release 3.0 keeps this table at 833 ps, with no stage added.
 DC, SMOOTH, PAETH and CFL may take extra cycles; the
 bound is stated for directional modes.
 
@@ -685,7 +687,7 @@ covers the two-stage synchronizers of the handshakes in both directions.
 Clocks, clock gating and scan
 -----------------------------
 
-``clk`` (941 ps) clocks the core; ``hclk`` (2.0 ns, asynchronous) clocks the AHB
+``clk`` (941 ps, or 833 ps in release 3.0) clocks the core; ``hclk`` (2.0 ns, asynchronous) clocks the AHB
 slave and its side of the crossings. Clock gates (ICGx1 with SE on
 ``scan_en``), behind the ``ipred_clock_gate`` wrapper, sit on every register
 bank that holds its value: each lane's pipeline, the register files, reference
@@ -882,6 +884,188 @@ allowance of 12.4 mW and the macros' leakage of 1.0 mW stay in every figure, so
 the eight macros are still about half of the total. The study's plan to size
 the ungated trunk buffers down to the slew target was dropped, since it spread
 the registers' clock arrivals twice as wide for at most 0.2 mW.
+
+Release 3.0 at 1.2 GHz
+----------------------
+
+Release 3.0 is a second part beside release 2.0. It has 2.0's function,
+outline (340.578 x 191.160 um), pins, pin order, SRAM places, slice regions and
+SRAM clock gating, and it closes with ``clk`` at 833 ps (1.2 GHz) at SS, 0.63 V
+and 100 C, with the same 5% OCV derate. Every other requirement is as in 2.0:
+30 ps setup and 8 ps hold uncertainty, port budgets of 330 ps on the south edge
+and 1,000 ps on AHB, ``hclk`` at 2.0 ns, shift at 5.0 ns, hold at FF, at most
+35% SLVT cells, the routing and supply layers, the IR-drop limit, 4,096 lane
+cycles per 64x64 block and the 13-cycle loop bound. Release 3.0 is signed off
+at level ``ipred_1200``, and its top module is still ``ipred``. REVISION reads
+0x00000300 (base-layer revision 3, metal revision 0). Release 2.0 stays the
+941 ps part at level ``ipred`` and is rebuilt from its kept copies in
+``releases/2.0``.
+
+The figure we started from, 3,022 failing endpoints at -94 ps, came from 2.0's
+layout, which was synthesized and repaired for 941 ps, timed again at 833 ps.
+Run rel30_trial synthesized 2.0's RTL for 833 ps instead and took it to global
+route in the fixed floorplan. It left 163 failing endpoints, the worst at
+-24.5 ps, and the worst of them fell into three groups: port paths into clock
+gate enables, window-to-lane paths, and the scan enables. Release 3.0 changes
+the design for these three and for nothing else.
+
+Timing budget
+~~~~~~~~~~~~~
+
+A register-to-register path has the period less the 30 ps setup uncertainty
+before the capture register's setup time and the derate. A south input may
+arrive 330 ps after the registers' mean clock arrival, which leaves
+833 - 330 - 30 = 473 ps for its path inside the block.
+
+=============================================  =====  =====
+budget at SS (ps)                              2.0    3.0
+=============================================  =====  =====
+``clk`` period                                 941    833
+register to register, before setup and derate  911    803
+south input, inside the block                  581    473
+=============================================  =====  =====
+
+Sign-off holds each port register within 5% of the period of the mean clock
+arrival, which is 41.65 ps at 833 ps.
+
+Pipeline
+~~~~~~~~
+
+The dependent-block loop (section Units and pipeline) is unchanged. No register
+stage was added, so the loop stays 9 + S = 11 cycles at 8 lanes, two within the
+bound. The trial gave no reason for a stage, since none of its three groups is
+a path that an extra cycle would help, and run rel30 placed and routed without
+one (section Size and power below).
+
+The window select issues a beat only when the output queue has room for it and
+for every beat in flight, so its credits are the queue's entries. A credit
+returns 8 cycles after its beat is issued, and at 8 lanes a beat is issued every
+S = 2 cycles, since each lane computes two samples of it. Four credits keep
+issuing without a gap, because ceil(8 / 2) = 4, so the credits and the output
+queue stay at 4 and a 64x64 block still takes 4,096 lane cycles. A stage after
+the issue point would make the round trip 9 cycles and need 5 of each, and
+with 4 the block would take 4,608 lane cycles (Design review, section Review of
+the release 3.0 plan, R16).
+
+We built no copies of the window registers nearer the lanes. The trial's
+window-to-lane paths (10 endpoints, -17.4 ps at worst) were short because of
+clock skew and not wire: the window register's clock arrived at 465.7 ps and the
+lane register's at 387.3 ps, 78 ps against setup. A copy would have shortened a
+wire that was not the problem. The clock tree below addresses the skew.
+
+Clock-gate enables at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some clock-gate enables depend on a south input. In the writeback intake,
+``wb_valid`` reaches the gates of the head and spare registers, and in the
+output stage ``pred_ready`` reaches the gates of the queue entries and of the
+port register.
+A gate's clock arrives a few tree levels before the clock of the registers that
+it feeds, while the 330 ps input budget counts from the registers' mean
+arrival, so a port path into a gate enable has less time than one into a
+register. In 2.0 each of these enables was a chain of gates with the port deep
+inside it, and in the trial they were the worst paths at global route
+(-24.5 ps from ``pred_ready``, -24.4 ps from ``wb_valid``).
+
+In 3.0 each enable is one select by the port between two terms of registered
+state, with the same function as before. The port then passes a single
+multiplexer to the gate. For the writeback head::
+
+    head_enable = wb_valid ? ((wb_ready & (~head_valid | consume)) | (spare_valid & consume) | rst)
+                           : ((spare_valid & consume) | rst);
+
+Scan enables
+~~~~~~~~~~~~
+
+``scan_en`` and ``scan_mode`` are ``clk`` inputs with a budget of 20% of the
+period, 166.6 ps at 833 ps. In the flow's constraints, which placement, the
+clock tree and routing use, both pins are left free so that repair also fixes
+hold on the shift paths. Their setup was then checked at the functional clock,
+on a path that no mode has, and repair buffered them for it. In the trial they
+still missed by 15.6 ps into a sequencer gate.
+
+In 3.0 these two pins start no crossing between ``clk`` and ``hclk``, and the
+flow checks their setup a whole number of cycles late. The number is the most
+that keeps the time left to the path within the 4 ns that shift gives, which is
+the 5 ns shift period less the tester's fifth:
+
+=====  ===========  ======  ===============================
+clock  period (ps)  cycles  time left to the path (ps)
+=====  ===========  ======  ===============================
+clk    833          5       5 x 833 - 166.6 = 3,998.4
+hclk   2,000        2       2 x 2,000 - 400 = 3,600
+=====  ===========  ======  ===============================
+
+Hold stays at the launch edge. Sign-off's shift mode times the same paths at
+5 ns with both pins at 1, and its func mode holds both pins at 0.
+
+Clock tree
+~~~~~~~~~~
+
+In 2.0 the registers' late arrivals at SS spread over 46.4 ps. Registers behind
+a clock gate passed 12 cells and arrived between 445 and 484 ps, and the
+ungated ones passed 10 cells and arrived between 438 and 449 ps (run record
+"Release 2.0: clock-gated SRAMs at release 1.1's outline", section Clock tree).
+At 833 ps that spread costs more, as the trial's window-to-lane paths show.
+Placing every gate at one depth of the tree would not be enough, because the
+gated registers alone spread over 39 ps. In 3.0 the branch behind each gate is
+balanced, and the goal is a spread of at most 35 ps, measured with
+``scripts/clock_skew.tcl`` on the final layout.
+
+The SRAM clocks hang on the register tree, so their paths move with it. At
+833 ps the SRAM launch paths keep only about +26 ps of setup slack at SS
+(2.0's +133.9 ps less the 108 ps taken off the period), so the SRAM paths are
+timed again at SS and FF after the tree changes.
+
+=========================================  ===========  ==========================================================
+clock tree                                 2.0          3.0
+=========================================  ===========  ==========================================================
+registers' late-arrival spread at SS       46.4 ps      FIGURE(late-arrival spread at SS, rel30 clock-spread script)
+port registers about the mean arrival      20.8 ps      FIGURE(port registers about the mean arrival, rel30 sign-off)
+(limit 5% of the period)                   at most
+SRAM launch, setup slack at SS             +133.9 ps    FIGURE(SRAM launch setup slack at SS, rel30 sign-off)
+SRAM capture, hold slack at FF             +8.6 ps      FIGURE(SRAM capture hold slack at FF, rel30 sign-off)
+=========================================  ===========  ==========================================================
+
+Size and power
+~~~~~~~~~~~~~~
+
+The core is fixed, and about 150,000 cells would start placement at 54.2%
+against the 52% that the outline was sized for. Release 3.0 therefore keeps
+to at most 53% at the start of placement, which allows about 750 um2 or 4,400
+cells over 2.0's 141,189 cells at 51.8%. Sign-off's size check, with ``cells``
+kept at 100,000 in level ``ipred_1200``, fails a synthesis above 150,000
+cells.
+
+=====================================  ==========  ===============
+after synthesis                        2.0         3.0 (run rel30)
+=====================================  ==========  ===============
+cells                                  141,189     142,689
+registers                              30,599      30,599
+SLVT share of cells                    14.9%       16.9%
+utilization at the start of placement  51.8%       52.1%
+=====================================  ==========  ===============
+
+The 3.0 netlist covers 30,052 um2, and the rest of its cells are 62.5% RVT and
+20.6% LVT. In run rel30, placement on
+an ideal clock and global route left no failing setup endpoint in the flow's timer,
+and global route left no gcell edge short of tracks.
+
+The power goals let the logic's energy per cycle grow by 10%. The SRAM
+allowance of 12.4 mW and the macros' leakage of 1.03 mW, 13.43 mW together, do
+not follow the clock, so only the rest of 2.0's figure scales with it. On
+sign-off's workload at typical::
+
+    (32.14 - 13.43) x 941/833 x 1.10 + 13.43 = 36.7 mW
+
+and on the mixed stream (``test=mixed``) the same rule gives 32.8 mW.
+
+=============================  ======  ===========  ==================================================================
+power at typical, mW           2.0     3.0, goal    3.0
+=============================  ======  ===========  ==================================================================
+workload (``test=workload``)   32.1    36.7         FIGURE(workload power at typical, rel30 sign-off power)
+mixed stream (``test=mixed``)  29.0    32.8         FIGURE(mixed-stream power at typical, rel30 sign-off power on test=mixed)
+=============================  ======  ===========  ==================================================================
 
 Unit interfaces
 ---------------
