@@ -875,8 +875,8 @@ and one more for the gate. The clock tree's leaves drive up to 24 registers.
 ===============================  ===========  ===========  ==============
 power at typical, mW             1.1          2.0          change
 ===============================  ===========  ===========  ==============
-workload (``test=workload``)     52.7         32.1        -20.6
-mixed stream (``test=mixed``)    50.3         29.0        -21.2
+workload (``test=workload``)     52.7         32.1         -20.6
+mixed stream (``test=mixed``)    50.3         29.0         -21.2
 ===============================  ===========  ===========  ==============
 
 The run record "Power study of release 2.0" splits both figures. The SRAM
