@@ -131,3 +131,58 @@ Found sound: the gated SRAM clock rises at every read and write, since
 ``chip_enable`` is exactly the ``ce_in`` that the macro samples; outputs are
 read only in the returning cycle; the enable has a full cycle to the gate; and
 scan shift clocks the SRAMs as before.
+
+Review of the release 3.0 plan
+------------------------------
+
+Release 3.0 is a second part beside release 2.0, closed at 833 ps (1.2 GHz)
+with 2.0's function, outline, pins, SRAM places and SRAM clock gating. The
+review of its plan found the five faults below. The fix column also says what
+was built.
+
+======  ==========================================  ========  =====================================  ==============================
+id      failing case                                severity  fix                                    covered by
+======  ==========================================  ========  =====================================  ==============================
+R16     One more lane stage after the window        high      Credits and queue grow to ceil(round   ``test=workload`` (at most
+        select's issue point makes the round trip             trip / samples per lane), 5 for such   4096 lane cycles) and
+        9 cycles. With 4 credits and a 4-beat                 a stage. As built, no stage was        ``test=loop`` (at most 13) on
+        queue a 64x64 block then takes 4,608 lane             added, and both stay at 4              the RTL and on the final
+        cycles.                                               (ceil(8/2)).                           netlist
+R17     About 150,000 cells would start placement   high      A size budget of at most 53% at the    own utilization check on the
+        at 54.2% in the fixed core, which was                 start of placement, about 750 um2 or   placed and final layouts;
+        sized for 52%.                                        4,400 cells over 2.0's 141,189 cells   sign-off's size check
+                                                              at 51.8%. ``cells`` stays 100,000, so
+                                                              a synthesis above 150,000 cells fails
+                                                              sign-off's size check. Run rel30
+                                                              synthesized 142,689 cells and started
+                                                              at 52.1%.
+R18     The first power goals, 38.0 and 34.4 mW,    medium    Only the logic's part scales, and its  sign-off power on
+        scaled the fixed 13.4 mW of SRAM allowance            energy per cycle may grow 10%: 36.7    ``test=workload`` and
+        and leakage with the clock as well.                   mW on the workload and 32.8 mW on the  ``test=mixed``, with the
+                                                              mixed stream.                          project's goals
+R19     Running one whole sign-off at a time does   medium    3.0's whole sign-off runs alone, with  whole sign-off of
+        not make a design of about 150,000 cells              4 jobs, and the size budget of R17     ``ipred_1200`` from ``make
+        fit the machine's memory.                             keeps the cell count near 2.0's.       signoff``, with its time and
+                                                                                                     peak memory in the run record
+R20     Placing the gates at one tree depth cannot  medium    Each gate's branch is balanced, with   own clock-spread script on the
+        bring the spread to 30 ps: in 2.0 the                 a goal of 35 ps. The SRAM paths,       final layout; sign-off slack
+        gated registers, all 12 cells deep, alone             about +26 ps of setup at 833 ps, are   on the SRAM paths at SS and FF
+        spread from 445 to 484 ps.                            timed again after the tree changes.
+======  ==========================================  ========  =====================================  ==============================
+
+Results of release 3.0 on these rows:
+
+======  ============================================================================================
+id      result
+======  ============================================================================================
+R16     FIGURE(64x64 lane cycles, rel30 test=workload on the final netlist) and
+        FIGURE(loop cycles, rel30 test=loop on the final netlist)
+R17     142,689 cells and 52.1% at the start of placement (run rel30), and
+        FIGURE(utilization of the final layout, rel30 own utilization check)
+R18     FIGURE(workload power at typical, rel30 sign-off power) and
+        FIGURE(mixed-stream power at typical, rel30 sign-off power on test=mixed)
+R19     FIGURE(whole sign-off time and peak memory, rel30 sign-off)
+R20     FIGURE(late-arrival spread at SS, rel30 clock-spread script),
+        FIGURE(SRAM launch setup slack at SS, rel30 sign-off) and
+        FIGURE(SRAM capture hold slack at FF, rel30 sign-off)
+======  ============================================================================================
