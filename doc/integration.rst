@@ -9,13 +9,26 @@ neighbours and joins it to the supply grid. The ports and registers are
 specified in the Limay-IPRED interface document, and the design in the
 Limay-IPRED specification.
 
-These notes describe release 2.0, a base-layer respin of release 1.1 that
-draws 32.1 mW at typical on sign-off's workload against 1.1's 52.7 mW.
-It has the same outline, pins, pin order, LEF and Liberty pins as 1.1, so the
-SoC changes nothing in its floorplan, routing or pin connections, and takes the
-new GDS, netlists, SPEF, Liberty and SDC (section Release 2.0 against 1.1).
-Unless a figure names another run, it comes from the hand-off views that
-``make handoff`` built from the routed database of run rel20.
+These notes cover two parts of the same design, which differ in the clock
+they run at:
+
+=======  ===================  ==============  ==========  ============
+release  ``clk`` at SS        sign-off level  REVISION    figures from
+=======  ===================  ==============  ==========  ============
+2.0      941 ps (1.0625 GHz)  ``ipred``       0x00000200  run rel20
+3.0      833 ps (1.2 GHz)     ``ipred_1200``  0x00000300  run rel30
+=======  ===================  ==============  ==========  ============
+
+Release 2.0 is a base-layer respin of release 1.1 that draws 32.1 mW at typical
+on sign-off's workload against 1.1's 52.7 mW. It has the same outline, pins,
+pin order, LEF and Liberty pins as 1.1, so the SoC changes nothing in its
+floorplan, routing or pin connections, and takes the new GDS, netlists, SPEF,
+Liberty and SDC (section Release 2.0 against 1.1). Release 3.0 is 2.0's design
+closed at 1.2 GHz, at 2.0's outline, pins and pin order. For it the SoC takes
+3.0's views and runs ``clk`` at 833 ps (section Release 3.0 against 2.0).
+Unless a figure names a release or another run, it is 2.0's and comes from the
+hand-off views that ``make handoff`` built from the routed database of run
+rel20.
 
 Views
 -----
@@ -60,13 +73,18 @@ model.
 The pin table lists the south edge from west to east, then the north edge from
 west to east, and last the supply straps. The east and west edges have no pins.
 
+Release 3.0 has the same view files under the same names, since its top cell
+is also ``ipred``. The SoC must therefore take the views of one part as a set
+and never mix files of the two.
+
 Corners and modes
 -----------------
 
 ======  ===============  ======================================================
 corner  cells            use
 ======  ===============  ======================================================
-SS      0.63 V, 100 C    setup; the clock's 941 ps period is met here
+SS      0.63 V, 100 C    setup; the ``clk`` period (941 ps in 2.0, 833 ps in
+                         3.0) is met here
 FF      0.77 V, 0 C      hold
 TT      0.70 V, 25 C     power and the drop of the supply grid
 ======  ===============  ======================================================
@@ -78,7 +96,8 @@ all, is therefore an estimate.
 ======  ==========================  ==================================================
 mode    ``scan_mode``, ``scan_en``  clocks
 ======  ==========================  ==================================================
-func    0, 0                        ``clk`` 941 ps and ``hclk`` 2.0 ns, asynchronous
+func    0, 0                        ``clk`` 941 ps (2.0) or 833 ps (3.0) and ``hclk``
+                                    2.0 ns, asynchronous
 shift   1, 1                        one 5 ns tester clock into both ``clk`` and ``hclk``
 ======  ==========================  ==================================================
 
@@ -150,6 +169,8 @@ full table as ``model_against_block.rst``.
 
 The clock pins load 1.44 fF (``clk``) and 1.30 fF (``hclk``) at SS, and the
 model's minimum period of ``clk`` at SS is 932.5 ps, within the 941 ps period.
+In release 3.0 it is FIGURE(model minimum clk period at SS, rel30 hand-off),
+against 833 ps.
 
 Port budgets
 ------------
@@ -273,8 +294,8 @@ flops returns its input inverted. The DLLx1 lockup latches sit where a chain
 passes between ``clk`` and ``hclk`` flops, 6 in all. Chain 4 begins and ends at
 ``hclk`` flops, so ``scan_in[4]`` and ``scan_out[4]`` are timed against
 ``hclk``, and every other chain pin against ``clk``. Their budget is 20% of the
-period: 1,000 ps in shift, 188 ps (``clk``) or 400 ps (``hclk``) in the
-functional mode.
+period: 1,000 ps in shift, and in the functional mode 400 ps on ``hclk`` and
+188 ps on ``clk`` in 2.0 or 166.6 ps in 3.0.
 
 In shift, ``scan_mode`` and ``scan_en`` are both 1 and one tester clock of 200
 MHz drives both ``clk`` and ``hclk``. The block delays its
@@ -282,7 +303,8 @@ MHz drives both ``clk`` and ``hclk``. The block delays its
 both ports. The SoC must therefore bring the tester clock to the two ports with
 matched delay. Skew between them comes straight off the hold slack of the
 crossings, and the worst hold slack of the shift mode is 7.9 ps at FF (sign-off,
-run final2).
+run final2). In release 3.0 it is
+FIGURE(worst shift-mode hold slack at FF, rel30 sign-off).
 
 Power
 -----
@@ -298,17 +320,35 @@ is in the LEF, and the M9 straps also stand at the end of the pin table.
 The block's own static drop in run rel20 is 1.00% of VDD (6.98 mV, at the CfL
 store's SRAM in the north-east corner) and 0.28% on VSS (1.93 mV), at typical
 with the instance powers of sign-off's power run, and with every M9 strap held
-at the supply along its whole length (sign-off ir). Release 1.1 dropped 1.61%
-and 0.70%. The SoC's grid adds its own drop ahead of the pins, so the SoC must
-keep its drop up to the block's M9 straps within the 3% budget less the block's
-share, 2.00% for VDD and 2.72% for VSS in release 2.0 (1.39% and 2.30% for 1.1).
+at the supply along its whole length (sign-off ir). The SoC's grid adds its own
+drop ahead of the pins, so the SoC must keep its drop up to the block's M9
+straps within the 3% budget less the block's share:
+
+======================  =====  =====  ==================================================
+static drop             1.1    2.0    3.0
+======================  =====  =====  ==================================================
+block, VDD              1.61%  1.00%  FIGURE(static IR drop on VDD, rel30 sign-off ir)
+block, VSS              0.70%  0.28%  FIGURE(static IR drop on VSS, rel30 sign-off ir)
+SoC's budget, VDD       1.39%  2.00%  FIGURE(SoC drop budget on VDD, 3% less rel30 sign-off ir)
+SoC's budget, VSS       2.30%  2.72%  FIGURE(SoC drop budget on VSS, 3% less rel30 sign-off ir)
+======================  =====  =====  ==================================================
 
 The workload power at typical is 32.1 mW in release 2.0 (sign-off power,
 run rel20) and 29.0 mW on the bench's mixed stream of luma, chroma and CfL
 blocks, against 52.7 and 50.3 mW in release 1.1. Each SRAM's clock now rises
-only when the macro reads or writes. The figures are estimates, because the
-SRAMs' share comes from their typical-only models and a fixed allowance of
-12.4 mW for the eight macros.
+only when the macro reads or writes. Release 3.0 draws more than 2.0, because
+its logic runs 13% more cycles a second, while the SRAM allowance and the macros'
+leakage stay the same:
+
+=============================  =====  =====  ==============================================================
+power at typical, mW           1.1    2.0    3.0
+=============================  =====  =====  ==============================================================
+workload (``test=workload``)   52.7   32.1   FIGURE(workload power at typical, rel30 sign-off power)
+mixed stream (``test=mixed``)  50.3   29.0   FIGURE(mixed-stream power at typical, rel30 sign-off power on test=mixed)
+=============================  =====  =====  ==============================================================
+
+The figures are estimates, because the SRAMs' share comes from their
+typical-only models and a fixed allowance of 12.4 mW for the eight macros.
 
 Routing over the block and keep-outs
 ------------------------------------
@@ -338,8 +378,10 @@ Revision register and spare cells
 ---------------------------------
 
 Software reads REVISION at 0x028 to tell which masks a part was made with:
-[15:8] count base-layer changes and [7:0] metal-only changes. Release 2.0 reads
-0x00000200 and release 1.1 reads 0x00000100. Release 1.0 had no such register
+[15:8] count base-layer changes and [7:0] metal-only changes. Release 3.0 reads
+0x00000300, release 2.0 reads 0x00000200 and release 1.1 reads 0x00000100.
+Releases 2.0 and 3.0 are built side by side, so this is also how software
+tells the 1.2 GHz part from the 941 ps one. Release 1.0 had no such register
 and reads 0 there, as at any unused address, so software can tell 1.0 from
 every later release.
 
@@ -352,6 +394,8 @@ every output open. For the SoC they are ordinary cells of the block: they are
 in the GDS and both netlists, draw only leakage, and change no port. The spare
 flops have no clock and are in no scan chain, so a timer reading the block's
 netlist with its SDC finds 49 unclocked register pins, which are these flops.
+Release 3.0 holds FIGURE(spare clusters and cells, rel30 own utilization check)
+of the same kind.
 
 A later fix in the metal layers alone reconnects spare cells, or moves a
 REVISION bit to the other cell of its tie pair, and leaves every cell and the
@@ -462,3 +506,23 @@ renumbers the rest. The timing arcs differ in value at every port, as
 ``release_diff.rst`` lists. Registers in both netlists now carry their RTL
 names (``u_sequencer.read_pointer[1]``) without a synthesis suffix, which a
 script that names 1.1's registers (``read_pointer[1]$_DFFE_PP_``) must follow.
+
+Release 3.0 against 2.0
+-----------------------
+
+Release 3.0 was synthesized and laid out anew for ``clk`` at 833 ps, at 2.0's
+outline, pins, pin order and SRAM places. For the SoC two things change: it
+takes 3.0's views (GDS, netlists, SPEF, Liberty and SDC), and it runs ``clk``
+at 833 ps. The port budgets are the same in ps (330 ps at the south-edge
+ports and 1,000 ps at AHB), so the reconstruction block must keep to its 330 ps
+at 1.2 GHz. ``hclk`` stays at 2.0 ns and the tester clock at 5 ns.
+
+Nothing else changes as long as the LEF, the pin table, the netlist ports, the
+GDS outline and the Liberty pins equal 2.0's, which the base-layer comparison of
+3.0's views against 2.0's checks. Its result is
+FIGURE(base-layer comparison of 3.0 against 2.0: LEF, pin table, ports, outline and Liberty pins, rel30 hand-off).
+The timing model is 3.0's own, since the block was synthesized and repaired for
+the shorter period, so the SoC must time its side again with it.
+
+Release 2.0 stays the 941 ps part and is rebuilt from its kept sources, so an
+SoC that keeps 2.0 changes nothing.
