@@ -901,13 +901,14 @@ at level ``ipred_1200``, and its top module is still ``ipred``. REVISION reads
 941 ps part at level ``ipred`` and is rebuilt from its kept copies in
 ``releases/2.0``.
 
-The figure we started from, 3,022 failing endpoints at -94 ps, came from 2.0's
-layout, which was synthesized and repaired for 941 ps, timed again at 833 ps.
-Run rel30_trial synthesized 2.0's RTL for 833 ps instead and took it to global
-route in the fixed floorplan. It left 163 failing endpoints, the worst at
--24.5 ps, and the worst of them fell into three groups: port paths into clock
-gate enables, window-to-lane paths, and the scan enables. Release 3.0 changes
-the design for these three and for nothing else.
+The figure we started from, 3,022 failing endpoints at -94 ps, was 2.0's
+layout timed at 833 ps, although that layout was synthesized and repaired for
+941 ps. Run rel30_trial synthesized 2.0's RTL for 833 ps instead and took it to
+global route in the fixed floorplan. It left 163 failing endpoints, the worst
+at -24.5 ps, and the worst of them fell into three groups: port paths into
+clock-gate enables, window-to-lane paths, and the scan enables. Apart from
+REVISION and the period, release 3.0 changes only what these three groups
+need.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -933,16 +934,17 @@ Pipeline
 
 The dependent-block loop (section Units and pipeline) is unchanged. No register
 stage was added, so the loop stays 9 + S = 11 cycles at 8 lanes, two within the
-bound. The trial gave no reason for a stage, since none of its three groups is
-a path that an extra cycle would help, and run rel30 placed and routed without
-one (section Size and power below).
+bound. The trial's worst groups had causes that a stage would not remove, and
+its padding-to-filter paths (loop edges 2 to 3, -14.2 ps) were left to repair.
+Run rel30 then reached global route without a stage and with no failing setup
+endpoint in the flow's timer (section Size and power below).
 
 The window select issues a beat only when the output queue has room for it and
 for every beat in flight, so its credits are the queue's entries. A credit
 returns 8 cycles after its beat is issued, and at 8 lanes a beat is issued every
-S = 2 cycles, since each lane computes two samples of it. Four credits keep
-issuing without a gap, because ceil(8 / 2) = 4, so the credits and the output
-queue stay at 4 and a 64x64 block still takes 4,096 lane cycles. A stage after
+S = 2 cycles, since each lane computes two samples of it. Four credits are
+enough to issue without a gap, because ceil(8/2) = 4, so the credits and the
+output queue stay at 4 and a 64x64 block still takes 4,096 lane cycles. A stage after
 the issue point would make the round trip 9 cycles and need 5 of each, and
 with 4 the block would take 4,608 lane cycles (Design review, section Review of
 the release 3.0 plan, R16).
@@ -959,17 +961,16 @@ Clock-gate enables at the ports
 Some clock-gate enables depend on a south input. In the writeback intake,
 ``wb_valid`` reaches the gates of the head and spare registers, and in the
 output stage ``pred_ready`` reaches the gates of the queue entries and of the
-port register.
-A gate's clock arrives a few tree levels before the clock of the registers that
-it feeds, while the 330 ps input budget counts from the registers' mean
-arrival, so a port path into a gate enable has less time than one into a
-register. In 2.0 each of these enables was a chain of gates with the port deep
+port register. A gate's clock arrives a few tree levels before the clock of the
+registers that it feeds, while the 330 ps input budget counts from the
+registers' mean arrival, so a port path into a gate enable has less time than
+one into a register. In 2.0 each of these enables was a chain of gates with the port deep
 inside it, and in the trial they were the worst paths at global route
 (-24.5 ps from ``pred_ready``, -24.4 ps from ``wb_valid``).
 
 In 3.0 each enable is one select by the port between two terms of registered
-state, with the same function as before. The port then passes a single
-multiplexer to the gate. For the writeback head::
+state, with the same function as before. The port then reaches the gate
+through a single select. For the writeback head::
 
     head_enable = wb_valid ? ((wb_ready & (~head_valid | consume)) | (spare_valid & consume) | rst)
                            : ((spare_valid & consume) | rst);
@@ -980,9 +981,10 @@ Scan enables
 ``scan_en`` and ``scan_mode`` are ``clk`` inputs with a budget of 20% of the
 period, 166.6 ps at 833 ps. In the flow's constraints, which placement, the
 clock tree and routing use, both pins are left free so that repair also fixes
-hold on the shift paths. Their setup was then checked at the functional clock,
-on a path that no mode has, and repair buffered them for it. In the trial they
-still missed by 15.6 ps into a sequencer gate.
+hold on the shift paths. In 2.0 their setup was then checked at the functional
+clock, on a path that no mode has, and repair buffered them for it. In the
+trial they missed by 15.6 ps (``scan_en``, into a sequencer gate) and 4.9 ps
+(``scan_mode``).
 
 In 3.0 these two pins start no crossing between ``clk`` and ``hclk``, and the
 flow checks their setup a whole number of cycles late. The number is the most
@@ -1015,7 +1017,9 @@ balanced, and the goal is a spread of at most 35 ps, measured with
 The SRAM clocks hang on the register tree, so their paths move with it. At
 833 ps the SRAM launch paths keep only about +26 ps of setup slack at SS
 (2.0's +133.9 ps less the 108 ps taken off the period), so the SRAM paths are
-timed again at SS and FF after the tree changes.
+timed again at SS and FF after the tree changes. The 2.0 figures below come
+from run rel20 and, for the SRAM paths, from the run record "Power study of
+release 2.0".
 
 =========================================  ===========  ==========================================================
 clock tree                                 2.0          3.0
@@ -1031,8 +1035,8 @@ Size and power
 ~~~~~~~~~~~~~~
 
 The core is fixed, and about 150,000 cells would start placement at 54.2%
-against the 52% that the outline was sized for. Release 3.0 therefore keeps
-to at most 53% at the start of placement, which allows about 750 um2 or 4,400
+against the 52% that the outline was sized for. Release 3.0 therefore has a
+size budget of at most 53% at the start of placement, which allows about 750 um2 or 4,400
 cells over 2.0's 141,189 cells at 51.8%. Sign-off's size check, with ``cells``
 kept at 100,000 in level ``ipred_1200``, fails a synthesis above 150,000
 cells.
@@ -1047,9 +1051,9 @@ utilization at the start of placement  51.8%       52.1%
 =====================================  ==========  ===============
 
 The 3.0 netlist covers 30,052 um2, and the rest of its cells are 62.5% RVT and
-20.6% LVT. In run rel30, placement on
-an ideal clock and global route left no failing setup endpoint in the flow's timer,
-and global route left no gcell edge short of tracks.
+20.6% LVT. In run rel30, placement on an ideal clock and global route left no
+failing setup endpoint in the flow's timer, and global route left no gcell edge
+short of tracks.
 
 The power goals let the logic's energy per cycle grow by 10%. The SRAM
 allowance of 12.4 mW and the macros' leakage of 1.03 mW, 13.43 mW together, do
