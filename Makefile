@@ -140,18 +140,27 @@ early-3.0: rel30-place
 early-2.0: rel20-place
 	$(SIGNOFF) run signoff/ipred.toml --early $(REL20_RESULTS)/3_5_place_dp.def --out $(CI_DIR)/early_2_0
 
-# Release 2.0 through placement with its early checks, then release 3.0 with its placed checks and equivalence.
-# 2.0 goes first, so that its kept copies are checked also while 3.0 fails.
-ci-layout:
+# Release 2.0 through placement from its kept copies, with sign-off's early checks at level ipred
+ci-layout-2.0:
 	$(MAKE) -j1 --no-print-directory rel20-place
 	$(MAKE) -j1 --no-print-directory early-2.0
+
+# Release 3.0 through placement with the placed-design checks, its synthesized netlist proved against the RTL and
+# its placed one against the synthesized one, and the early checks at level ipred_1200
+ci-layout-3.0:
 	$(MAKE) -j1 --no-print-directory rel30-place
 	$(MAKE) -j1 --no-print-directory placed-checks
 	$(REL30_MAKE) -j1 EQCHECK_DIR=build/eqcheck_rel30 eqcheck layout-equiv
 	$(MAKE) -j1 --no-print-directory early-3.0
 
+.PHONY: ci-layout-2.0 ci-layout-3.0
+
+ci-layout: ci-layout-2.0 ci-layout-3.0
+
 # Everything CI runs on a landing
-# The bench and the layout are independent, so they run side by side.
+# The bench and the two releases' layouts are independent, so they run side by side. An early run takes about
+# 10 minutes, so the layouts one after the other would take about 40. With -k, 2.0's part still runs to its end
+# when 3.0's fails.
 ci: cases-check signoff-selftest
 	$(MAKE) --no-print-directory own-xcheck-rtl
-	$(MAKE) --no-print-directory -j 2 bench ci-layout
+	$(MAKE) --no-print-directory -k -j 3 bench ci-layout-2.0 ci-layout-3.0
