@@ -46,5 +46,6 @@ sign-off's cell area. Runs A to G of the same record tried clock-tree
 variants on an earlier 2.0 netlist and reached routing without a sign-off; they
 have no row. The power study of release 2.0 (power2.rst) reads run rel20's
 sign-off and adds one sign-off power run on ``test=mixed``. The record "Releases
-1.0 and 1.1 kept beside release 2.0" (releases_kept.rst) rebuilt both from
-their kept copies to run rel11's results.
+kept beside the mainline" (releases_kept.rst) rebuilt 1.0 and 1.1 from their
+kept copies to run rel11's results, and later 2.0 from its copies in
+``releases/2.0`` to run rel20's netlist and routed DEF.
