@@ -188,12 +188,13 @@ from that of a direct ``make handoff-1.0`` and the next direct call ran it
 again. Each hand-off target now names its mode, and ``make releases`` found both
 hand-offs up to date after the run.
 
-The 3.0 targets were tried on the mainline as it stands, with 2.0's RTL. ``make
-rel30-synth`` gave a netlist equal to 2.0's (fa9ee99d), and ``make rel30-ties``
-failed as it must: ``FAIL: u_ahb.u_revision.u_base0_hi drives nothing, but bit
-8 of 0x0300 takes it``. With ``BASE_REVISION`` set to 8'h03 in a scratch edit of
-``rtl/ipred_ahb.sv``, not committed, the check passed (``PASS: all 32 revision
-tie cells, wired for 0x0300``); no 3.0 layout was built.
+The 3.0 targets were tried on the mainline as it stood at d3f550b, with 2.0's
+RTL and constraints. ``make rel30-synth`` gave a netlist equal to 2.0's
+(fa9ee99d), and ``make rel30-ties`` failed as it must: ``FAIL:
+u_ahb.u_revision.u_base0_hi drives nothing, but bit 8 of 0x0300 takes it``. With
+``BASE_REVISION`` set to 8'h03 in a scratch edit of ``rtl/ipred_ahb.sv``, not
+committed, the check passed (``PASS: all 32 revision tie cells, wired for
+0x0300``); no 3.0 layout was built.
 
 The own checks that ``make signoff-2.0`` runs (``make own-checks`` with 2.0's
 results, design file, flow settings and constraints) passed on 2.0's final
