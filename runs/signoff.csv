@@ -14,3 +14,18 @@ ipred,setup_slack_ns,0.019678
 ipred,synth_cells,141189
 ipred,timed_endpoints,125511
 ipred,wire_length_um,1.57037e+06
+ipred_1200,bench_block64_lane_cycles,4095
+ipred_1200,bench_loop_cycles,11
+ipred_1200,cell_area_um2,28302.4
+ipred_1200,core_area_um2,62826.4
+ipred_1200,die_area_um2,65104.9
+ipred_1200,excepted_endpoints,8634
+ipred_1200,exceptions,10
+ipred_1200,hold_slack_ns,0.009122
+ipred_1200,max_delays_ns,5.833
+ipred_1200,period_ns,0.833
+ipred_1200,power_mw,34.3555
+ipred_1200,setup_slack_ns,0.009141
+ipred_1200,synth_cells,142681
+ipred_1200,timed_endpoints,125507
+ipred_1200,wire_length_um,1.57319e+06
