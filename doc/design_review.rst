@@ -170,19 +170,20 @@ R20     Placing the gates at one tree depth cannot  medium    Each gate's branch
         spread from 445 to 484 ps.                            timed again after the tree changes.
 ======  ==========================================  ========  =====================================  ==============================
 
-Results of release 3.0 on these rows:
+Results of release 3.0 on these rows (run rel30 unless named):
 
 ======  ============================================================================================
 id      result
 ======  ============================================================================================
-R16     FIGURE(64x64 lane cycles, rel30 test=workload on the final netlist) and
-        FIGURE(loop cycles, rel30 test=loop on the final netlist)
-R17     142,689 cells and 52.1% at the start of placement (run rel30), and
-        FIGURE(utilization of the final layout, rel30 own utilization check)
-R18     FIGURE(workload power at typical, rel30 sign-off power) and
-        FIGURE(mixed-stream power at typical, rel30 sign-off power on test=mixed)
-R19     FIGURE(whole sign-off time and peak memory, rel30 sign-off)
-R20     FIGURE(late-arrival spread at SS, rel30 clock-spread script),
-        FIGURE(SRAM launch setup slack at SS, rel30 sign-off) and
-        FIGURE(SRAM capture hold slack at FF, rel30 sign-off)
+R16     No stage was added, so the credits stay at 4. Sign-off's goals read 4,095 lane cycles a
+        64x64 block and an 11-cycle loop, and gatesim passed both runs on the final netlist.
+R17     142,689 cells after synthesis, 52.1% at the start of placement and 58.7% on the final
+        layout (own utilization check); sign-off's size check passed.
+R18     34.4 mW on the workload and 31.0 mW on the mixed stream, within 36.7 and 32.8 mW.
+R19     The whole sign-off ran alone with 4 jobs in 113.8 minutes; the machine's memory in use
+        peaked at 38.5 GB of 47 (largest process 24.6 GB). A first start beside other jobs was
+        killed by the kernel for memory.
+R20     The spread at SS is 39.9 ps, so the goal of 35 ps is missed; a balancing hook read
+        31.5 ps on a global route but broke the clock-path slew limit and was not used. The SRAM
+        paths keep +74.6 ps of setup at SS and +16.3 ps of hold at FF.
 ======  ============================================================================================

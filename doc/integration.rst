@@ -27,16 +27,18 @@ Liberty and SDC (section Release 2.0 against 1.1). Release 3.0 is 2.0's design
 closed at 1.2 GHz, at 2.0's outline, pins and pin order. For it the SoC takes
 3.0's views and runs ``clk`` at 833 ps (section Release 3.0 against 2.0).
 Unless a figure names a release or another run, it is 2.0's and comes from the
-hand-off views that ``make handoff`` built from the routed database of run
-rel20.
+hand-off views that ``make handoff-2.0`` built from the routed database of run
+rel20. ``make handoff`` builds 3.0's views from run rel30.
 
 Views
 -----
 
-``make handoff`` writes every view into ``build/handoff/`` and reads each one
+``make handoff`` writes every view of 3.0 into ``build/handoff/`` (``make
+handoff-2.0`` those of 2.0 into ``build/handoff_2_0/``) and reads each one
 back once in the tool that takes it. A view that fails to read fails the
-target. On this machine the whole target takes about 6.5 minutes, most of it in
-writing the two SDC files.
+target. On this machine the whole target took about 6.5 minutes for 2.0 with
+two jobs, most of it in writing the two SDC files, and 19.5 minutes for 3.0
+with one job (``HANDOFF_JOBS=1``) beside other runs.
 
 =========================  ===========================================  ===================================
 file                       contents                                     read back by
@@ -169,7 +171,7 @@ full table as ``model_against_block.rst``.
 
 The clock pins load 1.44 fF (``clk``) and 1.30 fF (``hclk``) at SS, and the
 model's minimum period of ``clk`` at SS is 932.5 ps, within the 941 ps period.
-In release 3.0 it is FIGURE(model minimum clk period at SS, rel30 hand-off),
+In release 3.0 it is 833.0 ps (the SS Liberty's minimum period of ``clk``, 832.997 ps, run rel30's hand-off),
 against 833 ps.
 
 Port budgets
@@ -304,7 +306,7 @@ both ports. The SoC must therefore bring the tester clock to the two ports with
 matched delay. Skew between them comes straight off the hold slack of the
 crossings, and the worst hold slack of the shift mode is 7.9 ps at FF (sign-off,
 run final2). In release 3.0 it is
-FIGURE(worst shift-mode hold slack at FF, rel30 sign-off).
+9.1 ps at FF (sign-off, run rel30).
 
 Power
 -----
@@ -327,10 +329,10 @@ straps within the 3% budget less the block's share:
 ======================  =====  =====  ==================================================
 static drop             1.1    2.0    3.0
 ======================  =====  =====  ==================================================
-block, VDD              1.61%  1.00%  FIGURE(static IR drop on VDD, rel30 sign-off ir)
-block, VSS              0.70%  0.28%  FIGURE(static IR drop on VSS, rel30 sign-off ir)
-SoC's budget, VDD       1.39%  2.00%  FIGURE(SoC drop budget on VDD, 3% less rel30 sign-off ir)
-SoC's budget, VSS       2.30%  2.72%  FIGURE(SoC drop budget on VSS, 3% less rel30 sign-off ir)
+block, VDD              1.61%  1.00%  1.07%
+block, VSS              0.70%  0.28%  0.33%
+SoC's budget, VDD       1.39%  2.00%  1.93%
+SoC's budget, VSS       2.30%  2.72%  2.67%
 ======================  =====  =====  ==================================================
 
 The workload power at typical is 32.1 mW in release 2.0 (sign-off power,
@@ -343,8 +345,8 @@ leakage stay the same:
 =============================  =====  =====  ==============================================================
 power at typical, mW           1.1    2.0    3.0
 =============================  =====  =====  ==============================================================
-workload (``test=workload``)   52.7   32.1   FIGURE(workload power at typical, rel30 sign-off power)
-mixed stream (``test=mixed``)  50.3   29.0   FIGURE(mixed-stream power at typical, rel30 sign-off power on test=mixed)
+workload (``test=workload``)   52.7   32.1   34.4
+mixed stream (``test=mixed``)  50.3   29.0   31.0
 =============================  =====  =====  ==============================================================
 
 The figures are estimates, because the SRAMs' share comes from their
@@ -394,7 +396,7 @@ every output open. For the SoC they are ordinary cells of the block: they are
 in the GDS and both netlists, draw only leakage, and change no port. The spare
 flops have no clock and are in no scan chain, so a timer reading the block's
 netlist with its SDC finds 49 unclocked register pins, which are these flops.
-Release 3.0 holds FIGURE(spare clusters and cells, rel30 own utilization check)
+Release 3.0 holds 49 clusters of 686 cells
 of the same kind.
 
 A later fix in the metal layers alone reconnects spare cells, or moves a
@@ -407,7 +409,7 @@ Release 1.1 against 1.0
 
 Release 1.1 is an ECO on the routed database of 1.0. It adds the REVISION
 register (21 gates and 32 tie cells) and 49 clusters of spare cells, and it
-moves no cell of 1.0. ``make handoff`` compares the 1.1 views with those of 1.0
+moves no cell of 1.0. ``make handoff-1.1`` compares the 1.1 views with those of 1.0
 in ``build/handoff_1_0/``, which ``make handoff-1.0`` writes, and puts the
 result in ``release_diff.rst``. The check fails when any of the following
 differs from 1.0:
@@ -426,10 +428,10 @@ table, and the largest change per interface and direction is given. A table
 whose index values changed is interpolated linearly, because the model writer
 picks the index from each pin's own slew range.
 
-This is the ECO mode, which ``make handoff`` runs by default. A base-layer
-release such as 2.0 is synthesized anew, so every instance is renamed or
-re-mastered and the ECO mode would fail. ``make handoff
-HANDOFF_COMPARE_MODE=base`` holds the LEF, the pin table, the netlist ports, the
+This is the ECO mode, which ``make handoff-1.1`` runs. A base-layer
+release such as 2.0 or 3.0 is synthesized anew, so every instance is renamed or
+re-mastered and the ECO mode would fail. ``make handoff-2.0`` and ``make
+handoff`` run the base-layer mode (``HANDOFF_COMPARE_MODE=base``), which holds the LEF, the pin table, the netlist ports, the
 GDS outline and the Liberty pins and buses (name, direction, width) as above,
 and reports the instances kept, removed, added and re-mastered, the count of
 each cell, the Liberty arcs removed and added and the same table of largest
@@ -520,7 +522,7 @@ at 1.2 GHz. ``hclk`` stays at 2.0 ns and the tester clock at 5 ns.
 Nothing else changes as long as the LEF, the pin table, the netlist ports, the
 GDS outline and the Liberty pins equal 2.0's, which the base-layer comparison of
 3.0's views against 2.0's checks. Its result is
-FIGURE(base-layer comparison of 3.0 against 2.0: LEF, pin table, ports, outline and Liberty pins, rel30 hand-off).
+PASS: the LEF (4,235 lines), the pin table (545 rows), the ports and the outline are identical, and the Liberty pins (514), buses (10) and arcs (941) are the same at SS, FF and TT (``make handoff``, base-layer mode).
 The timing model is 3.0's own, since the block was synthesized and repaired for
 the shorter period, so the SoC must time its side again with it.
 

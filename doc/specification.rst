@@ -1010,9 +1010,16 @@ ungated ones passed 10 cells and arrived between 438 and 449 ps (run record
 "Release 2.0: clock-gated SRAMs at release 1.1's outline", section Clock tree).
 At 833 ps that spread costs more, as the trial's window-to-lane paths show.
 Placing every gate at one depth of the tree would not be enough, because the
-gated registers alone spread over 39 ps. In 3.0 the branch behind each gate is
-balanced, and the goal is a spread of at most 35 ps, measured with
-``scripts/clock_skew.tcl`` on the final layout.
+gated registers alone spread over 39 ps. The goal for 3.0 is a spread of at
+most 35 ps, measured with ``scripts/clock_skew.tcl`` on the final layout.
+
+Release 3.0 builds its tree with 2.0's settings, and on its final layout the
+late arrivals spread over 39.9 ps (417.3 to 457.3 ps, run rel30), so the goal
+is missed. A hook that evens out the branches behind the tree with delay cells,
+tried on the trial netlist, read 31.5 ps on a global route, but it broke the
+75 ps clock-path slew limit at one net, took setup slack from the edge filter
+and added about 2 mW of clock power, so it was not used (run record "Release
+3.0", section Clock tree).
 
 The SRAM clocks hang on the register tree, so their paths move with it. At
 833 ps the SRAM launch paths keep only about +26 ps of setup slack at SS
@@ -1024,11 +1031,11 @@ release 2.0".
 =========================================  ===========  ==========================================================
 clock tree                                 2.0          3.0
 =========================================  ===========  ==========================================================
-registers' late-arrival spread at SS       46.4 ps      FIGURE(late-arrival spread at SS, rel30 clock-spread script)
-port registers about the mean arrival      20.8 ps      FIGURE(port registers about the mean arrival, rel30 sign-off)
+registers' late-arrival spread at SS       46.4 ps      39.9 ps
+port registers about the mean arrival      20.8 ps      14.2 ps
 (limit 5% of the period)                   at most
-SRAM launch, setup slack at SS             +133.9 ps    FIGURE(SRAM launch setup slack at SS, rel30 sign-off)
-SRAM capture, hold slack at FF             +8.6 ps      FIGURE(SRAM capture hold slack at FF, rel30 sign-off)
+SRAM launch, setup slack at SS             +133.9 ps    +74.6 ps
+SRAM capture, hold slack at FF             +8.6 ps      +16.3 ps
 =========================================  ===========  ==========================================================
 
 Size and power
@@ -1067,8 +1074,8 @@ and on the mixed stream (``test=mixed``) the same rule gives 32.8 mW.
 =============================  ======  ===========  ==================================================================
 power at typical, mW           2.0     3.0, goal    3.0
 =============================  ======  ===========  ==================================================================
-workload (``test=workload``)   32.1    36.7         FIGURE(workload power at typical, rel30 sign-off power)
-mixed stream (``test=mixed``)  29.0    32.8         FIGURE(mixed-stream power at typical, rel30 sign-off power on test=mixed)
+workload (``test=workload``)   32.1    36.7         34.4 mW
+mixed stream (``test=mixed``)  29.0    32.8         31.0
 =============================  ======  ===========  ==================================================================
 
 Unit interfaces
