@@ -24,6 +24,11 @@ final2   dbafefe                   final       +8.5    0         +5.1    0 short
 rel11    9b0ffb1, ECO on final2    final       +8.5    0         +5.1    \-        0      28,152  rel11_eco.rst
 rel20    0c2ee2b                   placement   >= 0    0         \-      \-        \-     25,536  rel20.rst
 rel20    0c2ee2b                   final       +13.8   0         +5.1    0 short   0      27,996  rel20.rst
+rel30t   d3f550b, clk at 833 ps    placement   -33.3   -0.100    \-      \-        \-     25,426  rel30_trial.rst
+rel30t   d3f550b, clk at 833 ps    global rt.  -24.5   -0.714    \-      0 short   \-     28,255  rel30_trial.rst
+rel30    1fece22                   placement   >= 0    0         \-      \-        \-     25,712  rel30.rst
+rel30    1fece22                   global rt.  >= 0    0         \-      0 short   \-     28,530  rel30.rst
+rel30    1fece22                   final       +4.6    0         +9.0    0 short   0      28,302  rel30.rst
 =======  ========================  ==========  ======  ========  ======  ========  =====  ======  ===============
 
 Hold, overflow and DRC have no figure before the clock tree and routing. The
@@ -49,3 +54,11 @@ sign-off and adds one sign-off power run on ``test=mixed``. The record "Releases
 kept beside the mainline" (releases_kept.rst) rebuilt 1.0 and 1.1 from their
 kept copies to run rel11's results, and later 2.0 from its copies in
 ``releases/2.0`` to run rel20's netlist and routed DEF.
+
+Run rel30t (rel30_trial.rst) took release 2.0's RTL with the core clock at
+833 ps to global route, to find the paths before any change. Run rel30
+(rel30.rst) is release 3.0, the 1.2 GHz part, from the mainline sources,
+signed off with SIGNOFF PASS at level ipred_1200. Its placement area is
+counted as rel20's, and its final area is the own utilization check's
+standard-cell area, which equals sign-off's cell area (28,302 um2). Its clock
+at 833 ps makes its slack figures incomparable with the rows above.
