@@ -7,7 +7,7 @@ CI_DIR := build/ci
 
 # Release 1.0's synthesis reads its rebuilt sources, and its layout the flow settings it was built with.
 # Release 1.1 is an ECO on that layout. Both read the constraints kept with release 2.0, which builds from
-# releases/2.0 (REL20_MAKE). Release 3.0 takes the mainline's sources, settings and constraints (REL30_MAKE).
+# releases/2.0 (REL20_MAKE). Release 3.0 builds from releases/3.0 (REL30_MAKE).
 SYNTH_FILE_LIST ?= build/rel10/sources.f
 SYNTH_PREREQ ?= rel10-sources
 LAYOUT_FLOW_DIR ?= releases/1.0/flow
@@ -38,8 +38,7 @@ all: releases rel20 rel30
 releases: synth layout-final layout-defs layout-netlist layout-final-picture handoff-1.0 \
   rel11 layout-eco layout-eco-netlist layout-eco-picture layout-eco-spares-picture handoff-1.1
 
-# Release 2.0 from its kept copies, and release 3.0 from the mainline, each in a results folder with stamps of its
-# own. Registers take their RTL names, and the layout netlists are proved against the synthesized one.
+# Releases 2.0 and 3.0 from their kept copies, each in a results folder with stamps of its own. Registers take their RTL names, and the layout netlists are proved against the synthesized one.
 # $(1) release tag (rel20), $(2) flow settings, $(3) constraints, $(4) design file
 release_make = $(MAKE) --no-print-directory LAYOUT_FLOW_DIR=$(2) LAYOUT_VARIANT=$(1) LAYOUT_TAG=_$(1) \
   STAMP_DIR=build/stamps/$(1) SYNTH_DIR=build/synth_$(1) SYNTH_FILE_LIST= SYNTH_PREREQ= SYNTH_REGISTER_NAMES=rtl \
@@ -48,7 +47,7 @@ release_make = $(MAKE) --no-print-directory LAYOUT_FLOW_DIR=$(2) LAYOUT_VARIANT=
 REL20_RESULTS := build/layout/results/asap7/ipred/rel20
 REL20_MAKE = $(call release_make,rel20,releases/2.0/flow,releases/2.0/constraints,releases/2.0/design.json)
 REL30_RESULTS := build/layout/results/asap7/ipred/rel30
-REL30_MAKE = $(call release_make,rel30,flow,constraints,design.json)
+REL30_MAKE = $(call release_make,rel30,releases/3.0/flow,releases/3.0/constraints,releases/3.0/design.json)
 
 .PHONY: releases rel20 rel20-synth rel20-ties rel20-place rel20-layout rel20-equiv rel20-names
 .PHONY: rel30 rel30-synth rel30-ties rel30-place rel30-layout rel30-equiv rel30-names
@@ -105,8 +104,8 @@ rel30-names: rel30-equiv
 	@for netlist in $(REL30_NETLISTS); do $(MAKE) --no-print-directory netlist-names NETLIST=$$netlist || exit 1; done
 
 rel30: rel30-layout rel30-equiv rel30-names
-	$(MAKE) --no-print-directory handoff
-	@for netlist in build/handoff/ipred.v build/handoff/ipred_lvs.v; do \
+	$(MAKE) --no-print-directory handoff-3.0
+	@for netlist in build/handoff_3_0/ipred.v build/handoff_3_0/ipred_lvs.v; do \
 	  $(MAKE) --no-print-directory netlist-names NETLIST=$$netlist || exit 1; done
 
 # Reference model and generated cases

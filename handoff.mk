@@ -2,6 +2,7 @@
 #
 #   make handoff        every view of release 3.0 into build/handoff/, each read back once by the tool that takes
 #                       it, and the timing models held to the block's own port timing
+#   make handoff-3.0    the same for release 3.0, into build/handoff_3_0/
 #   make handoff-2.0    the same for release 2.0, into build/handoff_2_0/
 #   make handoff-1.1    the same for release 1.1, into build/handoff_1_1/
 #   make handoff-1.0    the same for release 1.0, into build/handoff_1_0/
@@ -68,7 +69,7 @@ include tools/handoff_tools.mk
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ipred_$(corner)_raw.lib \
   $(HANDOFF_WORK)/block_$(corner).tsv $(HANDOFF_WORK)/model_$(corner).tsv)
 
-.PHONY: handoff handoff-2.0 handoff-1.1 handoff-1.0 handoff-clean
+.PHONY: handoff handoff-3.0 handoff-2.0 handoff-1.1 handoff-1.0 handoff-clean
 
 # The views are made afresh in an empty folder, so no view of an older layout is taken up. The views are made
 # through a variable, so that make -n prints this recipe and does not run it.
@@ -89,6 +90,11 @@ handoff:
 # Releases 2.0 and earlier read the constraints kept with 2.0. Each release names its comparison mode, since a
 # hand-off made on the way to a later one inherits that one's settings.
 HANDOFF_KEPT_SDC := HANDOFF_SDC_DIR=releases/2.0/constraints
+
+handoff-3.0: rel30-layout
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/rel30 HANDOFF_DIR=build/handoff_3_0 \
+	  HANDOFF_RELEASE=3.0 HANDOFF_PREVIOUS=build/handoff_2_0 HANDOFF_PREVIOUS_RELEASE=2.0 \
+	  HANDOFF_AFTER="rel30/layout-final handoff-2.0" HANDOFF_COMPARE_MODE=base HANDOFF_SDC_DIR=releases/3.0/constraints
 
 handoff-2.0: rel20-layout
 	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/rel20 HANDOFF_DIR=build/handoff_2_0 \

@@ -69,8 +69,10 @@ signoff:
 
 signoff-3.0: rel30
 	@status=0; \
-	$(SIGNOFF) run signoff/ipred_1200.toml --out build/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(OWN_MAKE) own-checks OWN_STAGE=6_final || status=1; \
+	$(SIGNOFF) run signoff/ipred_1200.toml --out build/signoff_3_0 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(OWN_MAKE) own-checks OWN_STAGE=6_final OWN_RESULTS=build/layout/results/asap7/ipred/rel30 OWN_DIR=build/own_3_0 \
+	  OWN_DESIGN=releases/3.0/design.json OWN_FLOW_DIR=releases/3.0/flow OWN_SDC_DIR=releases/3.0/constraints \
+	  || status=1; \
 	exit $$status
 
 # Releases 2.0 and earlier read the constraints kept with 2.0.

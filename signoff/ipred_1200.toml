@@ -1,14 +1,14 @@
 # ipred release 3.0 (level ipred_1200): the 1.2 GHz speed grade, at release 2.0's outline and pins
 include = ["signoff/ipred_1200.limits.toml", "signoff/ipred_common.toml"]
-design = "design.json"
+design = "releases/3.0/design.json"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ipred_func.sdc"]
+sdc = ["releases/3.0/constraints/ipred_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ipred_shift.sdc"]
+sdc = ["releases/3.0/constraints/ipred_shift.sdc"]
 
 [files]
 synth = "build/synth_rel30/ipred.v"
