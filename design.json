@@ -34,8 +34,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.833,
-      "target_ns": 0.833
+      "period_ns": 0.941,
+      "target_ns": 0.941
     },
     {
       "port": "hclk",
@@ -62,7 +62,7 @@
     ],
     "inc": [],
     "defines": {
-      "IPRED_REVISION": "32'h0000_0300"
+      "IPRED_REVISION": "32'h0000_0400"
     },
     "data": [
       "tests/cases"

@@ -145,7 +145,7 @@ offset  name            access  reset       fields
                                             core: [0] BIT10, [1] FILTER_EN
 0x024   ACTIVE_TILE     RO      0           [12:0] tile width, [28:16] tile
                                             height in effect
-0x028   REVISION        RO      0x00000300  [7:0] metal revision, [15:8]
+0x028   REVISION        RO      0x00000400  [7:0] metal revision, [15:8]
                                             base-layer revision
 ======  ==============  ======  ==========  =====================================
 
@@ -162,10 +162,10 @@ by one cell of its own pair of tie cells, so a metal-only change can set any bit
 by connecting it to the other cell of the pair. Release 1.0 has no REVISION
 register and reads 0 at 0x028, as at any unused address. Release 1.1 reads
 0x00000100 there (base-layer revision 1, metal revision 0), release 2.0 reads
-0x00000200 (base-layer revision 2, metal revision 0), and release 3.0, the
-1.2 GHz part, reads 0x00000300 (base-layer revision 3, metal revision 0).
-Writes to REVISION
-are ignored, as at the other read-only registers.
+0x00000200 (base-layer revision 2, metal revision 0), release 3.0, the 1.2 GHz
+part, reads 0x00000300 (base-layer revision 3, metal revision 0), and release
+4.0, the compact part, reads 0x00000400 (base-layer revision 4, metal revision
+0). Writes to REVISION are ignored, as at the other read-only registers.
 
 Resets
 ------

@@ -35,8 +35,8 @@ module ipred_ahb (
   localparam logic [1:0]  CONFIG_RESET = 2'b10;
   localparam logic [12:0] TILE_RESET   = 13'd4096;
 
-  // Release 1.1: base layers 1, metal 0
-  localparam logic [7:0]  BASE_REVISION  = 8'h03;
+  // Release 4.0: base layers 4, metal 0
+  localparam logic [7:0]  BASE_REVISION  = 8'h04;
   localparam logic [7:0]  METAL_REVISION = 8'h00;
 
   // Word addresses
