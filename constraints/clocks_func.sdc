@@ -1,6 +1,6 @@
 # Functional clocks (ps)
 
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period 941 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
