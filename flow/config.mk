@@ -28,10 +28,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(IPRED_MACRO_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
-export IPRED_UTILIZATION = 52
-# Release 1.1's outline, which the SoC has integrated; the utilization then only reports
-export IPRED_DIE = 340.578 191.160
-export IPRED_ASPECT = 1.8
+# Release 2.0's die width and south edge, 607 rows high; the utilization and aspect then only report
+export IPRED_UTILIZATION = 59
+export IPRED_DIE = 340.578 168.210
+export IPRED_ASPECT = 2.05
 export IPRED_CORE_MARGIN = 2.16
 export FOOTPRINT_TCL = $(IPRED_FLOW)/io_pins.tcl
 export IPRED_PIN_LAYER = M5
