@@ -1,6 +1,6 @@
 # Hand-off views for SoC integration, from the routed database
 #
-#   make handoff        every view of release 3.0 into build/handoff/, each read back once by the tool that takes
+#   make handoff        every view of release 4.0 into build/handoff/, each read back once by the tool that takes
 #                       it, and the timing models held to the block's own port timing
 #   make handoff-3.0    the same for release 3.0, into build/handoff_3_0/
 #   make handoff-2.0    the same for release 2.0, into build/handoff_2_0/
@@ -16,7 +16,7 @@ STA ?= sta
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-HANDOFF_RESULTS ?= build/layout/results/asap7/ipred/rel30
+HANDOFF_RESULTS ?= build/layout/results/asap7/ipred/rel40
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SDC_DIR ?= constraints
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -39,12 +39,13 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/ipred.gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)
 HANDOFF_CHECKS := $(addprefix $(HANDOFF_LOGS)/,read_layout.ok netlists.ok pin_order.ok model_against_block.ok \
   $(HANDOFF_MODES:%=read_sdc_%.ok))
 
-HANDOFF_RELEASE ?= 3.0
+HANDOFF_RELEASE ?= 4.0
 HANDOFF_PREVIOUS ?= build/handoff_2_0
 HANDOFF_PREVIOUS_RELEASE ?= 2.0
 
-# eco for a metal-only release, base for a release whose cells were synthesized anew
-HANDOFF_COMPARE_MODE ?= base
+# eco for a metal-only release, base for a release whose cells were synthesized anew, derivative for one that
+# also has a lower outline behind the same south edge
+HANDOFF_COMPARE_MODE ?= derivative
 ifneq ($(HANDOFF_PREVIOUS),)
 HANDOFF_CHECKS += $(HANDOFF_LOGS)/release_diff.ok
 endif
@@ -61,7 +62,7 @@ handoff: handoff-1.0
 endif
 
 # Stages whose results the views come from, for the stamp
-HANDOFF_AFTER ?= rel30/layout-final handoff-2.0
+HANDOFF_AFTER ?= rel40/layout-final handoff-2.0
 
 include tools/handoff_tools.mk
 

@@ -1,7 +1,8 @@
 # Sign-off: the machine's run, then the project's own checks on a layout stage
 #
-#   make signoff                            signoff-3.0, then signoff-2.0, each recorded in runs/signoff.csv
-#   make signoff-3.0                        sign-off run (level ipred_1200) and own checks on the final layout of 3.0
+#   make signoff                            signoff-4.0, signoff-3.0, then signoff-2.0, each recorded in runs/signoff.csv
+#   make signoff-4.0                        sign-off run (level ipred_compact) and own checks on the final layout of 4.0
+#   make signoff-3.0                        the same for release 3.0 (level ipred_1200)
 #   make signoff-2.0                        the same for release 2.0 (level ipred)
 #   make signoff-1.1                        the same for release 1.1
 #   make signoff-1.0                        the same for release 1.0
@@ -19,7 +20,7 @@ OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-OWN_RESULTS ?= build/layout/results/asap7/ipred/rel30
+OWN_RESULTS ?= build/layout/results/asap7/ipred/rel40
 OWN_FLOW_DIR ?= flow
 OWN_SDC_DIR ?= constraints
 OWN_STAGE ?= 6_final
@@ -52,7 +53,7 @@ OWN_CHECKS := scan slices utilization vt-share clock-tree gated-flops clock-slew
 
 include tools/signoff_tools.mk
 
-.PHONY: signoff signoff-3.0 signoff-2.0 signoff-1.1 signoff-1.0 metal-rehearsal own-checks signoff-selftest $(addprefix own-,$(OWN_CHECKS))
+.PHONY: signoff signoff-4.0 signoff-3.0 signoff-2.0 signoff-1.1 signoff-1.0 metal-rehearsal own-checks signoff-selftest $(addprefix own-,$(OWN_CHECKS))
 
 # Thread count pinned, since a run repeats exactly only at the same count. It is 4 and not 6, because a whole run
 # at 6 beside other jobs was once stopped for memory (run record of release 2.0, section Sign-off).
@@ -63,8 +64,18 @@ SIGNOFF_FLAGS ?=
 # One level at a time, since each whole run takes most of the memory
 signoff:
 	@status=0; \
+	$(OWN_MAKE) signoff-4.0 SIGNOFF_FLAGS=--record || status=1; \
 	$(OWN_MAKE) signoff-3.0 SIGNOFF_FLAGS=--record || status=1; \
 	$(OWN_MAKE) signoff-2.0 SIGNOFF_FLAGS=--record || status=1; \
+	exit $$status
+
+# Release 4.0 is held to its own outline figures (59% and 2.05), which replace 52% and 1.8:1 for this part.
+OWN_REL40_FIGURES := OWN_UTILIZATION_FIGURES="--utilization 59 --aspect 2.05"
+
+signoff-4.0: rel40
+	@status=0; \
+	$(SIGNOFF) run signoff/ipred_compact.toml --out build/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(OWN_MAKE) own-checks OWN_STAGE=6_final $(OWN_REL40_FIGURES) || status=1; \
 	exit $$status
 
 signoff-3.0: rel30
