@@ -34,9 +34,37 @@ MACRO ipred
         RECT  3.988 0 4.012 0.4 ;
     END
   END hrdata[0]
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M9 ;
+        RECT  3.3 0.5 3.7 9.5 ;
+        RECT  7.3 0.5 7.7 9.5 ;
+    END
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M9 ;
+        RECT  1.3 0.5 1.7 9.6 ;
+        RECT  5.3 0.5 5.7 9.6 ;
+    END
+  END VSS
   OBS
     LAYER M1 ;
       RECT  0 0 10 10 ;
+    LAYER M8 ;
+      RECT  0.500 1.200 9.500 1.600 ;
+      RECT  2.500 2.200 8.500 2.600 ;
+      RECT  0.500 3.200 9.500 3.600 ;
+      RECT  2.500 4.200 8.500 4.600 ;
+      RECT  0.500 5.200 9.500 5.600 ;
+      RECT  2.500 6.200 8.500 6.600 ;
+      RECT  0.500 7.200 9.500 7.600 ;
+      RECT  2.500 8.200 8.500 8.600 ;
+      RECT  0.500 9.200 9.500 9.600 ;
   END
 END ipred
 
