@@ -81,6 +81,226 @@ def compare_lef(previous, current, problems, notes):
     return f"{number(len(texts[0][0]))} lines", f"{number(len(texts[1][0]))} lines", result
 
 
+# LEF of a derivative
+
+RECT = re.compile(r"^RECT (?:MASK \d+ )?(-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) ;$")
+SUPPLY = ("POWER", "GROUND")
+
+
+class Macro:
+    """A block LEF with its outline and shapes apart from every other line, each kept with its section."""
+
+    def __init__(self, path, notes, label):
+        with layout_data.opened(path) as handle:
+            lines = handle.read().splitlines()
+        self.path = path
+        self.lines = len(lines)
+        self.banners = []
+        self.units = None
+        self.size = None
+        self.skeleton = []
+        self.pins = {}
+        self.uses = {}
+        self.obstructions = {}
+        section, layer = "header", None
+        for index, line in enumerate(lines, 1):
+            words = line.split()
+            if BANNER.match(line):
+                notes.append(f"LEF {label}: line {index} ignored: {line.strip()}")
+                self.banners.append(index)
+                continue
+            if not words:
+                continue
+            if words[0] == "RECT":
+                match = RECT.match(" ".join(words))
+                if not match or layer is None or section in ("header", "MACRO"):
+                    raise layout_data.CheckError(f"{path}:{index}: unparsed shape {line.strip()!r}")
+                shape = (layer, *(self.dbu(value, index) for value in match.groups()))
+                (self.obstructions.setdefault(layer, []) if section == "OBS" else self.pins[section]).append(shape)
+                continue
+            if words[0] == "SIZE" and section == "MACRO":
+                if len(words) != 5 or words[2] != "BY" or self.size is not None:
+                    raise layout_data.CheckError(f"{path}:{index}: unparsed outline {line.strip()!r}")
+                self.size = (self.dbu(words[1], index), self.dbu(words[3], index))
+                continue
+            self.skeleton.append((section, " ".join(words)))
+            if words[:2] == ["DATABASE", "MICRONS"] and len(words) > 2:
+                self.units = float(words[2])
+            elif words[0] == "MACRO":
+                section = "MACRO"
+            elif words[0] == "PIN" and section == "MACRO":
+                section, layer = words[1], None
+                self.pins[section] = []
+            elif words[0] == "OBS" and section == "MACRO":
+                section, layer = "OBS", None
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "USE" and section in self.pins:
+                self.uses[section] = words[1]
+            elif words[0] == "END" and (section == "OBS" and len(words) == 1 or words[1:2] == [section]):
+                section = "MACRO"
+            elif words[0] == "END" and section == "MACRO":
+                section = "footer"
+        if self.size is None or not self.pins:
+            raise layout_data.CheckError(f"{path}: no macro SIZE or no PIN")
+
+    def dbu(self, text, index):
+        if self.units is None:
+            raise layout_data.CheckError(f"{self.path}:{index}: a shape before the database units")
+        try:
+            return round(float(text) * self.units)
+        except ValueError:
+            raise layout_data.CheckError(f"{self.path}:{index}: {text!r} is not a number") from None
+
+    def um(self, value):
+        return f"{value / self.units:.3f}"
+
+    def shape(self, shape, layer=True):
+        box = f"({', '.join(self.um(value) for value in shape[1:])})"
+        return f"{shape[0]} {box}" if layer else box
+
+    def edge(self, shapes):
+        width, height = self.size
+        x = sum(left + right for _, left, _, right, _ in shapes) / 2 / len(shapes)
+        y = sum(bottom + top for _, _, bottom, _, top in shapes) / 2 / len(shapes)
+        distances = {"south": y, "north": height - y, "west": x, "east": width - x}
+        return min(distances, key=distances.get)
+
+    def supply_top(self):
+        tops = [top for name, shapes in self.pins.items() if self.uses.get(name) in SUPPLY for *_, top in shapes]
+        return max(tops) if tops else self.size[1]
+
+
+def compare_lef_derivative(previous, current, problems, notes):
+    """The same macro on a lower die: north pins follow the top edge, supply straps end lower and obstruction
+    straps above them go, everything else as before."""
+    before = Macro(previous, notes, "previous")
+    after = Macro(current, notes, "current")
+    if before.units != after.units:
+        raise layout_data.CheckError(f"database units {after.units}, previously {before.units}")
+    width, height = before.size
+    shift = after.size[1] - height
+    if after.size[0] != width:
+        problems.append(f"LEF die width {after.um(after.size[0])} um, previously {before.um(width)}")
+    if after.size[1] <= 0:
+        problems.append(f"LEF die height {after.um(after.size[1])} um")
+
+    # Lines other than the outline and the shapes
+    lines_before = [text for _, text in before.skeleton]
+    lines_after = [text for _, text in after.skeleton]
+    if lines_before != lines_after:
+        sections = set()
+        for tag, first, last, _, _ in difflib.SequenceMatcher(None, lines_before, lines_after,
+                                                              autojunk=False).get_opcodes():
+            if tag != "equal":
+                sections.update(before.skeleton[index][0] for index in range(first, min(max(last, first + 1),
+                                                                                        len(before.skeleton))))
+        diff = list(difflib.unified_diff(lines_before, lines_after, "previous", "current", n=0, lineterm=""))
+        changed = sum(1 for line in diff[2:] if line[:1] in "+-")
+        problems.append(f"LEF differs in {changed} lines apart from the outline and the shapes, within "
+                        f"{', '.join(sorted(sections)[:8])}")
+        notes.extend(f"LEF diff: {line}" for line in diff[2:14])
+
+    gone = sorted(set(before.pins) - set(after.pins))
+    added = sorted(set(after.pins) - set(before.pins))
+    for label, names in (("no pin", gone), ("new pins", added)):
+        if names:
+            problems.append(f"LEF has {label} {', '.join(names[:5])}"
+                            + (f" and {len(names) - 5} more" if len(names) > 5 else ""))
+
+    # Signal pins: north ones move with the top edge, the others stay
+    moved = Counter()
+    kept = Counter()
+    for name in sorted(set(before.pins) & set(after.pins)):
+        if before.uses.get(name) in SUPPLY:
+            continue
+        shapes = before.pins[name]
+        north = bool(shapes) and all(top == height for *_, top in shapes)
+        edge = "north" if north else before.edge(shapes) if shapes else "unplaced"
+        expected = [(layer, left, bottom + shift, right, top + shift) for layer, left, bottom, right, top in shapes] \
+            if north else shapes
+        group = "north" if north else "other"
+        kept[group] += 1
+        if after.pins[name] != expected:
+            moved[group] += 1
+            problems.append(f"LEF {edge} pin {name} at {'; '.join(after.shape(shape) for shape in after.pins[name])}, "
+                            f"expected at {'; '.join(after.shape(shape) for shape in expected)}")
+
+    # Supply pins: every strap keeps its layer, x, width and foot, and ends inside the die
+    straps = [0, 0]
+    shortened = []
+    for name in sorted(set(before.pins) & set(after.pins)):
+        if before.uses.get(name) not in SUPPLY:
+            continue
+        shapes_before, shapes_after = before.pins[name], after.pins[name]
+        straps[0] += len(shapes_before)
+        straps[1] += len(shapes_after)
+        if len(shapes_before) != len(shapes_after):
+            problems.append(f"LEF supply pin {name} has {len(shapes_after)} straps, previously {len(shapes_before)}")
+        for old, new in zip(shapes_before, shapes_after):
+            if old[:4] != new[:4]:
+                problems.append(f"LEF supply pin {name}: strap {before.shape(old)} is now {after.shape(new)}, "
+                                "its layer, x, width or foot changed")
+            elif new[4] <= new[2] or new[4] > after.size[1]:
+                problems.append(f"LEF supply pin {name}: strap {after.shape(new)} does not end inside the die")
+            else:
+                shortened.append(old[4] - new[4])
+
+    # Obstructions: whole-die ones follow the die, strap ones may only go above the supply straps' top
+    die_before = (0, 0, width, height)
+    die_after = (0, 0, *after.size)
+    limit = after.supply_top()
+    removed = 0
+    counts = [0, 0]
+    for layer in sorted(set(before.obstructions) | set(after.obstructions)):
+        shapes_before = before.obstructions.get(layer, [])
+        shapes_after = after.obstructions.get(layer, [])
+        counts[0] += len(shapes_before)
+        counts[1] += len(shapes_after)
+        whole_before = sum(tuple(shape[1:]) == die_before for shape in shapes_before)
+        whole_after = sum(tuple(shape[1:]) == die_after for shape in shapes_after)
+        if whole_before != whole_after:
+            problems.append(f"LEF OBS {layer}: {whole_after} rectangles cover the die, previously {whole_before}")
+        rest_before = Counter(shape for shape in shapes_before if tuple(shape[1:]) != die_before)
+        rest_after = Counter(shape for shape in shapes_after if tuple(shape[1:]) != die_after)
+        new = sorted((rest_after - rest_before).elements())
+        if new:
+            problems.append(f"LEF OBS {layer}: {len(new)} rectangles new or moved, such as "
+                            f"{after.shape(new[0], False)}")
+        outside = [shape for shape in rest_after.elements() if shape[3] > width or shape[4] > after.size[1]]
+        if outside:
+            problems.append(f"LEF OBS {layer}: {len(outside)} rectangles reach beyond the die, such as "
+                            f"{after.shape(outside[0], False)}")
+        vanished = sorted((rest_before - rest_after).elements(), key=lambda shape: shape[2])
+        below = [shape for shape in vanished if shape[4] <= limit]
+        if below:
+            problems.append(f"LEF OBS {layer}: {len(below)} rectangles gone below the supply straps' top at "
+                            f"{after.um(limit)} um, such as {before.shape(below[0], False)}")
+        for shape in vanished:
+            if shape[4] > limit:
+                removed += 1
+                notes.append(f"LEF OBS {layer}: {before.shape(shape, False)} gone above the supply straps' top")
+
+    banner = f", line {', '.join(map(str, sorted(set(before.banners + after.banners))))} (writer banner) ignored" \
+        if before.banners or after.banners else ""
+    same = lines_before == lines_after and not gone and not added
+    rows = [("LEF", f"{number(before.lines)} lines", f"{number(after.lines)} lines",
+             ("identical apart from outline and shapes" if same else "differs") + banner),
+            ("  die (um)", f"{before.um(width)} x {before.um(height)}", f"{after.um(after.size[0])} x "
+             f"{after.um(after.size[1])}", f"{after.um(shift)} high" if after.size[0] == width else "differs"),
+            ("  south, east and west pins", number(kept["other"]), number(kept["other"]),
+             "in place" if not moved["other"] else f"{moved['other']} moved"),
+            ("  north pins", number(kept["north"]), number(kept["north"]),
+             f"follow the top edge ({after.um(shift)})" if not moved["north"] else f"{moved['north']} moved"),
+            ("  supply straps", number(straps[0]), number(straps[1]),
+             f"layer, x and width kept, {after.um(min(shortened))}"
+             + (f" to {after.um(max(shortened))}" if max(shortened) != min(shortened) else "") + " um shorter"
+             if shortened else "none kept"),
+            ("  obstruction rectangles", number(counts[0]), number(counts[1]),
+             f"{removed} gone above the supply straps")]
+    return rows, after.size[1] / after.units, shift / after.units
+
+
 # Pin table
 
 def read_pin_rows(path, notes, label):
@@ -112,6 +332,49 @@ def compare_pins(previous, current, problems, notes):
     result = "identical" if not moved and len(before) == len(after) else "differs"
     if any(line.startswith("pin table") and "ignored" in line for line in notes):
         result += ", comment lines ignored"
+    return f"{number(len(before))} rows", f"{number(len(after))} rows", result
+
+
+def compare_pins_derivative(previous, current, height, shift, problems, notes):
+    """Every row as before, apart from the y of north pins, which move with the top edge, and of supply straps,
+    which stay inside the die."""
+    header_before, before = read_pin_rows(previous, notes, "previous")
+    header_after, after = read_pin_rows(current, notes, "current")
+    if header_before != header_after:
+        problems.append(f"pin table columns {header_after}, previously {header_before}")
+    if not {"edge", "y_um"} <= set(header_before):
+        raise layout_data.CheckError(f"{previous}: no edge or y_um column")
+    edge_column, y_column = header_before.index("edge"), header_before.index("y_um")
+    moved = []
+    lifted = 0
+    for row_before, row_after in zip(before, after):
+        if len(row_before) != len(header_before) or len(row_after) != len(header_before):
+            raise layout_data.CheckError(f"pin table row {row_before[:2]} or {row_after[:2]} has another length "
+                                         "than the header")
+        try:
+            y_before, y_after = float(row_before[y_column]), float(row_after[y_column])
+        except ValueError:
+            raise layout_data.CheckError(f"pin table row {row_before[:2]} or {row_after[:2]} has no y") from None
+        edge = row_before[edge_column]
+        if edge == "north":
+            held = abs(y_after - y_before - shift) < 0.0011
+            lifted += 1
+        elif edge == "area":
+            held = 0 < y_after < height
+        else:
+            held = y_after == y_before
+        rest_before = row_before[:y_column] + row_before[y_column + 1:]
+        rest_after = row_after[:y_column] + row_after[y_column + 1:]
+        if rest_before != rest_after or not held:
+            moved.append(f"{' '.join(row_before[1:])} is now {' '.join(row_after[1:])}")
+    if len(before) != len(after):
+        problems.append(f"pin table has {len(after)} rows, previously {len(before)}")
+    if moved:
+        problems.append(f"pin table differs in {len(moved)} rows beyond the north pins' and supply straps' y, "
+                        f"first: {moved[0]}")
+        notes.extend(f"pin table: {line}" for line in moved[:10])
+    same = not moved and len(before) == len(after)
+    result = f"{lifted} north pins {shift:+.3f} um in y, the rest in place" if same else "differs"
     return f"{number(len(before))} rows", f"{number(len(after))} rows", result
 
 
@@ -217,15 +480,20 @@ def read_gds(path):
     return top.name, boxes[0], kinds
 
 
-def compare_gds(previous, current, problems):
+def compare_gds(previous, current, problems, height=None):
+    """The die box as before, or with its top at height for a derivative."""
     top_before, box_before, kinds_before = read_gds(previous)
     top_after, box_after, kinds_after = read_gds(current)
     if top_before != top_after or top_after != TOP:
         problems.append(f"GDS top cell {top_after}, previously {top_before}")
-    if box_before != box_after:
-        problems.append(f"GDS die box {box_after}, previously {box_before}")
+    expected = box_before if height is None else db.DBox(box_before.left, box_before.bottom, box_before.right, height)
+    corners = [(round(box.left, 3), round(box.bottom, 3), round(box.right, 3), round(box.top, 3))
+               for box in (expected, box_after)]
+    if corners[0] != corners[1]:
+        problems.append(f"GDS die box {box_after}, expected {expected}")
+    result = "same" if box_before == box_after else "top follows the LEF" if corners[0] == corners[1] else "differs"
     rows = [("GDS top cell", top_before, top_after, "same" if top_before == top_after else "differs"),
-            ("GDS die box (um)", str(box_before), str(box_after), "same" if box_before == box_after else "differs")]
+            ("GDS die box (um)", str(box_before), str(box_after), result)]
     total_before, total_after = sum(kinds_before.values()), sum(kinds_after.values())
     rows.append(("GDS references in the top", number(total_before), number(total_after),
                  f"{total_after - total_before:+,}"))
@@ -464,13 +732,14 @@ def compare_corner(corner, previous, current, problems, notes, mode="eco"):
                (f"{corner} leakage ({unit_after or unit_before or 'no unit'})",
                 leakage_before or "not in the model", leakage_after or "not in the model",
                 "-" if leakage_before == leakage_after else "differs")]
-    if mode == "base":
-        summary[1:1] = base_liberty_rows(corner, buses_before, buses_after, arcs_before, arcs_after, problems, notes)
+    if mode in ("base", "derivative"):
+        summary[1:1] = base_liberty_rows(corner, buses_before, buses_after, arcs_before, arcs_after, problems, notes,
+                                         hold_arcs=mode == "derivative")
     return summary, moves
 
 
-def base_liberty_rows(corner, buses_before, buses_after, arcs_before, arcs_after, problems, notes):
-    """Buses held by name, direction, width and bits, and timing arcs counted."""
+def base_liberty_rows(corner, buses_before, buses_after, arcs_before, arcs_after, problems, notes, hold_arcs=False):
+    """Buses held by name, direction, width and bits, and timing arcs counted, or held with hold_arcs."""
     for label, buses in (("previous", buses_before), ("current", buses_after)):
         untyped = sorted(name for name, bus in buses.items() if bus[1] is None)
         if untyped:
@@ -491,6 +760,9 @@ def base_liberty_rows(corner, buses_before, buses_after, arcs_before, arcs_after
     for label, keys in (("arc removed", arcs_old - arcs_new), ("arc added", arcs_new - arcs_old)):
         for key in sorted(keys)[:5]:
             notes.append(f"{corner}: {label}: {' '.join(str(part) for part in key if part != '')}")
+        if hold_arcs and keys:
+            first = " ".join(str(part) for part in sorted(keys)[0] if part != "")
+            problems.append(f"{corner}: {len(keys)} Liberty {label.replace('arc ', 'arcs ')}, such as {first}")
     return [(f"{corner} Liberty buses", number(len(buses_before)), number(len(buses_after)),
              "identical" if not differ else f"{len(differ)} differ"),
             (f"{corner} Liberty arcs", number(len(arcs_old)), number(len(arcs_new)),
@@ -547,9 +819,10 @@ def main():
     parser.add_argument("--names", nargs=2, default=("previous", "current"), metavar=("PREVIOUS", "CURRENT"))
     parser.add_argument("--corners", nargs="+", default=("ss", "ff", "tt"))
     parser.add_argument("--table", required=True, help="reStructuredText table to write")
-    parser.add_argument("--mode", choices=("eco", "base"), default="eco",
+    parser.add_argument("--mode", choices=("eco", "base", "derivative"), default="eco",
                         help="eco: every previous instance kept with its cell; base: a new synthesis, the netlist "
-                             "and the timing arcs only reported")
+                             "and the timing arcs only reported; derivative: a new synthesis on a lower die behind "
+                             "the same south edge, the timing arcs held")
     args = parser.parse_args()
 
     previous, current = Path(args.previous), Path(args.current)
@@ -558,8 +831,16 @@ def main():
     problems = []
     notes = []
     views = []
-    views.append(("LEF", *compare_lef(previous / "ipred.lef", current / "ipred.lef", problems, notes)))
-    views.append(("pin table", *compare_pins(previous / "ipred_pins.tsv", current / "ipred_pins.tsv", problems, notes)))
+    height = None
+    if args.mode == "derivative":
+        rows, height, shift = compare_lef_derivative(previous / "ipred.lef", current / "ipred.lef", problems, notes)
+        views += rows
+        views.append(("pin table", *compare_pins_derivative(previous / "ipred_pins.tsv", current / "ipred_pins.tsv",
+                                                            height, shift, problems, notes)))
+    else:
+        views.append(("LEF", *compare_lef(previous / "ipred.lef", current / "ipred.lef", problems, notes)))
+        views.append(("pin table", *compare_pins(previous / "ipred_pins.tsv", current / "ipred_pins.tsv", problems,
+                                                 notes)))
     if args.mode == "eco":
         *netlist, added, rewired = compare_netlists(previous / "ipred.v", current / "ipred.v", problems, notes)
         views.append(("simulation netlist", *netlist))
@@ -567,7 +848,7 @@ def main():
     else:
         netlist, masters = compare_netlists_base(previous / "ipred.v", current / "ipred.v", problems, notes)
         views += netlist
-    views += compare_gds(previous / "ipred.gds", current / "ipred.gds", problems)
+    views += compare_gds(previous / "ipred.gds", current / "ipred.gds", problems, height)
     moves = {}
     for corner in args.corners:
         summary, moves[corner.upper()] = compare_corner(corner.upper(), previous / f"ipred_{corner}.lib",
@@ -578,6 +859,8 @@ def main():
     title = f"Release {new} against {old}" if args.names != ("previous", "current") else "Hand-off against the previous"
     if args.mode == "base":
         title += ", base layers respun"
+    elif args.mode == "derivative":
+        title += ", base layers respun on a lower die"
     lines = [title, "=" * len(title), ""]
     lines += table(("view", old, new, "change"), views) + [""]
     if args.mode == "eco":
@@ -603,6 +886,10 @@ def main():
     for line in lines[3:]:
         print(line)
     corners = ", ".join(corner.upper() for corner in args.corners)
+    if args.mode == "derivative":
+        return layout_data.finish(CHECK, problems, f"derivative mode: die {height:.3f} um high, south pins, north "
+                                  f"pins' x, supply straps' x and width, ports and outline width identical, the same "
+                                  f"Liberty pins, buses and arcs at {corners}, netlist reported; {args.table}")
     if args.mode == "base":
         return layout_data.finish(CHECK, problems, f"base mode: LEF, pin table, ports and outline identical, the same "
                                   f"Liberty pins and buses at {corners}, netlist and arcs reported; {args.table}")
