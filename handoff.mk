@@ -251,6 +251,18 @@ handoff-selftest:
 	@for name in current moved_pin missing_instance respin respin_moved_pin respin_missing_pin; do \
 	  $(PYTHON_EXE) $(HANDOFF_CASES)/release_diff_gds.py $(HANDOFF_SELFTEST)/release_$$name 3 || exit 1; \
 	done
+	@# The derivative cases are the previous case cut to 8 um, with the respun netlist and the ECO's Liberty.
+	@for name in derivative derivative_moved_pin derivative_strap derivative_arcs; do \
+	  mkdir -p $(HANDOFF_SELFTEST)/release_$$name; \
+	  cp $(HANDOFF_CASES)/release_diff_current/ipred_ss.lib $(HANDOFF_CASES)/release_diff_respin/ipred.v \
+	    $(HANDOFF_CASES)/release_diff_derivative/* $(HANDOFF_SELFTEST)/release_$$name/; \
+	  $(PYTHON_EXE) $(HANDOFF_CASES)/release_diff_gds.py $(HANDOFF_SELFTEST)/release_$$name 3 8 || exit 1; \
+	done
+	@for name in moved_pin strap; do \
+	  cp $(HANDOFF_CASES)/release_diff_derivative_$$name.lef $(HANDOFF_SELFTEST)/release_derivative_$$name/ipred.lef; \
+	  cp $(HANDOFF_CASES)/release_diff_derivative_$$name.tsv $(HANDOFF_SELFTEST)/release_derivative_$$name/ipred_pins.tsv; \
+	done
+	@cp $(HANDOFF_CASES)/release_diff_respin/ipred_ss.lib $(HANDOFF_SELFTEST)/release_derivative_arcs/
 	@status=0; \
 	expect_failure() { \
 	  name=$$1; shift; \
@@ -293,4 +305,21 @@ handoff-selftest:
 	expect_failure release_respin_missing_pin release_base respin_missing_pin; \
 	grep -q 'SS: 1 Liberty pins differ' $(HANDOFF_SELFTEST)/release_respin_missing_pin.log \
 	  || { echo "selftest release_respin_missing_pin: FAIL, the removed pin was not named"; status=1; }; \
+	release_derivative() { \
+	  $(PYTHON_EXE) scripts/handoff_release_diff.py --mode derivative --previous $(HANDOFF_SELFTEST)/release_previous \
+	    --current $(HANDOFF_SELFTEST)/release_$$1 --corners ss --table $(HANDOFF_SELFTEST)/release_$$1.rst; \
+	}; \
+	if release_derivative derivative > $(HANDOFF_SELFTEST)/release_derivative.log 2>&1 \
+	    && grep -q '^  obstruction rectangles .* 2 gone above the supply straps' $(HANDOFF_SELFTEST)/release_derivative.log; then \
+	  echo "selftest release_derivative: passed as expected, 2 strap obstructions gone"; \
+	else echo "selftest release_derivative: FAIL, the derivative pair did not pass with its report"; status=1; fi; \
+	expect_failure release_derivative_moved_pin release_derivative derivative_moved_pin; \
+	grep -q 'LEF south pin hrdata\[0\]' $(HANDOFF_SELFTEST)/release_derivative_moved_pin.log \
+	  || { echo "selftest release_derivative_moved_pin: FAIL, the moved pin was not named"; status=1; }; \
+	expect_failure release_derivative_strap release_derivative derivative_strap; \
+	grep -q 'LEF supply pin VDD: strap' $(HANDOFF_SELFTEST)/release_derivative_strap.log \
+	  || { echo "selftest release_derivative_strap: FAIL, the moved strap was not named"; status=1; }; \
+	expect_failure release_derivative_arcs release_derivative derivative_arcs; \
+	grep -q 'SS: 1 Liberty arcs removed' $(HANDOFF_SELFTEST)/release_derivative_arcs.log \
+	  || { echo "selftest release_derivative_arcs: FAIL, the changed arc was not named"; status=1; }; \
 	exit $$status
