@@ -221,7 +221,7 @@ def overlap(a, b, slack=1e-4):
     return a[0] < b[2] - slack and b[0] < a[2] - slack and a[1] < b[3] - slack and b[1] < a[3] - slack
 
 
-def check_utilization(report, lef, design, label):
+def check_utilization(report, lef, design, label, limits):
     core = core_of(lef, design)
     if core is None:
         report.result("utilization", [f"{label} has no rows"], "")
@@ -233,17 +233,20 @@ def check_utilization(report, lef, design, label):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * area / core_area
     problems = []
-    if not 50.0 <= utilization <= 56.0:
-        problems.append(f"{utilization:.1f}% of the core at placement start ({label}), outside 50 to 56%")
-    report.result("utilization", problems, f"{utilization:.1f}% at placement start ({label})")
+    if not limits[0] <= utilization <= limits[1]:
+        problems.append(f"{utilization:.1f}% of the core at placement start ({label}), "
+                        f"outside {limits[0]:g} to {limits[1]:g}%")
+    report.result("utilization", problems,
+                  f"{utilization:.1f}% at placement start ({label}), within {limits[0]:g} to {limits[1]:g}%")
 
 
-def check_aspect(report, core):
+def check_aspect(report, core, limits):
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     problems = []
-    if not 1.7 <= aspect <= 1.9:
-        problems.append(f"core aspect {aspect:.3f} (width over height), outside 1.7 to 1.9")
-    report.result("aspect", problems, f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, aspect {aspect:.3f}")
+    if not limits[0] <= aspect <= limits[1]:
+        problems.append(f"core aspect {aspect:.3f} (width over height), outside {limits[0]:g} to {limits[1]:g}")
+    report.result("aspect", problems, f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
+                                      f"aspect {aspect:.3f} within {limits[0]:g} to {limits[1]:g}")
 
 
 def check_macros(report, lef, design, core, settings):
@@ -582,7 +585,15 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--only", help="comma-separated items: " + ", ".join(ITEMS))
     parser.add_argument("--unstitched-ok", action="store_true", help="scan flops without chains pass")
+    parser.add_argument("--utilization-range", nargs=2, type=float, default=(50.0, 56.0), metavar=("LOW", "HIGH"),
+                        help="utilization at placement start, percent (default: 50 56)")
+    parser.add_argument("--aspect-range", nargs=2, type=float, default=(1.7, 1.9), metavar=("LOW", "HIGH"),
+                        help="core width over height (default: 1.7 1.9)")
     args = parser.parse_args()
+
+    for option, (low, high) in (("--utilization-range", args.utilization_range), ("--aspect-range", args.aspect_range)):
+        if not 0 < low <= high:
+            parser.error(f"{option} {low:g} {high:g}: LOW must be above 0 and at most HIGH")
 
     only = None
     if args.only:
@@ -609,12 +620,12 @@ def main():
             print(f"skip {item}: not asked for")
     if report.wanted("utilization"):
         start = Def(args.start_def) if args.start_def else design
-        check_utilization(report, lef, start, os.path.basename(args.start_def or args.placed))
+        check_utilization(report, lef, start, os.path.basename(args.start_def or args.placed), args.utilization_range)
     if core is None and any(report.wanted(item) for item in ("aspect", "macros", "keepout")):
         report.result("aspect", ["the DEF has no rows"], "")
     else:
         if report.wanted("aspect"):
-            check_aspect(report, core)
+            check_aspect(report, core, args.aspect_range)
         boxes = {}
         if report.wanted("macros") or report.wanted("keepout"):
             boxes = check_macros(report, lef, design, core, settings) if report.wanted("macros") else {
