@@ -98,6 +98,10 @@ def main():
     print(f"spare cells at the stage, for information: {stage['spare_count']} cells, {stage['spare_area']:.2f} um2, "
           f"{stage['spare_count_share']:.2%} of the standard cells and {stage['spare_area_share']:.2%} of their area")
 
+    points = "point" if args.utilization_tolerance == 1 else "points"
+    print(f"starting figures held to: utilization {args.utilization:g}% within {args.utilization_tolerance:g} {points}, "
+          f"aspect {args.aspect:g} within {args.aspect_tolerance:g}")
+
     failures = []
     target = args.utilization / 100
     if abs(start["utilization"] - target) > args.utilization_tolerance / 100:
