@@ -169,6 +169,10 @@ own-pin-order: $(OWN_DEF)
 # Each check must fail on its bad input
 OWN_SELFTEST := $(OWN_DIR)/selftest
 
+# Starting figures of the compact part, against which the outline cases are checked
+SELFTEST_COMPACT_FLOORPLAN := --utilization-range 58 60 --aspect-range 2.0 2.1
+SELFTEST_COMPACT_UTILIZATION := --utilization 59 --aspect 2.05
+
 signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest rel11-selftest bench-revision-selftest \
   netlist-names-selftest register-names-selftest power-sram-clocks-selftest stamp-selftest bench-log-selftest
 	@mkdir -p $(OWN_SELFTEST)
@@ -188,6 +192,19 @@ signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest rel11-s
 	    echo "selftest $$name: FAIL, no line '$$(echo "$$missing" | head -n 1)' in $$log"; status=1; \
 	  else \
 	    echo "selftest $$name: failed as expected ($$(grep -e "$$(head -n 1 $$log.expect)" $$log | tail -n 1 | sed 's/^ *//'))"; \
+	  fi; \
+	}; \
+	expect_pass() { \
+	  name=$$1; want=$$2; shift 2; \
+	  log=$(OWN_SELFTEST)/$$name.log; \
+	  "$$@" > $$log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -ne 0 ]; then \
+	    echo "selftest $$name: FAIL, the good input failed (exit $$code, see $$log)"; status=1; \
+	  elif ! grep -q -e "$$want" $$log; then \
+	    echo "selftest $$name: FAIL, no line '$$want' in $$log"; status=1; \
+	  else \
+	    echo "selftest $$name: passed as expected ($$(grep -e "$$want" $$log | tail -n 1))"; \
 	  fi; \
 	}; \
 	expect_failure slices $(PYTHON) scripts/check_slices.py --def $(OWN_CASES)/slices_bad.def \
@@ -219,6 +236,34 @@ signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest rel11-s
 	expect_failure floorplan_pins --line '^FAIL pins: south pin [0-9]* from the west is wb_data\[20\], expected pred_data\[20\]' \
 	  --line '^0 passed, 1 failed' \
 	  $(PYTHON) scripts/check_floorplan.py --def $(OWN_CASES)/floorplan_pins_swapped.def --only pins; \
+	expect_failure floorplan_rel40_at_rel20_figures \
+	  --line '^FAIL utilization: 59.0% .*, outside 50 to 56%$$' --line '^FAIL aspect: core aspect 2.052 .*, outside 1.7 to 1.9$$' \
+	  $(PYTHON) scripts/check_floorplan.py --def $(OWN_CASES)/outline_rel40.def --only utilization,aspect; \
+	expect_failure floorplan_rel20_at_rel40_figures \
+	  --line '^FAIL utilization: 51.8% .*, outside 58 to 60%$$' --line '^FAIL aspect: core aspect 1.800 .*, outside 2 to 2.1$$' \
+	  $(PYTHON) scripts/check_floorplan.py --def $(OWN_CASES)/outline_rel20.def --only utilization,aspect \
+	  $(SELFTEST_COMPACT_FLOORPLAN); \
+	expect_pass floorplan_rel40 '^2 passed, 0 failed$$' \
+	  $(PYTHON) scripts/check_floorplan.py --def $(OWN_CASES)/outline_rel40.def --only utilization,aspect \
+	  $(SELFTEST_COMPACT_FLOORPLAN); \
+	expect_pass floorplan_rel20 '^2 passed, 0 failed$$' \
+	  $(PYTHON) scripts/check_floorplan.py --def $(OWN_CASES)/outline_rel20.def --only utilization,aspect; \
+	expect_failure utilization_rel40_at_rel20_figures \
+	  --line 'starting utilization 59.02% is not within 1.0 points of 52.0%' --line 'aspect 2.0517 is not within 0.02 of 1.8' \
+	  --line '^utilization: FAIL (2 problems)' \
+	  $(PYTHON) scripts/check_utilization.py --start-def $(OWN_CASES)/outline_rel40.def \
+	  --def $(OWN_CASES)/outline_rel40.def --lef $(OWN_LEFS); \
+	expect_failure utilization_rel20_at_rel40_figures \
+	  --line 'starting utilization 51.77% is not within 1.0 points of 59.0%' --line 'aspect 1.7997 is not within 0.02 of 2.05' \
+	  --line '^utilization: FAIL (2 problems)' \
+	  $(PYTHON) scripts/check_utilization.py --start-def $(OWN_CASES)/outline_rel20.def \
+	  --def $(OWN_CASES)/outline_rel20.def --lef $(OWN_LEFS) $(SELFTEST_COMPACT_UTILIZATION); \
+	expect_pass utilization_rel40 '^utilization: PASS (start 59.0% at aspect 2.052' \
+	  $(PYTHON) scripts/check_utilization.py --start-def $(OWN_CASES)/outline_rel40.def \
+	  --def $(OWN_CASES)/outline_rel40.def --lef $(OWN_LEFS) $(SELFTEST_COMPACT_UTILIZATION); \
+	expect_pass utilization_rel20 '^utilization: PASS (start 51.8% at aspect 1.800' \
+	  $(PYTHON) scripts/check_utilization.py --start-def $(OWN_CASES)/outline_rel20.def \
+	  --def $(OWN_CASES)/outline_rel20.def --lef $(OWN_LEFS); \
 	exit $$status
 
 # Stage stamps: a small stage stamped in a scratch folder, then checked clean, with its output cut short, and
