@@ -122,11 +122,15 @@ own-slices: $(OWN_DEF)
 	@$(PYTHON) scripts/check_slices.py --def $(OWN_DEF) --slices $(OWN_RESULTS)/ipred_slices.tsv \
 	  --config $(OWN_FLOW_DIR)/config.mk --lef $(OWN_LEFS) > $(OWN_LOGS)/slices.log 2>&1; $(call own_show,$(OWN_LOGS)/slices.log)
 
-# Outline at the start of placement and at the stage
+# Outline at the start of placement and at the stage. The part's starting utilization and aspect are given when
+# they are not the specification's 52% and 1.8 (--utilization 59 --aspect 2.05 for the compact part).
+OWN_UTILIZATION_FIGURES ?=
+
 own-utilization: $(OWN_RESULTS)/$(OWN_START_STAGE).def $(OWN_DEF)
 	@mkdir -p $(OWN_LOGS)
 	@$(PYTHON) scripts/check_utilization.py --start-def $(OWN_RESULTS)/$(OWN_START_STAGE).def --def $(OWN_DEF) \
-	  --lef $(OWN_LEFS) > $(OWN_LOGS)/utilization.log 2>&1; $(call own_show,$(OWN_LOGS)/utilization.log)
+	  --lef $(OWN_LEFS) $(OWN_UTILIZATION_FIGURES) > $(OWN_LOGS)/utilization.log 2>&1; \
+	  $(call own_show,$(OWN_LOGS)/utilization.log)
 
 own-vt-share: $(OWN_NETLIST)
 	@$(PYTHON) scripts/check_vt_share.py --netlist $(OWN_NETLIST) --lef $(OWN_LEFS) \
