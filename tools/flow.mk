@@ -175,12 +175,17 @@ layout-netlist: layout-final
 	  $(call stage_done,layout-netlist); \
 	fi
 
+# Utilization and aspect ranges of the part when not the specification's
+# (--utilization-range 58 60 --aspect-range 2.0 2.1 for the compact part)
+LAYOUT_CHECK_FIGURES ?=
+
 layout-check:
 	$(PYTHON) $(IPRED_ROOT)/scripts/check_floorplan.py \
 	  --config $(IPRED_ROOT)/$(LAYOUT_FLOW_DIR)/config.mk \
 	  --start-def $(LAYOUT_RESULTS)/2_4_floorplan_pdn.def \
 	  --def $(LAYOUT_RESULTS)/3_5_place_dp.def \
-	  --slices $(LAYOUT_RESULTS)/ipred_slices.tsv
+	  --slices $(LAYOUT_RESULTS)/ipred_slices.tsv \
+	  $(LAYOUT_CHECK_FIGURES)
 
 layout-clean:
 	rm -rf $(LAYOUT_WORK)
