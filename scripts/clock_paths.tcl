@@ -121,10 +121,61 @@ proc clock_path_cells {net} {
   return $cells
 }
 
-proc routed_length {net} {
-  with_output_to_variable report [list report_wire_length -net [$net getName] -detailed_route]
-  if {![regexp {wire length: ([0-9.]+) ?um} $report -> length]} {
-    cannot_run "no routed length of [$net getName]"
+# Length (um) of every clock net, from the detailed route where the layout has one
+# Before detailed routing the DEF holds no wires, so the length is the half-perimeter of the net's pins,
+# a placement estimate that reads low on nets of many loads. A layout with only some clock nets routed
+# is refused, since its lengths would mix the two.
+proc measure_clock_nets {} {
+  set nets [sta::find_all_clk_nets]
+  set routed [llength [lmap net $nets {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]]
+  if {$routed == 0} {
+    set ::clock_net_source "placement estimate (half-perimeter of the pins)"
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach net $nets {
+      set box [$net getTermBBox]
+      set ::clock_net_length([$net getName]) [expr {([$box dx] + [$box dy]) / double($dbu)}]
+    }
+    return
   }
-  return $length
+  if {$routed < [llength $nets]} {
+    cannot_run "$routed of [llength $nets] clock nets have a detailed route"
+  }
+  set ::clock_net_source "detailed route"
+
+  # Routed lengths are written to a file net by net. report_wire_length finds nets by name, which misses
+  # the names with escaped brackets, and its message per net stops after the logger's limit.
+  set channel [file tempfile lengths_file]
+  close $channel
+  grt::create_wl_report_file $lengths_file 0
+  suppress_message GRT 240
+  foreach net $nets {
+    grt::report_net_wire_length $net 0 1 0 $lengths_file
+  }
+  unsuppress_message GRT 240
+  set channel [open $lengths_file]
+  set lines [split [read -nonewline $channel] \n]
+  close $channel
+  file delete $lengths_file
+  if {![string match "tool net total_wl*" [lindex $lines 0]]} {
+    cannot_run "the routed lengths begin with '[lindex $lines 0]', not their header"
+  }
+  foreach line [lrange $lines 1 end] {
+    if {![regexp {^drt: (\S+) ([0-9.]+) [0-9]+\s*$} $line -> name length]} {
+      cannot_run "unparsed line in the routed lengths: $line"
+    }
+    set ::clock_net_length($name) $length
+  }
+  foreach net $nets {
+    if {![info exists ::clock_net_length([$net getName])]} {
+      cannot_run "no routed length of [$net getName]"
+    }
+  }
+}
+
+proc clock_net_length {net} {
+  set name [$net getName]
+  if {![info exists ::clock_net_length($name)]} {
+    cannot_run "no length of $name, which is not on the clock network"
+  }
+  return $::clock_net_length($name)
 }

@@ -1,5 +1,5 @@
 # Spread of each clock's arrival over its registers at one corner, with the earliest and latest pins traced from the port
-#   CHECK_DEF=... CHECK_SDC=constraints/ipred_func.sdc CHECK_SPEF=... CHECK_CORNERS=slow \
+#   CHECK_DEF=... CHECK_SDC=constraints/ipred_func.sdc CHECK_SPEF=... CHECK_CORNERS=slow [CHECK_SPREAD_MAX_PS=35] \
 #   openroad -no_splash -exit scripts/clock_skew.tcl
 
 set ::env(CHECK_NAME) clock_skew
@@ -8,6 +8,18 @@ source [file join [file dirname [info script]] clock_paths.tcl]
 set corner [lindex $corners 0]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Goal on the registers' late-arrival spread, if one is given
+set spread_goal ""
+if {[info exists ::env(CHECK_SPREAD_MAX_PS)] && $::env(CHECK_SPREAD_MAX_PS) ne ""} {
+  set spread_goal $::env(CHECK_SPREAD_MAX_PS)
+  if {![string is double -strict $spread_goal] || $spread_goal <= 0} {
+    cannot_run "CHECK_SPREAD_MAX_PS is '$spread_goal', not a time in ps"
+  }
+}
+
+measure_clock_nets
+puts "clock net lengths: $clock_net_source"
 update_clock_arrivals
 
 # Port registers: the registers that the port budgets of each clock start or end at
@@ -69,7 +81,7 @@ proc trace {pin clock side} {
   set port_net [$first_input getNet]
   set at_first [clock_arrival [timing_pin $first_input] $clock $::corner $side]
   puts [format "    %5d  %-44s %-20s %14s %5d %7.1f %6s %6.1f %8.1f %6.1f" 0 "port [[lindex [$port_net getBTerms] 0] getName]" "" "" \
-    [llength [net_loads $port_net]] [routed_length $port_net] "" $at_first $at_first [pin_slew [timing_pin $first_input] $::corner]]
+    [llength [net_loads $port_net]] [clock_net_length $port_net] "" $at_first $at_first [pin_slew [timing_pin $first_input] $::corner]]
   set level 0
   foreach inst $cells {
     incr level
@@ -84,7 +96,7 @@ proc trace {pin clock side} {
     lassign [$inst getLocation] x y
     puts [format "    %5d  %-44s %-20s %14s %5d %7.1f %6.1f %6.1f %8.1f %6.1f" $level [$inst getName] [[$inst getMaster] getName] \
       [format "%.1f, %.1f" [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] [llength [net_loads $net]] \
-      [routed_length $net] [expr {$at_output - $at_input}] [expr {$at_next - $at_output}] $at_next [pin_slew $next $::corner]]
+      [clock_net_length $net] [expr {$at_output - $at_input}] [expr {$at_next - $at_output}] $at_next [pin_slew $next $::corner]]
   }
 }
 
@@ -99,13 +111,18 @@ proc clock_sinks {clock port_registers} {
   return $sinks
 }
 
+proc late_spread {sinks} {
+  set late [lmap sink $sinks {lindex $sink 3}]
+  return [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
+}
+
 proc spread_row {label sinks} {
   set early [lmap sink $sinks {lindex $sink 2}]
   set late [lmap sink $sinks {lindex $sink 3}]
   set middle [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / 2 / [llength $sinks]}]
   puts [format "  %-16s %6d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $label [llength $sinks] [tcl::mathfunc::min {*}$early] \
     [tcl::mathfunc::max {*}$late] [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}] \
-    [tcl::mathfunc::min {*}$late] [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] $middle]
+    [tcl::mathfunc::min {*}$late] [late_spread $sinks] $middle]
 }
 
 proc spread_header {} {
@@ -177,7 +194,7 @@ foreach clock $clock_names {
     foreach {which sink side} [list earliest $first min latest $last max] {
       set name [get_full_name [lindex $sink 0]]
       if {[dict exists $traced $name]} {
-        puts "\n  $which [string trim "$label"]: $name, traced above"
+        puts "\n  [string trim "$which $label"]: $name, traced above"
         continue
       }
       dict set traced $name 1
@@ -199,8 +216,25 @@ foreach clock $clock_names {
     lassign $sink pin kind
     lappend nominal [list $pin $kind [clock_arrival $pin $clock $corner min] [clock_arrival $pin $clock $corner max]]
   }
+  set nominal_registers [lsearch -all -inline -not -index 1 $nominal SRAM]
+  set register_spread($clock) [late_spread $nominal_registers]
   puts "\nclock $clock at $corner without derates (ps)"
   spread_header
-  spread_row "registers" [lsearch -all -inline -not -index 1 $nominal SRAM]
+  spread_row "registers" $nominal_registers
   spread_row "all" $nominal
 }
+
+# The goal is held against the spread without derates, as the specification and the run records read it.
+if {$spread_goal eq ""} {
+  exit 0
+}
+set results [lmap clock $clock_names {format "%s %.1f ps" $clock $register_spread($clock)}]
+set over [lmap clock $clock_names {expr {$register_spread($clock) > $spread_goal ? $clock : [continue]}}]
+puts ""
+if {[llength $over]} {
+  puts [format "clock_skew: FAIL (registers' late-arrival spread at %s without derates above %.1f ps: %s)" $corner $spread_goal \
+    [join [lmap clock $over {format "%s %.1f ps" $clock $register_spread($clock)}] ", "]]
+  exit 1
+}
+puts [format "clock_skew: PASS (registers' late-arrival spread at %s without derates: %s, goal at most %.1f ps)" $corner [join $results ", "] \
+  $spread_goal]
