@@ -169,10 +169,13 @@ A negative setup means that data may arrive after the edge at the clock pin,
 because the block's registers are clocked later. ``make handoff`` writes the
 full table as ``model_against_block.rst``.
 
-The clock pins load 1.44 fF (``clk``) and 1.30 fF (``hclk``) at SS, and the
-model's minimum period of ``clk`` at SS is 932.5 ps, within the 941 ps period.
-In release 3.0 it is 833.0 ps (the SS Liberty's minimum period of ``clk``, 832.997 ps, run rel30's hand-off),
-against 833 ps.
+The clock pins load 1.33 fF (``clk``) and 1.40 fF (``hclk``) at SS, and the
+model's minimum period of ``clk`` at SS is 927.2 ps (927.241 ps in
+``ipred_ss.lib``), within the 941 ps period. These figures come from the
+hand-off rerun of 2.0, which ``make handoff-2.0`` made from the routed database
+of run rel20 on the way to run rel30's hand-off. In release 3.0 the minimum
+period is 833.0 ps (the SS Liberty's minimum period of ``clk``, 832.997 ps, run
+rel30's hand-off), against 833 ps.
 
 Port budgets
 ------------
