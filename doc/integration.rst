@@ -136,33 +136,34 @@ inputs whose setup the tool gave short (1.3 ps at FF in run final1, 2.3 ps at
 SS for ``desc_data[8]`` in run final2). ``make handoff`` then times the model alone in OpenSTA and the routed block
 with its parasitics under the same SDC, and fails if the model is kinder than
 the block by more than 0.01 ps (the Liberty's resolution) at any port and
-corner. At every port and corner the model came out at least 2.7 ps more
-pessimistic than the block (``desc_data[8]`` at SS). Some ports of each interface (ps, setup or clock-to-output
+corner. In 2.0's hand-off rerun the model came out at least 4.1 ps more
+pessimistic than the block at every port and corner (``scan_out[10]`` at SS).
+Some ports of each interface from the same run (ps, setup or clock-to-output
 referred to the edge at the clock pin):
 
 ==================  =====  ==========  ========  ========  ========  ========  ========  ========
 port                clock  kind        SS block  SS model  FF block  FF model  TT block  TT model
 ==================  =====  ==========  ========  ========  ========  ========  ========  ========
-``desc_valid``      clk    setup       79.2      84.2      28.9      33.6      43.2      48.2
-``desc_data[0]``    clk    setup       -127.2    -122.2    -91.3     -86.3     -105.0    -100.0
-``desc_data[45]``   clk    setup       -48.1     -43.1     -61.8     -56.8     -57.6     -52.6
-``desc_ready``      clk    clk-to-out  704.3     709.9     409.7     415.1     514.8     520.0
-``pred_ready``      clk    setup       88.0      93.0      27.0      32.0      47.8      52.8
-``pred_valid``      clk    clk-to-out  602.3     607.0     342.2     347.2     435.3     440.4
-``pred_data[0]``    clk    clk-to-out  540.3     545.5     308.8     314.0     391.8     397.2
-``pred_data[159]``  clk    clk-to-out  573.2     578.5     319.8     325.0     411.0     416.5
-``wb_valid``        clk    setup       63.8      68.8      15.7      20.7      34.4      39.4
-``wb_data[0]``      clk    setup       -120.4    -115.4    -105.2    -100.2    -113.1    -108.1
-``wb_data[159]``    clk    setup       -33.4     -28.4     -63.0     -58.0     -53.7     -48.7
-``wb_ready``        clk    clk-to-out  745.7     751.4     429.5     434.8     545.1     550.4
-``hsel``            hclk   setup       256.5     261.5     93.9      99.0      150.9     155.9
-``htrans[1]``       hclk   setup       257.9     262.9     94.7      99.7      151.9     156.9
-``haddr[11]``       hclk   setup       283.0     288.1     106.0     111.0     167.6     172.6
-``hwdata[0]``       hclk   setup       22.7      27.7      -26.1     -21.1     -10.7     -5.7
-``hready``          hclk   setup       212.3     217.3     72.0      77.0      120.8     125.8
-``hreadyout``       hclk   clk-to-out  592.1     597.0     317.5     322.5     417.3     422.6
-``hrdata[0]``       hclk   clk-to-out  673.2     678.5     357.8     363.0     473.1     478.6
-``hrdata[31]``      hclk   clk-to-out  639.2     644.6     337.1     342.3     447.0     452.6
+``desc_valid``      clk    setup       34.3      39.4      -14.2     -9.2      1.3       6.2
+``desc_data[0]``    clk    setup       -231.0    -225.9    -155.3    -150.2    -186.9    -181.9
+``desc_data[45]``   clk    setup       -284.8    -279.8    -174.5    -169.5    -213.9    -208.9
+``desc_ready``      clk    clk-to-out  761.0     766.9     421.7     427.1     542.8     548.0
+``pred_ready``      clk    setup       79.7      84.7      29.5      34.5      47.3      52.3
+``pred_valid``      clk    clk-to-out  622.7     627.9     351.4     356.8     449.0     454.3
+``pred_data[0]``    clk    clk-to-out  584.9     590.2     326.3     331.5     419.3     424.7
+``pred_data[159]``  clk    clk-to-out  590.7     596.0     326.9     332.0     421.9     427.3
+``wb_valid``        clk    setup       77.2      82.2      31.4      36.4      49.6      54.6
+``wb_data[0]``      clk    setup       -154.8    -149.8    -124.2    -119.2    -137.1    -132.1
+``wb_data[159]``    clk    setup       -179.6    -174.6    -132.5    -127.5    -152.1    -147.1
+``wb_ready``        clk    clk-to-out  623.9     629.2     349.1     354.6     447.7     453.1
+``hsel``            hclk   setup       75.4      80.4      0.6       5.6       25.9      30.9
+``htrans[1]``       hclk   setup       79.0      84.0      3.2       8.2       28.9      34.0
+``haddr[11]``       hclk   setup       163.8     168.9     36.3      41.3      78.5      83.5
+``hwdata[0]``       hclk   setup       -41.2     -36.2     -53.7     -48.7     -50.5     -45.5
+``hready``          hclk   setup       73.2      78.2      -0.4      4.6       24.6      29.6
+``hreadyout``       hclk   clk-to-out  680.7     686.2     372.0     377.0     484.5     489.7
+``hrdata[0]``       hclk   clk-to-out  618.8     623.8     336.2     341.4     439.2     444.7
+``hrdata[31]``      hclk   clk-to-out  614.0     619.2     333.1     338.2     435.4     440.8
 ==================  =====  ==========  ========  ========  ========  ========  ========  ========
 
 A negative setup means that data may arrive after the edge at the clock pin,
