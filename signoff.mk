@@ -7,6 +7,7 @@
 #   make signoff-1.0                        the same for release 1.0
 #   make metal-rehearsal                    a metal-only change on a copy of 1.1 and the checks it must pass
 #   make own-checks OWN_STAGE=3_5_place_dp  own checks only, on any stage
+#   make own-clock-spread                   registers' late-arrival spread at SS against OWN_SPREAD_MAX_PS
 #   make signoff-selftest                   each own check on its bad input, expecting a failure
 #   make stamp-selftest                     a stage stamp on a changed output and on a clean one
 #   make bench-log-selftest                 the bench log check on failing logs and on a passing one
@@ -52,7 +53,8 @@ OWN_CHECKS := scan slices utilization vt-share clock-tree gated-flops clock-slew
 
 include tools/signoff_tools.mk
 
-.PHONY: signoff signoff-3.0 signoff-2.0 signoff-1.1 signoff-1.0 metal-rehearsal own-checks signoff-selftest $(addprefix own-,$(OWN_CHECKS))
+.PHONY: signoff signoff-3.0 signoff-2.0 signoff-1.1 signoff-1.0 metal-rehearsal own-checks signoff-selftest $(addprefix own-,$(OWN_CHECKS)) \
+  own-clock-spread
 
 # Thread count pinned, since a run repeats exactly only at the same count. It is 4 and not 6, because a whole run
 # at 6 beside other jobs was once stopped for memory (run record of release 2.0, section Sign-off).
@@ -159,6 +161,17 @@ own-clock-slew: $(OWN_DEF)
 	  ( $(call own_show,$(OWN_LOGS)/clock_slew_$$mode.log) ) || status=1; \
 	done; exit $$status
 
+# Registers' late-arrival spread of each clock at SS in functional mode. Without a detailed route the wire
+# lengths and parasitics are placement estimates, which read far above the routed spread.
+OWN_SPREAD_MAX_PS ?= 35
+
+own-clock-spread: $(OWN_DEF)
+	@mkdir -p $(OWN_LOGS)
+	@CHECK_DEF=$(OWN_DEF) CHECK_SDC=$(OWN_SDC_DIR)/ipred_func.sdc CHECK_SPEF="$(call own_spef,$(OWN_STAGE))" \
+	  CHECK_CORNERS=slow CHECK_SPREAD_MAX_PS=$(OWN_SPREAD_MAX_PS) \
+	  $(OPENROAD) -no_splash -exit scripts/clock_skew.tcl > $(OWN_LOGS)/clock_spread.log 2>&1; \
+	  $(call own_show,$(OWN_LOGS)/clock_spread.log)
+
 # Pin order of the stage's DEF against the interface document
 own-pin-order: $(OWN_DEF)
 	@mkdir -p $(OWN_LOGS)
@@ -214,6 +227,14 @@ signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest rel11-s
 	  CHECK_SPEF= CHECK_CORNERS="$(OWN_CORNERS)" $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl; \
 	expect_failure clock_slew env CHECK_DEF=$(OWN_CASES)/clock_tree_bad.def CHECK_SDC=$(OWN_CASES)/clock_slew_bad.sdc \
 	  CHECK_SPEF= CHECK_CORNERS="$(OWN_CORNERS)" $(OPENROAD) -no_splash -exit scripts/check_clock_slew.tcl; \
+	expect_failure clock_spread \
+	  --line "^clock_skew: FAIL (registers' late-arrival spread at slow without derates above 35.0 ps: clk 7[0-9].[0-9] ps)" \
+	  --line '^clock net lengths: placement estimate' \
+	  env CHECK_DEF=$(OWN_CASES)/clock_spread_bad.def CHECK_SDC=$(OWN_CASES)/clock_spread_bad.sdc CHECK_SPEF= \
+	  CHECK_CORNERS=slow CHECK_SPREAD_MAX_PS=35 $(OPENROAD) -no_splash -exit scripts/clock_skew.tcl; \
+	expect_failure clock_spread_part_routed --line '^clock_skew: FAIL (cannot run: 1 of 5 clock nets have a detailed route)' \
+	  env CHECK_DEF=$(OWN_CASES)/clock_spread_part_routed.def CHECK_SDC=$(OWN_CASES)/clock_spread_bad.sdc CHECK_SPEF= \
+	  CHECK_CORNERS=slow CHECK_SPREAD_MAX_PS=35 $(OPENROAD) -no_splash -exit scripts/clock_skew.tcl; \
 	expect_failure pin_order $(PYTHON) scripts/check_pin_order.py --table $(OWN_CASES)/pin_order_swapped.tsv \
 	  --doc doc/interface.rst; \
 	expect_failure floorplan_pins --line '^FAIL pins: south pin [0-9]* from the west is wb_data\[20\], expected pred_data\[20\]' \
