@@ -215,3 +215,51 @@ Not run with this change: any whole sign-off, the metal rehearsal's sign-off
 checks, the own checks of 1.0 and 1.1, any 3.0 layout or hand-off, and ``make
 ci`` end to end. The bench, coverage and mutants at level ipred_1200 passed on
 the mainline sources (``make bench``, 819 s).
+
+Release 3.0 beside release 4.0
+------------------------------
+
+Release 4.0, the compact part (941 ps, level ipred_compact), is developed in
+the mainline's ``rtl/``, ``flow/``, ``constraints/`` and ``design.json``: REVISION
+0x00000400, the core clock back at 941 ps and a die 168.21 um high. Release
+3.0 (833 ps, level ipred_1200), signed off in run rel30, was built from those
+very files. Setting ``BASE_REVISION`` to 8'h04 rewires three tie pairs, so
+``make rel30`` would have stopped at its tie check, and keeping 8'h03 would make
+4.0 read 0x00000300.
+
+What is kept
+~~~~~~~~~~~~
+
+Commit 1e64757 put 3.0's inputs into ``releases/3.0`` as plain copies of the
+mainline files at 3577d6a, before any 4.0 change: ``rtl/`` (28 files),
+``flow/`` (20 files), ``constraints/`` (9 files), a design file naming the copies
+with the define ``IPRED_REVISION`` at 0x00000300, and ``sources.f``. As for 2.0,
+only the ``source`` lines of the constraint copies and the ``flow`` entries of
+the design file differ from the mainline's. ``make rel30`` and its steps,
+``make signoff-3.0`` (now into ``build/signoff_3_0`` and ``build/own_3_0``),
+``make handoff-3.0`` (into ``build/handoff_3_0``, base mode against 2.0) and
+``signoff/ipred_1200.toml`` read the copies. The mainline became 4.0 in the
+commits after it.
+
+Rebuilt from an empty build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of 1e64757 with an empty build ran ``make rel30-layout`` (synthesis,
+tie check, layout to GDS, the DEF of each placement stage and the picture) in
+938 s, exit 0, beside four DRC runs and the first 4.0 placement on the same
+machine. Its results against run rel30's:
+
+==================================================  ==========  =============
+result                                              md5         run rel30
+==================================================  ==========  =============
+3.0 synthesized netlist (``synth_rel30/ipred.v``)   aabf35d2    equal
+3.0 placed DEF (``rel30/3_5_place_dp.def``)         56c11c72    equal
+3.0 final netlist (``ipred_final_rel30.v``)         5ee7a3e5    equal
+3.0 routed DEF (``rel30/6_final.def``)              3bc090ff    equal
+3.0 GDS, dates zeroed                               2c8e8f71    equal
+==================================================  ==========  =============
+
+The GDS digest comes from ``scripts/gds_digest.py`` (306 header dates zeroed;
+the raw md5 differs from run to run). The same targets then ran again in the
+working build, whose stamps still named the mainline files, and wrote the same
+routed DEF (3bc090ff).
