@@ -9,6 +9,7 @@
 #   make metal-rehearsal                    a metal-only change on a copy of 1.1 and the checks it must pass
 #   make own-checks OWN_STAGE=3_5_place_dp  own checks only, on any stage
 #   make own-clock-spread                   registers' late-arrival spread at SS against OWN_SPREAD_MAX_PS
+#   make own-pins-against                   pins of the stage against OWN_PIN_REFERENCE (2.0's final layout)
 #   make signoff-selftest                   each own check on its bad input, expecting a failure
 #   make stamp-selftest                     a stage stamp on a changed output and on a clean one
 #   make bench-log-selftest                 the bench log check on failing logs and on a passing one
@@ -55,7 +56,7 @@ OWN_CHECKS := scan slices utilization vt-share clock-tree gated-flops clock-slew
 include tools/signoff_tools.mk
 
 .PHONY: signoff signoff-4.0 signoff-3.0 signoff-2.0 signoff-1.1 signoff-1.0 metal-rehearsal own-checks signoff-selftest \
-  $(addprefix own-,$(OWN_CHECKS)) own-clock-spread
+  $(addprefix own-,$(OWN_CHECKS)) own-clock-spread own-pins-against
 
 # Thread count pinned, since a run repeats exactly only at the same count. It is 4 and not 6, because a whole run
 # at 6 beside other jobs was once stopped for memory (run record of release 2.0, section Sign-off).
@@ -194,6 +195,15 @@ own-pin-order: $(OWN_DEF)
 	@{ $(PYTHON) scripts/handoff_pins.py --def $(OWN_DEF) --out $(OWN_LOGS)/pins.tsv \
 	  && $(PYTHON) scripts/check_pin_order.py --table $(OWN_LOGS)/pins.tsv --doc doc/interface.rst; } \
 	  > $(OWN_LOGS)/pin_order.log 2>&1; $(call own_show,$(OWN_LOGS)/pin_order.log)
+
+# Pins of the stage against a reference layout. The south pins must be exactly the reference's, and the north
+# pins keep their x and their distance from the top edge, so a lower die takes them down with it.
+OWN_PIN_REFERENCE ?= build/layout/results/asap7/ipred/rel20/6_final.def
+
+own-pins-against: $(OWN_DEF)
+	@mkdir -p $(OWN_LOGS)
+	@$(PYTHON) scripts/check_pins_against.py --def $(OWN_DEF) --reference $(OWN_PIN_REFERENCE) --edge-follow north \
+	  > $(OWN_LOGS)/pins_against.log 2>&1; $(call own_show,$(OWN_LOGS)/pins_against.log)
 
 # Each check must fail on its bad input
 OWN_SELFTEST := $(OWN_DIR)/selftest
