@@ -283,6 +283,16 @@ signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest rel11-s
 	expect_failure floorplan_pins --line '^FAIL pins: south pin [0-9]* from the west is wb_data\[20\], expected pred_data\[20\]' \
 	  --line '^0 passed, 1 failed' \
 	  $(PYTHON) scripts/check_floorplan.py --def $(OWN_CASES)/floorplan_pins_swapped.def --only pins; \
+	pins_against() { $(PYTHON) scripts/check_pins_against.py --def $(OWN_CASES)/pins_against_$$1.def \
+	  --reference $(OWN_CASES)/pins_against_reference.def --edge-follow north; }; \
+	expect_pass pins_against \
+	  '^pins_against: PASS (16 south pins as in the reference, 7 north pins at the same x, 2.160 um lower with the top edge)$$' \
+	  pins_against part; \
+	expect_failure pins_against_moved --line '^  south pin wb_data\[3\] at x 13.980 in the part, 13.932 in the reference$$' \
+	  --line '^pins_against: FAIL (1 difference from the reference)$$' pins_against moved; \
+	expect_failure pins_against_north_kept \
+	  --line '^  north pin haddr\[0\] 1.960 um above the top edge in the part, 0.200 um below the top edge in the reference$$' \
+	  --line '^pins_against: FAIL (7 differences from the reference)$$' pins_against north_kept; \
 	expect_failure floorplan_rel40_at_rel20_figures \
 	  --line '^FAIL utilization: 59.0% .*, outside 50 to 56%$$' --line '^FAIL aspect: core aspect 2.052 .*, outside 1.7 to 1.9$$' \
 	  $(PYTHON) scripts/check_floorplan.py --def $(OWN_CASES)/outline_rel40.def --only utilization,aspect; \
