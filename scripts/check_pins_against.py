@@ -308,18 +308,21 @@ def main():
         if mine.supply != theirs.supply:
             failures.append(f"port {name} is used as {mine.use} in the part, {theirs.use} in the reference")
 
-    # Signal pins edge by edge
+    # Signal pins edge by edge, in the reference's order along each edge
     counts = {"south": 0, "north": 0, "east": 0, "west": 0}
-    signals = [name for name, pin in reference.pins.items() if not pin.supply]
+    signals = []
+    for name, pin in reference.pins.items():
+        if pin.supply:
+            continue
+        if pin.unsupported:
+            raise layout_data.CheckError(f"reference pin {name} has a {pin.unsupported[0]} shape, "
+                                         "and only rectangles are compared")
+        shapes = pin.shapes()
+        edge = edge_of(reference.die, shapes)
+        signals.append((list(counts).index(edge), shapes[0][1:3], name, edge, shapes))
     if not signals:
         raise layout_data.CheckError(f"reference {args.reference}: no signal pin")
-    for name in sorted(signals):
-        theirs = reference.pins[name]
-        if theirs.unsupported:
-            raise layout_data.CheckError(f"reference pin {name} has a {theirs.unsupported[0]} shape, "
-                                         "and only rectangles are compared")
-        theirs_shapes = theirs.shapes()
-        edge = edge_of(reference.die, theirs_shapes)
+    for _, _, name, edge, theirs_shapes in sorted(signals):
         counts[edge] += 1
         mine = part.pins.get(name)
         if mine is None or mine.supply:
