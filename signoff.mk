@@ -9,6 +9,7 @@
 #   make metal-rehearsal                    a metal-only change on a copy of 1.1 and the checks it must pass
 #   make own-checks OWN_STAGE=3_5_place_dp  own checks only, on any stage
 #   make own-clock-spread                   registers' late-arrival spread at SS against OWN_SPREAD_MAX_PS
+#   make own-pins-against                   pins of the stage against OWN_PIN_REFERENCE (2.0's final layout)
 #   make signoff-selftest                   each own check on its bad input, expecting a failure
 #   make stamp-selftest                     a stage stamp on a changed output and on a clean one
 #   make bench-log-selftest                 the bench log check on failing logs and on a passing one
@@ -55,7 +56,7 @@ OWN_CHECKS := scan slices utilization vt-share clock-tree gated-flops clock-slew
 include tools/signoff_tools.mk
 
 .PHONY: signoff signoff-4.0 signoff-3.0 signoff-2.0 signoff-1.1 signoff-1.0 metal-rehearsal own-checks signoff-selftest \
-  $(addprefix own-,$(OWN_CHECKS)) own-clock-spread
+  $(addprefix own-,$(OWN_CHECKS)) own-clock-spread own-pins-against
 
 # Thread count pinned, since a run repeats exactly only at the same count. It is 4 and not 6, because a whole run
 # at 6 beside other jobs was once stopped for memory (run record of release 2.0, section Sign-off).
@@ -195,6 +196,15 @@ own-pin-order: $(OWN_DEF)
 	  && $(PYTHON) scripts/check_pin_order.py --table $(OWN_LOGS)/pins.tsv --doc doc/interface.rst; } \
 	  > $(OWN_LOGS)/pin_order.log 2>&1; $(call own_show,$(OWN_LOGS)/pin_order.log)
 
+# Pins of the stage against a reference layout. The south pins must be exactly the reference's, and the north
+# pins keep their x and their distance from the top edge, so a lower die takes them down with it.
+OWN_PIN_REFERENCE ?= build/layout/results/asap7/ipred/rel20/6_final.def
+
+own-pins-against: $(OWN_DEF)
+	@mkdir -p $(OWN_LOGS)
+	@$(PYTHON) scripts/check_pins_against.py --def $(OWN_DEF) --reference $(OWN_PIN_REFERENCE) --edge-follow north \
+	  > $(OWN_LOGS)/pins_against.log 2>&1; $(call own_show,$(OWN_LOGS)/pins_against.log)
+
 # Each check must fail on its bad input
 OWN_SELFTEST := $(OWN_DIR)/selftest
 
@@ -273,6 +283,16 @@ signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest rel11-s
 	expect_failure floorplan_pins --line '^FAIL pins: south pin [0-9]* from the west is wb_data\[20\], expected pred_data\[20\]' \
 	  --line '^0 passed, 1 failed' \
 	  $(PYTHON) scripts/check_floorplan.py --def $(OWN_CASES)/floorplan_pins_swapped.def --only pins; \
+	pins_against() { $(PYTHON) scripts/check_pins_against.py --def $(OWN_CASES)/pins_against_$$1.def \
+	  --reference $(OWN_CASES)/pins_against_reference.def --edge-follow north; }; \
+	expect_pass pins_against \
+	  '^pins_against: PASS (16 south pins as in the reference, 7 north pins at the same x, 2.160 um lower with the top edge)$$' \
+	  pins_against part; \
+	expect_failure pins_against_moved --line '^  south pin wb_data\[3\] at x 13.980 in the part, 13.932 in the reference$$' \
+	  --line '^pins_against: FAIL (1 difference from the reference)$$' pins_against moved; \
+	expect_failure pins_against_north_kept \
+	  --line '^  north pin haddr\[0\] 1.960 um above the top edge in the part, 0.200 um below the top edge in the reference$$' \
+	  --line '^pins_against: FAIL (7 differences from the reference)$$' pins_against north_kept; \
 	expect_failure floorplan_rel40_at_rel20_figures \
 	  --line '^FAIL utilization: 59.0% .*, outside 50 to 56%$$' --line '^FAIL aspect: core aspect 2.052 .*, outside 1.7 to 1.9$$' \
 	  $(PYTHON) scripts/check_floorplan.py --def $(OWN_CASES)/outline_rel40.def --only utilization,aspect; \
