@@ -73,13 +73,13 @@ signoff:
 	exit $$status
 
 # Release 4.0 is held to its own outline figures (59% and 2.05), which replace 52% and 1.8:1 for this part, and to
-# the registers' spread goal of 35 ps at SS.
+# the registers' spread goal of 35 ps at SS, and its pins to 2.0's (south pins in place, north pins at their x).
 OWN_REL40_FIGURES := OWN_UTILIZATION_FIGURES="--utilization 59 --aspect 2.05"
 
 signoff-4.0: rel40
 	@status=0; \
 	$(SIGNOFF) run signoff/ipred_compact.toml --out build/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(OWN_MAKE) own-checks OWN_STAGE=6_final $(OWN_REL40_FIGURES) OWN_CHECKS="$(OWN_CHECKS) clock-spread" || status=1; \
+	$(OWN_MAKE) own-checks OWN_STAGE=6_final $(OWN_REL40_FIGURES) OWN_CHECKS="$(OWN_CHECKS) clock-spread pins-against" || status=1; \
 	exit $$status
 
 signoff-3.0: rel30
