@@ -140,15 +140,66 @@ The picture runs/rel30_routed.png is the routed layout that ``make
 rel30-layout`` draws (``build/layout/ipred_final_rel30.png``), reduced to 900
 pixels wide and 64 colours with ImageMagick's ``convert``.
 
+DRC windows
+-----------
+
+Sign-off's DRC reads 140 of the die's 700 windows in a draw. After 3.0 landed
+we ran four more draws on run rel30's GDS, each ``signoff run
+signoff/ipred_1200.toml --only drc --seed N --out build/so_drc30_sN -j 3``
+(N = 1 to 4), all four side by side and beside layout runs of release 4.0
+and the rebuild of 3.0, 39 to 40 minutes each (2,338 to 2,393 s of check time). Every draw passed (3 of 3
+items, 135,071 to 136,398 markers in the 14 or 15 rules that stock blocks break
+too, not judged). ``scripts/drc_windows.py`` counts the windows from the drc
+folders of the whole run and the four draws:
+
+============  ==============  ===================
+draw          windows read    new to the draws
+============  ==============  ===================
+default       140             140
+seed 1        140             93
+seed 2        140             81
+seed 3        140             59
+seed 4        140             37
+**all**                       **410 of 700**
+============  ==============  ===================
+
+The five draws read 58.6% of the windows. As in release 2.0 the windows never
+read gather in the top rows, where the SRAMs stand. In the grid of 35 columns
+by 20 rows (9.7 by 9.6 um, column and row from the south-west corner), the 290
+windows not read are:
+
+====  ========================================================================
+row   columns never read
+====  ========================================================================
+0     0 1 2 4 6 7 13 17 18 19 23 24 33 34
+1     1 2 3 14 16 17 19 33 34
+2     0 3 5 8 9 15 17 19 20 33 34
+3     2 8 9 19 20 21 23 32 34
+4     0 1 2 3 7 19 20 21 22 30 31 32 34
+5     0 1 3 8 14 20 25 30 31 33 34
+6     0 1 4 9 16 24 34
+7     3 7 21 22 23 24 31 34
+8     6 7 11 18 20 26 31
+9     5 6 12 14 15 18 19 22 29 30 32 34
+10    0 4 6 12 16 18 19 20 22 24
+11    0 2 11 13 15 19 20 23 27 28 32 34
+12    0 7 10 11 12 13 14 19 20 25 27 28 30 34
+13    0 6 9 10 12 13 14 19 20 24 28 31 32 33 34
+14    0 2 4 7 8 9 10 11 16 18 20 21 27 29 30 31 32 33 34
+15    0 1 3 8 9 10 11 13 18 19 20 21 25 27 29 30 31 32 33 34
+16    1 2 3 5 6 7 8 9 10 11 12 13 18 19 20 21 26 27 28 29 32 33 34
+17    0 1 2 3 4 5 6 9 10 12 13 14 15 18 19 20 21 22 25 26 27 28 29 30 31 32 34
+18    2 3 4 5 6 8 9 10 11 12 16 19 20 22 25 26 27 28 29 30 31 32 33 34
+19    1 2 3 4 5 8 9 10 11 12 13 14 15 19 20 21 22 23 24 27 28 29 31 32 34
+====  ========================================================================
+
 Not run or open
 ---------------
 
 * The registers' late-arrival spread at SS is 39.9 ps against the goal of
   35 ps (section Clock tree).
-* DRC was read on the whole run's default draw only. The four more draws that
-  the release asked for (``signoff run signoff/ipred_1200.toml --only drc
-  --seed N``) were not run, since each takes 30 to 40 minutes and about 6 GB
-  and could not run beside the whole sign-off.
+* DRC was read on the whole run's default draw only when 3.0 landed. Four more
+  draws followed later (section DRC windows).
 * Release 2.0's whole sign-off was not run again: ``make rel20`` from an empty
   build gave run rel20's synthesized netlist and routed DEF byte for byte
   (runs/releases_kept.rst), so its sign-off inputs are unchanged.
