@@ -23,6 +23,7 @@ include eco.mk
 include tools/power_tools.mk
 include tools/power20.mk
 include tools/names.mk
+include tools/route_cuts.mk
 
 .PHONY: all cases cases-check bench ci ci-layout placed-checks early
 

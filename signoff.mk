@@ -213,7 +213,8 @@ SELFTEST_COMPACT_FLOORPLAN := --utilization-range 58 60 --aspect-range 2.0 2.1
 SELFTEST_COMPACT_UTILIZATION := --utilization 59 --aspect 2.05
 
 signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest rel11-selftest bench-revision-selftest \
-  netlist-names-selftest register-names-selftest power-sram-clocks-selftest stamp-selftest bench-log-selftest
+  netlist-names-selftest register-names-selftest power-sram-clocks-selftest stamp-selftest bench-log-selftest \
+  route-cuts-selftest
 	@mkdir -p $(OWN_SELFTEST)
 	@status=0; \
 	expect_failure() { \
