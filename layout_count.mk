@@ -22,7 +22,7 @@ ADDED_LEFS := $(ADDED_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(ADDED_PLATFORM)/lef/$(macro).lef)
 
 # Scan-path hold study, on release 3.0's sign-off run
-ADDED_SIGNOFF ?= build/signoff
+ADDED_SIGNOFF ?= build/signoff_3_0
 ADDED_SCAN_SDC ?= releases/3.0/constraints/ipred_func.sdc
 OPENROAD ?= openroad
 
@@ -60,7 +60,7 @@ added-cells-selftest:
 	count $(ADDED_CASES)/added_cells_unparsed.v $(ADDED_CASES)/added_cells.def unparsed; expect_failure $$? unparsed; \
 	count $(ADDED_CASES)/added_cells_final.v $(ADDED_CASES)/added_cells_absent.def missing; expect_failure $$? missing; \
 	$(PYTHON) scripts/scan_hold_skew.py --cells $(ADDED_SELFTEST)/good.tsv --timing $(ADDED_CASES)/scan_hold_skew.tsv \
-	  --delays $(ADDED_CASES)/scan_hold_delay.tsv > $(ADDED_SELFTEST)/skew_good.log 2>&1; \
+	  --delays $(ADDED_CASES)/scan_hold_delay.tsv --def $(ADDED_CASES)/added_cells.def > $(ADDED_SELFTEST)/skew_good.log 2>&1; \
 	if [ $$? -eq 0 ]; then echo "selftest skew_good: passed as expected"; \
 	else echo "selftest skew_good: FAIL, the small timing table did not pass"; status=1; fi; \
 	$(PYTHON) scripts/scan_hold_skew.py --cells $(ADDED_SELFTEST)/good.tsv --timing $(ADDED_CASES)/scan_hold_skew_bad.tsv \
@@ -75,11 +75,11 @@ added-cells-selftest:
 
 .PHONY: added-cells-scan-hold
 
-added-cells-scan-hold: $(ADDED_OUT)/scan_hold_delay_FF.tsv
+added-cells-scan-hold: $(ADDED_OUT)/scan_hold_delay_FF.tsv $(ADDED_OUT)/added_cells.tsv
 	$(PYTHON) scripts/scan_hold_skew.py --cells $(ADDED_OUT)/added_cells.tsv \
-	  --timing $(ADDED_SIGNOFF)/timing/shift/FF/sta.tsv --delays $<
+	  --timing $(ADDED_SIGNOFF)/timing/shift/FF/sta.tsv --delays $< --def $(ADDED_DEF)
 
-$(ADDED_OUT)/scan_hold_delay_FF.tsv: $(ADDED_OUT)/added_cells.tsv
+$(ADDED_OUT)/scan_hold_delay_FF.tsv: $(ADDED_DEF)
 	CHECK_DEF=$(ADDED_DEF) CHECK_SDC=$(ADDED_SCAN_SDC) CHECK_SPEF=$(ADDED_SIGNOFF)/parasitics/FF.spef \
 	  CHECK_CORNERS=fast CHECK_OUT=$@ FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -no_splash -threads 2 -exit scripts/scan_hold_delay.tcl > $(ADDED_OUT)/scan_hold_delay.log 2>&1 \

@@ -35,7 +35,7 @@ ROWS = [
     ("clock tree", "tree builder"), ("clock tree", "SRAM clock twins and repeaters"),
     ("clock tree", "clock port buffers and hclk delay"), ("clock tree", "clock gate clones"),
     ("setup repair", "rebuffered"), ("setup repair", "logic remapped"), ("setup repair", "split or cloned"),
-    ("slew and capacitance repair", "in timing-driven placement"), ("slew and capacitance repair", "design repair"),
+    ("slew and capacitance repair", "in timing-driven placement"), ("slew and capacitance repair", "after placement"),
     ("hold repair", "shift"), ("hold repair", "func"), ("hold repair", "shift and func"),
     ("hold repair", "SRAM input"),
     ("port buffers", ""), ("lockup latches", ""), ("scan flop inverters", ""), ("spare cells", ""),
@@ -145,7 +145,7 @@ def classify(name, master, first_stage, placement_stage):
             return "setup repair", "logic remapped"
         return "setup repair", "split or cloned"
     if DESIGN_RULE.match(name) and REPEATER.match(master):
-        return "slew and capacitance repair", "design repair"
+        return "slew and capacitance repair", "after placement"
     if PORT_BUFFER.match(name) and REPEATER.match(master):
         return "port buffers", ""
     if TIE.match(master):

@@ -63,6 +63,28 @@ def read_timing(path):
     return arrivals, holds
 
 
+def read_locations(path):
+    """Placed origin of every component of a DEF, um."""
+    locations = {}
+    units = None
+    inside = False
+    with layout_data.opened(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:2] == ["UNITS", "DISTANCE"]:
+                units = float(words[3])
+            elif words[:1] == ["COMPONENTS"]:
+                inside = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif inside and words[:1] == ["-"] and "(" in words:
+                at = words.index("(")
+                locations[layout_data.clean(words[1])] = (int(words[at + 1]) / units, int(words[at + 2]) / units)
+    if units is None or not locations:
+        raise CheckError(f"{path}: no units or no placed component")
+    return locations
+
+
 def launch_kind(startpoint):
     if "/" not in startpoint:
         return "port"
@@ -112,6 +134,7 @@ def main():
     parser.add_argument("--timing", required=True, help="timing table with clock sinks and hold slacks of one corner")
     parser.add_argument("--delays", help="hold-buffer delays of scripts/scan_hold_delay.tcl, for the estimate without them")
     parser.add_argument("--margin", type=float, default=15.0, help="hold margin of the flow's repair, ps")
+    parser.add_argument("--def", dest="placed", help="placed DEF, for the distance from launch to capture")
     args = parser.parse_args()
 
     buffers = read_hold_buffers(args.cells)
@@ -155,6 +178,24 @@ def main():
     print("  ".join(title.ljust(width) for title, width in zip(header, widths)))
     for row in rows:
         print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)))
+    if args.placed:
+        locations = read_locations(args.placed)
+        distances = []
+        for endpoint, (_, startpoint) in holds.items():
+            if endpoint.endswith("/SI") and launch_kind(startpoint) != "port":
+                launch = locations.get(startpoint.rpartition("/")[0])
+                capture = locations.get(endpoint.rpartition("/")[0])
+                if launch is None or capture is None:
+                    unresolved.append(f"{startpoint} to {endpoint} not in {args.placed}")
+                    continue
+                distances.append(abs(launch[0] - capture[0]) + abs(launch[1] - capture[1]))
+        distances.sort()
+        if distances:
+            print("")
+            print(f"Launch to capture, um, {len(distances)} SI pins: median {statistics.median(distances):.1f}, "
+                  f"90% within {distances[int(0.9 * len(distances))]:.1f}, "
+                  f"99% within {distances[int(0.99 * len(distances))]:.1f}, largest {distances[-1]:.1f}")
+
     if args.delays:
         delays = read_delays(args.delays)
         header = ["launch", "SI pins", "hold buffers", "ps a buffer", "below 0", f"0 to {args.margin:g}",
