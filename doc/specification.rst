@@ -4,15 +4,17 @@ Limay-IPRED specification
 Limay-IPRED is the intra predictor of the AV2 video decoder in our 8K TV SoC. It
 is hardened as one flat ASAP7 macro, ``ipred``, clocked at 941 ps (1.0625 GHz)
 at the SS corner. Release 3.0 is the same design at 833 ps (1.2 GHz), as a
-second part (section Release 3.0 at 1.2 GHz). The block takes one 64-bit mode descriptor per coded block,
-builds the block's reference edges from its neighbor stores, and returns the
-prediction as 4x4 beats of 160 bits. The reconstruction block that abuts us on
+second part (section Release 3.0 at 1.2 GHz). Release 4.0 is the same design at
+941 ps in a die 22.95 um lower, behind the same south edge (section Release
+4.0, the compact part). The block takes one 64-bit mode descriptor per coded
+block, builds the block's reference edges from its neighbor stores, and returns
+the prediction as 4x4 beats of 160 bits. The reconstruction block that abuts us on
 the south side adds the residual and returns every beat, and those samples
 become the neighbors of later blocks.
 
 This document is the plan that the RTL, the reference model and the testbench
-are built from. Port-level behaviour and the register map are in the interface
-document (doc/interface.rst), which is the reference for verification. The
+are built from. Port-level behaviour and the register map are in the
+Limay-IPRED interface document, which is the reference for verification. The
 Python model in ``model/`` implements the arithmetic below bit for bit.
 
 .. contents::
@@ -749,6 +751,10 @@ of 340.58 x 191.16 um (65,105 um2). The south edge carries 390 pins over about 3
 pitch of about 0.8 um on M5. The macros take 142 um of the north edge, which
 leaves four channels of about 45 um for the store logic.
 
+Releases 2.0 and 3.0 keep this rule. Release 4.0 departs from it by design,
+since its die is 2.0's cut in height, and starts placement at about 59% with a
+core aspect of 2.05 (section Release 4.0, the compact part).
+
 The worst vertical cut is the one through the middle of the register-file
 band, where the window bus runs east and west to the lanes. Lane ``L`` at 8
 lanes takes the above segment of beat row ``L/2`` and the left segments of two
@@ -759,6 +765,10 @@ of which the 84 um under the tallest SRAM lose M2 and M4. Taking half of the res
 as free for through wires leaves about 1,100 tracks against 750 wires, so the
 bus fits at about 70% of the free tracks. The full broadcast of the register file
 that the plan first had (2,600 bits to every lane) would not.
+
+The global routes later showed that the bus is not the load on these cuts. It
+takes at most 5.6% of the worst cut under the SRAMs, in 2.0, 3.0 and 4.0 alike
+(section Release 4.0, the compact part, Worst vertical cut).
 
 Floorplan
 ---------
@@ -897,7 +907,7 @@ and 1,000 ps on AHB, ``hclk`` at 2.0 ns, shift at 5.0 ns, hold at FF, at most
 35% SLVT cells, the routing and supply layers, the IR-drop limit, 4,096 lane
 cycles per 64x64 block and the 13-cycle loop bound. Release 3.0 is signed off
 at level ``ipred_1200``, and its top module is still ``ipred``. REVISION reads
-0x00000300 (base-layer revision 3, metal revision 0). Release 2.0 stays the
+0x00000300 (base-layer revision 3, metal revision 0). Release 2.0 stays a
 941 ps part at level ``ipred`` and is rebuilt from its kept copies in
 ``releases/2.0``.
 
@@ -1077,6 +1087,237 @@ power at typical, mW           2.0     3.0, goal    3.0
 workload (``test=workload``)   32.1    36.7         34.4 mW
 mixed stream (``test=mixed``)  29.0    32.8         31.0
 =============================  ======  ===========  ==================================================================
+
+Release 4.0, the compact part
+-----------------------------
+
+Release 4.0 is a third part, for an SoC slot that is lower than 2.0's. It has
+the mainline's function, which is 3.0's RTL with REVISION at 0x00000400
+(base-layer revision 4, metal revision 0), and it closes at 2.0's clock and
+targets: ``clk`` at 941 ps at SS, ``hclk`` at 2.0 ns, and every other
+requirement as listed for 3.0 above. The die keeps 2.0's width, its south edge
+and the 390 pins on that edge exactly, and only its height is cut. It measures
+340.578 x 168.210 um (57,289 um2), 12.0% under 2.0's 65,105 um2. Release 4.0 is
+signed off at level ``ipred_compact``, whose limits are those of level
+``ipred`` with the die area held to at most 57,300 um2. Its top module is still
+``ipred``.
+
+The lower outline behind the same south edge is the reason for the part. The
+reconstruction block abuts it exactly as it abuts 2.0, and the SoC gets back
+22.95 um of height over the block's width. Releases 2.0 (941 ps, level
+``ipred``) and 3.0 (833 ps, level ``ipred_1200``) stay as they are. They are
+built from their copies in ``releases/2.0`` and ``releases/3.0`` and rebuild
+bit for bit.
+
+From 3.0 the part keeps the single select at the port paths into clock-gate
+enables and the late setup check of the scan enables (section Release 3.0 at
+1.2 GHz). At 941 ps that check is 4 cycles of ``clk`` late, which leaves
+4 x 941 - 188.2 = 3,575.8 ps within the 4 ns of shift, and it stays 2 cycles of
+``hclk``.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The height follows from the rows. The core keeps 2.0's width of 336.258 um and
+holds 607 rows of 0.27 um, so it is 163.89 um high and covers 55,109 um2. With
+the 2.16 um margin on every side the die is 340.578 x 168.210 um. One more row
+would make it 168.48 um high and 57,381 um2, over the limit.
+
+================================  =================  =================
+outline                           2.0 (run rel20)    4.0 (run rel40)
+================================  =================  =================
+rows of 0.27 um                   692                607
+core, um                          336.258 x 186.84   336.258 x 163.89
+core area, um2                    62,826             55,109
+die, um                           340.578 x 191.160  340.578 x 168.210
+die area, um2                     65,105             57,289
+band below the 84 um SRAMs, um    102.8              79.9
+================================  =================  =================
+
+The eight SRAMs stand flush with the core's north edge as in 2.0, at the same x
+and in the same orientations, with store channels of 48.6 um. They moved down
+with the edge by 22.944 um, which keeps their lower edges on the macros' pin
+track grid. The 256x128 macros (84 um tall) now stand at y = 82.032 um, the
+64x256 macros at 119.232 um and the 256x32 macros at 124.032 um. No macro had
+to move against the north edge. The band of standard cells between the core's
+lower edge and the 84 um SRAMs shrinks from 102.8 to 79.9 um, and it still
+holds the register-file band and the lanes.
+
+The lane slices keep their x and stay at the bottom of the core, from y = 6.48
+to 10.80 um, and hold the 1,056 lane registers in 8 regions. The spare cells
+form 49 clusters of 686 cells, as in 2.0 and 3.0. A 163.89 um core still needs
+five rows of points at the 40 um pitch, so 45 clusters stand on the grid and 4
+at the control units. Every point of the standard-cell area lies within
+28.2 um of a cluster (2.0: 27.8 um), as the placement log of run rel40 reports.
+
+The 390 south pins are 2.0's in edge, order, layer, shape and x. The 124 north
+pins keep 2.0's order and x, and their y follows the edge, 22.95 um lower. The
+16 scan chains hold 1,912 or 1,913 flops each, and the 49 spare flops stay out
+of them. On run rel40 the own floorplan check passes all 8 of its checks: the
+macros on the north edge, their keep-out, the south pins in order and the north
+pins, signal routing on M2 to M7, the scan chains, the lane registers in their
+slice regions, and the starting utilization and aspect below.
+
+Starting utilization and aspect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Section Sizes sizes the outline for 52% at the start of placement and an aspect
+of 1.8:1, and releases 2.0 and 3.0 keep that rule. Release 4.0 departs from it
+by design. Its die is fixed by 2.0's south edge and the height cut, and the
+utilization and aspect follow from the die. The floorplan hook counts the
+cells, the macros and the tap cells over the core, each flop at the area of the
+scan flop it becomes. In the flow's outline report of run rel40 that gives::
+
+    (23,958.5 + 8,379.0 + 334.5) um2 / 55,109.3 um2 = 59.3%
+
+and the core aspect is 336.258 / 163.89 = 2.052. The own floorplan check reads
+59.1% at the start of placement and 2.052. Each own check therefore takes the
+part's figures:
+
+================================  =====================  =====================
+own check                         2.0 and 3.0            4.0
+================================  =====================  =====================
+floorplan, placed layout          50 to 56%, 1.7 to 1.9  58 to 60%, 2.0 to 2.1
+utilization at the start          52% within 1 point,    59% within 1 point,
+                                  1.8 within 0.02        2.05 within 0.02
+================================  =====================  =====================
+
+Worst vertical cut
+~~~~~~~~~~~~~~~~~~
+
+The 4.0 plan feared a vertical line through the band under one of the 84 um
+SRAMs. Section Sizes has the window bus put about 750 wires across such a line.
+Counting half of the free horizontal tracks for through wires, the plan took
+990 tracks in 2.0 (76%) and 806 in the 79.9 um band of 4.0, so the bus alone
+would have filled 93% of them.
+
+We measured the cuts in the global routes instead (run record "Routing cuts of
+releases 2.0, 3.0 and 4.0", section The band). Every gcell line is a cut. Its
+capacity is the free M2, M4 and M6 tracks across it after the platform's 25%
+adjustment, and its demand the route guides that span it.
+
+=================================  ===============  ===============  ===============
+band below the 84 um SRAMs         run rel20 (2.0)  run rel30 (3.0)  run rel40 (4.0)
+=================================  ===============  ===============  ===============
+worst cut, x in um                 162.45           127.68           173.28
+capacity, tracks                   3,580            3,599            2,782
+wires across                       2,935            3,254            2,507
+share                              82.0%            90.4%            90.1%
+bus wires across that cut          142              88               156
+=================================  ===============  ===============  ===============
+
+The worst band cut of 4.0 is as full as 3.0's, and the bus takes 156 of its
+wires, 5.6% of the capacity. No vertical line anywhere in the die is crossed by
+more than 233 bus wires. The bus is not the load, because it is not one bundle
+through the middle of the die. The window select is spread along the lanes, and
+90% of the bus crossings lie between y = 4 and 47 um, where the lanes are. The
+plan also counted too few tracks. Half the free tracks at 4.0's worst band cut
+is 1,974, not 806. What fills the band is the rest of the traffic through it.
+
+Scaled from 3.0's band, 3,254 wires on about 2,800 tracks would have been 116%.
+Placement did not keep that traffic under the SRAMs, though. The worst band
+cuts under them read 61.1% (luma line 0, 3.0: 90.4%), 73.7% (chroma line 0) and
+85.6% (CfL, 3.0: 80.4%).
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+In run rel40, placement left no failing setup endpoint with the constraints
+read again after it, and global route ended at +9.35 ps of setup at SS in the
+flow's timer. After the router's extra iterations 770 tracks were over the
+adjusted capacity on 755 gcell edges (3.0: 567 tracks on 544 edges), and no edge
+was short of tracks. After repair 580 tracks on 577 edges were over, every one
+of them with tracks still free. The tightest area, (264.5, 76.4) um at the CfL
+SRAM's south-west corner, needs 107% of what detailed routing can fill, and
+0.8% of the die is above 100%. The layers are 39.6% used (3.0: 33.6%).
+Detailed routing left no DRC, and the flow's final report gives +12.56 ps of
+setup.
+
+Power grid
+~~~~~~~~~~
+
+The grid script places every strap from the core's edges by its pitch. The
+core's lower-left corner is where it was in 2.0, so every vertical strap (M5,
+M7 and the M9 supply pins) keeps its x and only ends lower. The horizontal M6
+and M8 straps keep their y and stop where the die stops. Of 2.0's 35 M8 straps
+the 30 below 166 um remain, and M6 keeps 62 of its 70. The supply pins are the
+same 15 ``VDD`` and 16 ``VSS`` straps on M9, now 163.9 um long (2.0:
+186.9 um). The drop is given with the sign-off results below.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built with 3.0's settings, which are 2.0's, and the goal is 3.0's:
+the registers' late arrivals at SS spread over at most 35 ps, measured without
+derates by ``scripts/clock_skew.tcl`` on the final layout. In run rel40 they
+spread over 42.2 ps (44.3 ps with derates), so the goal is missed, as in 3.0
+(39.9 ps).
+
+We tried twice to reach it, each time from run rel40's placement to GDS:
+
+================================================================  ===========
+tree                                                              spread, ps
+================================================================  ===========
+as built (run rel40)                                              42.2
+each clock gate moved to its registers' centroid before the tree  49.0
+the tree tool's own repair after the post-tree hook, by skew      47.9
+alone (15 ps aim, 3 rounds)
+================================================================  ===========
+
+Both made the spread wider, and neither was kept. A skew bound of 15 ps gave
+the same tree as 30 ps, because the builder's routing reserve already takes up
+the bound. The builder balances the branches behind the gates and evens out the
+leaf loads by itself, which is what both attempts tried to add.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The budget is 2.0's. A south input may arrive 330 ps after the registers' mean
+clock arrival, and sign-off holds each port register within 5% of the period
+of that mean, 47.05 ps at 941 ps.
+
+=============================================  =====  =====  =====
+budget at SS (ps)                              2.0    3.0    4.0
+=============================================  =====  =====  =====
+``clk`` period                                 941    833    941
+register to register, before setup and derate  911    803    911
+south input, inside the block                  581    473    581
+=============================================  =====  =====  =====
+
+Size and power
+~~~~~~~~~~~~~~
+
+=====================================  ==========  ===============  ===============
+after synthesis                        2.0         3.0 (run rel30)  4.0 (run rel40)
+=====================================  ==========  ===============  ===============
+cells                                  141,189     142,689          141,617
+registers                              30,599      30,599           30,599
+SLVT share of cells                    14.9%       16.9%            14.6%
+utilization at the start of placement  51.8%       52.1%            59.1%
+=====================================  ==========  ===============  ===============
+
+The 4.0 netlist covers 29,922.5 um2, and the rest of its cells are 64.2% RVT and
+21.2% LVT. Sign-off's size check fails a synthesis above 150,000 cells, as at
+the other levels.
+
+The power goals of 4.0 are at most 33.0 mW on sign-off's workload and 30.0 mW on
+the mixed stream, at typical. Release 2.0 drew 32.1 and 29.0 mW at the same
+clock, so the goals leave about 1 mW for the new synthesis and layout.
+
+Sign-off
+~~~~~~~~
+
+=====================================  ================  =================
+sign-off figure, run rel40             goal or limit     result
+=====================================  ================  =================
+setup at SS, ps                        at least 0        FIGURE-setup-ss
+hold at FF, ps                         at least 0        FIGURE-hold-ff
+power on ``test=workload``, mW         at most 33.0      FIGURE-power
+power on ``test=mixed``, mW            at most 30.0      FIGURE-power-mixed
+static drop on ``VDD``, % of VDD       at most 3         FIGURE-ir-vdd
+static drop on ``VSS``, % of VDD       at most 3         FIGURE-ir-vss
+die area, um2                          at most 57,300    57,289
+=====================================  ================  =================
 
 Unit interfaces
 ---------------
