@@ -187,3 +187,74 @@ R20     The spread at SS is 39.9 ps, so the goal of 35 ps is missed; a balancing
         31.5 ps on a global route but broke the clock-path slew limit and was not used. The SRAM
         paths keep +74.6 ps of setup at SS and +16.3 ps of hold at FF.
 ======  ============================================================================================
+
+Review of the release 4.0 plan
+------------------------------
+
+Release 4.0 is a third part beside 2.0 and 3.0. It has the mainline's function
+at 2.0's clock and targets, 2.0's south edge and pins, and a die cut in height
+to 340.578 x 168.210 um (Limay-IPRED specification, section Release 4.0, the
+compact part). The faults below were found in its plan, and the fix column also
+says what was built.
+
+======  ==========================================  ========  =====================================  ==============================
+id      failing case                                severity  fix                                    covered by
+======  ==========================================  ========  =====================================  ==============================
+R21     Building 4.0 in the mainline's ``rtl/``,    high      3.0's RTL, flow settings, constraints  Record "Releases kept beside
+        ``flow/`` and ``constraints/`` changes the            and design file kept as copies in      the mainline", ``make rel30``
+        files that 3.0 was built from.                        ``releases/3.0``, which ``make         from an empty build equal to
+        ``BASE_REVISION`` at 8'h04 rewires three              rel30``, ``signoff-3.0``,              run rel30's netlist and DEF,
+        tie pairs, so ``make rel30`` stops at its             ``handoff-3.0`` and level              and ``test=ahb`` reading
+        tie check, and keeping 8'h03 makes 4.0                ``ipred_1200`` read. 4.0 builds from   0x00000400 on 4.0
+        read 0x00000300.                                      the mainline.
+R22     The compact outline starts placement at     medium    Each check takes the part's figures.   ``make signoff-selftest``,
+        59.3% with a core aspect of 2.052, so the             For 4.0 the placed check holds 58 to   each check shown failing on
+        own floorplan check (50 to 56%, 1.7 to                60% and 2.0 to 2.1, and the            the other part's outline case
+        1.9) and the own utilization check (52%               utilization check 59% within 1 point   and passing on its own. Own
+        and 1.8) fail every 4.0 layout, in CI and             and 2.05 within 0.02. 2.0 and 3.0      checks on run rel40
+        at sign-off.                                          keep the defaults.
+R23     4.0's LEF and pin table differ from 2.0's   high      Derivative mode of the release diff.   ``make handoff-selftest``,
+        in die height, north pins' y, supply pins'            Ports, south pins, north pins' x,      part of ``make
+        lengths and M8 obstructions, so the                   straps' x and width, the outline's     signoff-selftest``, shown
+        base-layer comparison fails and ``make                width and the Liberty pins, buses and  failing on a moved south pin,
+        handoff`` stops. A comparison that only               arcs are held equal, and the height    a moved strap and a changed
+        reported them would pass a moved south                and what follows it are reported.      arc
+        pin.
+R24     Laying out 2.0, 3.0 and 4.0 on every        medium    CI runs sign-off's early checks of     ``.ci/run`` end to end, with
+        landing makes CI place three designs of               2.0 and 3.0 on their synthesized       its time
+        about 142,000 cells, while 2.0 and 3.0                netlists and places only 4.0, with
+        change only with their kept copies.                   its placed checks at 58 to 60% and
+                                                              2.0 to 2.1.
+R25     Three whole sign-offs of about 142,000      medium    ``make signoff`` runs 4.0, 3.0 and     ``make signoff``, with each
+        cells side by side do not fit the                     2.0 in turn, each alone with 4 jobs,   level's time and peak memory
+        machine's memory. One 3.0 run alone peaked            and records each level's rows.         in the run record
+        at 38.5 GB of 47 (R19).
+======  ==========================================  ========  =====================================  ==============================
+
+Results of release 4.0 on these rows (run rel40 unless named):
+
+======  ============================================================================================
+id      result
+======  ============================================================================================
+R21     Done. A clean clone of 1e64757 with an empty build ran ``make rel30-layout`` in 938 s and
+        matched run rel30's synthesized netlist (md5 aabf35d2), placed DEF, final netlist, routed
+        DEF (3bc090ff) and GDS. ``test=ahb`` read 0x00000400 on 4.0's RTL at 941 ps.
+R22     Run rel40 starts placement at 59.1% and 2.052 in the own floorplan check, which passes 8 of
+        8. In ``make signoff-selftest`` the floorplan check fails 4.0's outline case at 2.0's
+        figures (59.0%, 2.052) and 2.0's case at 4.0's figures (51.8%, 1.800). The utilization check
+        does the same (59.02% and 2.0517 against 52% and 1.8, 51.77% and 1.7997 against 59% and
+        2.05), and both pass each part on its own figures.
+R23     The derivative case passes with two strap obstructions gone, and the cases with a south pin
+        moved 0.216 um, a ``VDD`` strap moved 0.216 um and one setup arc changed each fail, naming
+        the pin, strap or arc. 4.0's views against 2.0's: FIGURE-handoff-derivative.
+R24     ``.ci/run`` end to end took FIGURE-ci-time minutes.
+R25     Each level's time and peak memory: FIGURE-signoff-levels.
+======  ============================================================================================
+
+The plan's figure for the worst vertical cut was corrected by measurement. It
+had the window bus put 750 wires across a vertical line under an 84 um SRAM,
+93% of 806 free tracks in 4.0. The global route of run rel40 keeps 2,782
+tracks after the 25% adjustment at the worst cut of that band (x = 173.28 um),
+which 2,507 wires cross (90.1%). Only 156 of them belong to the bus, and no
+vertical line of the die is crossed by more than 233 bus wires (run record
+"Routing cuts of releases 2.0, 3.0 and 4.0").
