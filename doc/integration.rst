@@ -1,7 +1,8 @@
 Limay-IPRED integration notes
 =============================
 
-``ipred`` is one flat ASAP7 macro of 340.578 x 191.160 um. It takes mode
+``ipred`` is one flat ASAP7 macro, 340.578 um wide and 191.160 um high in
+releases 2.0 and 3.0 or 168.210 um high in release 4.0. It takes mode
 descriptors and writebacks from the reconstruction block on its south edge,
 returns prediction beats there, and is configured over AHB-Lite from its north
 edge. These notes are for the SoC team that places it, times it against its
@@ -9,15 +10,16 @@ neighbours and joins it to the supply grid. The ports and registers are
 specified in the Limay-IPRED interface document, and the design in the
 Limay-IPRED specification.
 
-These notes cover two parts of the same design, which differ in the clock
-they run at:
+These notes cover three parts of the same design, which differ in the clock
+they run at or in their height:
 
-=======  ===================  ==============  ==========  ============
-release  ``clk`` at SS        sign-off level  REVISION    figures from
-=======  ===================  ==============  ==========  ============
-2.0      941 ps (1.0625 GHz)  ``ipred``       0x00000200  run rel20
-3.0      833 ps (1.2 GHz)     ``ipred_1200``  0x00000300  run rel30
-=======  ===================  ==============  ==========  ============
+=======  ===================  =================  =================  ==========  ============
+release  ``clk`` at SS        die (um)           sign-off level     REVISION    figures from
+=======  ===================  =================  =================  ==========  ============
+2.0      941 ps (1.0625 GHz)  340.578 x 191.160  ``ipred``          0x00000200  run rel20
+3.0      833 ps (1.2 GHz)     340.578 x 191.160  ``ipred_1200``     0x00000300  run rel30
+4.0      941 ps (1.0625 GHz)  340.578 x 168.210  ``ipred_compact``  0x00000400  run rel40
+=======  ===================  =================  =================  ==========  ============
 
 Release 2.0 is a base-layer respin of release 1.1 that draws 32.1 mW at typical
 on sign-off's workload against 1.1's 52.7 mW. It has the same outline, pins,
@@ -26,14 +28,18 @@ floorplan, routing or pin connections, and takes the new GDS, netlists, SPEF,
 Liberty and SDC (section Release 2.0 against 1.1). Release 3.0 is 2.0's design
 closed at 1.2 GHz, at 2.0's outline, pins and pin order. For it the SoC takes
 3.0's views and runs ``clk`` at 833 ps (section Release 3.0 against 2.0).
-Unless a figure names a release or another run, it is 2.0's and comes from the
-hand-off views that ``make handoff-2.0`` built from the routed database of run
-rel20. ``make handoff`` builds 3.0's views from run rel30.
+Release 4.0 is the compact part, 2.0's clock and south edge in a die whose
+north edge is 22.95 um lower. For it the SoC takes 4.0's views and a lower slot
+(section Release 4.0 against 2.0). Unless a figure names a release or another
+run, it is 2.0's and comes from the hand-off views that ``make handoff-2.0``
+built from the routed database of run rel20. ``make handoff-3.0`` builds 3.0's
+views from run rel30, and ``make handoff`` builds 4.0's from run rel40.
 
 Views
 -----
 
-``make handoff`` writes every view of 3.0 into ``build/handoff/`` (``make
+``make handoff`` writes every view of 4.0 into ``build/handoff/`` (``make
+handoff-3.0`` those of 3.0 into ``build/handoff_3_0/`` and ``make
 handoff-2.0`` those of 2.0 into ``build/handoff_2_0/``) and reads each one
 back once in the tool that takes it. A view that fails to read fails the
 target. On this machine the whole target took about 6.5 minutes for 2.0 with
@@ -75,9 +81,9 @@ model.
 The pin table lists the south edge from west to east, then the north edge from
 west to east, and last the supply straps. The east and west edges have no pins.
 
-Release 3.0 has the same view files under the same names, since its top cell
-is also ``ipred``. The SoC must therefore take the views of one part as a set
-and never mix files of the two.
+Releases 3.0 and 4.0 have the same view files under the same names, since
+their top cell is also ``ipred``. The SoC must therefore take the views of one
+part as a set and never mix files of two parts.
 
 Corners and modes
 -----------------
@@ -85,8 +91,8 @@ Corners and modes
 ======  ===============  ======================================================
 corner  cells            use
 ======  ===============  ======================================================
-SS      0.63 V, 100 C    setup; the ``clk`` period (941 ps in 2.0, 833 ps in
-                         3.0) is met here
+SS      0.63 V, 100 C    setup; the ``clk`` period (941 ps in 2.0 and 4.0,
+                         833 ps in 3.0) is met here
 FF      0.77 V, 0 C      hold
 TT      0.70 V, 25 C     power and the drop of the supply grid
 ======  ===============  ======================================================
@@ -98,8 +104,8 @@ all, is therefore an estimate.
 ======  ==========================  ==================================================
 mode    ``scan_mode``, ``scan_en``  clocks
 ======  ==========================  ==================================================
-func    0, 0                        ``clk`` 941 ps (2.0) or 833 ps (3.0) and ``hclk``
-                                    2.0 ns, asynchronous
+func    0, 0                        ``clk`` 941 ps (2.0, 4.0) or 833 ps (3.0), and
+                                    ``hclk`` 2.0 ns, asynchronous
 shift   1, 1                        one 5 ns tester clock into both ``clk`` and ``hclk``
 ======  ==========================  ==================================================
 
@@ -176,7 +182,8 @@ model's minimum period of ``clk`` at SS is 927.2 ps (927.241 ps in
 hand-off rerun of 2.0, which ``make handoff-2.0`` made from the routed database
 of run rel20 on the way to run rel30's hand-off. In release 3.0 the minimum
 period is 833.0 ps (the SS Liberty's minimum period of ``clk``, 832.997 ps, run
-rel30's hand-off), against 833 ps.
+rel30's hand-off), against 833 ps. In release 4.0 it is FIGURE-model-period ps
+(run rel40's hand-off), against 941 ps.
 
 Port budgets
 ------------
@@ -301,7 +308,7 @@ passes between ``clk`` and ``hclk`` flops, 6 in all. Chain 4 begins and ends at
 ``hclk`` flops, so ``scan_in[4]`` and ``scan_out[4]`` are timed against
 ``hclk``, and every other chain pin against ``clk``. Their budget is 20% of the
 period: 1,000 ps in shift, and in the functional mode 400 ps on ``hclk`` and
-188 ps on ``clk`` in 2.0 or 166.6 ps in 3.0.
+188 ps on ``clk`` in 2.0 and 4.0 or 166.6 ps in 3.0.
 
 In shift, ``scan_mode`` and ``scan_en`` are both 1 and one tester clock of 200
 MHz drives both ``clk`` and ``hclk``. The block delays its
@@ -309,8 +316,8 @@ MHz drives both ``clk`` and ``hclk``. The block delays its
 both ports. The SoC must therefore bring the tester clock to the two ports with
 matched delay. Skew between them comes straight off the hold slack of the
 crossings, and the worst hold slack of the shift mode is 7.9 ps at FF (sign-off,
-run final2). In release 3.0 it is
-9.1 ps at FF (sign-off, run rel30).
+run final2). In release 3.0 it is 9.1 ps at FF (sign-off, run rel30), and in
+release 4.0 FIGURE-hold-shift-ff ps (sign-off, run rel40).
 
 Power
 -----
@@ -323,6 +330,10 @@ straps 1.6 um wide every 10.8 um, vertical M7 straps 0.544 um wide every
 the rows. Each layer is joined only to the next one. Each strap's exact place
 is in the LEF, and the M9 straps also stand at the end of the pin table.
 
+Release 4.0 has the same grid, cut where its die ends. Its M9 straps stand at
+2.0's x and are 163.9 um long instead of 186.9 um. Its M8 straps keep 2.0's y,
+and the five of 2.0 that lay above 166 um are gone.
+
 The block's own static drop in run rel20 is 1.00% of VDD (6.98 mV, at the CfL
 store's SRAM in the north-east corner) and 0.28% on VSS (1.93 mV), at typical
 with the instance powers of sign-off's power run, and with every M9 strap held
@@ -330,28 +341,29 @@ at the supply along its whole length (sign-off ir). The SoC's grid adds its own
 drop ahead of the pins, so the SoC must keep its drop up to the block's M9
 straps within the 3% budget less the block's share:
 
-======================  =====  =====  ==================================================
-static drop             1.1    2.0    3.0
-======================  =====  =====  ==================================================
-block, VDD              1.61%  1.00%  1.07%
-block, VSS              0.70%  0.28%  0.33%
-SoC's budget, VDD       1.39%  2.00%  1.93%
-SoC's budget, VSS       2.30%  2.72%  2.67%
-======================  =====  =====  ==================================================
+======================  =====  =====  =====  =========================
+static drop, %          1.1    2.0    3.0    4.0
+======================  =====  =====  =====  =========================
+block, VDD              1.61   1.00   1.07   FIGURE-ir-vdd
+block, VSS              0.70   0.28   0.33   FIGURE-ir-vss
+SoC's budget, VDD       1.39   2.00   1.93   FIGURE-drop-budget-vdd
+SoC's budget, VSS       2.30   2.72   2.67   FIGURE-drop-budget-vss
+======================  =====  =====  =====  =========================
 
 The workload power at typical is 32.1 mW in release 2.0 (sign-off power,
 run rel20) and 29.0 mW on the bench's mixed stream of luma, chroma and CfL
 blocks, against 52.7 and 50.3 mW in release 1.1. Each SRAM's clock now rises
 only when the macro reads or writes. Release 3.0 draws more than 2.0, because
 its logic runs 13% more cycles a second, while the SRAM allowance and the macros'
-leakage stay the same:
+leakage stay the same. Release 4.0 runs at 2.0's clock, and its goals are at
+most 33.0 mW on the workload and 30.0 mW on the mixed stream:
 
-=============================  =====  =====  ==============================================================
-power at typical, mW           1.1    2.0    3.0
-=============================  =====  =====  ==============================================================
-workload (``test=workload``)   52.7   32.1   34.4
-mixed stream (``test=mixed``)  50.3   29.0   31.0
-=============================  =====  =====  ==============================================================
+=============================  =====  =====  =====  ====================
+power at typical, mW           1.1    2.0    3.0    4.0
+=============================  =====  =====  =====  ====================
+workload (``test=workload``)   52.7   32.1   34.4   FIGURE-power
+mixed stream (``test=mixed``)  50.3   29.0   31.0   FIGURE-power-mixed
+=============================  =====  =====  =====  ====================
 
 The figures are estimates, because the SRAMs' share comes from their
 typical-only models and a fixed allowance of 12.4 mW for the eight macros.
@@ -384,10 +396,11 @@ Revision register and spare cells
 ---------------------------------
 
 Software reads REVISION at 0x028 to tell which masks a part was made with:
-[15:8] count base-layer changes and [7:0] metal-only changes. Release 3.0 reads
-0x00000300, release 2.0 reads 0x00000200 and release 1.1 reads 0x00000100.
-Releases 2.0 and 3.0 are built side by side, so this is also how software
-tells the 1.2 GHz part from the 941 ps one. Release 1.0 had no such register
+[15:8] count base-layer changes and [7:0] metal-only changes. Release 4.0 reads
+0x00000400, release 3.0 reads 0x00000300, release 2.0 reads 0x00000200 and
+release 1.1 reads 0x00000100. Releases 2.0, 3.0 and 4.0 are built side by
+side, so this is also how software tells the parts apart. It is the only way
+to tell 4.0 from 2.0, since both run at 941 ps. Release 1.0 had no such register
 and reads 0 there, as at any unused address, so software can tell 1.0 from
 every later release.
 
@@ -400,8 +413,7 @@ every output open. For the SoC they are ordinary cells of the block: they are
 in the GDS and both netlists, draw only leakage, and change no port. The spare
 flops have no clock and are in no scan chain, so a timer reading the block's
 netlist with its SDC finds 49 unclocked register pins, which are these flops.
-Release 3.0 holds 49 clusters of 686 cells
-of the same kind.
+Releases 3.0 and 4.0 each hold 49 clusters of 686 cells of the same kind.
 
 A later fix in the metal layers alone reconnects spare cells, or moves a
 REVISION bit to the other cell of its tie pair, and leaves every cell and the
@@ -435,7 +447,7 @@ picks the index from each pin's own slew range.
 This is the ECO mode, which ``make handoff-1.1`` runs. A base-layer
 release such as 2.0 or 3.0 is synthesized anew, so every instance is renamed or
 re-mastered and the ECO mode would fail. ``make handoff-2.0`` and ``make
-handoff`` run the base-layer mode (``HANDOFF_COMPARE_MODE=base``), which holds the LEF, the pin table, the netlist ports, the
+handoff-3.0`` run the base-layer mode (``HANDOFF_COMPARE_MODE=base``), which holds the LEF, the pin table, the netlist ports, the
 GDS outline and the Liberty pins and buses (name, direction, width) as above,
 and reports the instances kept, removed, added and re-mastered, the count of
 each cell, the Liberty arcs removed and added and the same table of largest
@@ -526,9 +538,51 @@ at 1.2 GHz. ``hclk`` stays at 2.0 ns and the tester clock at 5 ns.
 Nothing else changes as long as the LEF, the pin table, the netlist ports, the
 GDS outline and the Liberty pins equal 2.0's, which the base-layer comparison of
 3.0's views against 2.0's checks. Its result is
-PASS: the LEF (4,235 lines), the pin table (545 rows), the ports and the outline are identical, and the Liberty pins (514), buses (10) and arcs (941) are the same at SS, FF and TT (``make handoff``, base-layer mode).
+PASS: the LEF (4,235 lines), the pin table (545 rows), the ports and the outline are identical, and the Liberty pins (514), buses (10) and arcs (941) are the same at SS, FF and TT (run rel30's hand-off, base-layer mode).
 The timing model is 3.0's own, since the block was synthesized and repaired for
 the shorter period, so the SoC must time its side again with it.
 
-Release 2.0 stays the 941 ps part and is rebuilt from its kept sources, so an
-SoC that keeps 2.0 changes nothing.
+Release 2.0 stays a 941 ps part in its own slot and is rebuilt from its kept
+sources, so an SoC that keeps 2.0 changes nothing. Release 3.0 is rebuilt from
+its kept sources in the same way.
+
+Release 4.0 against 2.0
+-----------------------
+
+Release 4.0 is the compact part. It was synthesized and laid out anew from the
+mainline's sources, runs ``clk`` at 941 ps and ``hclk`` at 2.0 ns as 2.0 does,
+and is signed off at level ``ipred_compact``. Its die is 340.578 x 168.210 um
+(57,289 um2). That is 2.0's width and south edge with the north edge 22.95 um
+lower.
+
+The south edge is exactly 2.0's. The 390 south pins keep 2.0's order, layer,
+shape and x, so the reconstruction block abuts 4.0 unchanged, as it abuts 2.0.
+The port budgets are also 2.0's, 330 ps on each side of the south-edge ports at
+941 ps.
+
+For 4.0 the SoC changes the following:
+
+- It takes 4.0's views as one set and times its side again with 4.0's own
+  timing model.
+- It cuts the slot of ``ipred`` to 168.210 um high, with the south edge where
+  2.0's was.
+- It moves its north-side wiring 22.95 um lower. The 124 north pins (AHB-Lite,
+  scan, ``clk``, ``hclk`` and ``rst_n``) keep 2.0's order and x and move down
+  with the edge.
+- It joins its grid to the M9 straps at 2.0's x, which now end 22.95 um lower
+  (section Power).
+
+Software tells 4.0 from 2.0 by REVISION, 0x00000400. Its power goals, its drop
+and the SoC's drop budget are in the tables of section Power.
+
+``make handoff`` compares 4.0's views with 2.0's, which ``make handoff-2.0``
+writes into ``build/handoff_2_0/``, in the derivative mode
+(``HANDOFF_COMPARE_MODE=derivative``). The base-layer mode would fail on the new
+height alone. The derivative mode holds the netlist ports, the south pins, and
+the Liberty pins, buses and arcs at SS, FF and TT equal to 2.0's. The LEF and
+the pin table may differ only in the die size, the north pins' y, which moves
+with the top edge, the supply pins' lengths and the M8 obstructions above the
+new die. Every other line of the LEF, the north pins' x and the straps' x and
+width must stay as they were, and the netlist and the arcs' values are
+reported. The comparison of run rel40's hand-off with 2.0's gave
+FIGURE-handoff-derivative.
