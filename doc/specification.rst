@@ -1103,8 +1103,8 @@ signed off at level ``ipred_compact``, whose limits are those of level
 ``ipred``.
 
 The lower outline behind the same south edge is the reason for the part. The
-reconstruction block abuts it exactly as it abuts 2.0, and the SoC gets back
-22.95 um of height over the block's width. Releases 2.0 (941 ps, level
+reconstruction block abuts it exactly as it abuts 2.0, and the SoC gains
+22.95 um of height across the block's width. Releases 2.0 (941 ps, level
 ``ipred``) and 3.0 (833 ps, level ``ipred_1200``) stay as they are. They are
 built from their copies in ``releases/2.0`` and ``releases/3.0`` and rebuild
 bit for bit.
@@ -1140,8 +1140,7 @@ with the edge by 22.944 um, which keeps their lower edges on the macros' pin
 track grid. The 256x128 macros (84 um tall) now stand at y = 82.032 um, the
 64x256 macros at 119.232 um and the 256x32 macros at 124.032 um. No macro had
 to move against the north edge. The band of standard cells between the core's
-lower edge and the 84 um SRAMs shrinks from 102.8 to 79.9 um, and it still
-holds the register-file band and the lanes.
+lower edge and the 84 um SRAMs shrinks from 102.8 to 79.9 um.
 
 The lane slices keep their x and stay at the bottom of the core, from y = 6.48
 to 10.80 um, and hold the 1,056 lane registers in 8 regions. The spare cells
@@ -1161,8 +1160,8 @@ slice regions, and the starting utilization and aspect below.
 Starting utilization and aspect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Section Sizes sizes the outline for 52% at the start of placement and an aspect
-of 1.8:1, and releases 2.0 and 3.0 keep that rule. Release 4.0 departs from it
+The outline rule of section Sizes is 52% at the start of placement with an
+aspect of 1.8:1, and releases 2.0 and 3.0 keep it. Release 4.0 departs from it
 by design. Its die is fixed by 2.0's south edge and the height cut, and the
 utilization and aspect follow from the die. The floorplan hook counts the
 cells, the macros and the tap cells over the core, each flop at the area of the
