@@ -24,6 +24,7 @@ include tools/power_tools.mk
 include tools/power20.mk
 include tools/names.mk
 include tools/route_cuts.mk
+include layout_count.mk
 
 .PHONY: all cases cases-check bench ci ci-layout placed-checks early
 
