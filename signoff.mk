@@ -214,7 +214,7 @@ SELFTEST_COMPACT_UTILIZATION := --utilization 59 --aspect 2.05
 
 signoff-selftest: own-scan-selftest handoff-selftest own-xcheck-selftest rel11-selftest bench-revision-selftest \
   netlist-names-selftest register-names-selftest power-sram-clocks-selftest stamp-selftest bench-log-selftest \
-  route-cuts-selftest
+  route-cuts-selftest added-cells-selftest
 	@mkdir -p $(OWN_SELFTEST)
 	@status=0; \
 	expect_failure() { \
