@@ -29,6 +29,9 @@ rel30t   d3f550b, clk at 833 ps    global rt.  -24.5   -0.714    \-      0 short
 rel30    1fece22                   placement   >= 0    0         \-      \-        \-     25,712  rel30.rst
 rel30    1fece22                   global rt.  >= 0    0         \-      0 short   \-     28,530  rel30.rst
 rel30    1fece22                   final       +4.6    0         +9.0    0 short   0      28,302  rel30.rst
+rel40    6caa212, 4.0 outline      placement   >= 0    0         \-      \-        \-     25,594  rel40_trial.rst
+rel40    6caa212, 4.0 outline      global rt.  +9.4    0         \-      0 short   \-     28,377  rel40_trial.rst
+rel40    6caa212, 4.0 outline      final       +12.6   0         +6.5    0 short   0      28,175  rel40.rst
 =======  ========================  ==========  ======  ========  ======  ========  =====  ======  ===============
 
 Hold, overflow and DRC have no figure before the clock tree and routing. The
@@ -62,3 +65,12 @@ signed off with SIGNOFF PASS at level ipred_1200. Its placement area is
 counted as rel20's, and its final area is the own utilization check's
 standard-cell area, which equals sign-off's cell area (28,302 um2). Its clock
 at 833 ps makes its slack figures incomparable with the rows above.
+
+Run rel40 (rel40_trial.rst, rel40.rst) is release 4.0, the compact part at
+941 ps: the mainline sources (REVISION 0x00000400) in a die 168.21 um high with
+2.0's south edge. Its trial was placed and routed as it stood, so the trial and
+the run are one layout. Its areas are counted as rel30's. Three clock-tree
+variants and one with a hold margin of 10 ps went from its placement to GDS in
+scratch folders and have no row (rel40.rst, rel40_trial.rst). The routing cuts
+(route_cuts.rst) and the added-cell count (added_cells.rst) read the global
+routes and final netlists of runs rel20, rel30 and rel40.
