@@ -10,7 +10,10 @@ FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 PYTHON ?= python3
-IPRED_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+# Taken when this file is read, since a later include would move the last makefile read
+ifndef IPRED_ROOT
+IPRED_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
 
 LAYOUT_WORK ?= $(IPRED_ROOT)/build/layout
 LAYOUT_NETLIST ?= $(IPRED_ROOT)/build/synth/ipred.v
@@ -92,7 +95,9 @@ layout-place: layout-floorplan
 	fi
 
 # Clock trees, routing and the finished layout, each from the stage before.
-# The detailed router takes more threads than the other steps.
+# The detailed router takes more threads than the other steps. A release whose flow settings hold
+# route_eco.tcl runs it on the routed database before fill; earlier releases have none.
+LAYOUT_ROUTE_ECO = $(if $(wildcard $(IPRED_ROOT)/$(LAYOUT_FLOW_DIR)/route_eco.tcl),POST_DETAIL_ROUTE_TCL=$(IPRED_ROOT)/$(LAYOUT_FLOW_DIR)/route_eco.tcl)
 LAYOUT_ROUTE_CORES ?= 6
 
 layout-cts: layout-place
@@ -115,7 +120,7 @@ layout-route: layout-grt
 	@if ! $(call stage_current,layout-route); then \
 	  set -e; \
 	  $(call layout_clear,layout-route); \
-	  $(LAYOUT_MAKE) NUM_CORES=$(LAYOUT_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
+	  $(LAYOUT_MAKE) NUM_CORES=$(LAYOUT_ROUTE_CORES) $(LAYOUT_ROUTE_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
 	  $(call stage_done,layout-route); \
 	fi
 
