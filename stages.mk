@@ -62,7 +62,7 @@ STAGE_INPUTS_layout-grt = $(LAYOUT_FLOW_DIR)/config.mk
 STAGE_OUTPUTS_layout-grt = $(addprefix $(LAYOUT_RESULTS)/,5_1_grt.odb 5_1_grt.sdc)
 
 STAGE_AFTER_layout-route = layout-grt
-STAGE_INPUTS_layout-route = $(LAYOUT_FLOW_DIR)/config.mk
+STAGE_INPUTS_layout-route = $(LAYOUT_FLOW_DIR)/config.mk $(wildcard $(LAYOUT_FLOW_DIR)/route_eco.tcl)
 STAGE_SETTINGS_layout-route = $(LAYOUT_ROUTE_CORES)
 STAGE_OUTPUTS_layout-route = $(addprefix $(LAYOUT_RESULTS)/,5_route.odb 5_route.sdc)
 
