@@ -1230,7 +1230,11 @@ of them with tracks still free. The tightest area, (264.5, 76.4) um at the CfL
 SRAM's south-west corner, needs 107% of what detailed routing can fill, and
 0.8% of the die is above 100%. The layers are 39.6% used (3.0: 33.6%).
 Detailed routing left no DRC, and the flow's final report gives +12.56 ps of
-setup.
+setup. After detailed routing, a short ECO in the route stage gives each output
+port that shares its net with logic a buffer of its own (``scan_out[11]``,
+``[12]``, ``[13]`` and ``[15]``), because the scan stitch connects ``scan_out``
+after the ports were buffered, and sign-off fails a port that meets logic
+directly.
 
 Power grid
 ~~~~~~~~~~
@@ -1252,7 +1256,7 @@ derates by ``scripts/clock_skew.tcl`` on the final layout. In run rel40 they
 spread over 42.2 ps (44.3 ps with derates), so the goal is missed, as in 3.0
 (39.9 ps).
 
-We tried twice to reach it, each time from run rel40's placement to GDS:
+We tried three times to reach it, each time from run rel40's placement to GDS:
 
 ================================================================  ===========
 tree                                                              spread, ps
@@ -1261,12 +1265,14 @@ as built (run rel40)                                              42.2
 each clock gate moved to its registers' centroid before the tree  49.0
 the tree tool's own repair after the post-tree hook, by skew      47.9
 alone (15 ps aim, 3 rounds)
+the tree built without looking at the data paths, so with no      49.7
+skew on purpose
 ================================================================  ===========
 
-Both made the spread wider, and neither was kept. A skew bound of 15 ps gave
+All three made the spread wider, and none was kept. A skew bound of 15 ps gave
 the same tree as 30 ps, because the builder's routing reserve already takes up
 the bound. The builder balances the branches behind the gates and evens out the
-leaf loads by itself, which is what both attempts tried to add.
+leaf loads by itself, which is what the first two attempts tried to add.
 
 Timing budget
 ~~~~~~~~~~~~~
