@@ -43,6 +43,12 @@ HANDOFF_RELEASE ?= 4.0
 HANDOFF_PREVIOUS ?= build/handoff_2_0
 HANDOFF_PREVIOUS_RELEASE ?= 2.0
 
+# Guard on every arc of the timing models. The model of release 4.0 gives the setup from desc_valid and
+# desc_data[6] to [9] through the sequencer 10.2 ps short of the block's at SS, so its guard is 11 ps; the
+# earlier releases keep 5 ps, and their views stay as they were.
+HANDOFF_GUARD_PS ?= 11.0
+HANDOFF_EARLIER_GUARD := HANDOFF_GUARD_PS=5.0
+
 # eco for a metal-only release, base for a release whose cells were synthesized anew, derivative for one that
 # also has a lower outline behind the same south edge
 HANDOFF_COMPARE_MODE ?= derivative
@@ -94,22 +100,22 @@ HANDOFF_KEPT_SDC := HANDOFF_SDC_DIR=releases/2.0/constraints
 
 handoff-3.0: rel30-layout
 	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/rel30 HANDOFF_DIR=build/handoff_3_0 \
-	  HANDOFF_RELEASE=3.0 HANDOFF_PREVIOUS=build/handoff_2_0 HANDOFF_PREVIOUS_RELEASE=2.0 \
+	  HANDOFF_RELEASE=3.0 $(HANDOFF_EARLIER_GUARD) HANDOFF_PREVIOUS=build/handoff_2_0 HANDOFF_PREVIOUS_RELEASE=2.0 \
 	  HANDOFF_AFTER="rel30/layout-final handoff-2.0" HANDOFF_COMPARE_MODE=base HANDOFF_SDC_DIR=releases/3.0/constraints
 
 handoff-2.0: rel20-layout
 	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/rel20 HANDOFF_DIR=build/handoff_2_0 \
-	  HANDOFF_RELEASE=2.0 HANDOFF_PREVIOUS=build/handoff_1_1 HANDOFF_PREVIOUS_RELEASE=1.1 \
+	  HANDOFF_RELEASE=2.0 $(HANDOFF_EARLIER_GUARD) HANDOFF_PREVIOUS=build/handoff_1_1 HANDOFF_PREVIOUS_RELEASE=1.1 \
 	  HANDOFF_AFTER="rel20/layout-final handoff-1.1" HANDOFF_COMPARE_MODE=base $(HANDOFF_KEPT_SDC)
 
 handoff-1.1: layout-eco
 	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/rel11 HANDOFF_DIR=build/handoff_1_1 \
-	  HANDOFF_RELEASE=1.1 HANDOFF_PREVIOUS=build/handoff_1_0 HANDOFF_PREVIOUS_RELEASE=1.0 HANDOFF_AFTER="layout-eco handoff-1.0" \
+	  HANDOFF_RELEASE=1.1 $(HANDOFF_EARLIER_GUARD) HANDOFF_PREVIOUS=build/handoff_1_0 HANDOFF_PREVIOUS_RELEASE=1.0 HANDOFF_AFTER="layout-eco handoff-1.0" \
 	  HANDOFF_COMPARE_MODE=eco $(HANDOFF_KEPT_SDC)
 
 handoff-1.0: layout-final
 	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/base HANDOFF_DIR=build/handoff_1_0 \
-	  HANDOFF_RELEASE=1.0 HANDOFF_PREVIOUS= HANDOFF_AFTER=layout-final HANDOFF_COMPARE_MODE=base $(HANDOFF_KEPT_SDC)
+	  HANDOFF_RELEASE=1.0 $(HANDOFF_EARLIER_GUARD) HANDOFF_PREVIOUS= HANDOFF_AFTER=layout-final HANDOFF_COMPARE_MODE=base $(HANDOFF_KEPT_SDC)
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)
@@ -142,7 +148,7 @@ $(HANDOFF_DIR)/ipred_%.sdc: $(HANDOFF_DIR)/ipred.v $(HANDOFF_CORNERS:%=$(HANDOFF
 # Liberty with the block's derates on its clock-to-output arcs
 $(HANDOFF_DIR)/ipred_%.lib: $(HANDOFF_WORK)/ipred_%_raw.lib $(HANDOFF_DIR)/ipred_func.sdc scripts/handoff_liberty.py
 	@mkdir -p $(HANDOFF_LOGS)
-	@$(PYTHON) scripts/handoff_liberty.py --lib $< --sdc $(HANDOFF_DIR)/ipred_func.sdc --out $@ \
+	@$(PYTHON) scripts/handoff_liberty.py --lib $< --sdc $(HANDOFF_DIR)/ipred_func.sdc --guard-ps $(HANDOFF_GUARD_PS) --out $@ \
 	  > $(HANDOFF_LOGS)/liberty_$*.log 2>&1; status=$$?; cat $(HANDOFF_LOGS)/liberty_$*.log; \
 	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 

@@ -136,7 +136,8 @@ STAGE_NAME_handoff = handoff-$(HANDOFF_RELEASE)
 STAGE_AFTER_handoff = $(HANDOFF_AFTER)
 STAGE_INPUTS_handoff = $(wildcard scripts/handoff_*) scripts/layout_data.py scripts/check_pin_order.py \
   doc/interface.rst $(HANDOFF_SDC_DIR)/check.tcl $(wildcard $(HANDOFF_SDC_DIR)/*.sdc)
-STAGE_SETTINGS_handoff = $(HANDOFF_RESULTS) $(HANDOFF_PREVIOUS) $(HANDOFF_CORNERS) $(HANDOFF_MODES) $(filter-out eco,$(HANDOFF_COMPARE_MODE))
+STAGE_SETTINGS_handoff = $(HANDOFF_RESULTS) $(HANDOFF_PREVIOUS) $(HANDOFF_CORNERS) $(HANDOFF_MODES) $(filter-out eco,$(HANDOFF_COMPARE_MODE)) \
+  $(filter-out 5.0,$(HANDOFF_GUARD_PS))
 STAGE_OUTPUTS_handoff = $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 
 endif
