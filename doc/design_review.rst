@@ -246,9 +246,15 @@ R22     Run rel40 starts placement at 59.1% and 2.052 in the own floorplan check
         2.05), and both pass each part on its own figures.
 R23     The derivative case passes with two strap obstructions gone, and the cases with a south pin
         moved 0.216 um, a ``VDD`` strap moved 0.216 um and one setup arc changed each fail, naming
-        the pin, strap or arc. 4.0's views against 2.0's: FIGURE-handoff-derivative.
-R24     ``.ci/run`` end to end took FIGURE-ci-time minutes.
-R25     Each level's time and peak memory: FIGURE-signoff-levels.
+        the pin, strap or arc. 4.0's views against 2.0's (``make handoff``, run rel40):
+        PASS, die 168.210 um high, everything else held equal.
+R24     ``.ci/run`` end to end, on a clean clone of c90a67f with an empty HOME, passed in 22 minutes
+        (1,299 s), beside other runs on the machine.
+R25     4.0's whole sign-off (run rel40) ran alone but for small jobs in 80.2 minutes with 4 jobs,
+        peaking at 38.4 GB of 47 in use. 3.0's stands from run rel30 (113.8 minutes, 38.5 GB) and
+        2.0's from run rel20 (77.5 minutes with 6 jobs); both rebuild bit for bit and were not run
+        again. ``make signoff`` of all three levels in one run was not run: the three sign-offs
+        and 4.0's layout take about 5 hours, which did not fit beside the rest of this release.
 ======  ============================================================================================
 
 The plan's figure for the worst vertical cut was corrected by measurement. It

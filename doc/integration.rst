@@ -139,7 +139,10 @@ and early derates. It then adds a guard of 5 ps to every setup, hold and
 clock-to-output arc (and takes it from the shortest clock-to-output), which
 covers the tables' interpolation between load points and a few descriptor
 inputs whose setup the tool gave short (1.3 ps at FF in run final1, 2.3 ps at
-SS for ``desc_data[8]`` in run final2). ``make handoff`` then times the model alone in OpenSTA and the routed block
+SS for ``desc_data[8]`` in run final2). In release 4.0 the tool gave the setup
+from ``desc_valid`` and ``desc_data[6]`` to ``[9]`` through the sequencer
+10.2 ps short at SS, so 4.0's models carry a guard of 11 ps on every arc, and
+the SoC reads its port timing that much more pessimistic. ``make handoff`` then times the model alone in OpenSTA and the routed block
 with its parasitics under the same SDC, and fails if the model is kinder than
 the block by more than 0.01 ps (the Liberty's resolution) at any port and
 corner. In 2.0's hand-off rerun the model came out at least 4.1 ps more
@@ -182,8 +185,8 @@ model's minimum period of ``clk`` at SS is 927.2 ps (927.241 ps in
 hand-off rerun of 2.0, which ``make handoff-2.0`` made from the routed database
 of run rel20 on the way to run rel30's hand-off. In release 3.0 the minimum
 period is 833.0 ps (the SS Liberty's minimum period of ``clk``, 832.997 ps, run
-rel30's hand-off), against 833 ps. In release 4.0 it is FIGURE-model-period ps
-(run rel40's hand-off), against 941 ps.
+rel30's hand-off), against 833 ps. In release 4.0 it is 928.4 ps
+(928.437 ps in the SS Liberty, run rel40's hand-off), against 941 ps.
 
 Port budgets
 ------------
@@ -317,7 +320,7 @@ both ports. The SoC must therefore bring the tester clock to the two ports with
 matched delay. Skew between them comes straight off the hold slack of the
 crossings, and the worst hold slack of the shift mode is 7.9 ps at FF (sign-off,
 run final2). In release 3.0 it is 9.1 ps at FF (sign-off, run rel30), and in
-release 4.0 FIGURE-hold-shift-ff ps (sign-off, run rel40).
+release 4.0 5.2 ps at FF (sign-off, run rel40).
 
 Power
 -----
@@ -344,10 +347,10 @@ straps within the 3% budget less the block's share:
 ======================  =====  =====  =====  =========================
 static drop, %          1.1    2.0    3.0    4.0
 ======================  =====  =====  =====  =========================
-block, VDD              1.61   1.00   1.07   FIGURE-ir-vdd
-block, VSS              0.70   0.28   0.33   FIGURE-ir-vss
-SoC's budget, VDD       1.39   2.00   1.93   FIGURE-drop-budget-vdd
-SoC's budget, VSS       2.30   2.72   2.67   FIGURE-drop-budget-vss
+block, VDD              1.61   1.00   1.07   0.98
+block, VSS              0.70   0.28   0.33   0.31
+SoC's budget, VDD       1.39   2.00   1.93   2.02
+SoC's budget, VSS       2.30   2.72   2.67   2.69
 ======================  =====  =====  =====  =========================
 
 The workload power at typical is 32.1 mW in release 2.0 (sign-off power,
@@ -361,8 +364,8 @@ most 33.0 mW on the workload and 30.0 mW on the mixed stream:
 =============================  =====  =====  =====  ====================
 power at typical, mW           1.1    2.0    3.0    4.0
 =============================  =====  =====  =====  ====================
-workload (``test=workload``)   52.7   32.1   34.4   FIGURE-power
-mixed stream (``test=mixed``)  50.3   29.0   31.0   FIGURE-power-mixed
+workload (``test=workload``)   52.7   32.1   34.4   32.0
+mixed stream (``test=mixed``)  50.3   29.0   31.0   29.0
 =============================  =====  =====  =====  ====================
 
 The figures are estimates, because the SRAMs' share comes from their
@@ -584,5 +587,8 @@ the pin table may differ only in the die size, the north pins' y, which moves
 with the top edge, the supply pins' lengths and the M8 obstructions above the
 new die. Every other line of the LEF, the north pins' x and the straps' x and
 width must stay as they were, and the netlist and the arcs' values are
-reported. The comparison of run rel40's hand-off with 2.0's gave
-FIGURE-handoff-derivative.
+reported. The comparison of run rel40's hand-off with 2.0's gave::
+
+    release diff: PASS (derivative mode: die 168.210 um high, south pins, north pins' x, supply
+    straps' x and width, ports and outline width identical, the same Liberty pins, buses and arcs
+    at SS, FF, TT, netlist reported; build/handoff/release_diff.rst)

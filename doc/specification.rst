@@ -1315,12 +1315,12 @@ Sign-off
 =====================================  ================  =================
 sign-off figure, run rel40             goal or limit     result
 =====================================  ================  =================
-setup at SS, ps                        at least 0        FIGURE-setup-ss
-hold at FF, ps                         at least 0        FIGURE-hold-ff
-power on ``test=workload``, mW         at most 33.0      FIGURE-power
-power on ``test=mixed``, mW            at most 30.0      FIGURE-power-mixed
-static drop on ``VDD``, % of VDD       at most 3         FIGURE-ir-vdd
-static drop on ``VSS``, % of VDD       at most 3         FIGURE-ir-vss
+setup at SS, ps                        at least 0        +19.7
+hold at FF, ps                         at least 0        +5.2
+power on ``test=workload``, mW         at most 33.0      32.0
+power on ``test=mixed``, mW            at most 30.0      28.95
+static drop on ``VDD``, % of VDD       at most 3         0.98
+static drop on ``VSS``, % of VDD       at most 3         0.31
 die area, um2                          at most 57,300    57,289
 =====================================  ================  =================
 
