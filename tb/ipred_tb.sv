@@ -248,6 +248,7 @@ module ipred_tb;
   // block to be issued. The bench cannot see the issue, so it counts an
   // EXTERNAL descriptor as unissued until a block taken after it is presented.
   int rst_high_edges = 0;
+  bit core_reset_acted = 1'b0;
   bit ext_unsure = 1'b0;
   int ext_unsure_mark = 0;
 
@@ -783,8 +784,10 @@ module ipred_tb;
     bit available;
     bit holding;
 
-    // core reset: after the two-stage synchronizer every port is closed,
-    // and in test mode the reset comes straight from the pin
+    // core reset: no descriptor or writeback is taken at an edge that sees
+    // rst_n low, once the power-up reset has acted; pred_valid is low after
+    // the two-stage synchronizer, and in test mode the reset comes straight
+    // from the pin
     if (!rst_n) begin
       rst_low_edges = rst_low_edges + 1;
       rst_high_edges = 0;
@@ -793,13 +796,18 @@ module ipred_tb;
       rst_low_edges = 0;
       rst_high_edges = rst_high_edges + 1;
     end
-    if (rst_low_edges >= (scan_mode ? 2 : 4)) begin
+    if (rst_low_edges >= 4) begin
+      core_reset_acted = 1'b1;
+    end
+    if (rst_low_edges >= 1 && core_reset_acted) begin
       if (desc_ready !== 1'b0) begin
-        error("desc_ready high during rst_n");
+        error($sformatf("desc_ready high at edge %0d of rst_n", rst_low_edges));
       end
       if (wb_ready !== 1'b0) begin
-        error("wb_ready high during rst_n");
+        error($sformatf("wb_ready high at edge %0d of rst_n", rst_low_edges));
       end
+    end
+    if (rst_low_edges >= (scan_mode ? 2 : 4)) begin
       if (pred_valid !== 1'b0) begin
         error("pred_valid high during rst_n");
       end
@@ -880,10 +888,10 @@ module ipred_tb;
 
     // reconstruction block
     if (!rst_n) begin
-      // garbage is offered only once the synchronized reset has closed the port
-      wb_valid <= #(DRIVE_DELAY) wb_garbage_in_reset && rst_low_edges >= 3;
+      // garbage from the first edge of the reset on
+      wb_valid <= #(DRIVE_DELAY) wb_garbage_in_reset;
       wb_data <= #(DRIVE_DELAY) random_beat(rng_wb);
-      wb_offer_stray = wb_garbage_in_reset && rst_low_edges >= 3;
+      wb_offer_stray = wb_garbage_in_reset;
       wb_offer_loose = 1'b0;
       loose_pending = 0;
     end else begin
@@ -1329,9 +1337,9 @@ module ipred_tb;
     host_reset_expectations();
   endtask
 
-  // Offer a descriptor once the synchronized reset holds the port closed
+  // Offer a descriptor from the first edge of the reset on
   task automatic offer_during_reset(input logic [63:0] d, input int b);
-    while (rst_low_edges < 4) begin
+    while (rst_low_edges < 1) begin
       clk_tick();
     end
     wait (stream_done);
@@ -2005,6 +2013,9 @@ module ipred_tb;
     stray_then_external(11);
     stray_then_external(0);
     external_beats_at_once();
+    for (int gap = 0; gap < 6; gap++) begin
+      bad_external_between(gap);
+    end
     if (width < 4096) begin
       stray_behind_bad_external(craft(1, 1, MODE_EXTERNAL, 0, 0, 0, 0, PLANE_Y, width / 4, 0));
     end else begin
@@ -2056,6 +2067,24 @@ module ipred_tb;
     wait_drain(what);
     repeat (60) clk_tick();
     expect_errors(what);
+  endtask
+
+  // A bad EXTERNAL descriptor taken a few cycles after an EXTERNAL tile
+  // start, and another EXTERNAL block behind it. Both blocks' beats return
+  // as soon as their descriptors are taken, and every one is kept.
+  task automatic bad_external_between(input int gap);
+    string what;
+    what = $sformatf("bad EXTERNAL descriptor taken %0d cycles after an EXTERNAL tile start", gap + 2);
+    offer_external(1, 1, 0, 1'b1);
+    repeat (gap) clk_tick();
+    offer_crafted(craft(1, 1, MODE_EXTERNAL, 0, 0, 0, 0, 2'd3, 0, 0));
+    offer_external(1, 1, 2, 1'b0);
+    wait_drain(what);
+    repeat (60) clk_tick();
+    expect_errors(what);
+    ahb_write(REG_ERROR, 32'h4);
+    expect_errors_cleared(3'b100);
+    expect_errors({what, ", cleared"});
   endtask
 
   // A bad EXTERNAL descriptor expects no beat, so a beat offered right
