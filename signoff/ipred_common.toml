@@ -61,7 +61,7 @@ reason = "asynchronous core reset, sampled by its two-stage synchronizer"
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift"]
+modes = ["shift", "scan"]
 reason = "test mode bypasses the reset synchronizer, so the tester drives the core reset from the pin"
 
 # Scan is stitched in layout

@@ -11,6 +11,10 @@ sdc = ["constraints/ipred_func.sdc"]
 name = "shift"
 sdc = ["constraints/ipred_shift.sdc"]
 
+[[mode]]
+name = "scan"
+sdc = ["constraints/ipred_scan.sdc"]
+
 [files]
 synth = "build/synth_rel40/ipred.v"
 def = "build/layout/results/asap7/ipred/rel40/6_final.def"
