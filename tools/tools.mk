@@ -16,7 +16,7 @@ SIM_THREADS ?= 4
 SIM_DESIGN ?= design.json
 SIM_RUNS ?=
 
-MODES := func shift flow
+MODES := func shift scan flow
 
 # The release's constraints folder, SDC_DIR, is set in stages.mk.
 include stages.mk
