@@ -119,9 +119,10 @@ the registers, so the SoC's trees can be balanced against it. It leaves out:
 
 - scan shift, which is timed with the netlist, its parasitics and
   ``ipred_shift.sdc``;
-- the asynchronous assertion of ``rst_n``. Its only arc is the bound of one
-  ``clk`` period to the reset synchronizer, which is no budget, and it has no
-  hold arc;
+- the asynchronous assertion of ``rst_n`` into the core. Its arcs are the
+  bound of one ``clk`` period to the reset synchronizer, which is no budget,
+  and the paths through which it closes ``desc_ready`` and ``wb_ready``, and
+  it has no hold arc;
 - ``scan_en`` and ``scan_mode``, held at 0, and the 43 inputs that the block
   does not read (``desc_data[63:46]``, ``haddr[1:0]``, ``hsize``,
   ``htrans[0]`` and ``hwdata[31:13]``), which have no arcs.
@@ -221,6 +222,14 @@ input. Each reset must be held for at least 3 ``hclk`` cycles and 6 ``clk``
 cycles (6 ns), with both clocks running. The reconstruction block must be reset
 with ``rst_n`` as well, because beats carry no tag: once ``rst_n`` is released
 it must not offer any beat predicted before the reset.
+
+``desc_ready`` and ``wb_ready`` are closed by ``rst_n`` itself, through one
+gate each, so that no transfer is taken at a ``clk`` edge that sees ``rst_n``
+low. The block holds that path to 281 ps from pin to pin at SS, the period less
+a south input's and a south output's budget, so the guarantee holds at the next
+edge when ``rst_n`` reaches the pin within 330 ps of a ``clk`` edge, like a
+south input. ``pred_valid`` is low from the fourth ``clk`` edge that sees
+``rst_n`` low (the second in test mode).
 
 Clock edge at the clock pins
 ----------------------------

@@ -11,7 +11,8 @@ Ports
 =================  =====  =====  ==========================================
 port               dir    width  function
 =================  =====  =====  ==========================================
-``clk``            in     1      core clock, 941 ps
+``clk``            in     1      core clock, 941 ps or longer (833 ps or
+                                 longer in release 3.0)
 ``rst_n``          in     1      core reset, active low, asynchronous
 ``desc_valid``     in     1      descriptor offered
 ``desc_ready``     out    1      descriptor taken when both are high
@@ -22,7 +23,8 @@ port               dir    width  function
 ``wb_valid``       in     1      writeback beat offered
 ``wb_ready``       out    1      writeback beat taken when both are high
 ``wb_data``        in     160    16 reconstructed samples, same format
-``hclk``           in     1      AHB-Lite clock, 2.0 ns, asynchronous to clk
+``hclk``           in     1      AHB-Lite clock, 2.0 ns or longer,
+                                 asynchronous to clk, in any ratio to it
 ``hresetn``        in     1      AHB reset, active low, released on an hclk edge
 ``hsel``           in     1      AHB-Lite slave select
 ``haddr``          in     12     byte address
@@ -31,7 +33,7 @@ port               dir    width  function
 ``hsize``          in     3      ignored; every access is a 32-bit word
 ``hwdata``         in     32     write data, in the data phase
 ``hready``         in     1      previous transfer complete
-``hreadyout``      out    1      always 1: no wait states
+``hreadyout``      out    1      1 from the first hclk edge: no wait states
 ``hresp``          out    1      always 0: OKAY
 ``hrdata``         out    32     read data, in the data phase
 ``scan_en``        in     1      scan shift enable; 0 in functional mode
@@ -51,8 +53,8 @@ Descriptor port
 The descriptor layout, the modes and which descriptors are bad are in the
 specification's section on blocks. A bad descriptor is taken and dropped: it
 produces no beat and expects none, and it sets BAD_DESC. ``desc_ready`` is low
-while ``rst_n`` is asserted and until the core has received its configuration
-after the reset.
+at every ``clk`` edge at which ``rst_n`` is low, and stays low after the reset
+until the core has received its configuration.
 
 Prediction port
 ---------------
@@ -61,9 +63,12 @@ Each non-EXTERNAL block gives ``(w/4)*(h/4)`` beats, in block order and, within 
 block, in the beat order: right column top to bottom, bottom row left to right
 (without the bottom-right unit), then the rest in raster order. A sample is the
 prediction defined in the specification and equals the reference model's bit for
-bit. With 8-bit video bits 9:8 of each sample are 0.
+bit. With 8-bit video bits 9:8 of each sample are 0. ``pred_valid`` is low from
+the fourth ``clk`` edge at which ``rst_n`` is low (the second in test mode) until
+the reset is released, so a beat can still be taken at the first three.
 
-Throughput: with ``pred_ready`` high and writebacks returned in time, a stream
+Throughput: with ``pred_ready`` high and each writeback returned within 441
+cycles of its prediction beat, a stream
 of 64x64 luma blocks leaves at one beat every ``16/LANES`` cycles with no gap
 between blocks, 4096/LANES cycles a block.
 
@@ -78,8 +83,9 @@ The reconstruction block returns every beat of every predicted block, and every
 beat of every EXTERNAL block, in the same order as the prediction beats: block
 by block in descriptor order, and within a block in the beat order. A beat may
 return any time after its prediction beat was taken (for an EXTERNAL block, any
-time after its descriptor was taken). ``wb_ready`` is low during ``rst_n``;
-otherwise it is high except when the intake's one-beat buffer is full.
+time after its descriptor was taken). ``wb_ready`` is low at every ``clk`` edge
+at which ``rst_n`` is low; otherwise it is high except when the intake's
+one-beat buffer is full.
 
 A beat that arrives when no beat is outstanding, and before which no EXTERNAL
 descriptor was taken that is still waiting to be issued, is taken, discarded,
@@ -97,9 +103,14 @@ store write and read on one macro in   the write goes first; a read granted
 one cycle                              after the write returns the new data
 writeback of a unit that a block       the sample is taken from the forwarded
 being assembled needs                  beat in the same cycle as it is written
-commit during a tile                   held as pending; applied when the next
-                                       tile-start descriptor is taken, before
-                                       that descriptor is checked
+commit during a tile                   held as pending; applied by the first
+                                       tile-start descriptor that the core
+                                       checks after the commit has crossed,
+                                       one already waiting in the core
+                                       included; a tile start offered within
+                                       the crossing's time of the COMMIT write
+                                       may see either (the tile is wholly old
+                                       or wholly new)
 commit while the core is idle          the same: only a tile start applies it
 second commit before a tile start      replaces the pending one
 COMMIT write while BUSY                ignored
@@ -133,7 +144,8 @@ offset  name            access  reset       fields
 0x00C   TILE_HEIGHT     RW      0x00001000  [12:0] tile height in luma samples,
                                             a multiple of 8
 0x010   COMMIT          RW      0           write [0]=1: commit the shadow
-                                            registers; read [0] BUSY
+                                            registers; read [0] BUSY (1 after
+                                            ``hresetn``, see below)
 0x014   STATUS          RO      0           [0] IDLE, [1] PENDING (a commit
                                             waits for a tile start), [2]
                                             RELOAD (core waits for its reload)
@@ -152,8 +164,14 @@ offset  name            access  reset       fields
 CONFIG, TILE_WIDTH and TILE_HEIGHT are shadow registers: writing them has no
 effect on the core until COMMIT. STATUS, ERROR events, BLOCK_COUNT and the ACTIVE
 registers are refreshed from the core by the status crossing, so they lag the
-core by a few ``hclk`` cycles. IDLE means no block is queued, in the pipeline or
-waiting for writebacks.
+core by at most 13 ``hclk`` cycles and 8 ``clk`` cycles, 17 ``hclk`` cycles at
+the rated clocks. IDLE means no block is queued, in the pipeline or waiting for
+writebacks.
+
+BUSY reads 1 from the release of ``hresetn`` until the defaults have reached
+the core, while a commit is on its way, and while the reload after ``rst_n`` is
+on its way. A COMMIT write while BUSY is ignored, so software writes COMMIT
+only after reading BUSY 0 (after ``rst_n``, also with STATUS.RELOAD 0).
 
 REVISION tells software which masks a part was made with. The base-layer
 revision counts up with each change to the base layers, and the metal revision
@@ -180,6 +198,8 @@ and raises ``desc_ready``; the next descriptor is taken as a tile start.
 After ``hresetn`` alone: the AHB registers return to their reset values, ERROR
 clears, and the defaults are sent to the core as a commit, applied at its next
 tile start. Prediction traffic continues untouched.
+
+After both resets, the defaults sent after ``hresetn`` are the core's reload.
 
 Pin order
 ---------

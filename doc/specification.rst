@@ -68,8 +68,11 @@ A block is ``w`` x ``h`` samples with ``w, h`` in {4, 8, 16, 32, 64} and neither
 more than four times the other. It lies inside one superblock. Blocks arrive in
 coding order: superblocks in raster order within the tile, blocks inside a
 superblock in the quadtree (Z) order of its partition, each chroma block after
-the luma blocks that it covers. Blocks that cross the tile's right or bottom
-edge are predicted whole.
+the luma blocks that it covers. A CFL block must also come before any luma
+block outside the 64x64 luma area that holds its co-located luma, because the
+CfL luma store keeps only that area. Placing each chroma block right after the
+luma that it covers, as AV1 does, meets this. Blocks that cross the tile's
+right or bottom edge are predicted whole.
 
 Beat order
 ~~~~~~~~~~
@@ -204,8 +207,10 @@ With ``base = 1 << (bd - 1)``:
 
 * no above and no left sample: ``A[i] = base - 1``, ``L[j] = base + 1``,
   ``C = base``;
-* no above sample: every ``A[i] = L[0]`` and ``C = L[0]``;
-* no left sample: every ``L[j] = A[0]`` and ``C = A[0]``;
+* no above sample: every ``A[i] = L[0]`` and ``C = L[0]``, and
+  ``L[j] = L[left_n - 1]`` for ``j >= left_n``;
+* no left sample: every ``L[j] = A[0]`` and ``C = A[0]``, and
+  ``A[i] = A[above_n - 1]`` for ``i >= above_n``;
 * otherwise ``A[i] = A[above_n - 1]`` for ``i >= above_n``,
   ``L[j] = L[left_n - 1]`` for ``j >= left_n``, and ``C`` is the corner sample,
   or ``A[0]`` when the corner unit is not available.
@@ -323,7 +328,7 @@ unreconstructed area), so ``wb = 0``. With ``dx = DR[180 - theta]`` and
         P = interp(L, (r << 6) - (c + 1 + k) * dy),  v = A[c] - C,  u = WO[min(r, 7)]
 
 V (``theta = 90``): ``P = A[c]``, ``wb = 0``, ``v = L[r] - C``,
-``u = WO[min(c, 7)]``. H (``theta = 180``): ``P = L[r]``, ``v = A[c] - C``,
+``u = WO[min(c, 7)]``. H (``theta = 180``): ``P = L[r]``, ``wb = 0``, ``v = A[c] - C``,
 ``u = WO[min(r, 7)]``. In these offsets ``A[c]``, ``L[r]`` and ``C`` are the
 prepared edge values at those positions (``U[2c]``, ``U[2r]`` and ``U[-2]``
 when upsampled, which equal the unfiltered samples).
@@ -336,7 +341,7 @@ mode       operands
 =========  ==========================================================
 DC         ``p0 = p1 = DC``, ``wb = 0``, ``u = 0``
 SMOOTH     ``p0 = A[c]``, ``p1 = L[h-1]``, ``fp = fs(r, h)``; ``q0 = L[r]``,
-           ``q1 = A[w-1]``, ``fq = fs(c, w)``; ``wb = 32``
+           ``q1 = A[w-1]``, ``fq = fs(c, w)``; ``wb = 32``, ``u = 0``
 SMOOTH_V   as SMOOTH with ``wb = 0``
 SMOOTH_H   as SMOOTH with ``wb = 64``
 PAETH      ``p0 = p1 = paeth(A[c], L[r], C)``, ``wb = 0``, ``u = 0``
@@ -364,7 +369,8 @@ column ``2x-1`` replaced by ``2x`` at the block's left edge)::
 
 ``avg = (sum(q) + n/2) >> log2(n)`` over the ``n = w*h`` chroma samples, and
 ``ac = q - avg``, signed, up to 15 bits. The prediction is
-``clip(DC + ((alpha*ac + 32) >> 6))``.
+``clip(DC + ((alpha*ac + 32) >> 6))``. A CFL block whose co-located luma
+includes a unit that no luma block of the tile has written is not allowed.
 
 Units and pipeline
 ------------------
@@ -670,8 +676,10 @@ reset          effect
 ``rst_n``      clears the core: queues, pipeline, scoreboard, superblock
                and line-0 state, output queue, outstanding count. SRAM
                contents stay but are not read before being written again.
-               ``desc_ready``, ``wb_ready`` and ``pred_valid`` are low from
-               the first synchronized cycle until release; ``desc_ready`` stays
+               ``desc_ready`` and ``wb_ready`` are low at every ``clk`` edge
+               at which ``rst_n`` is low, because the pin closes them
+               itself, and ``pred_valid`` is low from the fourth such edge
+               (the second in test mode) until release. ``desc_ready`` stays
                low until the reload arrives. The next descriptor is taken as a
                tile start. The reconstruction block must be reset with it and
                offers no pre-reset beat after release.
