@@ -7,6 +7,7 @@
 With --netlist the design's RTL is replaced by the netlist and the cell models, and
 the shared package stays for the bench. --design takes another design file, such
 as the one of a release patched by ECO, whose paths are relative to the project root.
+--top and --bench take another bench in place of the design file's, such as that of one unit.
 """
 
 import argparse
@@ -22,6 +23,8 @@ def main():
     parser.add_argument("--netlist", help="gate netlist in place of the RTL")
     parser.add_argument("--cells", help="models of the netlist's cells")
     parser.add_argument("--design", default="design.json", help="design file, relative to the project root")
+    parser.add_argument("--top", help="top module of another bench")
+    parser.add_argument("--bench", action="append", help="a file of that bench (repeatable)")
     args = parser.parse_args()
 
     design = json.loads((ROOT / args.design).read_text())
@@ -33,7 +36,7 @@ def main():
             print(f"{plusargs} +period_ns={period}")
         return
 
-    print("\n".join(arguments(design, args.netlist, args.cells)))
+    print("\n".join(arguments(design, args.netlist, args.cells, top=args.top, bench_files=args.bench)))
 
 
 def arguments(design, netlist=None, cells=None, top=None, bench_files=None):

@@ -146,3 +146,25 @@ bench-revision-selftest:
 	  echo "selftest bench revision: build stopped as expected ($$(grep -m1 'IPRED_REVISION' $(REVISION_SELFTEST)/missing.log))"; \
 	else echo "selftest bench revision: FAIL, the build failed without naming IPRED_REVISION"; status=1; fi; \
 	exit $$status
+
+# Reset recovery of the clock-domain crossing, in both directions, at the rated periods and slower ones
+# Poppy exits with 0 on a failing bench, so each run must also end in CDC PASS.
+CDC_DIR ?= build/cdc
+CDC_BENCH := tb/cdc_handshake_tb.sv
+# clk and hclk periods in ns, the rated pair first
+CDC_PERIODS ?= 0.941:2.0 2.5:8.0 2.5:40.0 10.0:8.0 10.0:2.0
+CDC_PHASES ?= 25
+
+.PHONY: cdc-test
+
+cdc-test:
+	@mkdir -p $(CDC_DIR)
+	@python3 tools/sim_args.py files --design $(SIM_DESIGN) --top cdc_handshake_tb --bench $(CDC_BENCH) > $(CDC_DIR)/files.f
+	@status=0; for direction in status config; do for periods in $(CDC_PERIODS); do \
+	  clk=$${periods%%:*}; hclk=$${periods##*:}; log=$(CDC_DIR)/$${direction}_$${clk}_$${hclk}.log; \
+	  code=0; poppy sim -f $(CDC_DIR)/files.f --seed $(SEED) --threads $(SIM_THREADS) --cache $(CDC_DIR)/cache \
+	    +direction=$$direction +clk_ns=$$clk +hclk_ns=$$hclk +phases=$(CDC_PHASES) > $$log 2>&1 || code=$$?; \
+	  grep -E '^CDC (status|config) clk' $$log || echo "CDC $$direction clk $$clk hclk $$hclk: no summary, exit $$code ($$log)"; \
+	  if [ $$code -ne 0 ] || ! grep -qx 'CDC PASS' $$log; then status=1; fi; \
+	done; done; \
+	if [ $$status -eq 0 ]; then echo "CDC PASS"; else echo "CDC FAIL (logs in $(CDC_DIR))"; fi; exit $$status
