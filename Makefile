@@ -12,7 +12,7 @@ CI_DIR := build/ci
 SYNTH_FILE_LIST ?= build/rel10/sources.f
 SYNTH_PREREQ ?= rel10-sources
 LAYOUT_FLOW_DIR ?= releases/1.0/flow
-SDC_DIR ?= releases/2.0/constraints
+SDC_DIR ?= releases/1.1/constraints
 
 include tools/tools.mk
 include tools/flow.mk

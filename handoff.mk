@@ -94,9 +94,10 @@ handoff:
 	  [ $$status -eq 0 ] && $(call stage_done,handoff); \
 	fi
 
-# Releases 2.0 and earlier read the constraints kept with 2.0. Each release names its comparison mode, since a
-# hand-off made on the way to a later one inherits that one's settings.
+# Release 2.0 reads the constraints kept with it, and 1.1 and 1.0 those kept with 1.1. Each release names its
+# comparison mode, since a hand-off made on the way to a later one inherits that one's settings.
 HANDOFF_KEPT_SDC := HANDOFF_SDC_DIR=releases/2.0/constraints
+HANDOFF_EARLY_SDC := HANDOFF_SDC_DIR=releases/1.1/constraints
 
 handoff-3.0: rel30-layout
 	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/rel30 HANDOFF_DIR=build/handoff_3_0 \
@@ -111,11 +112,11 @@ handoff-2.0: rel20-layout
 handoff-1.1: layout-eco
 	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/rel11 HANDOFF_DIR=build/handoff_1_1 \
 	  HANDOFF_RELEASE=1.1 $(HANDOFF_EARLIER_GUARD) HANDOFF_PREVIOUS=build/handoff_1_0 HANDOFF_PREVIOUS_RELEASE=1.0 HANDOFF_AFTER="layout-eco handoff-1.0" \
-	  HANDOFF_COMPARE_MODE=eco $(HANDOFF_KEPT_SDC)
+	  HANDOFF_COMPARE_MODE=eco $(HANDOFF_EARLY_SDC)
 
 handoff-1.0: layout-final
 	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/base HANDOFF_DIR=build/handoff_1_0 \
-	  HANDOFF_RELEASE=1.0 $(HANDOFF_EARLIER_GUARD) HANDOFF_PREVIOUS= HANDOFF_AFTER=layout-final HANDOFF_COMPARE_MODE=base $(HANDOFF_KEPT_SDC)
+	  HANDOFF_RELEASE=1.0 $(HANDOFF_EARLIER_GUARD) HANDOFF_PREVIOUS= HANDOFF_AFTER=layout-final HANDOFF_COMPARE_MODE=base $(HANDOFF_EARLY_SDC)
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)

@@ -90,8 +90,9 @@ signoff-3.0: rel30
 	  || status=1; \
 	exit $$status
 
-# Releases 2.0 and earlier read the constraints kept with 2.0.
+# Release 2.0 reads the constraints kept with it, and 1.1 and 1.0 those kept with 1.1.
 OWN_KEPT_SDC := OWN_SDC_DIR=releases/2.0/constraints
+OWN_EARLY_SDC := OWN_SDC_DIR=releases/1.1/constraints
 
 signoff-2.0: rel20
 	@status=0; \
@@ -105,7 +106,7 @@ signoff-1.1: releases
 	@status=0; \
 	$(SIGNOFF) run signoff/ipred_1_1.toml --out build/signoff_1_1 -j $(SIGNOFF_JOBS) || status=1; \
 	$(OWN_MAKE) own-checks OWN_STAGE=6_final OWN_RESULTS=build/layout/results/asap7/ipred/rel11 OWN_DIR=build/own_1_1 \
-	  OWN_DESIGN=releases/1.1/design.json OWN_FLOW_DIR=releases/1.0/flow OWN_GATED_FLAGS= $(OWN_KEPT_SDC) \
+	  OWN_DESIGN=releases/1.1/design.json OWN_FLOW_DIR=releases/1.0/flow OWN_GATED_FLAGS= $(OWN_EARLY_SDC) \
 	  || status=1; \
 	exit $$status
 
@@ -113,7 +114,7 @@ signoff-1.0: releases
 	@status=0; \
 	$(SIGNOFF) run signoff/ipred_1_0.toml --out build/signoff_1_0 -j $(SIGNOFF_JOBS) || status=1; \
 	$(OWN_MAKE) own-checks OWN_STAGE=6_final OWN_RESULTS=build/layout/results/asap7/ipred/base OWN_DIR=build/own_1_0 \
-	  OWN_DESIGN=build/rel10/design.json OWN_FLOW_DIR=releases/1.0/flow OWN_GATED_FLAGS= $(OWN_KEPT_SDC) \
+	  OWN_DESIGN=build/rel10/design.json OWN_FLOW_DIR=releases/1.0/flow OWN_GATED_FLAGS= $(OWN_EARLY_SDC) \
 	  || status=1; \
 	exit $$status
 

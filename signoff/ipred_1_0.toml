@@ -5,11 +5,11 @@ design = "build/rel10/design.json"
 # Releases 1.0 to 2.0 share the constraints kept with 2.0.
 [[mode]]
 name = "func"
-sdc = ["releases/2.0/constraints/ipred_func.sdc"]
+sdc = ["releases/1.1/constraints/ipred_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["releases/2.0/constraints/ipred_shift.sdc"]
+sdc = ["releases/1.1/constraints/ipred_shift.sdc"]
 
 [files]
 synth = "build/synth/ipred.v"

@@ -1,0 +1,13 @@
+# Scan shift clocks (ps): the tester drives one 200 MHz clock into both ports
+
+create_clock -name clk -period 5000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name hclk -period 5000 [get_ports hclk]
+set_clock_uncertainty -setup 30 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# Clock-path slew
+# 75 ps at the slow corner keeps the clock pins near 60 ps at typical, where sign-off holds them.
+set_max_transition -clock_path 75 [all_clocks]

@@ -1,0 +1,28 @@
+# ipred for placement, clock tree and routing
+
+# Functional clocks with scan_en and scan_mode left free, so that the router's repair also fixes hold on the
+# shift paths. Sign-off then holds the two pins by case analysis in each mode.
+source releases/1.1/constraints/clocks_func.sdc
+source releases/1.1/constraints/derates.sdc
+source releases/1.1/constraints/ports.sdc
+source releases/1.1/constraints/crossings.sdc
+
+# Crossing hold
+# In shift both clock ports carry one tester clock, so the register-to-register crossings keep their hold
+# check here, where the two trees start at the same edge and repair can pad them; the functional constraints
+# drop it. Paths from ports keep the exception, since scan_en is held in every mode.
+proc register_starts {starts} {
+  lmap start $starts {expr {[string match */* [get_full_name $start]] ? $start : [continue]}}
+}
+unset_path_exceptions -hold -from [register_starts $ahb_starts] -to $core_ends
+unset_path_exceptions -hold -from [register_starts $core_starts] -to $ahb_ends
+
+# Scan enables
+# In the layout the free scan_en and scan_mode reach registers of both clocks. Each register is timed against an
+# arrival from its own clock; the clk-to-hclk pairing through these pins exists in no mode, since in shift both
+# ports carry one tester clock and in func the pins are held at 0.
+set scan_controls [get_ports {scan_en scan_mode}]
+set_input_delay -clock hclk -add_delay -max [expr {0.2 * [get_property [get_clocks hclk] period]}] $scan_controls
+set_input_delay -clock hclk -add_delay -min 0 $scan_controls
+set_false_path -from [get_clocks clk] -through $scan_controls -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through $scan_controls -to [get_clocks clk]

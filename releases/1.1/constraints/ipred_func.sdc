@@ -1,0 +1,13 @@
+# ipred in functional mode
+
+source releases/1.1/constraints/clocks_func.sdc
+
+# Test pins
+# Functional operation never shifts, so every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+# Functional operation takes the core reset through its synchronizer.
+set_case_analysis 0 [get_ports scan_mode]
+
+source releases/1.1/constraints/derates.sdc
+source releases/1.1/constraints/ports.sdc
+source releases/1.1/constraints/crossings.sdc

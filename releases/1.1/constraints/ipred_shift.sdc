@@ -1,0 +1,12 @@
+# ipred in scan shift mode
+
+source releases/1.1/constraints/clocks_shift.sdc
+
+# Test pins
+# Shift holds every clock gate open through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode bypasses the reset synchronizer, so resets come straight from rst_n.
+set_case_analysis 1 [get_ports scan_mode]
+
+source releases/1.1/constraints/derates.sdc
+source releases/1.1/constraints/ports.sdc
