@@ -10,6 +10,10 @@ sdc = ["releases/2.0/constraints/ipred_func.sdc"]
 name = "shift"
 sdc = ["releases/2.0/constraints/ipred_shift.sdc"]
 
+[[mode]]
+name = "scan"
+sdc = ["releases/2.0/constraints/ipred_scan.sdc"]
+
 [files]
 synth = "build/synth_rel20/ipred.v"
 def = "build/layout/results/asap7/ipred/rel20/6_final.def"

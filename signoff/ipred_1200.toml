@@ -10,6 +10,10 @@ sdc = ["releases/3.0/constraints/ipred_func.sdc"]
 name = "shift"
 sdc = ["releases/3.0/constraints/ipred_shift.sdc"]
 
+[[mode]]
+name = "scan"
+sdc = ["releases/3.0/constraints/ipred_scan.sdc"]
+
 [files]
 synth = "build/synth_rel30/ipred.v"
 def = "build/layout/results/asap7/ipred/rel30/6_final.def"

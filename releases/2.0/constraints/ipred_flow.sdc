@@ -1,7 +1,8 @@
 # ipred for placement, clock tree and routing
 
 # Functional clocks with scan_en and scan_mode left free, so that the router's repair also fixes hold on the
-# shift paths. Sign-off then holds the two pins by case analysis in each mode.
+# shift paths. Sign-off holds the two pins by case analysis in its func and shift modes and leaves them free in
+# its scan mode.
 source releases/2.0/constraints/clocks_func.sdc
 source releases/2.0/constraints/derates.sdc
 source releases/2.0/constraints/ports.sdc

@@ -1,7 +1,8 @@
 # ipred for placement, clock tree and routing
 
 # Functional clocks with scan_en and scan_mode left free, so that the router's repair also fixes hold on the
-# shift paths. Sign-off then holds the two pins by case analysis in each mode.
+# shift paths. Sign-off holds the two pins by case analysis in its func and shift modes and leaves them free in
+# its scan mode.
 source releases/3.0/constraints/clocks_func.sdc
 source releases/3.0/constraints/derates.sdc
 source releases/3.0/constraints/ports.sdc
@@ -29,7 +30,7 @@ set_false_path -from [get_clocks hclk] -through $scan_controls -to [get_clocks c
 
 # Their setup exists only in shift, where both clocks run at 5 ns and the tester takes a fifth of it. So setup is
 # checked a whole number of cycles later, the most that keeps the required time within the 4 ns that shift gives;
-# sign-off's shift mode times the same paths at 5 ns. Hold stays at the launch edge, for the repair of the shift
+# sign-off's scan mode times the same paths at 5 ns. Hold stays at the launch edge, for the repair of the shift
 # paths.
 set shift_window [expr {0.8 * 5000}]
 foreach clock {clk hclk} {

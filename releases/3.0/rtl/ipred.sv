@@ -46,6 +46,15 @@ module ipred
     .rst       (rst)
   );
 
+  // Port readies
+  // The readies are registers that the core reset clears up to three clk edges after rst_n falls (one in test
+  // mode), so the pin closes both ports itself and no transfer is taken at an edge that sees rst_n low.
+  logic desc_ready_core;
+  logic wb_ready_core;
+
+  assign desc_ready = desc_ready_core & rst_n;
+  assign wb_ready   = wb_ready_core & rst_n;
+
   // Configuration and status
   logic        cfg_valid;
   logic [27:0] cfg_data;
@@ -171,7 +180,7 @@ module ipred
     .rst           (rst),
     .scan_en       (scan_en),
     .desc_valid    (desc_valid),
-    .desc_ready    (desc_ready),
+    .desc_ready    (desc_ready_core),
     .desc_data     (desc_data),
     .cfg_valid     (cfg_valid),
     .cfg_data      (cfg_data),
@@ -218,7 +227,7 @@ module ipred
     .rst            (rst),
     .scan_en        (scan_en),
     .wb_valid       (wb_valid),
-    .wb_ready       (wb_ready),
+    .wb_ready       (wb_ready_core),
     .wb_data        (wb_data),
     .ob_valid       (ob_valid),
     .ob_ready       (ob_ready),
