@@ -412,23 +412,32 @@ module ipred_sequencer
 
   // EXTERNAL descriptors taken and not yet in the intake queue. Their beats
   // may already return, so the intake holds a beat while one taken before it
-  // is still here. A bad one leaves the count a cycle after it is dropped,
-  // with the pulse that tells the intake.
+  // is still here, and counts the beat down by one for every one that
+  // leaves. That is only right if they leave in the order taken. A bad one
+  // is dropped at the queue head while an earlier EXTERNAL block can still
+  // be in the query, availability or issue stage or in the ob register, so
+  // we report the drop only once no EXTERNAL block is left there, and the
+  // next EXTERNAL descriptor waits at the queue head meanwhile. A dropped
+  // one leaves the count with the pulse that reports it.
   logic take_external;
   logic drop_external;
   logic push_external;
+  logic external_staged;
+  logic drop_held;
 
   assign take_external = desc_take & (desc_data[9:6] == MODE_EXTERNAL);
-  assign drop_external = head_pop & head_bad & (head.mode == MODE_EXTERNAL);
+  assign drop_external = head_pop & head_bad & head_info.external;
   assign push_external = ob_valid & ob_ready & ob.external;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ext_pending <= '0;
       ext_dropped <= 1'b0;
+      drop_held <= 1'b0;
     end else begin
       ext_pending <= ext_pending + {3'd0, take_external} - {3'd0, push_external} - {3'd0, ext_dropped};
-      ext_dropped <= drop_external;
+      ext_dropped <= (drop_external | drop_held) & ~external_staged;
+      drop_held <= (drop_external | drop_held) & external_staged;
     end
   end
 
@@ -454,7 +463,7 @@ module ipred_sequencer
   logic [5:0]  query_left_limit;
   logic [10:0] query_l0_need;
 
-  assign head_pop = head_ready & (~query_valid | query_move);
+  assign head_pop = head_ready & (~query_valid | query_move) & ~(drop_held & head_info.external);
   assign query_new_sb = ~current_valid | (query_info.sbx != current_sbx) | (query_info.sby != current_sby);
   assign sb_switch = query_valid & query_new_sb & ~avail_valid & ~issue_valid & ~(|snap_pending);
   assign sb_adjacent = current_valid & (query_info.sby == current_sby) & ({1'b0, query_info.sbx} == {1'b0, current_sbx} + 6'd1);
@@ -799,6 +808,10 @@ module ipred_sequencer
   assign blk_ok = issue_info.external | ~blk_valid | blk_ready;
   assign ob_ok = ~ob_valid | ob_ready;
   assign issue = issue_valid & ~snap_pending[issue_info.plane] & l0_ok & cfl_ok & blk_ok & ob_ok;
+
+  // EXTERNAL blocks between the queue head and the intake queue
+  assign external_staged = (query_valid & query_info.external) | (avail_valid & avail_info.external)
+                         | (issue_valid & issue_info.external) | (ob_valid & ob.external);
 
   // Block to reference assembly
   blk_t        blk_next;

@@ -90,8 +90,10 @@ module ipred_wb_intake
   // the EXTERNAL descriptors that were taken before it arrived and are still
   // in the sequencer, and a beat that finds nothing outstanding waits while
   // that count is nonzero: the issue of such a block takes it, and the last
-  // one leaving as a bad descriptor makes it stray. The sequencer reports a
-  // drop a cycle late and counts it out at the same edge, hence the
+  // one leaving as a bad descriptor makes it stray. The sequencer reports
+  // them leaving, issued or dropped, in the order they were taken, so while
+  // a beat's count is nonzero each one that leaves is one of its own. A drop
+  // is reported a cycle late and counted out at the same edge, hence the
   // ext_dropped terms.
   function automatic logic [3:0] count_down(input logic [3:0] count, input logic [1:0] leaving);
     count_down = (count > {2'b00, leaving}) ? count - {2'b00, leaving} : 4'd0;
