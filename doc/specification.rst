@@ -463,6 +463,16 @@ The block does not wait for its neighbor units to return. The sequencer passes
 reference assembly a pending mask with one bit per needed unit, and assembly
 takes those units from the forwarded writebacks instead of the stores.
 
+A bad descriptor is dropped when it reaches the head of the queue, which can be
+while an earlier EXTERNAL block is still in a later stage. The drop of a bad
+EXTERNAL descriptor is then reported to the writeback intake only once no
+EXTERNAL block is left between the queue and the intake, and an EXTERNAL
+descriptor at the head of the queue waits until that report is made. BAD_DESC
+is set at the drop as usual. For example, with an EXTERNAL block in the issue
+stage, a bad EXTERNAL descriptor and a second EXTERNAL block behind it, the
+second block enters the query stage only after the first has gone to the
+intake.
+
 The scoreboard keeps, for the current superblock, an *issued* bit and a
 *pending* bit for each unit of each plane (32x32 luma, 16x16 per chroma plane),
 and a pending bit for each unit of the left superblock's right column. Both bits
@@ -489,11 +499,15 @@ one for each prediction beat that leaves the prediction port, plus all of a
 block's beats when an EXTERNAL block is issued, minus one for each beat
 accepted. An EXTERNAL block's beats may return as soon as its descriptor is
 taken, before it is issued. The sequencer therefore tells the intake how many
-EXTERNAL descriptors it holds (taken, not yet issued, and not dropped as bad).
+EXTERNAL descriptors it holds (taken, and neither issued nor reported as
+dropped) and reports them leaving in the order they were taken.
 A beat that arrives with no outstanding beat waits while such a descriptor,
 taken before the beat arrived, is still held; it is counted against that block
 once the block is issued. Otherwise it is discarded and sets the STRAY_WB
-error, and it writes nothing.
+error, and it writes nothing. A waiting beat keeps the number of held EXTERNAL
+descriptors taken before it, and the intake lowers it by one for each EXTERNAL
+descriptor that leaves, issued or dropped. Because they leave in order, each
+one that leaves while the number is nonzero is one of the beat's own.
 
 For each accepted beat, in the cycle after the port register takes it, the
 intake:
