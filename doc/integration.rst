@@ -225,11 +225,12 @@ it must not offer any beat predicted before the reset.
 
 ``desc_ready`` and ``wb_ready`` are closed by ``rst_n`` itself, through one
 gate each, so that no transfer is taken at a ``clk`` edge that sees ``rst_n``
-low. The block holds that path to 281 ps from pin to pin at SS, the period less
-a south input's and a south output's budget, so the guarantee holds at the next
-edge when ``rst_n`` reaches the pin within 330 ps of a ``clk`` edge, like a
-south input. ``pred_valid`` is low from the fourth ``clk`` edge that sees
-``rst_n`` low (the second in test mode).
+low. The block holds that path to the period less a south output's budget and
+250 ps for ``rst_n`` itself (361 ps from pin to pin, 253 ps in release 3.0), so
+the guarantee holds at the next edge when ``rst_n`` reaches the pin within
+250 ps of a ``clk`` edge. That budget is below a south input's because the pin
+lies at the north edge. ``pred_valid`` is low from the fourth ``clk`` edge that
+sees ``rst_n`` low (the second in test mode).
 
 Clock edge at the clock pins
 ----------------------------

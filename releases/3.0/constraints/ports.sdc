@@ -79,6 +79,8 @@ set reset_bound [get_property [get_clocks clk] period]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $reset_bound
 # The synchronizer absorbs any arrival time of rst_n, so there is no hold check from the pin.
 set_false_path -hold -from [get_ports rst_n]
-# Where rst_n closes desc_ready and wb_ready it is timed as a south input into a south output, so its bound to them
-# leaves out a south input's budget as well as the output's.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {desc_ready wb_ready}] [expr {$reset_bound - 330}]
+# Where rst_n closes desc_ready and wb_ready it is timed like a south input into a south output. Its budget is
+# 250 ps, less than a south input's, because the pin lies at the north edge, the die's height from the two ports.
+set reset_budget 250
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {desc_ready wb_ready}] \
+  [expr {$reset_bound - $reset_budget}]
