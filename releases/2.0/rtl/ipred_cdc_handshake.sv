@@ -2,7 +2,9 @@
 // A transfer loads the held register and raises the request. The destination
 // takes the held word when it sees the request, then acknowledges, and the
 // source drops the request and waits for the acknowledge to fall before the
-// held register may change again.
+// held register may change again. After its own reset the source first runs a
+// restart handshake, which tells it when no acknowledge of a cut request can
+// still reach it.
 module ipred_cdc_handshake #(
   parameter int WIDTH = 1
 ) (
@@ -22,6 +24,10 @@ module ipred_cdc_handshake #(
   logic             request_sync;
   logic             acknowledge;
   logic             acknowledge_sync;
+  logic             restart;
+  logic             restart_sync;
+  logic             restart_acknowledge;
+  logic             restart_acknowledge_sync;
   logic             launch;
   logic             take;
   logic             draining;
@@ -30,7 +36,7 @@ module ipred_cdc_handshake #(
   logic             dst_data_clk;
 
   // Source side
-  assign src_ready = !request & !acknowledge_sync;
+  assign src_ready = !request & !acknowledge_sync & !restart & !restart_acknowledge_sync;
   assign launch    = src_valid & src_ready & !src_rst;
 
   always_ff @(posedge src_clk) begin
@@ -40,6 +46,20 @@ module ipred_cdc_handshake #(
       request <= 1'b1;
     end else if (acknowledge_sync) begin
       request <= 1'b0;
+    end
+  end
+
+  // Restart after the source reset
+  // A request cut by the reset may still be taken and acknowledged, and that
+  // acknowledge can reach us several cycles after the reset, where it would be
+  // taken for the next request. So we hold the request low until the
+  // destination has answered restart at a point where it saw the request low,
+  // and until that answer has fallen again.
+  always_ff @(posedge src_clk) begin
+    if (src_rst) begin
+      restart <= 1'b1;
+    end else if (restart_acknowledge_sync) begin
+      restart <= 1'b0;
     end
   end
 
@@ -54,13 +74,20 @@ module ipred_cdc_handshake #(
     held <= src_data;
   end
 
-  // Both synchronizers run through either reset, so that a side leaving
+  // The synchronizers run through either reset, so that a side leaving
   // reset sees the other side's real level and never a reset value.
   ipred_sync u_acknowledge_sync (
     .clk (src_clk),
     .rst (1'b0),
     .d   (acknowledge),
     .q   (acknowledge_sync)
+  );
+
+  ipred_sync u_restart_acknowledge_sync (
+    .clk (src_clk),
+    .rst (1'b0),
+    .d   (restart_acknowledge),
+    .q   (restart_acknowledge_sync)
   );
 
   ipred_sync u_request_sync (
@@ -70,23 +97,47 @@ module ipred_cdc_handshake #(
     .q   (request_sync)
   );
 
+  ipred_sync u_restart_sync (
+    .clk (dst_clk),
+    .rst (1'b0),
+    .d   (restart),
+    .q   (restart_sync)
+  );
+
   // Destination side
-  // After its reset the destination acknowledges a request it finds high
-  // without taking the word, because the source may already be past it.
-  // Normal transfers resume once the request has been seen low.
+  // The acknowledge follows the request through our own reset, so that the
+  // source never sees it fall before the request has. After the reset we
+  // take nothing until the request has been seen low, because a request
+  // still high may have been taken before.
   assign take = request_sync & !acknowledge & !draining;
 
   always_ff @(posedge dst_clk) begin
+    acknowledge <= request_sync;
+  end
+
+  always_ff @(posedge dst_clk) begin
     if (dst_rst) begin
-      acknowledge <= 1'b0;
-      draining    <= 1'b1;
-      dst_valid   <= 1'b0;
+      draining  <= 1'b1;
+      dst_valid <= 1'b0;
     end else begin
-      acknowledge <= request_sync;
-      dst_valid   <= take;
+      dst_valid <= take;
       if (!request_sync) begin
         draining <= 1'b0;
       end
+    end
+  end
+
+  // Restart answer
+  // Raised only at an edge that sees the request low, the same edge at which
+  // the acknowledge falls. The request stays low until this answer has come
+  // and gone, so no acknowledge can rise behind it.
+  always_ff @(posedge dst_clk) begin
+    if (dst_rst) begin
+      restart_acknowledge <= 1'b0;
+    end else if (!restart_sync) begin
+      restart_acknowledge <= 1'b0;
+    end else if (!request_sync) begin
+      restart_acknowledge <= 1'b1;
     end
   end
 
