@@ -680,11 +680,24 @@ reset          effect
                release the defaults are sent as a commit.
 =============  ===========================================================
 
-A handshake cut by one side's reset recovers by itself: the reset side waits
-until it sees the other side's signal low before it starts again, and the
-held data does not change until then. Each reset must be held for at least 3
-``hclk`` cycles and 6 ``clk`` cycles (6 ns), with both clocks running. That
-covers the two-stage synchronizers of the handshakes in both directions.
+A handshake cut by one side's reset recovers by itself, at any clock ratio.
+After a reset of its own side, the source (the AHB side for the configuration,
+the core for the status) holds its request low and runs a restart handshake
+through two more synchronizers. The destination answers the restart only at an
+edge at which it sees the request low, and the source starts its next transfer
+once that answer has fallen again. By then any acknowledge of a request cut by
+the reset has fallen too, so it is never taken for the next request. The first
+transfer leaves 7.5 to 10.5 ns after the source's reset ends (``clk`` at
+941 ps, ``hclk`` at 2 ns).
+
+The destination's acknowledge follows the synchronized request through the
+destination's own reset, so the source never sees it fall early. After that
+reset the destination takes no word until it has seen the request low. A word
+whose request reaches it during the reset is therefore acknowledged but not
+taken, and no word is taken twice.
+
+Each reset must be held for at least 3 ``hclk`` cycles and 6 ``clk`` cycles
+(6 ns), with both clocks running.
 
 Clocks, clock gating and scan
 -----------------------------
