@@ -197,4 +197,5 @@ ci-early:
 # With -k, the other parts still run to their end when one fails.
 ci: cases-check signoff-selftest
 	$(MAKE) --no-print-directory own-xcheck-rtl
+	$(MAKE) --no-print-directory cdc-test
 	$(MAKE) --no-print-directory -k -j 3 bench ci-layout-4.0 ci-early
