@@ -17,38 +17,38 @@ model = ["sim/macros/fakeram7_256x32.sv"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.u_cfg_cdc.request*"]
-modes = ["func"]
+modes = ["func", "scan"]
 reason = "commit request, held until acknowledged, into a two-stage synchronizer on clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.u_cfg_cdc.held*"]
-modes = ["func"]
+modes = ["func", "scan"]
 reason = "committed configuration, held while the request is up; the core loads it through a clock gate opened by the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.u_cfg_cdc.acknowledge*"]
-modes = ["func"]
+modes = ["func", "scan"]
 reason = "acknowledge of the commit, into a two-stage synchronizer on hclk"
 
 # Status handshake, core to AHB side
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.u_status_cdc.request*"]
-modes = ["func"]
+modes = ["func", "scan"]
 reason = "status request, held until acknowledged, into a two-stage synchronizer on hclk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.u_status_cdc.held*"]
-modes = ["func"]
+modes = ["func", "scan"]
 reason = "status word, held while the request is up; the AHB side loads it through a clock gate opened by the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.u_status_cdc.acknowledge*"]
-modes = ["func"]
+modes = ["func", "scan"]
 reason = "acknowledge of the status transfer, into a two-stage synchronizer on clk"
 
 # Core reset

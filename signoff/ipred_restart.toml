@@ -4,24 +4,24 @@
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.u_cfg_cdc.restart_acknowledge*"]
-modes = ["func"]
+modes = ["func", "scan"]
 reason = "answer to the restart, raised with the request seen low, into a two-stage synchronizer on hclk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.u_cfg_cdc.restart*"]
-modes = ["func"]
+modes = ["func", "scan"]
 reason = "restart, held from the reset until answered, into a two-stage synchronizer on clk"
 
 # Status handshake, restart after the core reset
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.u_status_cdc.restart_acknowledge*"]
-modes = ["func"]
+modes = ["func", "scan"]
 reason = "answer to the restart, raised with the request seen low, into a two-stage synchronizer on clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.u_status_cdc.restart*"]
-modes = ["func"]
+modes = ["func", "scan"]
 reason = "restart, held from the reset until answered, into a two-stage synchronizer on hclk"
