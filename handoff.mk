@@ -24,7 +24,8 @@ HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_DB := $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_DEF := $(HANDOFF_RESULTS)/6_final.def
 HANDOFF_CORNERS := ss ff tt
-HANDOFF_MODES := func shift
+# Releases 1.1 and 1.0 have no scan mode in their constraints.
+HANDOFF_MODES ?= func shift scan
 HANDOFF_JOBS ?= 2
 
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -97,7 +98,7 @@ handoff:
 # Release 2.0 reads the constraints kept with it, and 1.1 and 1.0 those kept with 1.1. Each release names its
 # comparison mode, since a hand-off made on the way to a later one inherits that one's settings.
 HANDOFF_KEPT_SDC := HANDOFF_SDC_DIR=releases/2.0/constraints
-HANDOFF_EARLY_SDC := HANDOFF_SDC_DIR=releases/1.1/constraints
+HANDOFF_EARLY_SDC := HANDOFF_SDC_DIR=releases/1.1/constraints HANDOFF_MODES="func shift"
 
 handoff-3.0: rel30-layout
 	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/rel30 HANDOFF_DIR=build/handoff_3_0 \

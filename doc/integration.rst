@@ -66,7 +66,9 @@ file                       contents                                     read bac
 ``ipred_ff.spef``,         corner (one extraction, as ASAP7 has one     the SDC files are written
 ``ipred_tt.spef``          set of RC rules)
 ``ipred_func.sdc``,        constraints of each mode as the timer holds  OpenSTA on ``ipred.v``, with the
-``ipred_shift.sdc``        them, self-contained                         constraints' own check
+``ipred_shift.sdc``,       them, self-contained; the scan mode has      constraints' own check
+``ipred_scan.sdc``         ``scan_en`` and ``scan_mode`` free (1.1 and
+                           1.0: func and shift only)
 ``ipred_pins.tsv``         every pin with its direction, edge, layer    compared with the pin order of the
                            and position (um)                            interface document
 =========================  ===========================================  ===================================
@@ -117,8 +119,8 @@ every input that reaches a register, a clock-to-output arc at every output, the
 capacitance of every pin, and for ``clk`` and ``hclk`` the clock-tree delay to
 the registers, so the SoC's trees can be balanced against it. It leaves out:
 
-- scan shift, which is timed with the netlist, its parasitics and
-  ``ipred_shift.sdc``;
+- scan test, which is timed with the netlist, its parasitics,
+  ``ipred_shift.sdc`` and ``ipred_scan.sdc``;
 - the asynchronous assertion of ``rst_n`` into the core. Its arcs are the
   bound of one ``clk`` period to the reset synchronizer, which is no budget,
   and the paths through which it closes ``desc_ready`` and ``wb_ready``, and

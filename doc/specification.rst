@@ -1043,8 +1043,10 @@ clk    833          5       5 x 833 - 166.6 = 3,998.4
 hclk   2,000        2       2 x 2,000 - 400 = 3,600
 =====  ===========  ======  ===============================
 
-Hold stays at the launch edge. Sign-off's shift mode times the same paths at
-5 ns with both pins at 1, and its func mode holds both pins at 0.
+Hold stays at the launch edge. Sign-off's scan mode times the same paths at
+5 ns with both pins free, at the tester clock on both ports and with the
+tester's input timing at either tree. Its func and shift modes hold the two
+pins at 0 and at 1.
 
 Clock tree
 ~~~~~~~~~~
