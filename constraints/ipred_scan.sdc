@@ -8,13 +8,12 @@ source constraints/clocks_shift.sdc
 
 source constraints/derates.sdc
 source constraints/ports.sdc
+source constraints/crossings.sdc
 
-# Tester timing of the test pins at the hclk side
-# One tester clock drives both clock ports, and scan_en and scan_mode come from the tester with the same budget at
-# either tree. Each register is timed against an arrival from its own clock, since the pins' clk-to-hclk pairing
-# is the tree's own skew and not a path.
+# Test pins into the hclk side
+# They are budgeted against clk, like every test pin. One tester clock drives both ports, but the two trees are
+# timed as two clocks, so their paths into hclk registers and clock gates are bounded like the crossings.
 set scan_controls [get_ports {scan_en scan_mode}]
-set_input_delay {*}$ahb_edge -add_delay -max [expr {0.2 * [get_property [get_clocks hclk] period]}] $scan_controls
-set_input_delay {*}$ahb_edge -add_delay -min 0 $scan_controls
-set_false_path -from [get_clocks clk] -through $scan_controls -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through $scan_controls -to [get_clocks clk]
+set ahb_scan_ends [concat [all_registers -clock hclk -data_pins] [clock_gate_enables hclk]]
+set_max_delay -ignore_clock_latency -from $scan_controls -to $ahb_scan_ends $crossing_bound
+set_false_path -hold -from $scan_controls -to $ahb_scan_ends
