@@ -264,3 +264,40 @@ tracks after the 25% adjustment at the worst cut of that band (x = 173.28 um),
 which 2,507 wires cross (90.1%). Only 156 of them belong to the bus, and no
 vertical line of the die is crossed by more than 233 bus wires (run record
 "Routing cuts of releases 2.0, 3.0 and 4.0").
+
+Repair of the resets, the writeback intake and the scan enables
+---------------------------------------------------------------
+
+These rows were found against the requirements and the interface after 4.0 was
+signed off. Each fault is in 4.0, 3.0, 2.0 and 1.1, and is mended in the three
+parts that are delivered.
+
+======  ==========================================  ========  =====================================  ==============================
+id      failing case                                severity  fix                                    covered by
+======  ==========================================  ========  =====================================  ==============================
+R26     With the core idle, a descriptor offered    high      ``desc_ready`` and ``wb_ready`` are    ``test=reset`` and
+        and ``rst_n`` falling between two edges:              the core's registered readies ANDed    ``test=errors``: the port
+        the readies stay high for three edges                 with ``rst_n`` at the top, bounded     models check both readies at
+        (one in test mode), so the descriptor and             from the pin as a south output with    every edge that sees ``rst_n``
+        a writeback are taken and then dropped by             a 250 ps budget for ``rst_n``          low
+        the reset.
+R27     An EXTERNAL tile start with its beats       high      A bad EXTERNAL descriptor's drop is    ``test=errors`` (bad
+        returned at once, a bad EXTERNAL                      reported to the intake only once no    descriptor 2 to 7 cycles
+        descriptor 2 to 5 cycles later and a                  earlier EXTERNAL block is left in the  after the tile start)
+        second EXTERNAL block: the drop counts the            sequencer, so EXTERNAL descriptors
+        first block's beat down to zero before                leave in the order taken, and the
+        that block is issued. STRAY_WB is set and             next EXTERNAL descriptor waits for
+        the core never returns to idle.                       that report.
+R28     The status crossing's source reset for      high      After its reset the source runs a      ``make cdc-test``: the
+        6 clk cycles one or two cycles after a                restart handshake, and the request     crossing alone in both
+        launch: the stale acknowledge of the cut              stays low until the destination has    directions at five clock
+        request arrives after the reset and is                answered it with the request seen      pairs, the reset at the
+        taken for the next one, so words are lost             low. The destination's acknowledge     minimum from every source
+        or taken twice until the next reset.                  follows the request through its own    cycle over 25 phases
+                                                              reset.
+R29     No sign-off mode times ``scan_en`` or       medium    Sign-off's scan mode: the tester       The scan mode of every
+        ``scan_mode``: func and shift hold both               clock on both ports, both pins free    whole sign-off of 2.0, 3.0
+        by case analysis, so their only timing is             with the tester's budget, the shift    and 4.0
+        the flow's multicycle check at 941 ps.                mode's limits, and the crossing
+                                                              bounds.
+======  ==========================================  ========  =====================================  ==============================
