@@ -32,6 +32,12 @@ rel30    1fece22                   final       +4.6    0         +9.0    0 short
 rel40    6caa212, 4.0 outline      placement   >= 0    0         \-      \-        \-     25,594  rel40_trial.rst
 rel40    6caa212, 4.0 outline      global rt.  +9.4    0         \-      0 short   \-     28,377  rel40_trial.rst
 rel40    6caa212, 4.0 outline      final       +12.6   0         +6.5    0 short   0      28,175  rel40.rst
+fix40    repair, 4.0               global rt.  +10.1   0         +15.0   \-        \-     27,994  repair.rst
+fix40    repair, 4.0               final       +6.2    0         +7.9    \-        0      27,995  repair.rst
+fix30    repair, 3.0               global rt.  -3.7    -0.006    +15.0   \-        \-     28,473  repair.rst
+fix30    repair, 3.0               final       +2.7    0         +10.2   \-        0      28,473  repair.rst
+fix20    repair, 2.0               global rt.  +10.6   0         +15.0   \-        \-     27,987  repair.rst
+fix20    repair, 2.0               final       +18.0   0         +9.5    \-        0      27,987  repair.rst
 =======  ========================  ==========  ======  ========  ======  ========  =====  ======  ===============
 
 Hold, overflow and DRC have no figure before the clock tree and routing. The

@@ -31,16 +31,16 @@ ipred_1200,timed_endpoints,125507
 ipred_1200,wire_length_um,1.57319e+06
 ipred_compact,bench_block64_lane_cycles,4095
 ipred_compact,bench_loop_cycles,11
-ipred_compact,cell_area_um2,28175.1
+ipred_compact,cell_area_um2,27792.1
 ipred_compact,core_area_um2,55109.3
 ipred_compact,die_area_um2,57288.6
-ipred_compact,excepted_endpoints,8646
-ipred_compact,exceptions,10
-ipred_compact,hold_slack_ns,0.005242
-ipred_compact,max_delays_ns,5.941
+ipred_compact,excepted_endpoints,17792
+ipred_compact,exceptions,13
+ipred_compact,hold_slack_ns,0.00788
+ipred_compact,max_delays_ns,11.382
 ipred_compact,period_ns,0.941
-ipred_compact,power_mw,32.0336
-ipred_compact,setup_slack_ns,0.019665
-ipred_compact,synth_cells,141609
-ipred_compact,timed_endpoints,125519
-ipred_compact,wire_length_um,1.58779e+06
+ipred_compact,power_mw,31.6414
+ipred_compact,setup_slack_ns,0.009591
+ipred_compact,synth_cells,140525
+ipred_compact,timed_endpoints,219492
+ipred_compact,wire_length_um,1.5535e+06
