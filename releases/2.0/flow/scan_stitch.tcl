@@ -64,6 +64,15 @@ proc ipred_can_end {flop} {
   return [expr {$net eq "NULL" || [llength [$net getBTerms]] == 0}]
 }
 
+# Where IPRED_SCAN_FIRST_CLOCK names a clock port, every chain starts on a flop of that clock, so that each
+# scan_in is timed against the same clock in every layout of the release.
+proc ipred_can_start {flop} {
+  if {![info exists ::env(IPRED_SCAN_FIRST_CLOCK)] || $::env(IPRED_SCAN_FIRST_CLOCK) eq ""} {
+    return 1
+  }
+  expr {[lindex $flop 1] eq $::env(IPRED_SCAN_FIRST_CLOCK)}
+}
+
 proc ipred_output_net {block inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -127,10 +136,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set path [concat [lreverse $second_half] [lreverse $first_half]]
   }
 
+  if {[ipred_nearest $path $in_point ipred_can_start] < 0} {
+    utl::error FLW 745 "Chain $chain has no flop of clock $::env(IPRED_SCAN_FIRST_CLOCK) to start it."
+  }
+
   # One stretch per clock domain, so that one lockup latch serves each change. The domain of the flop
   # nearest scan_in comes first and that of the flop nearest scan_out last; where both are the same,
   # its flops that the path meets after the other domain go to the end.
-  set start_root [lindex $path [ipred_nearest $path $in_point] 1]
+  set start_root [lindex $path [ipred_nearest $path $in_point ipred_can_start] 1]
   set end_root [lindex $path [ipred_nearest $path $out_point ipred_can_end] 1]
   set other_seen 0
   set ranked {}
@@ -151,7 +164,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set path [lmap item [lsort -integer -index 0 $ranked] {lindex $item 1}]
 
   # First the flop nearest scan_in, last the flop nearest scan_out that may end a chain
-  set first [ipred_nearest $path $in_point]
+  set first [ipred_nearest $path $in_point ipred_can_start]
   set path [linsert [lreplace $path $first $first] 0 [lindex $path $first]]
   set last [ipred_nearest [lrange $path 1 end] $out_point ipred_can_end]
   if {$last < 0} {
