@@ -94,6 +94,9 @@ export HOLD_SLACK_MARGIN = 15
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Setup repair on the routed database (route_eco.tcl): the setup slack in ps that it aims for on the flow's
+# extraction
+export IPRED_ROUTE_SETUP_MARGIN = 15
 
 # Finishing: metal fill, M8 and M9 resistance for the final report, GDS without the SRAM views
 export USE_FILL = 1

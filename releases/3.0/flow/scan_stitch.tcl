@@ -160,6 +160,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr last
   set path [concat [lreplace $path $last $last] [list [lindex $path $last]]]
 
+  # A clock's stretch may not end on a synchronizer's first stage either, since the lockup latch after it
+  # would be a second load of that stage: the stage changes places with the nearest flop before it in its
+  # stretch that is no first stage (the chain's first flop stays).
+  for {set index 1} {$index < [llength $path] - 1} {incr index} {
+    set flop [lindex $path $index]
+    if {[lindex $flop 1] eq [lindex $path [expr {$index + 1}] 1] ||
+        ![regexp $::env(IPRED_SYNC_FIRST_STAGE) [[lindex $flop 0] getName]]} {
+      continue
+    }
+    set swap -1
+    for {set back [expr {$index - 1}]} {$back >= 1 && [lindex $path $back 1] eq [lindex $flop 1]} {incr back -1} {
+      if {![regexp $::env(IPRED_SYNC_FIRST_STAGE) [[lindex $path $back 0] getName]]} {
+        set swap $back
+        break
+      }
+    }
+    if {$swap < 0} {
+      utl::error FLW 746 "Chain $chain: the stretch of [lindex $flop 1] ends on [[lindex $flop 0] getName] and has no other flop to end it."
+    }
+    lset path $index [lindex $path $swap]
+    lset path $swap $flop
+  }
+
   # Stitch: scan_in, SI to QN, lockup latches between domains, scan_out
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
