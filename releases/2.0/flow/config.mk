@@ -53,9 +53,9 @@ export POST_RESIZE_TCL = $(IPRED_FLOW)/place_repair.tcl
 export IPRED_SCAN_CHAINS = 16
 export IPRED_SYNC_FIRST_STAGE = _sync[./]stage1
 export IPRED_LOCKUP_CELL = DLLx1
-# Every chain starts on a clk flop, so that each scan_in is timed against clk, as in the views of release 4.0,
-# which the derivative comparison holds to 2.0's
-export IPRED_SCAN_FIRST_CLOCK = clk
+# Every chain starts and ends on a clk flop, so that each scan_in and scan_out is timed against clk, as in the
+# views of release 4.0, which the derivative comparison holds to 2.0's
+export IPRED_SCAN_CLOCK = clk
 
 # Bit slices: lane index and bit index of each lane pipeline register
 export IPRED_LANES = 8

@@ -54,9 +54,12 @@ if {$total < $chain_count} {
   utl::error FLW 742 "Only $total scan flops for $chain_count chains."
 }
 
-# A chain may not end on a synchronizer's first stage or on a flop that drives a port
+# A chain may not end on a synchronizer's first stage, on a flop that drives a port, or off the scan clock
 proc ipred_can_end {flop} {
   set inst [lindex $flop 0]
+  if {![ipred_on_scan_clock $flop]} {
+    return 0
+  }
   if {[regexp $::env(IPRED_SYNC_FIRST_STAGE) [$inst getName]]} {
     return 0
   }
@@ -64,13 +67,13 @@ proc ipred_can_end {flop} {
   return [expr {$net eq "NULL" || [llength [$net getBTerms]] == 0}]
 }
 
-# Where IPRED_SCAN_FIRST_CLOCK names a clock port, every chain starts on a flop of that clock, so that each
-# scan_in is timed against the same clock in every layout of the release.
-proc ipred_can_start {flop} {
-  if {![info exists ::env(IPRED_SCAN_FIRST_CLOCK)] || $::env(IPRED_SCAN_FIRST_CLOCK) eq ""} {
+# Where IPRED_SCAN_CLOCK names a clock port, every chain starts and ends on a flop of that clock, so that
+# each scan_in and scan_out is timed against the same clock in every layout of the release.
+proc ipred_on_scan_clock {flop} {
+  if {![info exists ::env(IPRED_SCAN_CLOCK)] || $::env(IPRED_SCAN_CLOCK) eq ""} {
     return 1
   }
-  expr {[lindex $flop 1] eq $::env(IPRED_SCAN_FIRST_CLOCK)}
+  expr {[lindex $flop 1] eq $::env(IPRED_SCAN_CLOCK)}
 }
 
 proc ipred_output_net {block inst pin} {
@@ -136,14 +139,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set path [concat [lreverse $second_half] [lreverse $first_half]]
   }
 
-  if {[ipred_nearest $path $in_point ipred_can_start] < 0} {
-    utl::error FLW 745 "Chain $chain has no flop of clock $::env(IPRED_SCAN_FIRST_CLOCK) to start it."
+  if {[ipred_nearest $path $in_point ipred_on_scan_clock] < 0} {
+    utl::error FLW 745 "Chain $chain has no flop of clock $::env(IPRED_SCAN_CLOCK) to start it."
   }
 
   # One stretch per clock domain, so that one lockup latch serves each change. The domain of the flop
   # nearest scan_in comes first and that of the flop nearest scan_out last; where both are the same,
   # its flops that the path meets after the other domain go to the end.
-  set start_root [lindex $path [ipred_nearest $path $in_point ipred_can_start] 1]
+  set start_root [lindex $path [ipred_nearest $path $in_point ipred_on_scan_clock] 1]
   set end_root [lindex $path [ipred_nearest $path $out_point ipred_can_end] 1]
   set other_seen 0
   set ranked {}
@@ -164,7 +167,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set path [lmap item [lsort -integer -index 0 $ranked] {lindex $item 1}]
 
   # First the flop nearest scan_in, last the flop nearest scan_out that may end a chain
-  set first [ipred_nearest $path $in_point ipred_can_start]
+  set first [ipred_nearest $path $in_point ipred_on_scan_clock]
   set path [linsert [lreplace $path $first $first] 0 [lindex $path $first]]
   set last [ipred_nearest [lrange $path 1 end] $out_point ipred_can_end]
   if {$last < 0} {
@@ -172,6 +175,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   incr last
   set path [concat [lreplace $path $last $last] [list [lindex $path $last]]]
+
+  # A clock's stretch may not end on a synchronizer's first stage either, since the lockup latch after it
+  # would be a second load of that stage: the stage changes places with the nearest flop before it in its
+  # stretch that is no first stage (the chain's first flop stays).
+  for {set index 1} {$index < [llength $path] - 1} {incr index} {
+    set flop [lindex $path $index]
+    if {[lindex $flop 1] eq [lindex $path [expr {$index + 1}] 1] ||
+        ![regexp $::env(IPRED_SYNC_FIRST_STAGE) [[lindex $flop 0] getName]]} {
+      continue
+    }
+    set swap -1
+    for {set back [expr {$index - 1}]} {$back >= 1 && [lindex $path $back 1] eq [lindex $flop 1]} {incr back -1} {
+      if {![regexp $::env(IPRED_SYNC_FIRST_STAGE) [[lindex $path $back 0] getName]]} {
+        set swap $back
+        break
+      }
+    }
+    if {$swap < 0} {
+      utl::error FLW 746 "Chain $chain: the stretch of [lindex $flop 1] ends on [[lindex $flop 0] getName] and has no other flop to end it."
+    }
+    lset path $index [lindex $path $swap]
+    lset path $swap $flop
+  }
 
   # Stitch: scan_in, SI to QN, lockup latches between domains, scan_out
   set net [$scan_in getNet]
