@@ -97,6 +97,8 @@ export MAX_ROUTING_LAYER = M7
 # Setup repair on the routed database (route_eco.tcl): the setup slack in ps that it aims for on the flow's
 # extraction
 export IPRED_ROUTE_SETUP_MARGIN = 15
+# Distance in um beyond which a REVISION tie cell moves to the nearest load of its bit
+export IPRED_ROUTE_TIE_REACH = 20
 
 # Finishing: metal fill, M8 and M9 resistance for the final report, GDS without the SRAM views
 export USE_FILL = 1

@@ -1,8 +1,12 @@
-# After detailed routing: setup repair on the routed database, timed on the extracted wires
+# After detailed routing: setup repair on the routed database, timed on the extracted wires, and two mends
+# of the routed layout that sign-off's electrical check asks for
 # At 833 ps a layout can end a few ps short of setup on paths that met at global route, so the routed nets
-# are extracted, setup is repaired at the slow corner with a margin for sign-off's own extraction, only
-# new, resized and moved cells are legalized, and the nets of every changed cell are routed again.
-# Hold is reported before and after.
+# are extracted and setup is repaired at the slow corner with a margin for sign-off's own extraction. Then
+# each REVISION tie pair whose driving cell stands far from the loads of its bit moves beside them (a tie
+# cell 330 um away slewed at 369 ps against the 320 ps limit), and each port that meets logic gets a buffer
+# of its own (the placement's repair had put a flop's D pin on the hwrite port net). Only new, resized and
+# moved cells are legalized, and the nets of every changed cell are routed again. Hold is reported before
+# and after.
 set block [ord::get_db_block]
 set margin $::env(IPRED_ROUTE_SETUP_MARGIN)
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
@@ -24,22 +28,113 @@ proc ipred_route_slack {label} {
   return $setup
 }
 
+set tie_reach [expr {$::env(IPRED_ROUTE_TIE_REACH) * [$block getDbUnitsPerMicron]}]
+set port_buffer BUFx2_ASAP7_75t_R
+
 ipred_route_extract $spef
 set before_setup [ipred_route_slack "before"]
-if {$before_setup * 1e12 >= $margin} {
-  utl::report "Route ECO: setup already holds the margin of $margin ps; nothing changed."
-  return
-}
 
-# Each cell's master and place before the repair
+# Each cell's master and place before the changes
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
 global_route -start_incremental
-# Pins and logic stay, so that only the repaired cells' own nets change
-repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+if {$before_setup * 1e12 < $margin} {
+  # Pins and logic stay, so that only the repaired cells' own nets change
+  repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+} else {
+  utl::report "Route ECO: setup already holds the margin of $margin ps; no setup repair."
+}
+
+# REVISION tie pairs: the cell that drives a bit goes to the nearest of its loads, and the open cell of the
+# pair beside it, as the placement step puts them
+set moved_ties 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*u_revision\.u_(base|metal)[0-9]+)_hi$} [$inst getName] -> stem]} {
+    continue
+  }
+  set low [$block findInst ${stem}_lo]
+  # The cell whose output reaches input pins drives the bit; the other one's output is open
+  set used ""
+  set loads {}
+  foreach cell [list $inst $low] {
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set used $cell
+          lappend loads $load
+        }
+      }
+    }
+  }
+  if {$used eq ""} {
+    continue
+  }
+  set open [expr {$used eq $inst ? $low : $inst}]
+  lassign [$used getLocation] x y
+  set nearest ""
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $lx $ly]
+    }
+  }
+  if {$nearest eq "" || [lindex $nearest 0] <= $tie_reach} {
+    continue
+  }
+  lassign $nearest distance lx ly
+  $used setLocation $lx $ly
+  $open setLocation [expr {$lx + [[$used getMaster] getWidth]}] $ly
+  $used setPlacementStatus PLACED
+  $open setPlacementStatus PLACED
+  utl::report [format "Route ECO: %s moved %.1f um to its load" [$used getName] \
+    [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  incr moved_ties
+}
+
+# Ports: an input whose net reaches a pin other than a buffer's or an inverter's, or an output whose net
+# also feeds logic, gets a buffer beside its pin
+set index 0
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getSigType] ne "SIGNAL" || $net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[$port getIoType] eq "INPUT"} {
+    set logic [lmap iterm $loads {expr {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+    if {[llength $logic] == 0} {
+      continue
+    }
+    set pins [lmap iterm $logic {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  } elseif {[$port getIoType] eq "OUTPUT" && [llength $loads] > 0} {
+    set pins [get_ports [$port getName]]
+  } else {
+    continue
+  }
+  set box [$port getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set py [expr {min(max($py, [$core yMin] / double($dbu) + 1.0), [$core yMax] / double($dbu) - 1.0)}]
+  insert_buffer -load_pins $pins -buffer_cell $port_buffer -location [list $px $py] \
+    -buffer_name ipred_port_eco_$index -net_name ipred_port_eco_$index
+  utl::report "Route ECO: [$port getName] buffered at ($px, $py)"
+  incr index
+}
+utl::report "Route ECO: $moved_ties REVISION tie cells moved, $index ports buffered"
 
 # Unchanged cells stay where they are while the new, resized and moved ones are legalized
 set changed {}
