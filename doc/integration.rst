@@ -16,9 +16,9 @@ they run at or in their height:
 =======  ===================  =================  =================  ==========  ============
 release  ``clk`` at SS        die (um)           sign-off level     REVISION    figures from
 =======  ===================  =================  =================  ==========  ============
-2.0      941 ps (1.0625 GHz)  340.578 x 191.160  ``ipred``          0x00000200  run rel20
-3.0      833 ps (1.2 GHz)     340.578 x 191.160  ``ipred_1200``     0x00000300  run rel30
-4.0      941 ps (1.0625 GHz)  340.578 x 168.210  ``ipred_compact``  0x00000400  run rel40
+2.0      941 ps (1.0625 GHz)  340.578 x 191.160  ``ipred``          0x00000200  run fix20b
+3.0      833 ps (1.2 GHz)     340.578 x 191.160  ``ipred_1200``     0x00000300  run fix30c
+4.0      941 ps (1.0625 GHz)  340.578 x 168.210  ``ipred_compact``  0x00000400  run fix40
 =======  ===================  =================  =================  ==========  ============
 
 Release 2.0 is a base-layer respin of release 1.1 that draws 32.1 mW at typical
@@ -32,8 +32,11 @@ Release 4.0 is the compact part, 2.0's clock and south edge in a die whose
 north edge is 22.95 um lower. For it the SoC takes 4.0's views and a lower slot
 (section Release 4.0 against 2.0). Unless a figure names a release or another
 run, it is 2.0's and comes from the hand-off views that ``make handoff-2.0``
-built from the routed database of run rel20. ``make handoff-3.0`` builds 3.0's
-views from run rel30, and ``make handoff`` builds 4.0's from run rel40.
+built from the routed database of run fix20b, the layout after the repair of
+the core reset, the writeback intake, the crossings and the scan enables.
+``make handoff-3.0`` builds 3.0's views from run fix30c, and ``make handoff``
+builds 4.0's from run fix40. Figures that name runs rel20, rel30, rel40, final2
+or rel11 come from the layouts before that repair and were not measured again.
 
 Views
 -----
@@ -148,48 +151,46 @@ from ``desc_valid`` and ``desc_data[6]`` to ``[9]`` through the sequencer
 the SoC reads its port timing that much more pessimistic. ``make handoff`` then times the model alone in OpenSTA and the routed block
 with its parasitics under the same SDC, and fails if the model is kinder than
 the block by more than 0.01 ps (the Liberty's resolution) at any port and
-corner. In 2.0's hand-off rerun the model came out at least 4.1 ps more
-pessimistic than the block at every port and corner (``scan_out[10]`` at SS).
-Some ports of each interface from the same run (ps, setup or clock-to-output
+corner. In 2.0's hand-off (run fix20b) the model came out at least 4.18 ps more
+pessimistic than the block at every port and corner (``scan_out[7]`` at SS).
+Some ports of each interface from the same hand-off (ps, setup or clock-to-output
 referred to the edge at the clock pin):
 
 ==================  =====  ==========  ========  ========  ========  ========  ========  ========
 port                clock  kind        SS block  SS model  FF block  FF model  TT block  TT model
 ==================  =====  ==========  ========  ========  ========  ========  ========  ========
-``desc_valid``      clk    setup       34.3      39.4      -14.2     -9.2      1.3       6.2
-``desc_data[0]``    clk    setup       -231.0    -225.9    -155.3    -150.2    -186.9    -181.9
-``desc_data[45]``   clk    setup       -284.8    -279.8    -174.5    -169.5    -213.9    -208.9
-``desc_ready``      clk    clk-to-out  761.0     766.9     421.7     427.1     542.8     548.0
-``pred_ready``      clk    setup       79.7      84.7      29.5      34.5      47.3      52.3
-``pred_valid``      clk    clk-to-out  622.7     627.9     351.4     356.8     449.0     454.3
-``pred_data[0]``    clk    clk-to-out  584.9     590.2     326.3     331.5     419.3     424.7
-``pred_data[159]``  clk    clk-to-out  590.7     596.0     326.9     332.0     421.9     427.3
-``wb_valid``        clk    setup       77.2      82.2      31.4      36.4      49.6      54.6
-``wb_data[0]``      clk    setup       -154.8    -149.8    -124.2    -119.2    -137.1    -132.1
-``wb_data[159]``    clk    setup       -179.6    -174.6    -132.5    -127.5    -152.1    -147.1
-``wb_ready``        clk    clk-to-out  623.9     629.2     349.1     354.6     447.7     453.1
-``hsel``            hclk   setup       75.4      80.4      0.6       5.6       25.9      30.9
-``htrans[1]``       hclk   setup       79.0      84.0      3.2       8.2       28.9      34.0
-``haddr[11]``       hclk   setup       163.8     168.9     36.3      41.3      78.5      83.5
-``hwdata[0]``       hclk   setup       -41.2     -36.2     -53.7     -48.7     -50.5     -45.5
-``hready``          hclk   setup       73.2      78.2      -0.4      4.6       24.6      29.6
-``hreadyout``       hclk   clk-to-out  680.7     686.2     372.0     377.0     484.5     489.7
-``hrdata[0]``       hclk   clk-to-out  618.8     623.8     336.2     341.4     439.2     444.7
-``hrdata[31]``      hclk   clk-to-out  614.0     619.2     333.1     338.2     435.4     440.8
+``desc_valid``      clk    setup       30.9      35.9      -9.4      -4.3      2.8       7.8
+``desc_data[0]``    clk    setup       -200.8    -195.8    -140.4    -135.4    -164.0    -159.0
+``desc_data[45]``   clk    setup       -184.7    -179.7    -136.8    -131.8    -155.4    -150.4
+``desc_ready``      clk    clk-to-out  688.8     694.3     390.7     396.1     497.3     502.4
+``pred_ready``      clk    setup       67.2      72.2      22.8      27.8      39.7      44.7
+``pred_valid``      clk    clk-to-out  630.0     635.3     350.5     356.0     450.7     456.0
+``pred_data[0]``    clk    clk-to-out  601.6     606.8     332.7     338.1     429.3     434.6
+``pred_data[159]``  clk    clk-to-out  606.2     611.5     331.1     336.3     430.6     436.0
+``wb_valid``        clk    setup       57.7      62.7      21.3      26.3      35.7      40.7
+``wb_data[0]``      clk    setup       -197.4    -192.4    -136.1    -131.1    -159.3    -154.3
+``wb_data[159]``    clk    setup       -98.7     -93.7     -80.2     -75.2     -87.0     -82.0
+``wb_ready``        clk    clk-to-out  638.0     643.0     361.3     366.6     461.2     466.4
+``hsel``            hclk   setup       86.0      91.0      8.3       13.3      34.6      39.6
+``htrans[1]``       hclk   setup       85.9      91.0      8.1       13.1      34.1      39.1
+``haddr[11]``       hclk   setup       174.9     180.0     42.6      47.6      87.4      92.5
+``hwdata[0]``       hclk   setup       8.0       13.1      -32.6     -27.6     -24.2     -19.2
+``hready``          hclk   setup       83.7      88.7      7.0       12.0      32.9      37.9
+``hreadyout``       hclk   clk-to-out  609.8     614.7     336.3     341.3     435.4     440.7
+``hrdata[0]``       hclk   clk-to-out  620.3     625.3     333.6     338.8     437.5     442.9
+``hrdata[31]``      hclk   clk-to-out  666.8     672.0     357.3     362.4     469.9     475.3
 ==================  =====  ==========  ========  ========  ========  ========  ========  ========
 
 A negative setup means that data may arrive after the edge at the clock pin,
 because the block's registers are clocked later. ``make handoff`` writes the
 full table as ``model_against_block.rst``.
 
-The clock pins load 1.33 fF (``clk``) and 1.40 fF (``hclk``) at SS, and the
-model's minimum period of ``clk`` at SS is 927.2 ps (927.241 ps in
-``ipred_ss.lib``), within the 941 ps period. These figures come from the
-hand-off rerun of 2.0, which ``make handoff-2.0`` made from the routed database
-of run rel20 on the way to run rel30's hand-off. In release 3.0 the minimum
-period is 833.0 ps (the SS Liberty's minimum period of ``clk``, 832.997 ps, run
-rel30's hand-off), against 833 ps. In release 4.0 it is 928.4 ps
-(928.437 ps in the SS Liberty, run rel40's hand-off), against 941 ps.
+The clock pins load 1.36 fF (``clk``) and 1.40 fF (``hclk``) at SS, and the
+model's minimum period of ``clk`` at SS is 930.1 ps (930.147 ps in
+``ipred_ss.lib``), within the 941 ps period (run fix20b's hand-off). In release
+3.0 the minimum period is 820.4 ps (820.416 ps in the SS Liberty, run fix30c's
+hand-off), against 833 ps, and in release 4.0 934.8 ps (934.808 ps in the SS Liberty, run fix40's hand-off),
+against 941 ps.
 
 Port budgets
 ------------
@@ -304,24 +305,26 @@ limit. The SoC must check its edge at the two pins itself.
 Scan
 ----
 
-Every flop is a scan flop, 30,599 in 16 chains (run final2). Chain ``c`` runs
-from ``scan_in[c]`` to ``scan_out[c]``, and the two pins of a chain sit side by
-side on the north edge.
+Every flop is a scan flop, 30,612 in 16 chains in releases 2.0, 3.0 and 4.0
+(runs fix20b, fix30c and fix40). Chain ``c`` runs from ``scan_in[c]`` to
+``scan_out[c]``, and the two pins of a chain sit side by side on the north
+edge. Chains 0 to 3 hold 1,914 flops and return ``scan_in`` as it was, and
+chains 4 to 15 hold 1,913 and return it inverted, since the scan flops have an
+inverting output only. DLLx1 lockup latches, which do not invert, sit where a
+chain passes between ``clk`` and ``hclk`` flops:
 
-=========  ======  ==============  =======================
-chains     flops   lockup latches  ``scan_out`` against
-                                   ``scan_in``
-=========  ======  ==============  =======================
-0 to 3     1,913   none            inverted
-4, 5, 6    1,913   2 each          inverted
-7 to 15    1,912   none            not inverted
-=========  ======  ==============  =======================
+=======  ==============================  ==================================
+release  chains with two lockup latches  ``scan_in`` and ``scan_out`` timed
+                                         against ``hclk``
+=======  ==============================  ==================================
+2.0      2, 3, 4, 7 (8 latches)          none
+3.0      2, 4, 5 (6 latches)             chain 4
+4.0      2, 3, 4, 5, 8 (10 latches)      none
+=======  ==============================  ==================================
 
-The scan flops have an inverting output only, so a chain with an odd number of
-flops returns its input inverted. The DLLx1 lockup latches sit where a chain
-passes between ``clk`` and ``hclk`` flops, 6 in all. Chain 4 begins and ends at
-``hclk`` flops, so ``scan_in[4]`` and ``scan_out[4]`` are timed against
-``hclk``, and every other chain pin against ``clk``. Their budget is 20% of the
+Every other chain pin is timed against ``clk``. Release 2.0's layout starts
+and ends every chain on a ``clk`` flop, so that its scan pins keep the clocks
+that 4.0's do. Their budget is 20% of the
 period: 1,000 ps in shift, and in the functional mode 400 ps on ``hclk`` and
 188 ps on ``clk`` in 2.0 and 4.0 or 166.6 ps in 3.0.
 
@@ -330,9 +333,10 @@ MHz drives both ``clk`` and ``hclk``. The block delays its
 ``hclk`` tree so that both trees have the same mean arrival from one edge at
 both ports. The SoC must therefore bring the tester clock to the two ports with
 matched delay. Skew between them comes straight off the hold slack of the
-crossings, and the worst hold slack of the shift mode is 7.9 ps at FF (sign-off,
-run final2). In release 3.0 it is 9.1 ps at FF (sign-off, run rel30), and in
-release 4.0 5.2 ps at FF (sign-off, run rel40).
+crossings, and the worst hold slack of the shift mode is 9.6 ps at FF in
+release 2.0 (sign-off, run fix20b), 3.2 ps in release 3.0 (run fix30b) and
+7.9 ps in release 4.0 (run fix40). Sign-off's scan mode, in which ``scan_en``
+and ``scan_mode`` are free at the same tester clock, gives the same worst hold.
 
 Power
 -----
@@ -349,8 +353,8 @@ Release 4.0 has the same grid, cut where its die ends. Its M9 straps stand at
 2.0's x and are 163.9 um long instead of 186.9 um. Its M8 straps keep 2.0's y,
 and the five of 2.0 that lay above 166 um are gone.
 
-The block's own static drop in run rel20 is 1.00% of VDD (6.98 mV, at the CfL
-store's SRAM in the north-east corner) and 0.28% on VSS (1.93 mV), at typical
+The block's own static drop in run fix20b is 1.00% of VDD (6.97 mV, at the CfL
+store's SRAM in the north-east corner) and 0.26% on VSS (1.84 mV), at typical
 with the instance powers of sign-off's power run, and with every M9 strap held
 at the supply along its whole length (sign-off ir). The SoC's grid adds its own
 drop ahead of the pins, so the SoC must keep its drop up to the block's M9
@@ -360,14 +364,15 @@ straps within the 3% budget less the block's share:
 static drop, %          1.1    2.0    3.0    4.0
 ======================  =====  =====  =====  =========================
 block, VDD              1.61   1.00   1.07   0.98
-block, VSS              0.70   0.28   0.33   0.31
+block, VSS              0.70   0.26   0.30   0.37
 SoC's budget, VDD       1.39   2.00   1.93   2.02
-SoC's budget, VSS       2.30   2.72   2.67   2.69
+SoC's budget, VSS       2.30   2.74   2.70   2.63
 ======================  =====  =====  =====  =========================
 
-The workload power at typical is 32.1 mW in release 2.0 (sign-off power,
-run rel20) and 29.0 mW on the bench's mixed stream of luma, chroma and CfL
-blocks, against 52.7 and 50.3 mW in release 1.1. Each SRAM's clock now rises
+The workload power at typical is 31.9 mW in release 2.0 (sign-off power,
+run fix20b), against 52.7 mW in release 1.1, and 29.0 mW on the bench's mixed
+stream of luma, chroma and CfL blocks in run rel20, before the repair, against
+50.3 mW in release 1.1. Each SRAM's clock now rises
 only when the macro reads or writes. Release 3.0 draws more than 2.0, because
 its logic runs 13% more cycles a second, while the SRAM allowance and the macros'
 leakage stay the same. Release 4.0 runs at 2.0's clock, and its goals are at
@@ -376,11 +381,14 @@ most 33.0 mW on the workload and 30.0 mW on the mixed stream:
 =============================  =====  =====  =====  ====================
 power at typical, mW           1.1    2.0    3.0    4.0
 =============================  =====  =====  =====  ====================
-workload (``test=workload``)   52.7   32.1   34.4   32.0
-mixed stream (``test=mixed``)  50.3   29.0   31.0   29.0
+workload (``test=workload``)   52.7   31.9   34.4   31.6
+mixed stream (``test=mixed``)  50.3   29.0   31.0   28.5
 =============================  =====  =====  =====  ====================
 
-The figures are estimates, because the SRAMs' share comes from their
+The workload figures are sign-off's on runs fix20b, fix30b and fix40, 4.0's
+mixed stream a sign-off power run on run fix40 (``signoff/ipred_compact_power_mixed.toml``,
+``--only power``), and the mixed stream of 2.0 and 3.0 from runs rel20 and rel30,
+before the repair. The figures are estimates, because the SRAMs' share comes from their
 typical-only models and a fixed allowance of 12.4 mW for the eight macros.
 
 Routing over the block and keep-outs
@@ -518,7 +526,7 @@ Release 2.0 against 1.1
 
 Release 2.0 was synthesized and laid out anew, so ``make handoff`` compares its
 views with those of 1.1 (``make handoff-1.1``, in ``build/handoff_1_1/``) in the
-base-layer mode. The comparison passed:
+base-layer mode. The comparison of run fix20b's hand-off passed:
 
 ==================================  ================  ================  ==============
 item                                1.1               2.0               result
@@ -528,14 +536,17 @@ pin table                           545 rows          545 rows          identica
 netlist ports, GDS outline          \-                \-                identical
 Liberty pins and buses, each        514 and 10        514 and 10        identical
 corner
-simulation netlist instances        186,259           187,726           +1,467
-Liberty arcs, each corner           941               941               4 removed, 4
+simulation netlist instances        186,259           185,794           -465
+Liberty arcs, each corner           941               945               4 removed, 8
                                                                         added
-Liberty area, every corner (um2)    36,119.440        36,190.664        +71.224
+Liberty area, every corner (um2)    36,119.440        36,060.377        -59.063
 ==================================  ================  ================  ==============
 
-Of 1.1's instances 33,118 keep their name and cell, since a new synthesis
-renumbers the rest. The timing arcs differ in value at every port, as
+Of 1.1's instances 32,557 keep their name and cell, since a new synthesis
+renumbers the rest. The arcs of ``scan_in[4]`` and ``scan_out[4]`` now count
+from ``clk`` instead of ``hclk`` (four removed, four added), and the four new
+arcs from ``rst_n`` to ``desc_ready`` and ``wb_ready`` are the combinational
+paths by which the readies fall with ``rst_n``. The timing arcs differ in value at every port, as
 ``release_diff.rst`` lists. Registers in both netlists now carry their RTL
 names (``u_sequencer.read_pointer[1]``) without a synthesis suffix, which a
 script that names 1.1's registers (``read_pointer[1]$_DFFE_PP_``) must follow.
@@ -553,7 +564,13 @@ at 1.2 GHz. ``hclk`` stays at 2.0 ns and the tester clock at 5 ns.
 Nothing else changes as long as the LEF, the pin table, the netlist ports, the
 GDS outline and the Liberty pins equal 2.0's, which the base-layer comparison of
 3.0's views against 2.0's checks. Its result is
-PASS: the LEF (4,235 lines), the pin table (545 rows), the ports and the outline are identical, and the Liberty pins (514), buses (10) and arcs (941) are the same at SS, FF and TT (run rel30's hand-off, base-layer mode).
+PASS: the LEF (4,235 lines), the pin table (545 rows), the ports and the outline
+are identical, and the Liberty pins (514) and buses (10) are the same at SS, FF
+and TT (run fix30c's hand-off against run fix20b's, base-layer mode). Of the
+945 arcs at each corner, four differ: chain 4 of 3.0 starts and ends on ``hclk``
+flops, so ``scan_in[4]`` and ``scan_out[4]`` count from ``hclk``, where 2.0's
+count from ``clk`` (section Scan). Before the repair, in run rel30's hand-off,
+the arcs were the same as well.
 The timing model is 3.0's own, since the block was synthesized and repaired for
 the shorter period, so the SoC must time its side again with it.
 
@@ -599,7 +616,7 @@ the pin table may differ only in the die size, the north pins' y, which moves
 with the top edge, the supply pins' lengths and the M8 obstructions above the
 new die. Every other line of the LEF, the north pins' x and the straps' x and
 width must stay as they were, and the netlist and the arcs' values are
-reported. The comparison of run rel40's hand-off with 2.0's gave::
+reported. The comparison of run fix40's hand-off with run fix20b's gave::
 
     release diff: PASS (derivative mode: die 168.210 um high, south pins, north pins' x, supply
     straps' x and width, ports and outline width identical, the same Liberty pins, buses and arcs

@@ -1349,17 +1349,20 @@ clock, so the goals leave about 1 mW for the new synthesis and layout.
 Sign-off
 ~~~~~~~~
 
-=====================================  ================  =================
-sign-off figure, run rel40             goal or limit     result
-=====================================  ================  =================
-setup at SS, ps                        at least 0        +19.7
-hold at FF, ps                         at least 0        +5.2
-power on ``test=workload``, mW         at most 33.0      32.0
-power on ``test=mixed``, mW            at most 30.0      28.95
-static drop on ``VDD``, % of VDD       at most 3         0.98
-static drop on ``VSS``, % of VDD       at most 3         0.31
-die area, um2                          at most 57,300    57,289
-=====================================  ================  =================
+=====================================  ================  ==============  ===================
+sign-off figure                        goal or limit     run rel40       run fix40 (repair)
+=====================================  ================  ==============  ===================
+setup at SS, ps                        at least 0        +19.7           +9.6
+hold at FF, ps                         at least 0        +5.2            +7.9
+power on ``test=workload``, mW         at most 33.0      32.0            31.6
+power on ``test=mixed``, mW            at most 30.0      28.95           28.52
+static drop on ``VDD``, % of VDD       at most 3         0.98            0.98
+static drop on ``VSS``, % of VDD       at most 3         0.31            0.37
+die area, um2                          at most 57,300    57,289          57,289
+=====================================  ================  ==============  ===================
+
+Run fix40 is the layout after the repair of the core reset at the ports, the
+writeback intake, the crossings and the scan enables.
 
 Unit interfaces
 ---------------

@@ -87,7 +87,55 @@ part    cells after        global route WNS   final WNS    final      router DRC
 4.0     140,533 (141,617)  +10.1              +6.2         +7.9       0           27,995
 3.0     143,159 (142,689)  -3.7               +2.7         +10.2      0           28,473
 2.0     141,142 (141,189)  +10.6              +18.0        +9.5       0           27,987
+3.0 b   143,159            -15.1              +5.8         +9.6       0           28,148
+2.0 b   141,142            +10.5              +10.9        +11.3      0           28,093
+3.0 c   143,159            -15.1              +6.0         +9.6       0           28,148
 ======  =================  =================  ===========  =========  ==========  ===============
+
+Rows 3.0 b and 2.0 b (runs fix30b and fix20b) are the layouts that sign-off
+took, after the scan stitch changes below; 3.0 b's final slack includes the
+setup repair on its routed database. Row 3.0 c (run fix30c) is 3.0 with the
+route ECO's two later mends (section Sign-off of 3.0), which has not had a
+whole sign-off. Their areas are the flow's design area
+less the SRAMs' 8,379 um2 at the final report (36,527 and 36,472 um2 with them).
+
+Scan chains after the repair
+----------------------------
+
+The chains are stitched by location, so each new layout put other flops at the
+ends of some chains. Two of the first layouts then broke a rule that the earlier
+layouts had kept by chance:
+
+* 2.0 (run fix20): chain 2 started on ``u_ahb.apply_data[8]``, an ``hclk``
+  register, so the timing model gave ``scan_in[2]`` setup and hold against
+  ``hclk``, where 4.0's model and 2.0's before gave them against ``clk``. The
+  derivative comparison of 4.0's views with 2.0's failed on those arcs. 2.0's
+  stitch now takes the scan clock from its settings (``IPRED_SCAN_CLOCK =
+  clk``) and starts and ends every chain on a flop of it. A first try pinned
+  only the start: chain 2 then ended on an ``hclk`` register, and the
+  comparison failed on ``scan_out[2]`` instead. In run fix20b every chain starts
+  and ends on a ``clk`` flop, with 8 lockup latches.
+* 3.0 (run fix30): the whole sign-off failed crossings (15 of 16) after 17
+  minutes. The ``hclk`` stretch of chain 5 ended on
+  ``u_ahb.u_status_cdc.u_request_sync.stage1``, so the lockup latch after it was
+  a second load of a synchronizer's first stage. 3.0's stitch (and 2.0's) now
+  swaps such a flop with the nearest flop before it in its stretch; the stretch
+  in run fix30b ends on ``u_ahb.u_status_cdc.restart_acknowledge``, and
+  ``--only crossings`` passed 16 of 16.
+
+The swap changes two flops' order in one chain, but every step after the
+stitch then took other paths: run fix30b's routed layout missed setup by
+13.4 ps on the flow's extraction (121 endpoints at the final report, 116 of
+them from the edge padding into the edge filter), where run fix30 had met by
+2.7 ps. At 833 ps such a draw is within what the placement's own spread
+gives. Rather than draw again, 3.0's route stage now ends with a setup repair
+on the routed database (``releases/3.0/flow/route_eco.tcl``): the routed nets
+are extracted, ``repair_timing -setup`` aims at 15 ps without pin swaps, gate
+clones or buffer removal, the cells that it added, resized or moved are
+legalized with all others locked, and their 4,965 nets are routed again. It
+changed 1,289 cells and took setup from -13.4 to +7.6 ps and hold from +9.7 to
++9.0 ps on its own extraction; the final report gives +5.8 ps and 0 router DRC
+markers. 4.0's and 2.0's route stages have no such repair.
 
 Each part has 30,612 registers, 13 more than before: two restart registers and
 two synchronizers in each crossing, and the held drop report. The path from
@@ -149,13 +197,151 @@ final netlists are proved equivalent (synthesized against the RTL, the others
 against the synthesized one) and pass the name check. The placed design has no
 failing endpoint with the constraints read again on the stitched netlist.
 
-Not run or open: the mixed-stream power, DRC beyond the default draw (119 of
-595 windows), the added-cell count and the SRAM path study of the new layout;
-the whole sign-offs of 3.0 and 2.0; the hand-offs. The first try at 4.0's
-hand-off failed its derivative comparison against the repaired 2.0, because
-``scan_in[2]`` now starts its chain on an ``hclk`` register in 2.0 and on a
-``clk`` register in 4.0, so its setup and hold arcs name another clock. A
-change of the scan-mode constraints made the layout stages out of date while
-that hand-off and the second whole run were running, so both were stopped and
-the layout was built again. It gave the same final slack (+6.19 ps), and the
-third run, whose verdict is above, ran on it.
+After the whole run, on the same layout: the mixed stream draws 28.52 mW at
+typical against the goal of 30.0 (``signoff run
+signoff/ipred_compact_power_mixed.toml --only power,goals``: power passed 4 of
+4, and goals passed both power goals and stopped with an error on the lane
+cycles, the loop and the die area, which a power run does not measure), and the layout adds 47,637 logic cells to synthesis (``make
+added-cells`` without the tree stage's DEF, which these layouts do not write),
+283 more than the repaired 2.0's 47,354, so the goal of fewer is missed.
+Since 2.0 was laid out again after this run, ``--only frozen`` ran once more
+against run fix20b's DEF and passed 2 of 2. Not run: DRC beyond the default
+draw (119 of 595 windows) and the SRAM path study. A change of the scan-mode constraints made the layout stages out of
+date while the first hand-off and the second whole run were running, so both
+were stopped and the layout was built again. It gave the same final slack
+(+6.19 ps), and the third run, whose verdict is above, ran on it.
+
+Sign-off of 3.0
+---------------
+
+The first whole run on run fix30 was stopped after 17 minutes, when crossings
+had failed (see Scan chains after the repair). The whole run on run fix30b
+(``signoff run signoff/ipred_1200.toml --record``, 4 jobs, 114.5 minutes)
+gave SIGNOFF FAIL, with 28 checks passed and one failed::
+
+    FAIL  electrical   9 of 19 items passed, 3054 s
+          fail slew/func/SS: 5 pins over; worst u_ahb._549_/C2 0.3686 ns (at most 0.32)
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: hwrite
+    PASS  slack        54 of 54 items passed, 3074 s
+    PASS  crossings    16 of 16 items passed, 495 s
+    PASS  bench        14 of 14 items passed, 888 s
+    PASS  gatesim      20 of 20 items passed, 2802 s
+    PASS  mutants      2 of 2 items passed, 6757 s
+    SIGNOFF FAIL ipred_1200 (not signed off): 28 passed; failed: electrical
+
+The slew failed on the same five pins in every mode and corner: 14 of the 16
+REVISION tie cells that drive a bit stood at the south-east corner of the core,
+331 to 345 um from their loads in the AHB block at the north edge, where
+placement had left them (their nets are kept from repair). The port check
+failed because the placement's repair had put an AND5 input on the ``hwrite``
+port net beside the port's inverter. Both were already in the global-routed
+database, before the route ECO. 3.0's route ECO now also moves each such tie
+pair beside the nearest load of its bit and buffers each port that meets logic
+(``hwrite``, and ``scan_out[5]``, ``[6]`` and ``[14]``, which share their nets
+with logic). The layout built with it is run fix30c (flow: setup +6.0 ps, hold
++9.6 ps, no slew, fanout or capacitance violation, 0 router DRC). Its whole
+sign-off has not been run; ``signoff run signoff/ipred_1200.toml --only
+electrical,crossings,frozen`` on it, beside 2.0's whole run, passed electrical
+19 of 19, crossings 16 of 16 and frozen 4 of 4 (against run fix20b's DEF). Its
+synthesized, placed and final netlists are equivalent and pass the name
+check, and its own checks passed 10 of 11, the spread again missing at 48.1 ps.
+
+Run fix30b's sign-off figures, which the rest of the check stands on:
+
+=================================  ==========================================
+figure                             3.0, run fix30b
+=================================  ==========================================
+setup at SS                        +12.5 ps (``pred_ready`` to the output
+                                   entry gate's enable)
+hold at FF                         +3.2 ps (``desc_data[33]`` to its port
+                                   register), func, shift and scan
+``scan_en`` and ``scan_mode``      setup +2.08 ns at SS, hold +50.6 ps at FF
+``rst_n`` to the two readies       +24.7 ps at SS (``desc_ready``) against
+                                   253 ps
+port registers about the mean      15.9 ps (limit 41.65 ps)
+clock-pin slew at typical          35.9 ps
+static IR drop                     1.07% VDD, 0.30% VSS
+power on the workload              34.44 mW (goal 36.7)
+coverage                           99.95% of lines, 99.44% of branches
+mutants                            28 of 30, control 19 of 20
+=================================  ==========================================
+
+The bench, gatesim, coverage and mutants passed in full at this level, since
+no bad-EXTERNAL case falls within 150 ps of a ``clk`` edge at 833 ps. The own
+checks on run fix30b's final layout passed 10 of 11: the registers' spread is
+48.2 ps against the goal of 35 ps (39.9 ps in run rel30), and the clock-path
+slew 73.8 ps.
+
+Sign-off of 2.0
+---------------
+
+The first whole run of 2.0, on the layout whose chains only started on
+``clk``, was stopped after about 40 minutes, when that layout was replaced. The
+whole run on run fix20b (``signoff run signoff/ipred.toml --record``, 4 jobs,
+96.2 minutes, beside 3.0's layout, equivalence, own checks and hand-off runs)
+gave SIGNOFF OPEN::
+
+    OPEN  bench        13 of 14 items passed, 366 s
+    OPEN  coverage     1 of 2 items passed, 365 s
+    OPEN  mutants      0 of 1 items passed, 940 s
+    OPEN  gatesim      18 of 20 items passed, 3550 s
+    PASS  electrical   19 of 19 items passed, 3296 s
+    PASS  slack        54 of 54 items passed, 3314 s
+    PASS  frozen       4 of 4 items passed, 754 s
+    PASS  crossings    16 of 16 items passed, 785 s
+    SIGNOFF OPEN ipred (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+
+The open items are the four tool rows: the seven bad-EXTERNAL cases of
+``test=errors`` fail in Verilator at 941 ps as in 4.0, and ``make sim
+SIM_DESIGN=releases/2.0/design.json SIM_RUNS=test=errors`` passes.
+
+=================================  ==========================================
+figure                             2.0, run fix20b
+=================================  ==========================================
+setup at SS                        +16.9 ps (padded edge into the edge
+                                   filter)
+hold at FF                         +9.6 ps (a scan path into a lane
+                                   register), func, shift and scan
+``scan_en`` and ``scan_mode``      setup +3.18 ns at SS, hold +35.1 ps at FF
+``rst_n`` to the two readies       +101.9 ps at SS (``desc_ready``) against
+                                   361 ps
+port registers about the mean      19.5 ps (limit 47.05 ps)
+clock-pin slew at typical          33.1 ps
+static IR drop                     1.00% VDD, 0.26% VSS
+power on the workload              31.85 mW (goal 33.0)
+cells after synthesis              141,142
+=================================  ==========================================
+
+The own checks on the final layout passed 10 of 11 (SLVT 9.4%, clock-path
+slew 74.8 ps); the registers' spread is 43.7 ps against the goal of 30 ps
+(46.4 ps in run rel20). The synthesized, placed and final netlists are
+equivalent and pass the name check, and the placed design has no failing
+endpoint.
+
+Hand-offs
+---------
+
+Each part's views were built again from its final layout, one job each, beside
+the whole sign-offs (``make handoff-2.0``, ``make handoff`` and ``make
+handoff-3.0``; 1,251, 1,334 and 1,238 s, 3.0's from run fix30c). Every view read back, and the timing
+models were held to the routed blocks:
+
+=====  ===============================  =================  ========================================
+part   model against block, least       ``clk`` minimum    release comparison
+       margin                           period at SS
+=====  ===============================  =================  ========================================
+2.0    +4.18 ps (``scan_out[7]``)       930.1 ps           PASS against 1.1, base mode: 4 arcs
+                                                           removed, 8 added
+3.0    +1.75 ps (``desc_data[6]``)      820.4 ps           PASS against 2.0, base mode: 4 arcs
+                                                           removed, 4 added (chain 4 on ``hclk``)
+4.0    +7.68 ps (``desc_data[7]``)      934.8 ps           PASS against 2.0, derivative mode: the
+                                                           same pins, buses and arcs
+=====  ===============================  =================  ========================================
+
+The guard is 5 ps on every arc of 2.0 and 3.0 and 11 ps on 4.0's. 3.0's least
+margin of 1.75 ps means that the tool gave ``desc_data[6]``'s setup 3.25 ps
+short of the block's at one corner, which the guard covers. Releases 1.1 and 1.0
+keep their views: built with the constraints now kept in
+``releases/1.1/constraints``, their synthesized netlist, routed DEFs and GDS
+(dates zeroed) match the md5 prefixes of run rel11 (d9b22343, 21c55771,
+cf1ba05f, de222ed2, 1223b906), and their hand-off stamps were current.

@@ -38,6 +38,11 @@ fix30    repair, 3.0               global rt.  -3.7    -0.006    +15.0   \-     
 fix30    repair, 3.0               final       +2.7    0         +10.2   \-        0      28,473  repair.rst
 fix20    repair, 2.0               global rt.  +10.6   0         +15.0   \-        \-     27,987  repair.rst
 fix20    repair, 2.0               final       +18.0   0         +9.5    \-        0      27,987  repair.rst
+fix30b   3226e7b, 3.0              global rt.  -15.1   -0.254    +15.0   \-        \-     28,148  repair.rst
+fix30b   3226e7b, 3.0              final       +5.8    0         +9.6    \-        0      28,148  repair.rst
+fix20b   de5a534, 2.0              global rt.  +10.5   0         +15.0   \-        \-     28,093  repair.rst
+fix20b   de5a534, 2.0              final       +10.9   0         +11.3   \-        0      28,093  repair.rst
+fix30c   281c084, 3.0              final       +6.0    0         +9.6    \-        0      28,148  repair.rst
 =======  ========================  ==========  ======  ========  ======  ========  =====  ======  ===============
 
 Hold, overflow and DRC have no figure before the clock tree and routing. The
@@ -80,3 +85,13 @@ variants and one with a hold margin of 10 ps went from its placement to GDS in
 scratch folders and have no row (rel40.rst, rel40_trial.rst). The routing cuts
 (route_cuts.rst) and the added-cell count (added_cells.rst) read the global
 routes and final netlists of runs rel20, rel30 and rel40.
+
+Runs fix40, fix30 and fix20 (repair.rst) are the three parts laid out again
+after the repair of the core reset at the ports, the writeback intake, the
+crossings and the scan enables. Runs fix20b and fix30b changed the scan stitch
+of 2.0 and 3.0, and fix30b added a setup repair on the routed database; run
+fix30c added the route ECO's moves of REVISION tie cells and its port buffers,
+so it has no global-route row of its own (its global route is fix30b's). Their
+areas are counted as rel30's. Runs fix40 and fix20b are signed off with SIGNOFF
+OPEN on the tool rows of sign-off's bench, fix30b failed sign-off's electrical
+check, and fix30c has only partial sign-off checks.

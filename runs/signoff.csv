@@ -1,34 +1,34 @@
 name,figure,value
 ipred,bench_block64_lane_cycles,4095
 ipred,bench_loop_cycles,11
-ipred,cell_area_um2,27996.1
+ipred,cell_area_um2,27865.8
 ipred,core_area_um2,62826.4
 ipred,die_area_um2,65104.9
-ipred,excepted_endpoints,8638
-ipred,exceptions,10
-ipred,hold_slack_ns,0.000387
-ipred,max_delays_ns,5.941
+ipred,excepted_endpoints,17784
+ipred,exceptions,11
+ipred,hold_slack_ns,0.009571
+ipred,max_delays_ns,11.382
 ipred,period_ns,0.941
-ipred,power_mw,32.1351
-ipred,setup_slack_ns,0.019678
-ipred,synth_cells,141189
-ipred,timed_endpoints,125511
-ipred,wire_length_um,1.57037e+06
+ipred,power_mw,31.853
+ipred,setup_slack_ns,0.016866
+ipred,synth_cells,141134
+ipred,timed_endpoints,219486
+ipred,wire_length_um,1.53568e+06
 ipred_1200,bench_block64_lane_cycles,4095
 ipred_1200,bench_loop_cycles,11
-ipred_1200,cell_area_um2,28302.4
+ipred_1200,cell_area_um2,27920.6
 ipred_1200,core_area_um2,62826.4
 ipred_1200,die_area_um2,65104.9
-ipred_1200,excepted_endpoints,8634
-ipred_1200,exceptions,10
-ipred_1200,hold_slack_ns,0.009122
-ipred_1200,max_delays_ns,5.833
+ipred_1200,excepted_endpoints,17776
+ipred_1200,exceptions,13
+ipred_1200,hold_slack_ns,0.003167
+ipred_1200,max_delays_ns,11.166
 ipred_1200,period_ns,0.833
-ipred_1200,power_mw,34.3555
-ipred_1200,setup_slack_ns,0.009141
-ipred_1200,synth_cells,142681
-ipred_1200,timed_endpoints,125507
-ipred_1200,wire_length_um,1.57319e+06
+ipred_1200,power_mw,34.4363
+ipred_1200,setup_slack_ns,0.012545
+ipred_1200,synth_cells,143151
+ipred_1200,timed_endpoints,219480
+ipred_1200,wire_length_um,1.56638e+06
 ipred_compact,bench_block64_lane_cycles,4095
 ipred_compact,bench_loop_cycles,11
 ipred_compact,cell_area_um2,27792.1
