@@ -1122,7 +1122,8 @@ module ipred_tb;
     pending_valid = 1'b1;
   endtask
 
-  // Descriptor source
+  // Descriptor source. With on_edge set, the caller has just returned from
+  // clk_tick, so the descriptor is driven within the cycle that follows.
   task automatic offer_desc(input logic [63:0] d, input int b, input bit on_edge);
     int waited;
     int mark;
@@ -2062,6 +2063,7 @@ module ipred_tb;
   task automatic external_beats_at_once();
     string what;
     what = "EXTERNAL beats offered as soon as the descriptor is taken";
+    clk_tick();
     offer_external(2, 2, 0, 1'b1);
     offer_external(1, 1, 4, 1'b0);
     wait_drain(what);
@@ -2075,6 +2077,7 @@ module ipred_tb;
   task automatic bad_external_between(input int gap);
     string what;
     what = $sformatf("bad EXTERNAL descriptor taken %0d cycles after an EXTERNAL tile start", gap + 2);
+    clk_tick();
     offer_external(1, 1, 0, 1'b1);
     repeat (gap) clk_tick();
     offer_crafted(craft(1, 1, MODE_EXTERNAL, 0, 0, 0, 0, 2'd3, 0, 0));
