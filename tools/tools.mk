@@ -168,3 +168,147 @@ cdc-test:
 	  if [ $$code -ne 0 ] || ! grep -qx 'CDC PASS' $$log; then status=1; fi; \
 	done; done; \
 	if [ $$status -eq 0 ]; then echo "CDC PASS"; else echo "CDC FAIL (logs in $(CDC_DIR))"; fi; exit $$status
+
+# Survivors 3 and 98 of the mutants check on release 2.0, their checkers and the bench on copies with each mutant
+MUTANT_PATCHES := tests/cases/mutant3_l0_columns.patch tests/cases/mutant98_l0_reader_gate.patch
+L0_PROGRESS_CHECKER := sim/bind/ipred_l0_progress.sv
+READER_GATE_CHECKER := sim/bind/ipred_reader_gate.sv
+
+.PHONY: sim-l0-progress sim-l0-progress-selftest sim-reader-gate sim-reader-gate-selftest sim-reader-reset \
+  sim-reader-reset-selftest sim-mutant-survivors
+
+# SIM_DESIGN given on the command line still wins over this
+sim-l0-progress sim-l0-progress-selftest sim-reader-gate sim-reader-gate-selftest sim-reader-reset \
+  sim-reader-reset-selftest sim-mutant-survivors: SIM_DESIGN = releases/2.0/design.json
+
+# $(1) copy folder, $(2) patch, applied to the RTL of SIM_DESIGN's release
+mutant_copy = rm -rf $(1) && mkdir -p $(1)/rtl && cp $(dir $(SIM_DESIGN))rtl/*.sv $(1)/rtl/ \
+  && patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(1) < $(2) \
+  && python3 scripts/release_design.py $(1) --design $(SIM_DESIGN)
+
+# Every bench run with the line-0 progress checker bound into the RTL
+sim-l0-progress:
+	@mkdir -p $(SIM_DIR)
+	python3 tools/sim_args.py files --design $(SIM_DESIGN) > $(SIM_DIR)/l0_progress.f
+	printf '%s\n' $(L0_PROGRESS_CHECKER) sim/bind/ipred_l0_progress_bind.sv >> $(SIM_DIR)/l0_progress.f
+	python3 tools/sim_args.py runs --design $(SIM_DESIGN) | grep -F -e '$(SIM_RUNS)' > $(SIM_DIR)/l0_progress_runs.txt
+	@status=0; while read -r run; do \
+	  log=$(SIM_DIR)/l0_progress_$$(echo $$run | tr -c 'a-zA-Z0-9=\n' '_').log; \
+	  poppy sim -f $(SIM_DIR)/l0_progress.f --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache $$run > $$log 2>&1; \
+	  summary=$$(grep '^L0 PROGRESS' $$log); \
+	  if python3 scripts/check_bench_log.py $$log && echo "$$summary" | grep -q 'violations 0$$'; then echo "PASS $$run: $$summary"; \
+	  else echo "FAIL $$run: $${summary:-no L0 PROGRESS line} ($$log)"; status=1; fi; \
+	done < $(SIM_DIR)/l0_progress_runs.txt; exit $$status
+
+# The checker must fire on needs of one word, and on the copy with survivor 3
+sim-l0-progress-selftest:
+	@mkdir -p $(SIM_DIR)
+	python3 tools/sim_args.py files --design $(SIM_DESIGN) > $(SIM_DIR)/l0_progress_bad.f
+	printf '%s\n' $(L0_PROGRESS_CHECKER) tests/cases/l0_progress_need_one_bind.sv >> $(SIM_DIR)/l0_progress_bad.f
+	$(call mutant_copy,$(SIM_DIR)/mutant3_l0_columns,tests/cases/mutant3_l0_columns.patch)
+	python3 tools/sim_args.py files --design $(SIM_DIR)/mutant3_l0_columns/design.json > $(SIM_DIR)/l0_progress_mutant.f
+	printf '%s\n' $(L0_PROGRESS_CHECKER) sim/bind/ipred_l0_progress_bind.sv >> $(SIM_DIR)/l0_progress_mutant.f
+	@status=0; for input in bad mutant; do \
+	  log=$(SIM_DIR)/l0_progress_$$input.log; \
+	  poppy sim -f $(SIM_DIR)/l0_progress_$$input.f --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache \
+	    +test=narrow > $$log 2>&1; \
+	  summary=$$(grep '^L0 PROGRESS' $$log); \
+	  bench=$$(grep -m1 -E '^BENCH (PASS|FAIL)' $$log); \
+	  if echo "$$summary" | grep -q 'violations [1-9][0-9]*$$'; then \
+	    echo "selftest l0 progress ($$input): failed as expected ($$summary; $${bench:-no bench verdict})"; \
+	  else echo "selftest l0 progress ($$input): FAIL, $${summary:-no L0 PROGRESS line} ($$log)"; status=1; fi; \
+	done; exit $$status
+
+# Every bench run with the reader-gate checker bound into each edge reader
+sim-reader-gate:
+	@mkdir -p $(SIM_DIR)
+	python3 tools/sim_args.py files --design $(SIM_DESIGN) > $(SIM_DIR)/reader_gate.f
+	printf '%s\n' $(READER_GATE_CHECKER) sim/bind/ipred_reader_gate_bind.sv >> $(SIM_DIR)/reader_gate.f
+	python3 tools/sim_args.py runs --design $(SIM_DESIGN) | grep -F -e '$(SIM_RUNS)' > $(SIM_DIR)/reader_gate_runs.txt
+	@status=0; while read -r run; do \
+	  log=$(SIM_DIR)/reader_gate_$$(echo $$run | tr -c 'a-zA-Z0-9=\n' '_').log; \
+	  poppy sim -f $(SIM_DIR)/reader_gate.f --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache $$run > $$log 2>&1; \
+	  readers=$$(grep -c '^READER GATE' $$log); \
+	  if python3 scripts/check_bench_log.py $$log && [ $$readers -eq 3 ] \
+	    && ! grep '^READER GATE' $$log | grep -vq 'violations 0$$'; then echo "PASS $$run"; \
+	  else echo "FAIL $$run: $$readers READER GATE lines ($$log)"; status=1; fi; \
+	  grep '^READER GATE' $$log | sed 's/^READER GATE ipred_tb\.dut\./  /; s/\.u_reader_gate//'; \
+	done < $(SIM_DIR)/reader_gate_runs.txt; exit $$status
+
+# The checker must fire when told that no reader advances
+sim-reader-gate-selftest:
+	@mkdir -p $(SIM_DIR)
+	python3 tools/sim_args.py files --design $(SIM_DESIGN) > $(SIM_DIR)/reader_gate_bad.f
+	printf '%s\n' $(READER_GATE_CHECKER) tests/cases/reader_gate_stalled_bind.sv >> $(SIM_DIR)/reader_gate_bad.f
+	@poppy sim -f $(SIM_DIR)/reader_gate_bad.f --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache \
+	  +test=reset > $(SIM_DIR)/reader_gate_bad.log 2>&1; \
+	failing=$$(grep '^READER GATE' $(SIM_DIR)/reader_gate_bad.log | grep -c 'violations [1-9][0-9]*$$'); \
+	if [ $$failing -eq 3 ]; then echo "selftest reader gate: failed as expected in all 3 readers"; \
+	  grep '^READER GATE' $(SIM_DIR)/reader_gate_bad.log | sed 's/^READER GATE ipred_tb\.dut\./  /; s/\.u_reader_gate//'; \
+	else echo "selftest reader gate: FAIL, $$failing of 3 readers fired ($(SIM_DIR)/reader_gate_bad.log)"; exit 1; fi
+
+# Core reset while the line-0 reader is busy, on the RTL with the reader-gate checker and on the copy with survivor 98.
+# Both must pass, and their port traces must be the same.
+READER_RESET_BENCH := tb/ipred_reader_reset_tb.sv
+
+# $(1) design file, $(2) name of the run in SIM_DIR
+reader_reset_run = rm -f $(SIM_DIR)/$(2).trace \
+  && python3 tools/sim_args.py files --design $(1) --top ipred_reader_reset_tb --bench $(READER_RESET_BENCH) \
+    > $(SIM_DIR)/$(2).f \
+  && printf '%s\n' $(READER_GATE_CHECKER) sim/bind/ipred_reader_gate_bind.sv >> $(SIM_DIR)/$(2).f \
+  && poppy sim -f $(SIM_DIR)/$(2).f --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache \
+    +trace=$(SIM_DIR)/$(2).trace > $(SIM_DIR)/$(2).log 2>&1
+
+sim-reader-reset:
+	@mkdir -p $(SIM_DIR)
+	$(call mutant_copy,$(SIM_DIR)/mutant98_l0_reader_gate,tests/cases/mutant98_l0_reader_gate.patch)
+	@status=0; \
+	$(call reader_reset_run,$(SIM_DESIGN),reader_reset_rtl); \
+	$(call reader_reset_run,$(SIM_DIR)/mutant98_l0_reader_gate/design.json,reader_reset_mutant98); \
+	for run in rtl mutant98; do \
+	  log=$(SIM_DIR)/reader_reset_$$run.log; \
+	  if python3 scripts/check_bench_log.py $$log && ! grep '^READER GATE' $$log | grep -vq 'violations 0$$' \
+	    && [ $$(grep -c '^READER GATE' $$log) -eq 3 ]; then echo "PASS reader reset ($$run): $$(grep -m1 '^reset over' $$log)"; \
+	  else echo "FAIL reader reset ($$run) ($$log)"; status=1; fi; \
+	  grep '^READER GATE.*u_l0_reader' $$log | sed 's/^READER GATE ipred_reader_reset_tb\.dut\./  /; s/\.u_reader_gate//'; \
+	done; \
+	if cmp -s $(SIM_DIR)/reader_reset_rtl.trace $(SIM_DIR)/reader_reset_mutant98.trace; then \
+	  echo "PASS reader reset: port traces the same ($$(wc -l < $(SIM_DIR)/reader_reset_rtl.trace) cycles)"; \
+	else echo "FAIL reader reset: port traces differ ($$(cmp $(SIM_DIR)/reader_reset_rtl.trace $(SIM_DIR)/reader_reset_mutant98.trace))"; status=1; fi; \
+	exit $$status
+
+# The trace comparison must tell a line-0 reader that files its words one cycle early, and the bench must fail a
+# reset that misses the refused read
+sim-reader-reset-selftest:
+	@mkdir -p $(SIM_DIR)
+	$(call mutant_copy,$(SIM_DIR)/l0_reader_index_early,tests/cases/l0_reader_index_early.patch)
+	@status=0; \
+	$(call reader_reset_run,$(SIM_DESIGN),reader_reset_rtl); \
+	$(call reader_reset_run,$(SIM_DIR)/l0_reader_index_early/design.json,reader_reset_bad); \
+	if [ -s $(SIM_DIR)/reader_reset_rtl.trace ] && [ -s $(SIM_DIR)/reader_reset_bad.trace ] \
+	  && ! cmp -s $(SIM_DIR)/reader_reset_rtl.trace $(SIM_DIR)/reader_reset_bad.trace; then \
+	  echo "selftest reader reset: traces differ as expected, $$(diff $(SIM_DIR)/reader_reset_rtl.trace $(SIM_DIR)/reader_reset_bad.trace | grep -c '^<') cycles"; \
+	else echo "selftest reader reset: FAIL, the traces of the faulty copy and the RTL are the same or missing"; status=1; fi; \
+	poppy sim -f $(SIM_DIR)/reader_reset_rtl.f --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache \
+	  +reset_delay=3 > $(SIM_DIR)/reader_reset_early.log 2>&1; \
+	if grep -q '^BENCH FAIL: the reset met no refused read' $(SIM_DIR)/reader_reset_early.log; then \
+	  echo "selftest reader reset: failed as expected one edge early ($$(grep -m1 '^reset over' $(SIM_DIR)/reader_reset_early.log))"; \
+	else echo "selftest reader reset: FAIL, a reset one edge early was not refused ($(SIM_DIR)/reader_reset_early.log)"; status=1; fi; \
+	exit $$status
+
+# Every bench run on a copy with each survivor applied. Each run must still pass, because a failing one would
+# expose a mutant that the record of the repair argues no legal input can expose.
+sim-mutant-survivors:
+	@mkdir -p $(SIM_DIR)
+	python3 tools/sim_args.py runs --design $(SIM_DESIGN) | grep -F -e '$(SIM_RUNS)' > $(SIM_DIR)/survivor_runs.txt
+	@status=0; for patch in $(MUTANT_PATCHES); do \
+	  name=$$(basename $$patch .patch); copy=$(SIM_DIR)/$$name; \
+	  ( $(call mutant_copy,$$copy,$$patch) ) || { echo "FAIL $$name: the patch does not apply"; status=1; continue; }; \
+	  python3 tools/sim_args.py files --design $$copy/design.json > $$copy/files.f; \
+	  while read -r run; do \
+	    log=$$copy/$$(echo $$run | tr -c 'a-zA-Z0-9=\n' '_').log; \
+	    poppy sim -f $$copy/files.f --seed $(SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache $$run > $$log 2>&1; \
+	    if python3 scripts/check_bench_log.py $$log > /dev/null; then echo "survives $$name $$run"; \
+	    else echo "FAIL $$name $$run: caught ($$log)"; status=1; fi; \
+	  done < $(SIM_DIR)/survivor_runs.txt; \
+	done; exit $$status
