@@ -334,7 +334,7 @@ MHz drives both ``clk`` and ``hclk``. The block delays its
 both ports. The SoC must therefore bring the tester clock to the two ports with
 matched delay. Skew between them comes straight off the hold slack of the
 crossings, and the worst hold slack of the shift mode is 9.6 ps at FF in
-release 2.0 (sign-off, run fix20b), 3.2 ps in release 3.0 (run fix30b) and
+release 2.0 (sign-off, run fix20b), 3.2 ps in release 3.0 (run fix30c) and
 7.9 ps in release 4.0 (run fix40). Sign-off's scan mode, in which ``scan_en``
 and ``scan_mode`` are free at the same tester clock, gives the same worst hold.
 
@@ -385,7 +385,7 @@ workload (``test=workload``)   52.7   31.9   34.4   31.6
 mixed stream (``test=mixed``)  50.3   29.0   31.0   28.5
 =============================  =====  =====  =====  ====================
 
-The workload figures are sign-off's on runs fix20b, fix30b and fix40, 4.0's
+The workload figures are sign-off's on runs fix20b, fix30c and fix40, 4.0's
 mixed stream a sign-off power run on run fix40 (``signoff/ipred_compact_power_mixed.toml``,
 ``--only power``), and the mixed stream of 2.0 and 3.0 from runs rel20 and rel30,
 before the repair. The figures are estimates, because the SRAMs' share comes from their

@@ -70,8 +70,18 @@ lines in a small module of our own show Verilator 5.046 holding the process
 for the delay, and Icarus not. Whether a case hits the window depends on the
 phase at which the case starts, so the failing gaps moved with each RTL change.
 The run, gatesim on the netlists (18 of 20) and the coverage and mutants checks,
-which need every run passing, stand as tool rows in signoff/pending, with
+which need every run passing, stood as tool rows in signoff/pending, with
 ``make sim SIM_RUNS=test=errors`` in their place.
+
+The specification's testbench has since been revised: the bad-EXTERNAL cases
+and the case that returns EXTERNAL beats at once now step one ``clk`` edge
+before their first offer, so each descriptor is driven within the cycle after
+an edge. With it, sign-off's partial runs at level ``ipred`` passed bench 14 of
+14, coverage 3 of 3, mutants 2 of 2 and gatesim 20 of 20, and at level
+``ipred_compact`` bench 14 of 14, so the eight tool rows were taken out and
+signoff/pending is empty. The three mutants that survive on every part (3, 22
+and 98) are shown in Mutant survivors after the repair to be unobservable at
+the ports.
 
 Layouts
 -------
@@ -95,8 +105,8 @@ part    cells after        global route WNS   final WNS    final      router DRC
 Rows 3.0 b and 2.0 b (runs fix30b and fix20b) are the layouts that sign-off
 took, after the scan stitch changes below; 3.0 b's final slack includes the
 setup repair on its routed database. Row 3.0 c (run fix30c) is 3.0 with the
-route ECO's two later mends (section Sign-off of 3.0), which has not had a
-whole sign-off. Their areas are the flow's design area
+route ECO's two later mends (section Sign-off of 3.0), the layout that 3.0's
+last whole sign-off passed on. Their areas are the flow's design area
 less the SRAMs' 8,379 um2 at the final report (36,527 and 36,472 um2 with them).
 
 Scan chains after the repair
@@ -238,39 +248,56 @@ port net beside the port's inverter. Both were already in the global-routed
 database, before the route ECO. 3.0's route ECO now also moves each such tie
 pair beside the nearest load of its bit and buffers each port that meets logic
 (``hwrite``, and ``scan_out[5]``, ``[6]`` and ``[14]``, which share their nets
-with logic). The layout built with it is run fix30c (flow: setup +6.0 ps, hold
-+9.6 ps, no slew, fanout or capacitance violation, 0 router DRC). Its whole
-sign-off has not been run; ``signoff run signoff/ipred_1200.toml --only
-electrical,crossings,frozen`` on it, beside 2.0's whole run, passed electrical
-19 of 19, crossings 16 of 16 and frozen 4 of 4 (against run fix20b's DEF). Its
-synthesized, placed and final netlists are equivalent and pass the name
-check, and its own checks passed 10 of 11, the spread again missing at 48.1 ps.
+with logic). The layout built with it is run fix30c (flow: setup +6.0 ps, hold +9.6 ps, no
+slew, fanout or capacitance violation, 0 router DRC). A partial run on it
+(``--only electrical,crossings,frozen``, beside 2.0's whole run) passed
+electrical 19 of 19, crossings 16 of 16 and frozen 4 of 4 (against run
+fix20b's DEF). Its whole run (``signoff run signoff/ipred_1200.toml --record``,
+4 jobs, alone, 106.8 minutes) gave SIGNOFF PASS::
 
-Run fix30b's sign-off figures, which the rest of the check stands on:
+    PASS  electrical   19 of 19 items passed, 3399 s
+    PASS  slack        54 of 54 items passed, 3422 s
+    PASS  gatesim      20 of 20 items passed, 3548 s
+    PASS  mutants      2 of 2 items passed, 6299 s
+    PASS  ir           2 of 2 items passed, 4171 s
+    SIGNOFF PASS ipred_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-=================================  ==========================================
-figure                             3.0, run fix30b
-=================================  ==========================================
-setup at SS                        +12.5 ps (``pred_ready`` to the output
-                                   entry gate's enable)
-hold at FF                         +3.2 ps (``desc_data[33]`` to its port
-                                   register), func, shift and scan
-``scan_en`` and ``scan_mode``      setup +2.08 ns at SS, hold +50.6 ps at FF
-``rst_n`` to the two readies       +24.7 ps at SS (``desc_ready``) against
-                                   253 ps
-port registers about the mean      15.9 ps (limit 41.65 ps)
-clock-pin slew at typical          35.9 ps
-static IR drop                     1.07% VDD, 0.30% VSS
-power on the workload              34.44 mW (goal 36.7)
-coverage                           99.95% of lines, 99.44% of branches
-mutants                            28 of 30, control 19 of 20
-=================================  ==========================================
+An earlier start of that run stopped when the disk filled and three checks
+crashed (macros, gatesim and mutants), so it was run again from the start on
+the same inputs.
 
-The bench, gatesim, coverage and mutants passed in full at this level, since
-no bad-EXTERNAL case falls within 150 ps of a ``clk`` edge at 833 ps. The own
-checks on run fix30b's final layout passed 10 of 11: the registers' spread is
-48.2 ps against the goal of 35 ps (39.9 ps in run rel30), and the clock-path
-slew 73.8 ps.
+=================================  ==========================  ==========================
+figure (sign-off unless named)     3.0, run fix30b (FAIL)      3.0, run fix30c (PASS)
+=================================  ==========================  ==========================
+setup at SS                        +12.5 ps                    +11.8 ps (``pred_ready`` to
+                                                               the output entry gate's
+                                                               enable)
+hold at FF                         +3.2 ps                     +3.2 ps (``desc_data[33]``
+                                                               to its port register), func,
+                                                               shift and scan
+``scan_en`` and ``scan_mode``      setup +2.08 ns, hold +50.6  setup +2.08 ns at SS, hold
+                                   ps                          +50.7 ps at FF
+``rst_n`` to the two readies       +24.7 ps                    +24.7 ps at SS
+                                                               (``desc_ready``) against
+                                                               253 ps
+slew at SS, worst pin              369 ps (limit 320)          within 320 ps, 0 pins over
+port registers about the mean      15.9 ps                     16.0 ps (limit 41.65 ps)
+clock-pin slew at typical          35.9 ps                     36.4 ps
+static IR drop                     1.07% VDD, 0.30% VSS        1.07% VDD, 0.30% VSS
+power on the workload              34.44 mW                    34.44 mW (goal 36.7)
+coverage                           99.95%, 99.44%              99.95% of lines, 99.44% of
+                                                               branches
+mutants                            28 of 30, 19 of 20          28 of 30, control 19 of 20
+registers' spread at SS (own)      48.2 ps                     48.1 ps, goal 35 **missed**
+cells added by the layout (own)    46,353                      46,357
+=================================  ==========================  ==========================
+
+The bench, gatesim, coverage and mutants passed in full at this level in both
+runs. The survivors are the same three as on 2.0 (Mutant survivors after the
+repair). The synthesized, placed and final netlists of run fix30c are
+equivalent and pass the name check, and its own checks passed 10 of 11: the
+registers' spread is 48.1 ps against the goal of 35 ps (39.9 ps in run rel30),
+the clock-path slew 73.8 ps and the SLVT share 15.4%.
 
 Sign-off of 2.0
 ---------------

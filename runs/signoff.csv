@@ -16,19 +16,19 @@ ipred,timed_endpoints,219486
 ipred,wire_length_um,1.53568e+06
 ipred_1200,bench_block64_lane_cycles,4095
 ipred_1200,bench_loop_cycles,11
-ipred_1200,cell_area_um2,27920.6
+ipred_1200,cell_area_um2,27920.8
 ipred_1200,core_area_um2,62826.4
 ipred_1200,die_area_um2,65104.9
 ipred_1200,excepted_endpoints,17776
 ipred_1200,exceptions,13
-ipred_1200,hold_slack_ns,0.003167
+ipred_1200,hold_slack_ns,0.003196
 ipred_1200,max_delays_ns,11.166
 ipred_1200,period_ns,0.833
-ipred_1200,power_mw,34.4363
-ipred_1200,setup_slack_ns,0.012545
+ipred_1200,power_mw,34.4358
+ipred_1200,setup_slack_ns,0.011767
 ipred_1200,synth_cells,143151
 ipred_1200,timed_endpoints,219480
-ipred_1200,wire_length_um,1.56638e+06
+ipred_1200,wire_length_um,1.56155e+06
 ipred_compact,bench_block64_lane_cycles,4095
 ipred_compact,bench_loop_cycles,11
 ipred_compact,cell_area_um2,27792.1
