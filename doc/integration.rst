@@ -370,9 +370,8 @@ SoC's budget, VSS       2.30   2.74   2.70   2.63
 ======================  =====  =====  =====  =========================
 
 The workload power at typical is 31.9 mW in release 2.0 (sign-off power,
-run fix20b), against 52.7 mW in release 1.1, and 29.0 mW on the bench's mixed
-stream of luma, chroma and CfL blocks in run rel20, before the repair, against
-50.3 mW in release 1.1. Each SRAM's clock now rises
+run fix20b), against 52.7 mW in release 1.1, and 28.6 mW on the bench's mixed
+stream of luma, chroma and CfL blocks, against 50.3 mW in release 1.1. Each SRAM's clock now rises
 only when the macro reads or writes. Release 3.0 draws more than 2.0, because
 its logic runs 13% more cycles a second, while the SRAM allowance and the macros'
 leakage stay the same. Release 4.0 runs at 2.0's clock, and its goals are at
@@ -382,13 +381,13 @@ most 33.0 mW on the workload and 30.0 mW on the mixed stream:
 power at typical, mW           1.1    2.0    3.0    4.0
 =============================  =====  =====  =====  ====================
 workload (``test=workload``)   52.7   31.9   34.4   31.6
-mixed stream (``test=mixed``)  50.3   29.0   31.0   28.5
+mixed stream (``test=mixed``)  50.3   28.6   30.8   28.5
 =============================  =====  =====  =====  ====================
 
-The workload figures are sign-off's on runs fix20b, fix30c and fix40, 4.0's
-mixed stream a sign-off power run on run fix40 (``signoff/ipred_compact_power_mixed.toml``,
-``--only power``), and the mixed stream of 2.0 and 3.0 from runs rel20 and rel30,
-before the repair. The figures are estimates, because the SRAMs' share comes from their
+The workload figures are sign-off's on runs fix20b, fix30c and fix40, and the
+mixed stream's are sign-off power runs on the same layouts
+(``signoff/ipred_power_mixed.toml``, ``ipred_1200_power_mixed.toml`` and
+``ipred_compact_power_mixed.toml``, ``--only power``). The figures are estimates, because the SRAMs' share comes from their
 typical-only models and a fixed allowance of 12.4 mW for the eight macros.
 
 Routing over the block and keep-outs

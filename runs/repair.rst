@@ -299,6 +299,12 @@ equivalent and pass the name check, and its own checks passed 10 of 11: the
 registers' spread is 48.1 ps against the goal of 35 ps (39.9 ps in run rel30),
 the clock-path slew 73.8 ps and the SLVT share 15.4%.
 
+After the whole run, on the same layout, the mixed stream draws 30.78 mW at
+typical against 3.0's goal of 32.8 (``signoff run
+signoff/ipred_1200_power_mixed.toml --only power,goals``: power passed 4 of 4,
+and goals passed both power goals and stopped with an error on the three
+figures that a power run does not measure), against 31.0 mW before the repair.
+
 Sign-off of 2.0
 ---------------
 
@@ -344,6 +350,10 @@ slew 74.8 ps); the registers' spread is 43.7 ps against the goal of 30 ps
 (46.4 ps in run rel20). The synthesized, placed and final netlists are
 equivalent and pass the name check, and the placed design has no failing
 endpoint.
+
+On the same layout, the mixed stream draws 28.63 mW at typical against the goal
+of 30.0 (``signoff run signoff/ipred_power_mixed.toml --only power,goals``,
+with the same result pattern as 3.0's), against 29.0 mW before the repair.
 
 Hand-offs
 ---------
