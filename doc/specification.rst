@@ -1362,7 +1362,8 @@ die area, um2                          at most 57,300    57,289          57,289
 =====================================  ================  ==============  ===================
 
 Run fix40 is the layout after the repair of the core reset at the ports, the
-writeback intake, the crossings and the scan enables.
+writeback intake, the crossings and the scan enables. Its whole sign-off gives
+SIGNOFF PASS.
 
 Unit interfaces
 ---------------

@@ -191,7 +191,7 @@ hold at FF                         +5.2 ps                     +7.9 ps (block si
 ``scan_en`` and ``scan_mode``      not timed                   setup +2.0 ns at SS, hold
 (scan mode)                                                    +251 ps at FF
 ``rst_n`` to the two readies       no such path                +117 ps at SS against 361 ps
-port registers about the mean      16.0 ps                     28.0 ps (limit 47.05 ps)
+port registers about the mean      16.0 ps                     19.9 ps (limit 47.05 ps)
 clock-pin slew at typical          37.4 ps                     34.4 ps
 static IR drop                     0.98% VDD, 0.31% VSS        0.98% VDD, 0.37% VSS
 power on the workload              32.03 mW                    31.64 mW
@@ -206,6 +206,26 @@ registers' spread failed at 45.5 ps against 35. The synthesized, placed and
 final netlists are proved equivalent (synthesized against the RTL, the others
 against the synthesized one) and pass the name check. The placed design has no
 failing endpoint with the constraints read again on the stitched netlist.
+
+With the revised testbench and signoff/pending empty, the whole run on the same
+layout (``signoff run signoff/ipred_compact.toml --record``, 4 jobs, 101.6
+minutes, beside the mixed-stream power runs of 3.0 and 2.0 and a CI dry run)
+gave SIGNOFF PASS, with the same timing, power and drop figures::
+
+    PASS  bench        14 of 14 items passed, 568 s
+    PASS  coverage     3 of 3 items passed, 786 s
+    PASS  electrical   19 of 19 items passed, 2662 s
+    PASS  slack        54 of 54 items passed, 2683 s
+    PASS  gatesim      20 of 20 items passed, 3544 s
+    PASS  mutants      2 of 2 items passed, 6059 s
+    SIGNOFF PASS ipred_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Coverage is 99.95% of lines and 99.44% of branches, and mutants 28 of 30 and 19
+of 20 (control), with the same three survivors as 2.0 and 3.0. The port
+registers' figure in the table is the ``clk`` registers' at SS in the func
+mode, as for the other parts; an earlier version of this record gave the scan
+mode's 28.0 ps there, whose limit is 250 ps. An earlier start of this run was
+stopped by the kernel for memory beside 3.0's whole run, after 6 minutes.
 
 After the whole run, on the same layout: the mixed stream draws 28.52 mW at
 typical against the goal of 30.0 (``signoff run
