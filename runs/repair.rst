@@ -371,6 +371,22 @@ slew 74.8 ps); the registers' spread is 43.7 ps against the goal of 30 ps
 equivalent and pass the name check, and the placed design has no failing
 endpoint.
 
+With the revised testbench and signoff/pending empty, the whole run on the same
+layout (``signoff run signoff/ipred.toml --record``, 6 jobs, 85.6 minutes,
+beside a CI dry run) gave SIGNOFF PASS, with the same timing, power and drop
+figures::
+
+    PASS  bench        14 of 14 items passed, 240 s
+    PASS  coverage     3 of 3 items passed, 398 s
+    PASS  gatesim      20 of 20 items passed, 2455 s
+    PASS  mutants      2 of 2 items passed, 3432 s
+    PASS  slack        54 of 54 items passed, 2430 s
+    SIGNOFF PASS ipred: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Coverage is 99.95% of lines and 99.43% of branches, and mutants 28 of 30 and 19 of
+20 (control), with the survivors of Mutant survivors after the repair. An earlier
+start of this run was stopped by the kernel for memory beside 4.0's whole run.
+
 On the same layout, the mixed stream draws 28.63 mW at typical against the goal
 of 30.0 (``signoff run signoff/ipred_power_mixed.toml --only power,goals``,
 with the same result pattern as 3.0's), against 29.0 mW before the repair.

@@ -92,7 +92,7 @@ crossings and the scan enables. Runs fix20b and fix30b changed the scan stitch
 of 2.0 and 3.0, and fix30b added a setup repair on the routed database; run
 fix30c added the route ECO's moves of REVISION tie cells and its port buffers,
 so it has no global-route row of its own (its global route is fix30b's). Their
-areas are counted as rel30's. Runs fix40 and fix30c are signed off with SIGNOFF
-PASS. Run fix20b gave SIGNOFF OPEN on the tool rows of sign-off's bench, which
-the revised testbench has since closed in partial runs, and fix30b failed
+areas are counted as rel30's. Runs fix40, fix30c and fix20b are signed off with
+SIGNOFF PASS (fix20b after an earlier SIGNOFF OPEN on the tool rows of
+sign-off's bench, which the revised testbench closed), and fix30b failed
 sign-off's electrical check.
