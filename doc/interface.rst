@@ -53,8 +53,9 @@ Descriptor port
 The descriptor layout, the modes and which descriptors are bad are in the
 specification's section on blocks. A bad descriptor is taken and dropped: it
 produces no beat and expects none, and it sets BAD_DESC. ``desc_ready`` is low
-at every ``clk`` edge at which ``rst_n`` is low, and stays low after the reset
-until the core has received its configuration.
+at every ``clk`` edge at which ``rst_n`` is low, when ``rst_n`` falls within
+250 ps after a ``clk`` edge; otherwise from the edge after. It stays low after
+the reset until the core has received its configuration.
 
 Prediction port
 ---------------
@@ -67,8 +68,8 @@ bit. With 8-bit video bits 9:8 of each sample are 0. ``pred_valid`` is low from
 the fourth ``clk`` edge at which ``rst_n`` is low (the second in test mode) until
 the reset is released, so a beat can still be taken at the first three.
 
-Throughput: with ``pred_ready`` high and each writeback returned within 441
-cycles of its prediction beat, a stream
+Throughput: with ``pred_ready`` high and each writeback returned within 426
+cycles of its prediction beat (440 when no block is DC), a stream
 of 64x64 luma blocks leaves at one beat every ``16/LANES`` cycles with no gap
 between blocks, 4096/LANES cycles a block.
 
@@ -84,8 +85,9 @@ beat of every EXTERNAL block, in the same order as the prediction beats: block
 by block in descriptor order, and within a block in the beat order. A beat may
 return any time after its prediction beat was taken (for an EXTERNAL block, any
 time after its descriptor was taken). ``wb_ready`` is low at every ``clk`` edge
-at which ``rst_n`` is low; otherwise it is high except when the intake's
-one-beat buffer is full.
+at which ``rst_n`` is low, when ``rst_n`` falls within 250 ps after a ``clk``
+edge; otherwise from the edge after. Outside a reset it is high except when the
+intake's one-beat buffer is full.
 
 A beat that arrives when no beat is outstanding, and before which no EXTERNAL
 descriptor was taken that is still waiting to be issued, is taken, discarded,
