@@ -228,11 +228,15 @@ it must not offer any beat predicted before the reset.
 
 ``desc_ready`` and ``wb_ready`` are closed by ``rst_n`` itself, through one
 gate each, so that no transfer is taken at a ``clk`` edge that sees ``rst_n``
-low. The block holds that path to the period less a south output's budget and
-250 ps for ``rst_n`` itself (361 ps from pin to pin, 253 ps in release 3.0), so
-the guarantee holds at the next edge when ``rst_n`` reaches the pin within
-250 ps of a ``clk`` edge. That budget is below a south input's because the pin
-lies at the north edge. ``pred_valid`` is low from the fourth ``clk`` edge that
+low. The block's timing of that path assumes that ``rst_n`` reaches the pin
+from 0 to 250 ps after the ``clk`` edge that the south ports' budgets count
+from. The latest arrival holds the path to the period less a south output's
+budget and those 250 ps (361 ps from pin to pin, 253 ps in release 3.0), so the
+guarantee holds at the next edge when ``rst_n`` falls within the window, and
+otherwise from the edge after. From the earliest arrival the path is held to a
+south output's hold budget of 0, so that the readies do not change inside the
+reconstruction block's hold window of the edge just passed. The window is
+narrower than a south input's budget because the pin lies at the north edge. ``pred_valid`` is low from the fourth ``clk`` edge that
 sees ``rst_n`` low (the second in test mode).
 
 Clock edge at the clock pins
