@@ -25,14 +25,16 @@ CONSTRAINTS = $(wildcard $(SDC_DIR)/*.sdc)
 
 .PHONY: synth eqcheck sdc-check sim sim-netlist sim-idle-terms sim-idle-terms-selftest
 
-# Synthesis
+# Synthesis, from the functional constraints or those that a release names for its build
+SYNTH_SDC ?= $(SDC_DIR)/ipred_func.sdc
+
 synth:
 	@if ! $(call stage_current,synth); then \
 	  set -e; \
 	  mkdir -p $(SYNTH_DIR); \
 	  rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/ipred.v; \
 	  echo "gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_FILE_LIST)"; \
-	  IPRED_REGISTER_NAMES=$(SYNTH_REGISTER_NAMES) IPRED_SYNTH_DESIGN=$(SYNTH_DESIGN) IPRED_SYNTH_SDC=$(SDC_DIR)/ipred_func.sdc \
+	  IPRED_REGISTER_NAMES=$(SYNTH_REGISTER_NAMES) IPRED_SYNTH_DESIGN=$(SYNTH_DESIGN) IPRED_SYNTH_SDC=$(SYNTH_SDC) \
 	    gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_FILE_LIST) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $(SYNTH_DIR)/ipred.v; exit 1; }; \
 	  grep -E 'clock gates held|FLOW-04[0-6]' $(SYNTH_DIR)/synth.log; \
