@@ -43,10 +43,11 @@ releases: synth layout-final layout-defs layout-netlist layout-final-picture han
 
 # Releases 2.0 and 3.0 from their kept copies and 4.0 from the mainline, each in a results folder with stamps of
 # its own. Registers take their RTL names, and the layout netlists are proved against the synthesized one.
-# $(1) release tag (rel20), $(2) flow settings, $(3) constraints, $(4) design file
+# $(1) release tag (rel20), $(2) flow settings, $(3) constraints, $(4) design file. Synthesis reads the
+# constraints' ipred_synth.sdc, which holds the core reset as the layouts were built with it (reset_build.sdc).
 release_make = $(MAKE) --no-print-directory LAYOUT_FLOW_DIR=$(2) LAYOUT_VARIANT=$(1) LAYOUT_TAG=_$(1) \
   STAMP_DIR=build/stamps/$(1) SYNTH_DIR=build/synth_$(1) SYNTH_FILE_LIST= SYNTH_PREREQ= SYNTH_REGISTER_NAMES=rtl \
-  SYNTH_DESIGN=$(4) SDC_DIR=$(3) EQUIV_AGAINST=--against-synthesis LAYOUT_NETLIST=$(CURDIR)/build/synth_$(1)/ipred.v
+  SYNTH_DESIGN=$(4) SDC_DIR=$(3) SYNTH_SDC=$(3)/ipred_synth.sdc EQUIV_AGAINST=--against-synthesis LAYOUT_NETLIST=$(CURDIR)/build/synth_$(1)/ipred.v
 
 REL20_RESULTS := build/layout/results/asap7/ipred/rel20
 REL20_MAKE = $(call release_make,rel20,releases/2.0/flow,releases/2.0/constraints,releases/2.0/design.json)

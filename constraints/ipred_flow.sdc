@@ -6,6 +6,7 @@
 source constraints/clocks_func.sdc
 source constraints/derates.sdc
 source constraints/ports.sdc
+source constraints/reset_build.sdc
 source constraints/crossings.sdc
 
 # Crossing hold

@@ -10,4 +10,5 @@ set_case_analysis 0 [get_ports scan_mode]
 
 source constraints/derates.sdc
 source constraints/ports.sdc
+source constraints/reset.sdc
 source constraints/crossings.sdc

@@ -8,6 +8,7 @@ source constraints/clocks_shift.sdc
 
 source constraints/derates.sdc
 source constraints/ports.sdc
+source constraints/reset.sdc
 source constraints/crossings.sdc
 
 # Test pins at the hclk side

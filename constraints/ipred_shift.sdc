@@ -10,3 +10,4 @@ set_case_analysis 1 [get_ports scan_mode]
 
 source constraints/derates.sdc
 source constraints/ports.sdc
+source constraints/reset.sdc

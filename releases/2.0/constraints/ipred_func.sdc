@@ -10,4 +10,5 @@ set_case_analysis 0 [get_ports scan_mode]
 
 source releases/2.0/constraints/derates.sdc
 source releases/2.0/constraints/ports.sdc
+source releases/2.0/constraints/reset.sdc
 source releases/2.0/constraints/crossings.sdc

@@ -8,6 +8,7 @@ source releases/2.0/constraints/clocks_shift.sdc
 
 source releases/2.0/constraints/derates.sdc
 source releases/2.0/constraints/ports.sdc
+source releases/2.0/constraints/reset.sdc
 
 # In this release's crossing constraints scan_en and scan_mode count among the core's inputs, as the flow wants
 # them. This mode times them at each tree below, so they are left out of the crossings here.

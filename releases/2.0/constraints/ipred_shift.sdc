@@ -10,3 +10,4 @@ set_case_analysis 1 [get_ports scan_mode]
 
 source releases/2.0/constraints/derates.sdc
 source releases/2.0/constraints/ports.sdc
+source releases/2.0/constraints/reset.sdc

@@ -6,6 +6,7 @@
 source releases/3.0/constraints/clocks_func.sdc
 source releases/3.0/constraints/derates.sdc
 source releases/3.0/constraints/ports.sdc
+source releases/3.0/constraints/reset_build.sdc
 source releases/3.0/constraints/crossings.sdc
 
 # Crossing hold

@@ -8,6 +8,7 @@ source releases/3.0/constraints/clocks_shift.sdc
 
 source releases/3.0/constraints/derates.sdc
 source releases/3.0/constraints/ports.sdc
+source releases/3.0/constraints/reset.sdc
 source releases/3.0/constraints/crossings.sdc
 
 # Test pins at the hclk side

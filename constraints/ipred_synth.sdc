@@ -1,0 +1,14 @@
+# ipred for synthesis: the functional mode with the core reset as the build reads it
+
+source constraints/clocks_func.sdc
+
+# Test pins
+# Functional operation never shifts, so every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+# Functional operation takes the core reset through its synchronizer.
+set_case_analysis 0 [get_ports scan_mode]
+
+source constraints/derates.sdc
+source constraints/ports.sdc
+source constraints/reset_build.sdc
+source constraints/crossings.sdc

@@ -1,0 +1,14 @@
+# ipred for synthesis: the functional mode with the core reset as the build reads it
+
+source releases/2.0/constraints/clocks_func.sdc
+
+# Test pins
+# Functional operation never shifts, so every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+# Functional operation takes the core reset through its synchronizer.
+set_case_analysis 0 [get_ports scan_mode]
+
+source releases/2.0/constraints/derates.sdc
+source releases/2.0/constraints/ports.sdc
+source releases/2.0/constraints/reset_build.sdc
+source releases/2.0/constraints/crossings.sdc
