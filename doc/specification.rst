@@ -1046,9 +1046,8 @@ hclk   2,000        2       2 x 2,000 - 400 = 3,600
 Hold stays at the launch edge. Sign-off's scan mode times the same paths at
 5 ns with both pins free and the tester clock on both ports. The two pins get
 the tester's input timing at each tree, and every register and clock gate is
-timed from the timing at its own tree, for setup and for hold. One tree's
-timing against the other tree's registers is bounded like a crossing, without a
-hold check. Its func and shift modes hold the two pins at 0 and at 1.
+timed from both, for setup and for hold, since the two clocks are one tester
+clock there. Its func and shift modes hold the two pins at 0 and at 1.
 
 Clock tree
 ~~~~~~~~~~
