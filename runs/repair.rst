@@ -391,6 +391,83 @@ On the same layout, the mixed stream draws 28.63 mW at typical against the goal
 of 30.0 (``signoff run signoff/ipred_power_mixed.toml --only power,goals``,
 with the same result pattern as 3.0's), against 29.0 mW before the repair.
 
+Hold of the test pins at the hclk side and of rst_n at the readies
+------------------------------------------------------------------
+
+Two hold checks were in no sign-off mode: ``scan_en`` and ``scan_mode`` into
+the ``hclk`` registers and clock gates (the scan mode bounded those paths like
+a crossing and cut their hold), and ``rst_n`` into ``desc_ready`` and
+``wb_ready`` (a hold exception on every path from the pin). Sign-off's
+constraints of the three parts now time both; the layouts are unchanged.
+
+* Scan mode: both pins get the tester's input timing at ``hclk``'s tree as
+  well as at ``clk``'s, and every register and clock gate is timed from both,
+  for setup and hold, with no exception between the two trees, since one tester
+  clock drives both ports.
+* ``rst_n``: sign-off's modes read ``reset.sdc``, whose hold exception covers
+  only the paths into the core, and whose minimum delay of 0 holds the paths
+  into the two readies to a south output's hold budget from the earliest arrival
+  of ``rst_n``'s window (0 to 250 ps after the ``clk`` edge).
+
+The first cut put the new reset lines into ``ports.sdc``. Synthesis reads the
+functional constraints, so a clean clone then synthesized 4.0 to another
+netlist. The reset's lines were split into ``reset.sdc`` for sign-off and
+``reset_build.sdc``, the lines the layouts were built with, for synthesis
+(``ipred_synth.sdc``) and the flow. A clean clone of commit 00a7edf then
+rebuilt 4.0, 3.0 and 2.0 (``make rel40-layout rel30-layout rel20-layout``) bit
+for bit: the synthesized netlists, placed and final DEFs equal, and the GDS
+equal with dates zeroed.
+
+The first cut of the scan mode kept the pairing of one tree's timing with the
+other tree's registers bounded, by four exceptions from a clock through the
+pins' first loads. The whole sign-off of 2.0 with it (6 jobs) failed only
+exceptions, 2 of 3 items::
+
+    FAIL  exceptions   2 of 3 items passed, 6193 s
+            fail paths: 4 of 16 exceptions match no path in any mode: set_max_delay at
+            releases/2.0/constraints/ipred_scan.sdc:37, set_false_path at ...:40, set_max_delay at ...:42,
+            set_false_path at ...:45
+    SIGNOFF FAIL ipred (not signed off): 28 passed; failed: exceptions
+
+Without them, all four pairings are timed, and an early run on 2.0's final DEF
+(``--early``) passed exceptions 3 of 3, constrained 26 of 26 and sdc 30 of 30.
+Then, on the constraints as committed:
+
+* 4.0: whole sign-off of run fix40 (``signoff run signoff/ipred_compact.toml
+  --record``, 6 jobs, 91 minutes)::
+
+      PASS  slack        54 of 54 items passed
+      PASS  exceptions   3 of 3 items passed
+      PASS  constrained  26 of 26 items passed
+      PASS  sdc          30 of 30 items passed
+      figures: ... setup_slack_ns=0.009591 hold_slack_ns=0.00788 ... exceptions=12 excepted_endpoints=17322
+      SIGNOFF PASS ipred_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+* 3.0 and 2.0: sign-off's timing checks alone (``--only timing``, 2 jobs, on
+  runs fix30c and fix20b). A first start of 2.0's beside 4.0's whole run was
+  stopped by the kernel for memory (``openroad exited with -9``) and run again.
+  Their verdicts are below.
+
+The new hold paths at FF, from each run's per-endpoint slack (``sta.tsv``), in
+every mode that has them:
+
+=====  =================  =================  ======================  =================
+part   ``scan_en`` into   ``scan_en`` into   ``rst_n`` into          run
+       ``clk`` (ps)       ``hclk`` (ps)      ``wb_ready``,
+                                             ``desc_ready`` (ps)
+=====  =================  =================  ======================  =================
+4.0    +240.7             +313.4             +118.1, +122.2          whole sign-off
+3.0    +35.2              +369.1             +102.4, +115.9          timing checks
+2.0    +27.9              +55.6              +126.4, +131.5          timing checks
+=====  =================  =================  ======================  =================
+
+The ``clk`` column now includes ``hclk``'s timing of the pins: before, 3.0 and
+2.0 read +50.7 and +35.1 ps there from ``clk``'s timing alone. In 2.0 the
+``hclk`` side holds 228 scan-enable pins, its worst at
+``u_ahb.u_status_cdc.dst_data[36]``. The worst hold of each part is unchanged
+(+7.9, +3.2 and +9.6 ps, register paths), and so are setup and the bound from
+``rst_n`` at SS.
+
 Hand-offs
 ---------
 
