@@ -446,7 +446,18 @@ Then, on the constraints as committed:
 * 3.0 and 2.0: sign-off's timing checks alone (``--only timing``, 2 jobs, on
   runs fix30c and fix20b). A first start of 2.0's beside 4.0's whole run was
   stopped by the kernel for memory (``openroad exited with -9``) and run again.
-  Their verdicts are below.
+  3.0's (107 minutes)::
+
+      PASS  electrical   19 of 19 items passed
+      PASS  parasitics   3 of 3 items passed
+      PASS  slack        54 of 54 items passed
+      PASS  corners      14 of 14 items passed
+      PASS  exceptions   3 of 3 items passed
+      PASS  constrained  26 of 26 items passed
+      PASS  clocks       24 of 24 items passed
+      PASS  sdc          30 of 30 items passed
+      figures: period_ns=0.833 setup_slack_ns=0.011767 hold_slack_ns=0.003196 ... exceptions=12
+      SIGNOFF PARTIAL ipred_1200 (not signed off): 8 passed; not run: lock, design, bench, ...
 
 The new hold paths at FF, from each run's per-endpoint slack (``sta.tsv``), in
 every mode that has them:
