@@ -459,6 +459,18 @@ Then, on the constraints as committed:
       figures: period_ns=0.833 setup_slack_ns=0.011767 hold_slack_ns=0.003196 ... exceptions=12
       SIGNOFF PARTIAL ipred_1200 (not signed off): 8 passed; not run: lock, design, bench, ...
 
+  2.0's (the second start, 95 minutes)::
+
+      PASS  slack        54 of 54 items passed
+      PASS  exceptions   3 of 3 items passed
+      PASS  constrained  26 of 26 items passed
+      PASS  clocks       24 of 24 items passed
+      PASS  sdc          30 of 30 items passed
+      figures: period_ns=0.941 setup_slack_ns=0.016866 hold_slack_ns=0.009571 ... exceptions=12
+      SIGNOFF PARTIAL ipred (not signed off): 8 passed; not run: lock, design, bench, ...
+
+  The whole sign-offs of 3.0 and 2.0 with these constraints were not run.
+
 The new hold paths at FF, from each run's per-endpoint slack (``sta.tsv``), in
 every mode that has them:
 
