@@ -692,8 +692,10 @@ reset          effect
                contents stay but are not read before being written again.
                ``desc_ready`` and ``wb_ready`` are low at every ``clk`` edge
                at which ``rst_n`` is low, because the pin closes them
-               itself, and ``pred_valid`` is low from the fourth such edge
-               (the second in test mode) until release. ``desc_ready`` stays
+               itself, when ``rst_n`` falls within 250 ps after a ``clk``
+               edge; otherwise from the edge after. ``pred_valid`` is low
+               from the fourth edge at which ``rst_n`` is low (the second in
+               test mode) until release. ``desc_ready`` stays
                low until the reload arrives. The next descriptor is taken as a
                tile start. The reconstruction block must be reset with it and
                offers no pre-reset beat after release.
