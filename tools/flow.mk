@@ -28,7 +28,10 @@ LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/ipred/$(LAYOUT_VARIANT)
 
 # laypnr reads the flow's Tcl and writes databases that only it can read
 # The constraints source their parts by paths from the project root.
-LAYOUT_MAKE = cd $(IPRED_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's do- targets name no order among themselves (route, then fill), so its make runs them one at a
+# time (-j1) also when this make runs with -j: under make -j2, fill had read the routed database before the
+# router wrote it.
+LAYOUT_MAKE = cd $(IPRED_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(IPRED_ROOT)/$(LAYOUT_FLOW_DIR)/config.mk \
   FLOW_VARIANT=$(LAYOUT_VARIANT) \
   FLOW_HOME=$(FLOW_HOME) \
