@@ -87,8 +87,9 @@ REL20_NETLISTS = build/synth_rel20/ipred.v build/layout/ipred_placed_rel20.v bui
 rel20-names: rel20-equiv
 	@for netlist in $(REL20_NETLISTS); do $(MAKE) --no-print-directory netlist-names NETLIST=$$netlist || exit 1; done
 
-rel20: rel20-layout rel20-equiv rel20-names
-	$(MAKE) --no-print-directory handoff-2.0
+# Each release's hand-off is a prerequisite here rather than a make of its own, so that under make -j two
+# release targets build an earlier release's layout and views once, not twice into the same folders.
+rel20: rel20-layout rel20-equiv rel20-names handoff-2.0
 	@for netlist in build/handoff_2_0/ipred.v build/handoff_2_0/ipred_lvs.v; do \
 	  $(MAKE) --no-print-directory netlist-names NETLIST=$$netlist || exit 1; done
 
@@ -112,8 +113,7 @@ REL30_NETLISTS = build/synth_rel30/ipred.v build/layout/ipred_placed_rel30.v bui
 rel30-names: rel30-equiv
 	@for netlist in $(REL30_NETLISTS); do $(MAKE) --no-print-directory netlist-names NETLIST=$$netlist || exit 1; done
 
-rel30: rel30-layout rel30-equiv rel30-names
-	$(MAKE) --no-print-directory handoff-3.0
+rel30: rel30-layout rel30-equiv rel30-names handoff-3.0
 	@for netlist in build/handoff_3_0/ipred.v build/handoff_3_0/ipred_lvs.v; do \
 	  $(MAKE) --no-print-directory netlist-names NETLIST=$$netlist || exit 1; done
 
@@ -137,8 +137,7 @@ REL40_NETLISTS = build/synth_rel40/ipred.v build/layout/ipred_placed_rel40.v bui
 rel40-names: rel40-equiv
 	@for netlist in $(REL40_NETLISTS); do $(MAKE) --no-print-directory netlist-names NETLIST=$$netlist || exit 1; done
 
-rel40: rel40-layout rel40-equiv rel40-names
-	$(MAKE) --no-print-directory handoff
+rel40: rel40-layout rel40-equiv rel40-names handoff
 	@for netlist in build/handoff/ipred.v build/handoff/ipred_lvs.v; do \
 	  $(MAKE) --no-print-directory netlist-names NETLIST=$$netlist || exit 1; done
 

@@ -100,7 +100,8 @@ handoff:
 HANDOFF_KEPT_SDC := HANDOFF_SDC_DIR=releases/2.0/constraints
 HANDOFF_EARLY_SDC := HANDOFF_SDC_DIR=releases/1.1/constraints HANDOFF_MODES="func shift"
 
-handoff-3.0: rel30-layout
+# 2.0's views are built here first, as for 4.0, so that make -j builds them once.
+handoff-3.0: rel30-layout handoff-2.0
 	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=build/layout/results/asap7/ipred/rel30 HANDOFF_DIR=build/handoff_3_0 \
 	  HANDOFF_RELEASE=3.0 $(HANDOFF_EARLIER_GUARD) HANDOFF_PREVIOUS=build/handoff_2_0 HANDOFF_PREVIOUS_RELEASE=2.0 \
 	  HANDOFF_AFTER="rel30/layout-final handoff-2.0" HANDOFF_COMPARE_MODE=base HANDOFF_SDC_DIR=releases/3.0/constraints
