@@ -2,9 +2,20 @@
 
 set reset_port [get_ports rst_n]
 set reset_readies [get_ports {desc_ready wb_ready}]
+# The fanout's ends include the input of a gate that a constant blocks (the bypass's gate when scan_mode is held
+# at 0), which is no path endpoint. Such a pin has a timing arc on to the gate's output, and is left out; a latch's
+# data pin has one too and is kept.
+set reset_latch_data {}
+foreach pin [all_registers -level_sensitive -data_pins] {
+  lappend reset_latch_data [get_full_name $pin]
+}
 set reset_core_ends {}
 foreach pin [get_fanout -from $reset_port -endpoints_only -flat] {
-  if {[get_full_name $pin] ni {desc_ready wb_ready}} {
+  set name [get_full_name $pin]
+  if {$name in {desc_ready wb_ready}} {
+    continue
+  }
+  if {[llength [get_timing_edges -from $pin]] == 0 || $name in $reset_latch_data} {
     lappend reset_core_ends $pin
   }
 }
