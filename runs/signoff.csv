@@ -19,8 +19,8 @@ ipred_1200,bench_loop_cycles,11
 ipred_1200,cell_area_um2,27920.8
 ipred_1200,core_area_um2,62826.4
 ipred_1200,die_area_um2,65104.9
-ipred_1200,excepted_endpoints,17776
-ipred_1200,exceptions,13
+ipred_1200,excepted_endpoints,17306
+ipred_1200,exceptions,12
 ipred_1200,hold_slack_ns,0.003196
 ipred_1200,max_delays_ns,11.166
 ipred_1200,period_ns,0.833
