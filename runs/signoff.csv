@@ -4,8 +4,8 @@ ipred,bench_loop_cycles,11
 ipred,cell_area_um2,27865.8
 ipred,core_area_um2,62826.4
 ipred,die_area_um2,65104.9
-ipred,excepted_endpoints,17784
-ipred,exceptions,11
+ipred,excepted_endpoints,17313
+ipred,exceptions,12
 ipred,hold_slack_ns,0.009571
 ipred,max_delays_ns,11.382
 ipred,period_ns,0.941
