@@ -45,9 +45,9 @@ Views
 handoff-3.0`` those of 3.0 into ``build/handoff_3_0/`` and ``make
 handoff-2.0`` those of 2.0 into ``build/handoff_2_0/``) and reads each one
 back once in the tool that takes it. A view that fails to read fails the
-target. On this machine the whole target took about 6.5 minutes for 2.0 with
-two jobs, most of it in writing the two SDC files, and 19.5 minutes for 3.0
-with one job (``HANDOFF_JOBS=1``) beside other runs.
+target. On this machine the whole target took about 13 minutes for each part
+with two jobs (784, 772 and 766 s for 2.0, 4.0 and 3.0, in a clean clone
+beside a whole sign-off).
 
 =========================  ===========================================  ===================================
 file                       contents                                     read back by
@@ -126,8 +126,9 @@ the registers, so the SoC's trees can be balanced against it. It leaves out:
   ``ipred_shift.sdc`` and ``ipred_scan.sdc``;
 - the asynchronous assertion of ``rst_n`` into the core. Its arcs are the
   bound of one ``clk`` period to the reset synchronizer, which is no budget,
-  and the paths through which it closes ``desc_ready`` and ``wb_ready``, and
-  it has no hold arc;
+  the paths through which it closes ``desc_ready`` and ``wb_ready``, and a hold
+  arc against ``clk`` from those two paths alone, which holds ``rst_n``'s
+  earliest arrival to the window given under Clocks and resets;
 - ``scan_en`` and ``scan_mode``, held at 0, and the 43 inputs that the block
   does not read (``desc_data[63:46]``, ``haddr[1:0]``, ``hsize``,
   ``htrans[0]`` and ``hwdata[31:13]``), which have no arcs.
@@ -529,7 +530,8 @@ Release 2.0 against 1.1
 
 Release 2.0 was synthesized and laid out anew, so ``make handoff`` compares its
 views with those of 1.1 (``make handoff-1.1``, in ``build/handoff_1_1/``) in the
-base-layer mode. The comparison of run fix20b's hand-off passed:
+base-layer mode. The comparison of run fix20b's hand-off, built with the
+constraints as committed, passed:
 
 ==================================  ================  ================  ==============
 item                                1.1               2.0               result
@@ -540,7 +542,7 @@ netlist ports, GDS outline          \-                \-                identica
 Liberty pins and buses, each        514 and 10        514 and 10        identical
 corner
 simulation netlist instances        186,259           185,794           -465
-Liberty arcs, each corner           941               945               4 removed, 8
+Liberty arcs, each corner           941               946               4 removed, 9
                                                                         added
 Liberty area, every corner (um2)    36,119.440        36,060.377        -59.063
 ==================================  ================  ================  ==============
@@ -549,7 +551,8 @@ Of 1.1's instances 32,557 keep their name and cell, since a new synthesis
 renumbers the rest. The arcs of ``scan_in[4]`` and ``scan_out[4]`` now count
 from ``clk`` instead of ``hclk`` (four removed, four added), and the four new
 arcs from ``rst_n`` to ``desc_ready`` and ``wb_ready`` are the combinational
-paths by which the readies fall with ``rst_n``. The timing arcs differ in value at every port, as
+paths by which the readies fall with ``rst_n``; the fifth is ``rst_n``'s hold
+arc against ``clk`` from those paths. The timing arcs differ in value at every port, as
 ``release_diff.rst`` lists. Registers in both netlists now carry their RTL
 names (``u_sequencer.read_pointer[1]``) without a synthesis suffix, which a
 script that names 1.1's registers (``read_pointer[1]$_DFFE_PP_``) must follow.

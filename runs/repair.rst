@@ -443,33 +443,36 @@ Then, on the constraints as committed:
       figures: ... setup_slack_ns=0.009591 hold_slack_ns=0.00788 ... exceptions=12 excepted_endpoints=17322
       SIGNOFF PASS ipred_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-* 3.0 and 2.0: sign-off's timing checks alone (``--only timing``, 2 jobs, on
-  runs fix30c and fix20b). A first start of 2.0's beside 4.0's whole run was
-  stopped by the kernel for memory (``openroad exited with -9``) and run again.
-  3.0's (107 minutes)::
+* 3.0 and 2.0: sign-off's timing checks alone first (``--only timing``, 2
+  jobs, on runs fix30c and fix20b; 107 and 95 minutes, 2.0's at its second
+  start after the kernel stopped the first beside 4.0's whole run for memory),
+  each SIGNOFF PARTIAL with all 8 timing checks passed and the figures below.
+  Then the whole sign-offs, one at a time with 6 jobs and ``--record``, 3.0's
+  beside a clean clone's build (``signoff run signoff/ipred_1200.toml``, 95.3
+  minutes)::
 
       PASS  electrical   19 of 19 items passed
-      PASS  parasitics   3 of 3 items passed
       PASS  slack        54 of 54 items passed
       PASS  corners      14 of 14 items passed
       PASS  exceptions   3 of 3 items passed
-      PASS  constrained  26 of 26 items passed
       PASS  clocks       24 of 24 items passed
+      PASS  constrained  26 of 26 items passed
       PASS  sdc          30 of 30 items passed
-      figures: period_ns=0.833 setup_slack_ns=0.011767 hold_slack_ns=0.003196 ... exceptions=12
-      SIGNOFF PARTIAL ipred_1200 (not signed off): 8 passed; not run: lock, design, bench, ...
+      figures: ... period_ns=0.833 setup_slack_ns=0.011767 hold_slack_ns=0.003196 ... exceptions=12 excepted_endpoints=17306
+      SIGNOFF PASS ipred_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-  2.0's (the second start, 95 minutes)::
+  and 2.0's, on ``reset.sdc`` with the endpoint fix below (``signoff run
+  signoff/ipred.toml``, 84.9 minutes)::
 
+      PASS  electrical   19 of 19 items passed
       PASS  slack        54 of 54 items passed
+      PASS  corners      14 of 14 items passed
       PASS  exceptions   3 of 3 items passed
-      PASS  constrained  26 of 26 items passed
       PASS  clocks       24 of 24 items passed
+      PASS  constrained  26 of 26 items passed
       PASS  sdc          30 of 30 items passed
-      figures: period_ns=0.941 setup_slack_ns=0.016866 hold_slack_ns=0.009571 ... exceptions=12
-      SIGNOFF PARTIAL ipred (not signed off): 8 passed; not run: lock, design, bench, ...
-
-  The whole sign-offs of 3.0 and 2.0 with these constraints were not run.
+      figures: ... period_ns=0.941 setup_slack_ns=0.016866 hold_slack_ns=0.009571 ... exceptions=12 excepted_endpoints=17313
+      SIGNOFF PASS ipred: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The new hold paths at FF, from each run's per-endpoint slack (``sta.tsv``), in
 every mode that has them:
@@ -480,8 +483,8 @@ part   ``scan_en`` into   ``scan_en`` into   ``rst_n`` into          run
                                              ``desc_ready`` (ps)
 =====  =================  =================  ======================  =================
 4.0    +240.7             +313.4             +118.1, +122.2          whole sign-off
-3.0    +35.2              +369.1             +102.4, +115.9          timing checks
-2.0    +27.9              +55.6              +126.4, +131.5          timing checks
+3.0    +35.2              +369.1             +102.4, +115.9          whole sign-off
+2.0    +27.9              +55.6              +126.4, +131.5          whole sign-off
 =====  =================  =================  ======================  =================
 
 The ``clk`` column now includes ``hclk``'s timing of the pins: before, 3.0 and
@@ -494,27 +497,73 @@ The ``clk`` column now includes ``hclk``'s timing of the pins: before, 3.0 and
 Hand-offs
 ---------
 
-Each part's views were built again from its final layout, one job each, beside
-the whole sign-offs (``make handoff-2.0``, ``make handoff`` and ``make
-handoff-3.0``; 1,251, 1,334 and 1,238 s, 3.0's from run fix30c). Every view read back, and the timing
-models were held to the routed blocks:
+The views of the three parts were built again in a clean clone at commit
+76982a7, from final layouts equal to the signed-off ones (next section), with the
+constraints as committed (``make -j2 rel30 rel40``: ``handoff-2.0``,
+``handoff`` and ``handoff-3.0`` in 784, 772 and 766 s, two jobs each). Every
+view read back, and the timing models were held to the routed blocks:
 
 =====  ===============================  =================  ========================================
 part   model against block, least       ``clk`` minimum    release comparison
        margin                           period at SS
 =====  ===============================  =================  ========================================
 2.0    +4.18 ps (``scan_out[7]``)       930.1 ps           PASS against 1.1, base mode: 4 arcs
-                                                           removed, 8 added
+                                                           removed, 9 added
 3.0    +1.75 ps (``desc_data[6]``)      820.4 ps           PASS against 2.0, base mode: 4 arcs
                                                            removed, 4 added (chain 4 on ``hclk``)
 4.0    +7.68 ps (``desc_data[7]``)      934.8 ps           PASS against 2.0, derivative mode: the
                                                            same pins, buses and arcs
 =====  ===============================  =================  ========================================
 
-The guard is 5 ps on every arc of 2.0 and 3.0 and 11 ps on 4.0's. 3.0's least
-margin of 1.75 ps means that the tool gave ``desc_data[6]``'s setup 3.25 ps
-short of the block's at one corner, which the guard covers. Releases 1.1 and 1.0
-keep their views: built with the constraints now kept in
-``releases/1.1/constraints``, their synthesized netlist, routed DEFs and GDS
-(dates zeroed) match the md5 prefixes of run rel11 (d9b22343, 21c55771,
-cf1ba05f, de222ed2, 1223b906), and their hand-off stamps were current.
+Against the views built before ``reset.sdc``, the LEF, both netlists, the pin
+table and the SPEF are equal, the GDS equal with dates zeroed, and each Liberty
+model has one arc more per corner, the hold of ``rst_n`` against ``clk`` (2.0's
+comparison with 1.1 counted 8 added arcs before). The SDCs carry the new reset
+lines. The guard is 5 ps on every arc of 2.0 and 3.0 and 11 ps on 4.0's. 3.0's
+least margin of 1.75 ps means that the tool gave ``desc_data[6]``'s setup 3.25
+ps short of the block's at one corner, which the guard covers. Releases 1.1 and
+1.0 keep their views: the clone built them again on the way, with the
+constraints kept in ``releases/1.1/constraints``, and their synthesized
+netlist, routed DEFs and GDS (dates zeroed) match the md5 prefixes of run rel11
+(d9b22343, 21c55771, cf1ba05f, de222ed2, 1223b906).
+
+The hold exception's endpoints, and a clean rebuild
+---------------------------------------------------
+
+The first build of 2.0's views with ``reset.sdc`` failed its read-back of the
+func SDC::
+
+    Warning 1551: build/handoff_2_0/ipred_func.sdc line 1274, 'u_reset_sync._05_/A' is not a valid endpoint.
+    FAIL: build/handoff_2_0/ipred_func.sdc on build/handoff_2_0/ipred.v, 1 problems above
+
+The hold exception from ``rst_n`` took its ends from the pin's fanout, and in
+the functional mode, with ``scan_mode`` held at 0, the fanout stops at the input
+of the bypass gate that the constant blocks. That pin is no path endpoint, so
+the timer dropped it from the exception with the same warning when reading
+``reset.sdc`` itself, and timing did not change. ``reset.sdc`` now leaves out a
+fanout end that has a timing arc on to a gate output, unless it is a latch's
+data pin. An own OpenSTA session on 2.0's netlist at SS showed the func mode's
+ends going from 2 (the gate input and the synchronizer's first stage) to 1,
+with no warning, and the shift mode's staying at 4,213. The views then read
+back (above). 2.0's whole sign-off ran with the fix, 4.0's and 3.0's before
+it.
+
+The same clean clone, taken at commit 14545fd and brought forward to 76982a7,
+built under ``make -j2``, which showed two faults of the make files:
+
+* ``make -j2 rel20 rel30`` failed in 3.0's route stage: the layout flow's
+  route and fill steps have no order between them, so fill read the routed
+  database before the router had written it (``ORD-0007 ... 5_2_route.odb does
+  not exist``). The flow's make now runs its steps one at a time (``-j1``).
+* ``make -j2 rel30 rel40`` failed in the clock-tree stage of 1.0's layout: 3.0's
+  hand-off and 4.0's each made 2.0's views, and with them 1.1's and 1.0's
+  layouts, in a make of its own, so two makes wrote the same folders (``mv:
+  cannot stat ... 4_1_cts.tmp.log``). Each release's hand-off is now a
+  prerequisite of its target, and 3.0's hand-off takes 2.0's, so the top make
+  builds a shared release once.
+
+``make -j2 rel30 rel40`` then passed, every stage rerun since the constraint
+folders had changed. The synthesized netlists, placed databases, final DEFs,
+netlists and SPEF of 2.0, 3.0 and 4.0 equal those that were signed off, and
+their GDS are equal with dates zeroed.
+

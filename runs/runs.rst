@@ -97,5 +97,5 @@ SIGNOFF PASS (fix20b after an earlier SIGNOFF OPEN on the tool rows of
 sign-off's bench, which the revised testbench closed), and fix30b failed
 sign-off's electrical check. Sign-off's constraints then came to time the hold
 of the scan pins at the ``hclk`` side and of ``rst_n`` at the two readies, with
-no change to any layout: fix40's whole sign-off with them gives SIGNOFF PASS,
-and sign-off's timing checks alone were run on fix30c and fix20b (repair.rst).
+no change to any layout: the whole sign-offs of fix40, fix30c and fix20b with
+them give SIGNOFF PASS (repair.rst).
