@@ -546,7 +546,18 @@ data pin. An own OpenSTA session on 2.0's netlist at SS showed the func mode's
 ends going from 2 (the gate input and the synchronizer's first stage) to 1,
 with no warning, and the shift mode's staying at 4,213. The views then read
 back (above). 2.0's whole sign-off ran with the fix, 4.0's and 3.0's before
-it.
+it. An early run on 3.0's final DEF with the fix (``signoff run
+signoff/ipred_1200.toml --early ...rel30/6_final.def``, 2 jobs, 30 minutes)
+gave::
+
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  sdc          30 of 30 items passed
+    figures: timed_endpoints=2.1948e+05 exceptions=12 excepted_endpoints=17305 max_delays_ns=11.166
+    SIGNOFF PARTIAL ipred_1200 (not signed off): 5 passed; not run: design, bench, ...
+
+Its 17,305 excepted endpoints are one fewer than the whole run's 17,306: the
+gate input that the fix leaves out.
 
 The same clean clone, taken at commit 14545fd and brought forward to 76982a7,
 built under ``make -j2``, which showed two faults of the make files:
