@@ -557,7 +557,8 @@ gave::
     SIGNOFF PARTIAL ipred_1200 (not signed off): 5 passed; not run: design, bench, ...
 
 Its 17,305 excepted endpoints are one fewer than the whole run's 17,306: the
-gate input that the fix leaves out.
+gate input that the fix leaves out. 2.0's went from 17,314 (timing checks
+alone, before the fix) to 17,313 the same way.
 
 The same clean clone, taken at commit 14545fd and brought forward to 76982a7,
 built under ``make -j2``, which showed two faults of the make files:
