@@ -545,8 +545,18 @@ fanout end that has a timing arc on to a gate output, unless it is a latch's
 data pin. An own OpenSTA session on 2.0's netlist at SS showed the func mode's
 ends going from 2 (the gate input and the synchronizer's first stage) to 1,
 with no warning, and the shift mode's staying at 4,213. The views then read
-back (above). 2.0's whole sign-off ran with the fix, 4.0's and 3.0's before
-it. An early run on 3.0's final DEF with the fix (``signoff run
+back (above). 2.0's whole sign-off ran with the fix and 3.0's before it.
+4.0's ran again with the fix (``signoff run signoff/ipred_compact.toml
+--record``, 4 jobs, 105.1 minutes, beside a CI dry run), with the same setup,
+hold, scan-pin and ``rst_n`` figures as before::
+
+    PASS  slack        54 of 54 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  sdc          30 of 30 items passed
+    figures: ... setup_slack_ns=0.009591 hold_slack_ns=0.00788 ... exceptions=12 excepted_endpoints=17321
+    SIGNOFF PASS ipred_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+ An early run on 3.0's final DEF with the fix (``signoff run
 signoff/ipred_1200.toml --early ...rel30/6_final.def``, 2 jobs, 30 minutes)
 gave::
 
@@ -558,7 +568,8 @@ gave::
 
 Its 17,305 excepted endpoints are one fewer than the whole run's 17,306: the
 gate input that the fix leaves out. 2.0's went from 17,314 (timing checks
-alone, before the fix) to 17,313 the same way.
+alone, before the fix) to 17,313 and 4.0's from 17,322 to 17,321 the same
+way.
 
 The same clean clone, taken at commit 14545fd and brought forward to 76982a7,
 built under ``make -j2``, which showed two faults of the make files:

@@ -34,7 +34,7 @@ ipred_compact,bench_loop_cycles,11
 ipred_compact,cell_area_um2,27792.1
 ipred_compact,core_area_um2,55109.3
 ipred_compact,die_area_um2,57288.6
-ipred_compact,excepted_endpoints,17322
+ipred_compact,excepted_endpoints,17321
 ipred_compact,exceptions,12
 ipred_compact,hold_slack_ns,0.00788
 ipred_compact,max_delays_ns,11.382
