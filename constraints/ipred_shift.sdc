@@ -7,6 +7,7 @@ source constraints/clocks_shift.sdc
 set_case_analysis 1 [get_ports scan_en]
 # Test mode bypasses the reset synchronizer, so resets come straight from rst_n.
 set_case_analysis 1 [get_ports scan_mode]
+set reset_test_mode 1
 
 source constraints/derates.sdc
 source constraints/ports.sdc

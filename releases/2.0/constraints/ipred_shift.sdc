@@ -7,6 +7,7 @@ source releases/2.0/constraints/clocks_shift.sdc
 set_case_analysis 1 [get_ports scan_en]
 # Test mode bypasses the reset synchronizer, so resets come straight from rst_n.
 set_case_analysis 1 [get_ports scan_mode]
+set reset_test_mode 1
 
 source releases/2.0/constraints/derates.sdc
 source releases/2.0/constraints/ports.sdc

@@ -7,6 +7,7 @@ source releases/3.0/constraints/clocks_func.sdc
 set_case_analysis 0 [get_ports scan_en]
 # Functional operation takes the core reset through its synchronizer.
 set_case_analysis 0 [get_ports scan_mode]
+set reset_test_mode 0
 
 source releases/3.0/constraints/derates.sdc
 source releases/3.0/constraints/ports.sdc

@@ -4,7 +4,9 @@ source releases/3.0/constraints/clocks_shift.sdc
 
 # Test pins
 # Neither pin is held here, so every path from scan_en into the scan flops' and clock gates' test enables, and from
-# scan_mode into the reset bypass, is timed at the tester clock, as are shift and capture paths alike.
+# scan_mode into the reset bypass, is timed at the tester clock, as are shift and capture paths alike. rst_n is a
+# tester input here too (reset.sdc).
+set reset_test_mode 1
 
 source releases/3.0/constraints/derates.sdc
 source releases/3.0/constraints/ports.sdc
