@@ -1,5 +1,5 @@
 # ipred release 2.0 (level ipred): base-layer respin with a clock gate on each SRAM, at release 1.1's outline and pins
-include = ["signoff/ipred.limits.toml", "signoff/ipred_common.toml", "signoff/ipred_restart.toml"]
+include = ["signoff/ipred.limits.toml", "signoff/ipred_common.toml", "signoff/ipred_restart.toml", "signoff/ipred_reset_test.toml"]
 design = "releases/2.0/design.json"
 
 [[mode]]

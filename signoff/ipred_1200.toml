@@ -1,5 +1,5 @@
 # ipred release 3.0 (level ipred_1200): the 1.2 GHz speed grade, at release 2.0's outline and pins
-include = ["signoff/ipred_1200.limits.toml", "signoff/ipred_common.toml", "signoff/ipred_restart.toml"]
+include = ["signoff/ipred_1200.limits.toml", "signoff/ipred_common.toml", "signoff/ipred_restart.toml", "signoff/ipred_reset_test.toml"]
 design = "releases/3.0/design.json"
 
 [[mode]]

@@ -1,6 +1,6 @@
 # ipred release 4.0 (level ipred_compact): the compact part at 941 ps, with release 2.0's south edge and pins in a
 # lower outline
-include = ["signoff/ipred_compact.limits.toml", "signoff/ipred_common.toml", "signoff/ipred_restart.toml"]
+include = ["signoff/ipred_compact.limits.toml", "signoff/ipred_common.toml", "signoff/ipred_restart.toml", "signoff/ipred_reset_test.toml"]
 design = "design.json"
 
 [[mode]]
