@@ -21,6 +21,7 @@ SETUP = re.compile(r"^(rebuffer|remap|split|clone)\d+$")
 DESIGN_RULE = re.compile(r"^(load_slew|max_cap|max_length|wire|fanout)\d+$")
 PORT_BUFFER = re.compile(r"^(input|output)\d+$")
 ROUTE_ECO_PORT = re.compile(r"^ipred_port_eco_\d+$")
+ROUTE_ECO_RESET_HOLD = re.compile(r"^ipred_reset_hold_\d+$")
 
 REPEATER = re.compile(r"^(BUF|INV|HB|CKINV|DLY)")
 CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV|ICG)")
@@ -39,7 +40,7 @@ ROWS = [
     ("slew and capacitance repair", "in timing-driven placement"), ("slew and capacitance repair", "after placement"),
     ("hold repair", "shift"), ("hold repair", "func"), ("hold repair", "shift and func"),
     ("hold repair", "SRAM input"),
-    ("port buffers", ""), ("port buffers", "route ECO"), ("lockup latches", ""), ("scan flop inverters", ""), ("spare cells", ""),
+    ("port buffers", ""), ("port buffers", "route ECO"), ("rst_n test-mode hold", "route ECO"), ("lockup latches", ""), ("scan flop inverters", ""), ("spare cells", ""),
     ("ties", ""), ("other", ""),
 ]
 PHYSICAL_KINDS = ("well taps", "end caps", "fill", "decap")
@@ -152,6 +153,9 @@ def classify(name, master, first_stage, placement_stage):
     # The route stage's ECO gives an output port that shares its net with logic a buffer of its own.
     if ROUTE_ECO_PORT.match(name) and REPEATER.match(master):
         return "port buffers", "route ECO"
+    # The route stage's ECO of 3.0 and 2.0 pads rst_n's test-mode hold with buffers of this name.
+    if ROUTE_ECO_RESET_HOLD.match(name) and REPEATER.match(master):
+        return "rst_n test-mode hold", "route ECO"
     if TIE.match(master):
         return "ties", ""
     return "other", ""
