@@ -6,7 +6,7 @@
 # cell 330 um away slewed at 369 ps against the 320 ps limit), and each port that meets logic gets a buffer
 # of its own (the placement's repair had put a flop's D pin on the hwrite port net). Only new, resized and
 # moved cells are legalized, and the nets of every changed cell are routed again. Hold is reported before
-# and after.
+# and after. Last, the paths from rst_n get the hold that sign-off checks in test mode (below).
 set block [ord::get_db_block]
 set margin $::env(IPRED_ROUTE_SETUP_MARGIN)
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
@@ -174,3 +174,92 @@ detailed_route {*}$::all_args
 
 ipred_route_extract $spef
 ipred_route_slack "after"
+
+# Test-mode hold of rst_n
+# In sign-off's shift and scan modes rst_n is a tester input that changes from 0 to a fifth of the tester period
+# after clk's edge at the registers' mean arrival, and its hold is checked into every register that it reaches.
+# The build's constraints leave its hold out (reset_build.sdc), so no earlier repair saw these paths, and the
+# synchronizer's first stage, which stands next to the pin, can be short. On the wires extracted above, rst_n gets the
+# tester's earliest arrival here, and each end of rst_n short of the flow's hold margin gets buffers in front of
+# it, one at a time, until it holds the margin. The clocks' periods do not enter a hold check, so the functional
+# clocks of this session serve. Only the new buffers are legalized, and the nets that they split are routed again.
+source /opt/signoff/sdc.tcl
+set reset_port [get_ports rst_n]
+set reset_margin $::env(HOLD_SLACK_MARGIN)
+set reset_buffer BUFx2_ASAP7_75t_R
+set reset_buffers_max 6
+
+proc ipred_reset_short_ends {port margin} {
+  find_timing_paths -from $port -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -slack_max $margin
+}
+
+proc ipred_reset_report {label port margin} {
+  set ends [find_timing_paths -from $port -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint]
+  set worst ""
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  set short [llength [ipred_reset_short_ends $port $margin]]
+  utl::report [format "Route ECO %s: rst_n test-mode hold at %d ends, worst %.2f ps at %s, %d short of %s ps" \
+    $label [llength $ends] [lindex $worst 0] [lindex $worst 1] $short $margin]
+}
+
+unset_path_exceptions -hold -from $reset_port
+set_input_delay {*}[at_mean_arrival clk] -min 0 $reset_port
+ipred_reset_report "before" $reset_port $reset_margin
+
+set short_ends [ipred_reset_short_ends $reset_port $reset_margin]
+if {[llength $short_ends] > 0} {
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set index 0
+  set touched {}
+  foreach end $short_ends {
+    set pin [get_property $end endpoint]
+    set name [get_full_name $pin]
+    set slack [get_property $end slack]
+    set count 0
+    while {$slack < $reset_margin} {
+      if {$count == $reset_buffers_max} {
+        utl::error FLW 821 "Route ECO: $name still holds only $slack ps after $count buffers"
+      }
+      set iterm [$block findITerm $name]
+      dict set touched [[$iterm getNet] getName] [$iterm getNet]
+      lassign [[$iterm getInst] getLocation] x y
+      insert_buffer -load_pins $pin -buffer_cell $reset_buffer -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name ipred_reset_hold_$index -net_name ipred_reset_hold_$index
+      dict set touched ipred_reset_hold_$index [$block findNet ipred_reset_hold_$index]
+      incr index
+      incr count
+      set slack [get_property [find_timing_paths -from $reset_port -to $pin -path_delay min] slack]
+    }
+    utl::report [format "Route ECO: %s padded with %d buffers, %.2f ps before routing" $name $count $slack]
+  }
+
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  ipred_route_extract $spef
+  ipred_reset_report "after" $reset_port $reset_margin
+} else {
+  utl::report "Route ECO: every end of rst_n holds the margin of $reset_margin ps in test mode; no buffer added."
+}
