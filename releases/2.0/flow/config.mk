@@ -93,6 +93,9 @@ export IPRED_SRAM_GATE_LEVELS = 1
 # The macros' placement halo, which the flow does not hand to the tree stage
 export IPRED_SRAM_CLOCK_CLEARANCE = 2.16
 export HOLD_SLACK_MARGIN = 15
+# Hold margin in ps for rst_n's test-mode paths on the routed database (route_eco.tcl): the flow's own, which
+# the route step does not receive
+export IPRED_ROUTE_RESET_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Routing
 export MIN_ROUTING_LAYER = M2

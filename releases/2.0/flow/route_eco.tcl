@@ -23,7 +23,7 @@ proc ipred_route_extract {spef} {
 # clocks of this session serve. Only the new buffers are legalized, and the nets that they split are routed again.
 source /opt/signoff/sdc.tcl
 set reset_port [get_ports rst_n]
-set reset_margin $::env(HOLD_SLACK_MARGIN)
+set reset_margin $::env(IPRED_ROUTE_RESET_HOLD_MARGIN)
 set reset_buffer BUFx2_ASAP7_75t_R
 set reset_buffers_max 6
 

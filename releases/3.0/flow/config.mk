@@ -99,6 +99,9 @@ export MAX_ROUTING_LAYER = M7
 export IPRED_ROUTE_SETUP_MARGIN = 15
 # Distance in um beyond which a REVISION tie cell moves to the nearest load of its bit
 export IPRED_ROUTE_TIE_REACH = 20
+# Hold margin in ps for rst_n's test-mode paths on the routed database (route_eco.tcl): the flow's own, which
+# the route step does not receive
+export IPRED_ROUTE_RESET_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Finishing: metal fill, M8 and M9 resistance for the final report, GDS without the SRAM views
 export USE_FILL = 1
