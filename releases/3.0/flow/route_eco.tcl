@@ -210,7 +210,13 @@ proc ipred_reset_report {label port margin} {
 }
 
 unset_path_exceptions -hold -from $reset_port
-set_input_delay {*}[at_mean_arrival clk] -min 0 $reset_port
+# The tree is built, so the window counts from the registers' mean clock arrival, as sign-off's does
+set ::clock_tree_built 1
+set reset_edge [at_mean_arrival clk]
+if {"-reference_pin" ni $reset_edge} {
+  utl::error FLW 822 "Route ECO: no clock arrival at the clk registers to count rst_n's window from"
+}
+set_input_delay {*}$reset_edge -min 0 $reset_port
 ipred_reset_report "before" $reset_port $reset_margin
 
 set short_ends [ipred_reset_short_ends $reset_port $reset_margin]
