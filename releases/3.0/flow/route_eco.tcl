@@ -245,7 +245,9 @@ if {[llength $short_ends] > 0} {
       lassign [[$iterm getInst] getLocation] x y
       insert_buffer -load_pins $pin -buffer_cell $reset_buffer -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
         -buffer_name ipred_reset_hold_$index -net_name ipred_reset_hold_$index
-      dict set touched ipred_reset_hold_$index [$block findNet ipred_reset_hold_$index]
+      # The end's pin is now on the new buffer's output net, whose name the tool may have suffixed
+      set net [$iterm getNet]
+      dict set touched [$net getName] $net
       incr index
       incr count
       set slack [get_property [find_timing_paths -from $reset_port -to $pin -path_delay min] slack]
