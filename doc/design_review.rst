@@ -270,7 +270,8 @@ Repair of the resets, the writeback intake and the scan enables
 
 These rows were found against the requirements and the interface after 4.0 was
 signed off. Each fault is in 4.0, 3.0, 2.0 and 1.1, and is mended in the three
-parts that are delivered.
+parts that are delivered. R30's constraints are in all four; its hold miss was
+measured in the layouts of 3.0 and 2.0, not on 1.1, and 4.0's layout holds.
 
 ======  ==========================================  ========  =====================================  ==============================
 id      failing case                                severity  fix                                    covered by
@@ -300,4 +301,12 @@ R29     No sign-off mode times ``scan_en`` or       medium    Sign-off's scan mo
         by case analysis, so their only timing is             with the tester's budget, the shift    and 4.0
         the flow's multicycle check at 941 ps.                mode's limits, and the crossing
                                                               bounds.
+R30     In test mode the reset bypass takes         medium    In the shift and scan modes ``rst_n``  The shift and scan modes of
+        ``rst_n`` into the synchronous reset of               is a tester input, 0 to 20% of the     every whole sign-off of 2.0,
+        every core register, but every sign-off               tester period at ``clk``'s tree, with  3.0 and 4.0
+        mode cut its hold from the pin and gave               no exception; the route stages of 3.0
+        it no arrival window, so no check held                and 2.0 pad the ends that fall short
+        its earliest change. Timed so, the                    of the flow's hold margin.
+        synchronizer's first stage beside the
+        pin misses hold at FF in 3.0 and 2.0.
 ======  ==========================================  ========  =====================================  ==============================

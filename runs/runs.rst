@@ -43,6 +43,8 @@ fix30b   3226e7b, 3.0              final       +5.8    0         +9.6    \-     
 fix20b   de5a534, 2.0              global rt.  +10.5   0         +15.0   \-        \-     28,093  repair.rst
 fix20b   de5a534, 2.0              final       +10.9   0         +11.3   \-        0      28,093  repair.rst
 fix30c   281c084, 3.0              final       +6.0    0         +9.6    \-        0      28,148  repair.rst
+fix30d   176a88f, 3.0              final       +6.0    0         +9.6    \-        0      28,148  repair.rst
+fix20c   176a88f, 2.0              final       +10.9   0         +11.3   \-        0      28,093  repair.rst
 =======  ========================  ==========  ======  ========  ======  ========  =====  ======  ===============
 
 Hold, overflow and DRC have no figure before the clock tree and routing. The
@@ -99,3 +101,11 @@ sign-off's electrical check. Sign-off's constraints then came to time the hold
 of the scan pins at the ``hclk`` side and of ``rst_n`` at the two readies, with
 no change to any layout: the whole sign-offs of fix40, fix30c and fix20b with
 them give SIGNOFF PASS (repair.rst).
+
+Runs fix30d and fix20c are fix30c and fix20b with the route ECO's pad of
+``rst_n``'s test-mode hold, two buffers at the synchronizer's first stage each,
+after sign-off's shift and scan modes came to time ``rst_n`` as a tester input.
+Their synthesis, placement, tree and global route are fix30b's and fix20b's, so
+they have final rows only, and the flow's own hold figure leaves ``rst_n`` out,
+as the build's constraints do (repair.rst, section rst_n as a tester input in
+test mode).
