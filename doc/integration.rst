@@ -16,8 +16,8 @@ they run at or in their height:
 =======  ===================  =================  =================  ==========  ============
 release  ``clk`` at SS        die (um)           sign-off level     REVISION    figures from
 =======  ===================  =================  =================  ==========  ============
-2.0      941 ps (1.0625 GHz)  340.578 x 191.160  ``ipred``          0x00000200  run fix20b
-3.0      833 ps (1.2 GHz)     340.578 x 191.160  ``ipred_1200``     0x00000300  run fix30c
+2.0      941 ps (1.0625 GHz)  340.578 x 191.160  ``ipred``          0x00000200  run fix20c
+3.0      833 ps (1.2 GHz)     340.578 x 191.160  ``ipred_1200``     0x00000300  run fix30d
 4.0      941 ps (1.0625 GHz)  340.578 x 168.210  ``ipred_compact``  0x00000400  run fix40
 =======  ===================  =================  =================  ==========  ============
 
@@ -32,11 +32,13 @@ Release 4.0 is the compact part, 2.0's clock and south edge in a die whose
 north edge is 22.95 um lower. For it the SoC takes 4.0's views and a lower slot
 (section Release 4.0 against 2.0). Unless a figure names a release or another
 run, it is 2.0's and comes from the hand-off views that ``make handoff-2.0``
-built from the routed database of run fix20b, the layout after the repair of
-the core reset, the writeback intake, the crossings and the scan enables.
-``make handoff-3.0`` builds 3.0's views from run fix30c, and ``make handoff``
-builds 4.0's from run fix40. Figures that name runs rel20, rel30, rel40, final2
-or rel11 come from the layouts before that repair and were not measured again.
+built from the routed database of run fix20c, the layout with the mends of
+the core reset, the writeback intake, the crossings, the scan enables and
+``rst_n``'s test-mode hold. ``make handoff-3.0`` builds 3.0's views from run
+fix30d, and ``make handoff`` builds 4.0's from run fix40. Figures that name
+runs rel20, rel30, rel40, final2 or rel11 come from earlier layouts and were
+not measured again; those that name fix20b or fix30c come from the layouts
+without the two buffers that pad ``rst_n``'s test-mode hold.
 
 Views
 -----
@@ -112,6 +114,7 @@ mode    ``scan_mode``, ``scan_en``  clocks
 func    0, 0                        ``clk`` 941 ps (2.0, 4.0) or 833 ps (3.0), and
                                     ``hclk`` 2.0 ns, asynchronous
 shift   1, 1                        one 5 ns tester clock into both ``clk`` and ``hclk``
+scan    free, free                  the same tester clock, for shift and capture alike
 ======  ==========================  ==================================================
 
 Timing model
@@ -125,10 +128,12 @@ the registers, so the SoC's trees can be balanced against it. It leaves out:
 - scan test, which is timed with the netlist, its parasitics,
   ``ipred_shift.sdc`` and ``ipred_scan.sdc``;
 - the asynchronous assertion of ``rst_n`` into the core. Its arcs are the
-  bound of one ``clk`` period to the reset synchronizer, which is no budget,
-  the paths through which it closes ``desc_ready`` and ``wb_ready``, and a hold
-  arc against ``clk`` from those two paths alone, which holds ``rst_n``'s
-  earliest arrival to the window given under Clocks and resets;
+  paths through which it closes ``desc_ready`` and ``wb_ready``, and a setup
+  and a hold arc against ``clk`` that follow the path into the reset
+  synchronizer's first stage, which the block only bounds by one ``clk``
+  period: the two buffers that pad that path in 3.0 and 2.0 moved both arcs by
+  23 to 64 ps. The window that ``rst_n`` must keep is the one given under
+  Clocks and resets, and in test mode the one given under Scan;
 - ``scan_en`` and ``scan_mode``, held at 0, and the 43 inputs that the block
   does not read (``desc_data[63:46]``, ``haddr[1:0]``, ``hsize``,
   ``htrans[0]`` and ``hwdata[31:13]``), which have no arcs.
@@ -152,7 +157,7 @@ from ``desc_valid`` and ``desc_data[6]`` to ``[9]`` through the sequencer
 the SoC reads its port timing that much more pessimistic. ``make handoff`` then times the model alone in OpenSTA and the routed block
 with its parasitics under the same SDC, and fails if the model is kinder than
 the block by more than 0.01 ps (the Liberty's resolution) at any port and
-corner. In 2.0's hand-off (run fix20b) the model came out at least 4.18 ps more
+corner. In 2.0's hand-off (run fix20c) the model came out at least 4.18 ps more
 pessimistic than the block at every port and corner (``scan_out[7]`` at SS).
 Some ports of each interface from the same hand-off (ps, setup or clock-to-output
 referred to the edge at the clock pin):
@@ -188,8 +193,8 @@ full table as ``model_against_block.rst``.
 
 The clock pins load 1.36 fF (``clk``) and 1.40 fF (``hclk``) at SS, and the
 model's minimum period of ``clk`` at SS is 930.1 ps (930.147 ps in
-``ipred_ss.lib``), within the 941 ps period (run fix20b's hand-off). In release
-3.0 the minimum period is 820.4 ps (820.416 ps in the SS Liberty, run fix30c's
+``ipred_ss.lib``), within the 941 ps period (run fix20c's hand-off). In release
+3.0 the minimum period is 820.4 ps (820.416 ps in the SS Liberty, run fix30d's
 hand-off), against 833 ps, and in release 4.0 934.8 ps (934.808 ps in the SS Liberty, run fix40's hand-off),
 against 941 ps.
 
@@ -209,7 +214,12 @@ ports                              clock  input, after the    output, before the
 ``h*`` (``hresetn`` included)      hclk   0, 1,000 ps         0, 1,000 ps         8 fF
 ``scan_*``                         see    0, 20% of the       0, 20% of the       8 fF
                                    Scan   period              period
-``clk``, ``hclk``, ``rst_n``       \-     \-                  \-                  8 fF
+``rst_n``                          clk    func: asynchronous  \-                  8 fF
+                                          (Clocks and
+                                          resets); shift and
+                                          scan: 0, 20% of
+                                          the period (Scan)
+``clk``, ``hclk``                  \-     \-                  \-                  8 fF
 =================================  =====  ==================  ==================  ======
 
 Clocks and resets
@@ -311,7 +321,7 @@ Scan
 ----
 
 Every flop is a scan flop, 30,612 in 16 chains in releases 2.0, 3.0 and 4.0
-(runs fix20b, fix30c and fix40). Chain ``c`` runs from ``scan_in[c]`` to
+(runs fix20c, fix30d and fix40). Chain ``c`` runs from ``scan_in[c]`` to
 ``scan_out[c]``, and the two pins of a chain sit side by side on the north
 edge. Chains 0 to 3 hold 1,914 flops and return ``scan_in`` as it was, and
 chains 4 to 15 hold 1,913 and return it inverted, since the scan flops have an
@@ -339,9 +349,22 @@ MHz drives both ``clk`` and ``hclk``. The block delays its
 both ports. The SoC must therefore bring the tester clock to the two ports with
 matched delay. Skew between them comes straight off the hold slack of the
 crossings, and the worst hold slack of the shift mode is 9.6 ps at FF in
-release 2.0 (sign-off, run fix20b), 3.2 ps in release 3.0 (run fix30c) and
+release 2.0 (sign-off, run fix20c), 3.2 ps in release 3.0 (run fix30d) and
 7.9 ps in release 4.0 (run fix40). Sign-off's scan mode, in which ``scan_en``
 and ``scan_mode`` are free at the same tester clock, gives the same worst hold.
+
+In test mode (``scan_mode`` at 1) the reset synchronizer is bypassed, so
+``rst_n`` reaches the synchronous reset of every core register, and its
+synchronizer's first stage, within the capture cycle. The tester must then
+change ``rst_n`` only from 0 to 20% of the tester period (1,000 ps at 200 MHz)
+after the tester clock's edge, counted like the other scan pins' budgets from
+the mean clock arrival at the ``clk`` registers: the same window as
+``scan_en`` and ``scan_mode``. Sign-off times every path from ``rst_n`` from
+that window in the shift and scan modes, for setup at SS and hold at FF.
+Its worst hold there is at the synchronizer's first stage, which stands beside
+the pin: +44.4 ps in 4.0 (run fix40), +20.0 ps in 3.0 (run fix30d) and +15.9 ps
+in 2.0 (run fix20c), where two buffers pad that path; setup from ``rst_n``
+holds by more than 3 ns at SS.
 
 Power
 -----
@@ -358,7 +381,7 @@ Release 4.0 has the same grid, cut where its die ends. Its M9 straps stand at
 2.0's x and are 163.9 um long instead of 186.9 um. Its M8 straps keep 2.0's y,
 and the five of 2.0 that lay above 166 um are gone.
 
-The block's own static drop in run fix20b is 1.00% of VDD (6.97 mV, at the CfL
+The block's own static drop in run fix20c is 1.00% of VDD (6.97 mV, at the CfL
 store's SRAM in the north-east corner) and 0.26% on VSS (1.84 mV), at typical
 with the instance powers of sign-off's power run, and with every M9 strap held
 at the supply along its whole length (sign-off ir). The SoC's grid adds its own
@@ -375,7 +398,7 @@ SoC's budget, VSS       2.30   2.74   2.70   2.63
 ======================  =====  =====  =====  =========================
 
 The workload power at typical is 31.9 mW in release 2.0 (sign-off power,
-run fix20b), against 52.7 mW in release 1.1, and 28.6 mW on the bench's mixed
+run fix20c), against 52.7 mW in release 1.1, and 28.6 mW on the bench's mixed
 stream of luma, chroma and CfL blocks, against 50.3 mW in release 1.1. Each SRAM's clock now rises
 only when the macro reads or writes. Release 3.0 draws more than 2.0, because
 its logic runs 13% more cycles a second, while the SRAM allowance and the macros'
@@ -389,8 +412,8 @@ workload (``test=workload``)   52.7   31.9   34.4   31.6
 mixed stream (``test=mixed``)  50.3   28.6   30.8   28.5
 =============================  =====  =====  =====  ====================
 
-The workload figures are sign-off's on runs fix20b, fix30c and fix40, and the
-mixed stream's are sign-off power runs on the same layouts
+The workload figures are sign-off's on runs fix20c, fix30d and fix40, and the
+mixed stream's are sign-off power runs on runs fix20b, fix30c and fix40
 (``signoff/ipred_power_mixed.toml``, ``ipred_1200_power_mixed.toml`` and
 ``ipred_compact_power_mixed.toml``, ``--only power``). The figures are estimates, because the SRAMs' share comes from their
 typical-only models and a fixed allowance of 12.4 mW for the eight macros.
@@ -530,7 +553,7 @@ Release 2.0 against 1.1
 
 Release 2.0 was synthesized and laid out anew, so ``make handoff`` compares its
 views with those of 1.1 (``make handoff-1.1``, in ``build/handoff_1_1/``) in the
-base-layer mode. The comparison of run fix20b's hand-off, built with the
+base-layer mode. The comparison of run fix20c's hand-off, built with the
 constraints as committed, passed:
 
 ==================================  ================  ================  ==============
@@ -541,10 +564,10 @@ pin table                           545 rows          545 rows          identica
 netlist ports, GDS outline          \-                \-                identical
 Liberty pins and buses, each        514 and 10        514 and 10        identical
 corner
-simulation netlist instances        186,259           185,794           -465
+simulation netlist instances        186,259           185,796           -463
 Liberty arcs, each corner           941               946               4 removed, 9
                                                                         added
-Liberty area, every corner (um2)    36,119.440        36,060.377        -59.063
+Liberty area, every corner (um2)    36,119.440        36,060.523        -58.917
 ==================================  ================  ================  ==============
 
 Of 1.1's instances 32,557 keep their name and cell, since a new synthesis
@@ -552,7 +575,7 @@ renumbers the rest. The arcs of ``scan_in[4]`` and ``scan_out[4]`` now count
 from ``clk`` instead of ``hclk`` (four removed, four added), and the four new
 arcs from ``rst_n`` to ``desc_ready`` and ``wb_ready`` are the combinational
 paths by which the readies fall with ``rst_n``; the fifth is ``rst_n``'s hold
-arc against ``clk`` from those paths. The timing arcs differ in value at every port, as
+arc against ``clk`` (section Timing model). The timing arcs differ in value at every port, as
 ``release_diff.rst`` lists. Registers in both netlists now carry their RTL
 names (``u_sequencer.read_pointer[1]``) without a synthesis suffix, which a
 script that names 1.1's registers (``read_pointer[1]$_DFFE_PP_``) must follow.
@@ -572,11 +595,10 @@ GDS outline and the Liberty pins equal 2.0's, which the base-layer comparison of
 3.0's views against 2.0's checks. Its result is
 PASS: the LEF (4,235 lines), the pin table (545 rows), the ports and the outline
 are identical, and the Liberty pins (514) and buses (10) are the same at SS, FF
-and TT (run fix30c's hand-off against run fix20b's, base-layer mode). Of the
+and TT (run fix30d's hand-off against run fix20c's, base-layer mode). Of the
 945 arcs at each corner, four differ: chain 4 of 3.0 starts and ends on ``hclk``
 flops, so ``scan_in[4]`` and ``scan_out[4]`` count from ``hclk``, where 2.0's
-count from ``clk`` (section Scan). Before the repair, in run rel30's hand-off,
-the arcs were the same as well.
+count from ``clk`` (section Scan).
 The timing model is 3.0's own, since the block was synthesized and repaired for
 the shorter period, so the SoC must time its side again with it.
 
@@ -622,7 +644,7 @@ the pin table may differ only in the die size, the north pins' y, which moves
 with the top edge, the supply pins' lengths and the M8 obstructions above the
 new die. Every other line of the LEF, the north pins' x and the straps' x and
 width must stay as they were, and the netlist and the arcs' values are
-reported. The comparison of run fix40's hand-off with run fix20b's gave::
+reported. The comparison of run fix40's hand-off with run fix20c's gave::
 
     release diff: PASS (derivative mode: die 168.210 um high, south pins, north pins' x, supply
     straps' x and width, ports and outline width identical, the same Liberty pins, buses and arcs

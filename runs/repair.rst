@@ -556,7 +556,8 @@ hold, scan-pin and ``rst_n`` figures as before::
     PASS  sdc          30 of 30 items passed
     figures: ... setup_slack_ns=0.009591 hold_slack_ns=0.00788 ... exceptions=12 excepted_endpoints=17321
     SIGNOFF PASS ipred_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
- An early run on 3.0's final DEF with the fix (``signoff run
+
+An early run on 3.0's final DEF with the fix (``signoff run
 signoff/ipred_1200.toml --early ...rel30/6_final.def``, 2 jobs, 30 minutes)
 gave::
 
@@ -590,3 +591,186 @@ folders had changed. The synthesized netlists, placed databases, final DEFs,
 netlists and SPEF of 2.0, 3.0 and 4.0 equal those that were signed off, and
 their GDS are equal with dates zeroed.
 
+rst_n as a tester input in test mode
+------------------------------------
+
+In test mode (``scan_mode`` at 1) the reset synchronizer's bypass takes
+``rst_n`` to the synchronous reset of every core register, so capture takes
+it like any tester input. Until this change every sign-off mode cut its hold
+into the core (``set_false_path -hold`` to every fanout end but the two
+readies) and gave it no input delay, so its only check in the shift and scan
+modes was the bound of one period; the build's constraints
+(``reset_build.sdc``) cut its hold too, so no repair saw these paths.
+
+``reset.sdc`` now takes the mode from ``reset_test_mode``, which each mode's
+file sets. In the shift and scan modes ``rst_n`` gets the tester's input timing
+at ``clk``'s tree, 0 to a fifth of the tester period after the registers' mean
+clock arrival (0 to 1,000 ps), and no exception; in the functional mode it
+keeps the one-period bound, the window of 0 to 250 ps into the two readies and
+the hold exception, whose only remaining end is the synchronizer's first stage.
+An own OpenSTA session on the fanout of ``rst_n`` in 4.0's signed-off netlist
+found 4,215 ends in the scan mode: 3,698 scan-flop D pins (the synchronizer's
+first stage among them), 515 clock-gate enables and the two readies, and no
+data pin of an ``hclk`` register. The constraints' own check passed on the
+synthesized netlists of the three parts in all three modes.
+
+The same own session, with sign-off's SPEF of the three signed-off layouts (the
+stock FF Liberty, so within a few ps of sign-off's), timed every path from
+``rst_n`` in the scan mode:
+
+=====  ====================  ===================================  ===============
+part   hold at FF, worst     the next end                         setup at SS,
+                                                                  worst
+=====  ====================  ===================================  ===============
+4.0    +44.4 ps              above +90 ps                         +3,073.8 ps
+3.0    -5.6 ps               above +70 ps                         +3,161.1 ps
+2.0    -9.3 ps               above +80 ps                         +3,286.6 ps
+=====  ====================  ===================================  ===============
+
+Each worst end is ``u_reset_sync.u_sync.stage1/D``, the synchronizer's first
+stage, which stands a few um from the pin behind the port's input buffer; every
+other end lies behind the bypass gate and the reset's buffer tree. 2.0's also
+read -1.3 ps at SS. 4.0 needs no change.
+
+The route stages of 3.0 and 2.0 now pad these paths on the routed database
+(``route_eco.tcl`` of each flow; 2.0's flow had none before). After detailed
+routing, and in 3.0 after its setup repair, tie moves and port buffers, the
+hook extracts the wires, cuts the build's hold exception from ``rst_n``, gives
+it the tester's earliest arrival at the registers' mean clock arrival, and puts
+BUFx2 cells in front of each end short of the flow's hold margin of 15 ps, one
+at a time, until it holds the margin. Only the new cells are legalized, with
+every other cell locked, and only the split nets are routed again. The first
+runs stopped twice on faults of the new hook, each mended in its own commit:
+the route step does not receive ``HOLD_SLACK_MARGIN``, and the window counted
+from the ideal edge until ``::clock_tree_built`` was set, which put 4,192 ends
+short by up to 400 ps and stopped at the limit of six buffers an end. The
+third run, ``make rel20-layout`` and ``make rel30-layout`` in a second
+working tree with an empty build, reran every layout stage from synthesis to the same synthesized netlists
+and placed databases, and gave:
+
+=====  ==========================  =========================  ==========================
+part   before the pad (flow)       buffers                    after routing (flow)
+=====  ==========================  =========================  ==========================
+3.0    -4.57 ps, 1 end short       2 at the first stage       +21.49 ps, 0 ends short
+2.0    -9.05 ps, 1 end short       2 at the first stage       +15.38 ps, 0 ends short
+=====  ==========================  =========================  ==========================
+
+These are runs fix30d and fix20c. The flow's own setup and hold at the final
+stage are those of fix30c and fix20b (+6.0 and +9.6 ps, +10.9 and +11.3 ps),
+and each has two cells more (0.1 and 0.2 um2). An own session on fix20c's
+final netlist and the flow's SPEF read +13.7 ps (scan mode) and +12.7 ps (shift
+mode) at the first stage at FF.
+
+Whole sign-offs with the new constraints:
+
+* 4.0, run fix40 (layout unchanged; ``signoff run signoff/ipred_compact.toml
+  --record``, 4 jobs, 107.2 minutes, beside the two route ECO builds)::
+
+      PASS  slack        54 of 54 items passed, 3031 s
+      PASS  exceptions   3 of 3 items passed, 6382 s
+      PASS  constrained  26 of 26 items passed, 6386 s
+      FAIL  sdc          28 of 30 items passed, 6386 s
+              fail input_delay/shift: rst_n: no [[timing.port]] gives input_ns (the SDC has [0, 1] ns against the mean clock arrival at SS)
+              fail input_delay/scan: rst_n: no [[timing.port]] gives input_ns (the SDC has [0, 1] ns against the mean clock arrival at SS)
+      figures: ... setup_slack_ns=0.009591 hold_slack_ns=0.00788 ... exceptions=12 excepted_endpoints=457 max_delays_ns=6.632
+      SIGNOFF FAIL ipred_compact (not signed off): 28 passed; failed: sdc
+
+  Every other check passed, with the figures of the earlier whole run; the
+  excepted endpoints fell from 17,321 to 457, since the shift mode's
+  exception to 4,213 ends is gone. The sign-off configuration gave ``rst_n``
+  no port bar in the test modes. ``signoff/ipred_reset_test.toml``, which the
+  configurations of 4.0, 3.0 and 2.0 now include, gives it the scan pins'
+  bar, 0 to 20% of the tester period. A run of the sdc check alone on 4.0
+  (``--only sdc``, 1 job) beside 3.0's whole run was stopped by the kernel for
+  memory after 114 minutes (an audit session killed, ``ERROR sdc``). An early
+  run on 4.0's final DEF (``signoff run signoff/ipred_compact.toml --early
+  .../rel40/6_final.def``, 2 jobs, 30 minutes, beside 2.0's whole run) then
+  gave::
+
+      PASS  exceptions   3 of 3 items passed, 1776 s
+      PASS  constrained  26 of 26 items passed, 1778 s
+      PASS  sdc          30 of 30 items passed, 1779 s
+      SIGNOFF PARTIAL ipred_compact (not signed off): 5 passed; not run: design, bench, ...
+
+  A whole run of 4.0 on the configuration as committed was not run in this
+  pass: three whole runs one after the other did not fit beside the layout
+  work, and 3.0's and 2.0's, whose layouts changed, went first.
+
+* 3.0, run fix30d (``signoff run signoff/ipred_1200.toml --record``, 6 jobs,
+  105.1 minutes, with the port bar; beside a CI dry run and 4.0's sdc check)::
+
+      PASS  slack        54 of 54 items passed, 3122 s
+      PASS  exceptions   3 of 3 items passed, 6300 s
+      PASS  constrained  26 of 26 items passed, 6303 s
+      PASS  sdc          30 of 30 items passed, 6303 s
+      figures: ... period_ns=0.833 setup_slack_ns=0.011767 hold_slack_ns=0.003196 ... exceptions=12 excepted_endpoints=441 max_delays_ns=6.416
+      SIGNOFF PASS ipred_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+  The figures of every other check equal fix30c's: IR drop 1.07% and 0.30%,
+  clock-pin slew 36.4 ps, port registers 16.0 ps about the mean, 34.4 mW,
+  coverage 99.95% and 99.44%, mutants 28 of 30 and 19 of 20.
+
+* 2.0, run fix20c (``signoff run signoff/ipred.toml --record``, 6 jobs,
+  99.7 minutes, with the port bar; beside 4.0's early run and 2.0's own
+  equivalence runs)::
+
+      PASS  slack        54 of 54 items passed, 2976 s
+      PASS  exceptions   3 of 3 items passed, 5929 s
+      PASS  constrained  26 of 26 items passed, 5932 s
+      PASS  sdc          30 of 30 items passed, 5933 s
+      figures: ... period_ns=0.941 setup_slack_ns=0.016866 hold_slack_ns=0.009571 ... exceptions=12 excepted_endpoints=449 max_delays_ns=6.632
+      SIGNOFF PASS ipred: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+  Workload power 31.9 mW; IR drop 1.00% and 0.26%, as fix20b's.
+
+Per-endpoint slack from ``rst_n`` in each run (``sta.tsv``: each endpoint's
+worst path with its startpoint). An endpoint shows ``rst_n`` only where its
+worst path starts there, so most of the 4,213 ends, whose worst hold path
+starts at ``scan_en``, ``scan_mode`` or a register, do not; the own session
+above timed all 4,215 from ``rst_n``. Sign-off's ``hold.rpt`` lists the five
+worst paths of each group, which are register paths closer than these:
+
+=====  =====================  ======================  =================================  ======
+part   ``rst_n`` hold at FF   ``rst_n`` setup at SS   worst hold at FF, every mode       run
+       (shift, scan)          (shift, scan)
+=====  =====================  ======================  =================================  ======
+4.0    +44.4 ps, first stage  +3,074.4 ps (a clock    +7.9 ps (register path)            fix40
+                              gate's enable, shift)
+3.0    +20.0 ps, first stage  +3,161.1 ps (a clock    +3.2 ps (``desc_data[33]``)        fix30d
+                              gate's enable, shift)
+2.0    +15.9 ps, first stage  +3,286.5 ps (a clock    +9.6 ps (scan path into a lane     fix20c
+                              gate's enable, shift    register)
+                              and scan)
+=====  =====================  ======================  =================================  ======
+
+The window's guard in the hook (FLW-0822, no clock arrival to count from) was
+seen to stop an own laypnr session on 2.0's routed database that had the tree
+but not ``::clock_tree_built``. The limit of six buffers an end (FLW-0821)
+stopped the first run above.
+
+The views of the three parts were built again in that working tree (``make
+-j2 rel30 rel40``, which builds 2.0, 1.1 and 1.0 on the way, from an empty
+build). Every view read back, every model-against-block check passed, and the
+release comparisons passed: 2.0 against 1.1 and 3.0 against 2.0 in the
+base-layer mode, 4.0 against 2.0 in the derivative mode. Against the views of
+the earlier layouts (fix20b, fix30c and fix40, built in the clean clone
+above):
+
+* 4.0: only ``ipred_shift.sdc`` and ``ipred_scan.sdc`` differ, by the reset's
+  lines; its layout is unchanged (the same final DEF).
+* 3.0 and 2.0: the shift and scan SDCs differ the same way, the func SDC only
+  in the order of two lines, and the netlists by the two buffers. The LEF and
+  the pin table are equal. The Liberty models differ in their area (+0.146
+  um2 in 2.0) and in the values of a few arcs at ``rst_n``, ``desc_ready`` and
+  ``wb_ready`` and of the clock-tree arcs, by hundredths of a ps; the
+  model-against-block tables, the ``clk`` minimum periods (930.1 and 820.4 ps)
+  and the release comparisons' verdicts are as before. The comparison of 2.0
+  with 1.1 counts 185,796 instances (-463) and 47,724 added.
+
+The own checks ran on the three final layouts in that working tree's build
+(``make own-checks`` with each release's settings, as ``make signoff-4.0``,
+``signoff-3.0`` and ``signoff-2.0`` take them). Every check passed but the
+registers' spread, which reads as before: 45.5 ps (4.0, against 35), 48.1 ps
+(3.0, against 35) and 43.7 ps (2.0, against 30). The added-cell count gives
+46,359 cells for fix30d and 47,356 for fix20c, two more each; it failed on the
+pads until they became a kind of their own (``scripts/added_cells.py``).

@@ -1,13 +1,13 @@
 name,figure,value
 ipred,bench_block64_lane_cycles,4095
 ipred,bench_loop_cycles,11
-ipred,cell_area_um2,27865.8
+ipred,cell_area_um2,27865.9
 ipred,core_area_um2,62826.4
 ipred,die_area_um2,65104.9
-ipred,excepted_endpoints,17313
+ipred,excepted_endpoints,449
 ipred,exceptions,12
 ipred,hold_slack_ns,0.009571
-ipred,max_delays_ns,11.382
+ipred,max_delays_ns,6.632
 ipred,period_ns,0.941
 ipred,power_mw,31.853
 ipred,setup_slack_ns,0.016866
